@@ -1,0 +1,174 @@
+# Unit floorplan
+
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design fcu
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc snap {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
+
+# Take the tile and SRAM sizes from their abstracts
+set tile_master [[ord::get_db] findMaster fcu_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
+set sram_width [um [$sram_master getHeight]]
+set sram_height [um [$sram_master getWidth]]
+
+# Margins and channels
+set edge_margin 5.0
+set tile_channel 5.0
+set spine_channel 20.0
+set back_gap 1.08
+set sram_halo 1.0
+
+# Stack eight SRAM rows as four facing pairs, with at least 5 um to the tiles
+set pair_pitch [expr {2 * $sram_height + $spine_channel + $back_gap}]
+set rows_height [expr {4 * $pair_pitch - $back_gap}]
+set stack_height [expr {4 * $tile_height + 3 * $tile_channel}]
+set die_width [snap [expr {$tile_width + 2 * $edge_margin}] 0.432]
+set die_height [snap [expr {$edge_margin + 2 * $stack_height + $rows_height + 10.0}] 2.16]
+set spine_bottom $stack_height
+set spine_top [expr {$die_height - $edge_margin - $stack_height}]
+set spine_gap [expr {($spine_top - $spine_bottom - $rows_height) / 2}]
+puts [format "fcu: outline %.3f x %.3f um, tile %.3f x %.3f um, spine %.3f um with %.2f um to the tiles" \
+  $die_width $die_height $tile_width $tile_height [expr {$spine_top - $spine_bottom}] $spine_gap]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Shift a macro so that its pins sit on the routing tracks
+proc align_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set dx 0
+  set dy 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        set bbox [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL" && $dy == 0} {
+          set center [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+          set origin [lindex [$grid getGridPatternY 0] 0]
+          set pitch [lindex [$grid getGridPatternY 0] 2]
+          set dy [expr {($origin - $center) % $pitch}]
+        } elseif {[$layer getDirection] eq "VERTICAL" && $dx == 0} {
+          set center [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+          set origin [lindex [$grid getGridPatternX 0] 0]
+          set pitch [lindex [$grid getGridPatternX 0] 2]
+          set dx [expr {($origin - $center) % $pitch}]
+        }
+      }
+    }
+  }
+  set location [$inst getLocation]
+  $inst setLocation [expr {[lindex $location 0] + $dx}] [expr {[lindex $location 1] + $dy}]
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  align_to_tracks $inst
+  $inst setPlacementStatus FIRM
+}
+
+# Place tiles 0 to 3 down from the north edge and 4 to 7 up from the south edge
+set tile_x $edge_margin
+set tile_pitch [expr {$tile_height + $tile_channel}]
+set tile_top [expr {$die_height - $edge_margin}]
+for {set t 0} {$t < 8} {incr t} {
+  set inst [$block findInst u_tile_$t]
+  if {$inst eq "NULL"} { error "fcu: no instance u_tile_$t" }
+  if {$t < 4} {
+    set y [expr {$tile_top - $tile_height - $t * $tile_pitch}]
+    place_fixed $inst $tile_x $y R0
+  } else {
+    set y [expr {$stack_height - $tile_height - ($t - 4) * $tile_pitch}]
+    place_fixed $inst $tile_x $y MX
+  }
+}
+
+# Read the bank of each SRAM from its instance name
+proc bank_of {name} {
+  if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank]} { error "fcu: no bank index in $name" }
+  return $bank
+}
+
+# Place one row a bank group, pins toward the channel of its pair
+set sram_gap [expr {($die_width - 4 * $sram_width) / 5.0}]
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} { continue }
+  set bank [bank_of [$inst getName]]
+  set group [expr {$bank % 8}]
+  set way [expr {$bank / 8}]
+  set pair [expr {$group / 2}]
+  set pair_top [expr {$spine_top - $spine_gap - $pair * $pair_pitch}]
+  set x [expr {$sram_gap + $way * ($sram_width + $sram_gap)}]
+  if {$group % 2 == 0} {
+    place_fixed $inst $x [expr {$pair_top - $sram_height}] R90
+  } else {
+    place_fixed $inst $x [expr {$pair_top - 2 * $sram_height - $spine_channel}] MXR90
+  }
+  incr placed
+}
+if {$placed != 32} { error "fcu: found $placed SRAMs, expected 32" }
+
+# Keep rows clear of the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 14
+
+# Put each tile's lanes on the west edge and outputs on the east edge, level with it
+for {set t 0} {$t < 8} {incr t} {
+  set bbox [[$block findInst u_tile_$t] getBBox]
+  set low [expr {[um [$bbox yMin]] + 0.5}]
+  set high [expr {[um [$bbox yMax]] - 0.5}]
+  set lanes [list "lane_ready\[$t\]"]
+  set outputs [list "out_ready\[$t\]"]
+  for {set k [expr {8 * $t}]} {$k < 8 * $t + 8} {incr k} {
+    lappend lanes "lane_valid\[$k\]"
+    lappend outputs "out_valid\[$k\]"
+  }
+  for {set k [expr {256 * $t}]} {$k < 256 * $t + 256} {incr k} {
+    lappend lanes "lane_id\[$k\]"
+    lappend outputs "out_id\[$k\]"
+  }
+  for {set k [expr {32 * $t}]} {$k < 32 * $t + 32} {incr k} {
+    lappend outputs "out_offset\[$k\]"
+  }
+  set_io_pin_constraint -pin_names $lanes -region left:$low-$high
+  set_io_pin_constraint -pin_names $outputs -region right:$low-$high
+}
+
+# Put the register port and test pins on the north edge
+set north {}
+foreach port [get_ports {reg_* scan_* test_mode}] {
+  lappend north [get_full_name $port]
+}
+set_io_pin_constraint -pin_names $north -region top:*
+
+# Bring clk and rst_n in on the west edge at the spine's centre
+set spine_center [expr {($spine_bottom + $spine_top) / 2}]
+place_pin -pin_name clk -layer M4 -location [list 0 $spine_center] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$spine_center - 2.0}]] -force_to_die_boundary
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Report the outline and macro positions
+puts [format "fcu: spine from y %.3f to %.3f, SRAM columns %.3f um apart" $spine_bottom $spine_top $sram_gap]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set bbox [$inst getBBox]
+  puts [format "fcu: %-40s %-18s %6s  %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]
+}
+
+write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

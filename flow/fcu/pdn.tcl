@@ -1,0 +1,68 @@
+# Unit power grid
+
+source [file dirname [info script]]/setup.tcl
+read_db $::env(RESULTS_DIR)/2_2_scan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Join every supply pin to its rail
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails, channel straps and the mesh up to the bumps
+define_pdn_grid -name unit -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid unit -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid unit -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.6
+add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_connect -grid unit -layers {M1 M2}
+add_pdn_connect -grid unit -layers {M2 M5}
+add_pdn_connect -grid unit -layers {M5 M6}
+add_pdn_connect -grid unit -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid unit -layers {M7 M8}
+add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
+
+# Drop the M6 straps onto each tile's M5 supply pins
+define_pdn_grid -macro -name tile -cells fcu_tile -voltage_domains CORE -halo 0.5
+add_pdn_connect -grid tile -layers {M5 M6}
+
+# Lay M5 straps on the SRAMs' M4 supply pins, which run upright once the macro is turned
+set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
+set pin_pitch 0.768
+foreach orient {R90 MXR90} {
+  set inst {}
+  foreach candidate [$block getInsts] {
+    if {[$candidate getMaster] eq $sram_master && [$candidate getOrient] eq $orient} {
+      set inst $candidate
+      break
+    }
+  }
+  set left [[$inst getBBox] xMin]
+  set vdd_offset {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "VDD"} { continue }
+    foreach shape [$iterm getGeometries] {
+      set box [lindex $shape 1]
+      set offset [expr {fmod((([$box xMin] + [$box xMax]) / 2.0 - $left) / $dbu, $pin_pitch)}]
+      if {$vdd_offset eq ""} { set vdd_offset $offset }
+    }
+  }
+  set name sram_[string tolower $orient]
+  define_pdn_grid -macro -name $name -cells fakeregfile_128x64 -orient $orient -voltage_domains CORE \
+    -halo 0.5 -starts_with POWER
+  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing [expr {$pin_pitch / 2 - 0.12}] \
+    -pitch [expr {4 * $pin_pitch}] -offset [expr {$vdd_offset - 0.06}]
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+  puts [format "fcu: SRAM %s VDD pins at %.3f um from the left edge, every %.3f um" $orient $vdd_offset $pin_pitch]
+}
+
+pdngen
+
+write_db $::env(RESULTS_DIR)/2_3_pdn.odb

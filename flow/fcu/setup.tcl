@@ -1,0 +1,29 @@
+# Unit views at the slow corner
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+
+# Read technology, cells, SRAM and tile abstract
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $::env(TILE_LEF)
+
+# Read the slow corner for every threshold flavour
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $::env(TILE_LIB)
+
+# Keep repair off weak, scan and gate cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Use the platform's wire values for estimates
+source $platform_dir/setRC.tcl

@@ -96,10 +96,12 @@ for {set t 0} {$t < 8} {incr t} {
   }
 }
 
-# Read the bank of each SRAM from its instance name
-proc bank_of {name} {
-  if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank]} { error "fcu: no bank index in $name" }
-  return $bank
+# Read each SRAM's bank group and place in the group from its instance name
+proc group_and_way {name} {
+  if {![regexp {u_group_([0-9]+)\.gen_bank\\?\[([0-9]+)\\?\]} $name -> group way]} {
+    error "fcu: no bank group in $name"
+  }
+  return [list $group $way]
 }
 
 # Place one row a bank group, pins toward the channel of its pair
@@ -107,9 +109,7 @@ set sram_gap [expr {($die_width - 4 * $sram_width) / 5.0}]
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} { continue }
-  set bank [bank_of [$inst getName]]
-  set group [expr {$bank % 8}]
-  set way [expr {$bank / 8}]
+  lassign [group_and_way [$inst getName]] group way
   set pair [expr {$group / 2}]
   set pair_top [expr {$spine_top - $spine_gap - $pair * $pair_pitch}]
   set x [expr {$sram_gap + $way * ($sram_width + $sram_gap)}]

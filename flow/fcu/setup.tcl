@@ -1,7 +1,12 @@
-# Unit views at the slow corner
+# Unit views at one corner
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set_thread_count 4
 
 # Read technology, cells, SRAM and tile abstract
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -11,13 +16,13 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $::env(TILE_LEF)
 
-# Read the slow corner for every threshold flavour
+# Read the corner for every threshold flavour
 foreach vt {RVT LVT SLVT} {
   foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $::env(TILE_LIB)

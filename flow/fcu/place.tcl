@@ -1,0 +1,99 @@
+# Unit placement
+
+source [file dirname [info script]]/setup.tcl
+read_db $::env(RESULTS_DIR)/2_3_pdn.odb
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Place once to learn where the scan flops sit
+global_placement -density 0.65
+
+# Stitch the unit's own chains 32 to 39 by location, north to south in strips
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set flops [lsort -real -decreasing -index 2 $flops]
+set chains 8
+set chain_length [expr {int(ceil([llength $flops] / double($chains)))}]
+set strip [expr {round(4.32 * $dbu)}]
+for {set c 0} {$c < $chains} {incr c} {
+  set band [lrange $flops [expr {$c * $chain_length}] [expr {($c + 1) * $chain_length - 1}]]
+  set ordered {}
+  set strips [dict create]
+  foreach flop $band {
+    dict lappend strips [expr {[lindex $flop 2] / $strip}] $flop
+  }
+  set forward 1
+  foreach key [lsort -integer -decreasing [dict keys $strips]] {
+    if {$forward} {
+      set row [lsort -integer -increasing -index 1 [dict get $strips $key]]
+    } else {
+      set row [lsort -integer -decreasing -index 1 [dict get $strips $key]]
+    }
+    foreach flop $row {
+      lappend ordered [lindex $flop 0]
+    }
+    set forward [expr {!$forward}]
+  }
+
+  # Keep a synchronizer's first stage off the chain's end, where the crossing would show
+  if {[string match *stage1* [[lindex $ordered end] getName]]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+
+  set port [expr {32 + $c}]
+  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # Take the chain end off its tie cell and drive the port through a buffer
+  set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm disconnect }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$port]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  puts "fcu: chain $port holds [llength $ordered] flops"
+}
+
+# Remove tie cells that drive nothing now
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} { continue }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set used 1 }
+  }
+  if {!$used} { odb::dbInst_destroy $inst }
+}
+
+# Buffer every port at the unit's edge
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# Place again with timing, then repair slew and load
+global_placement -timing_driven -density 0.65 -skip_initial_place
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+  -digits 1 > $::env(REPORTS_DIR)/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/3_place_electrical.rpt
+
+write_db $::env(RESULTS_DIR)/3_place.odb

@@ -1,0 +1,41 @@
+# Scan flops for the unit's own registers
+
+source [file dirname [info script]]/setup.tcl
+read_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Replace each plain flop by the scan flop of the same drive and flavour
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]} { continue }
+  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# Stop on any flop that has no scan twin
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+    puts "fcu: no scan twin for [$inst getName] ($master)"
+    incr plain
+  }
+}
+puts "fcu: $swapped flops swapped to scan flops"
+if {$plain > 0} { error "fcu: $plain registers left without scan" }
+
+write_db $::env(RESULTS_DIR)/2_2_scan.odb

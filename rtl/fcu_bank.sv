@@ -1,0 +1,164 @@
+// Visited bank controller
+
+module fcu_bank
+  import fcu_pkg::*;
+#(
+  parameter int ENTRY_WIDTH = ROW_WIDTH + BIT_WIDTH + TAG_WIDTH
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                scan_en,
+  input  logic                                any_request,
+  input  logic [TILES-1:0]                    grant,
+  input  logic [TILES-1:0][ENTRY_WIDTH-1:0]   head,
+  input  logic                                zero_enable,
+  input  logic [ROW_WIDTH-1:0]                zero_row,
+  output logic                                response_valid,
+  output logic [2:0]                          response_tile,
+  output logic [TAG_WIDTH-1:0]                response_tag,
+  output logic                                response_new,
+  output logic                                busy
+);
+
+  logic [ENTRY_WIDTH-1:0] selected_entry;
+  logic [2:0]             selected_tile;
+
+  logic                   request_clk;
+  logic                   request_valid;
+  logic [ROW_WIDTH-1:0]   request_row;
+  logic [BIT_WIDTH-1:0]   request_bit;
+  logic [TAG_WIDTH-1:0]   request_tag;
+  logic [2:0]             request_tile;
+
+  logic                   read_clk;
+  logic                   read_valid;
+  logic [ROW_WIDTH-1:0]   read_row;
+  logic [BIT_WIDTH-1:0]   read_bit;
+  logic [TAG_WIDTH-1:0]   read_tag;
+  logic [2:0]             read_tile;
+  logic                   read_forward;
+  logic [WORD_WIDTH-1:0]  read_word;
+  logic [WORD_WIDTH-1:0]  bit_mask;
+  logic                   bit_was_set;
+
+  logic                   response_clk;
+
+  logic                   write_enable;
+  logic [ROW_WIDTH-1:0]   write_row;
+  logic [WORD_WIDTH-1:0]  write_word;
+  logic [WORD_WIDTH-1:0]  write_mask;
+
+  // Select the granted tile's queue head
+  always_comb begin
+    selected_entry = '0;
+    selected_tile = '0;
+    for (int t = 0; t < TILES; t++) begin
+      selected_entry = selected_entry | ({ENTRY_WIDTH{grant[t]}} & head[t]);
+      selected_tile = selected_tile | ({3{grant[t]}} & 3'(t));
+    end
+  end
+
+  // Register the request
+  // The gate opens on any waiting request rather than on the late grant. With
+  // no grant the data is loaded but marked invalid.
+  fcu_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (any_request | reset),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_row <= selected_entry[ENTRY_WIDTH-1 -: ROW_WIDTH];
+    request_bit <= selected_entry[TAG_WIDTH +: BIT_WIDTH];
+    request_tag <= selected_entry[TAG_WIDTH-1:0];
+    request_tile <= selected_tile;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= |grant;
+    end
+  end
+
+  // Advance to bit select and compare with the write in flight
+  // The request in the read stage writes its row at the edge where this
+  // request's read samples, and the SRAM returns the old word then.
+  fcu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (request_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_row <= request_row;
+    read_bit <= request_bit;
+    read_tag <= request_tag;
+    read_tile <= request_tile;
+    read_forward <= read_valid & (read_row == request_row) & (read_bit == request_bit);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= request_valid;
+    end
+  end
+
+  // Drive the SRAM
+  assign bit_mask = WORD_WIDTH'(1) << read_bit;
+  assign write_enable = read_valid | zero_enable;
+  assign write_row = zero_enable ? zero_row : read_row;
+  assign write_word = zero_enable ? '0 : '1;
+  assign write_mask = zero_enable ? '1 : bit_mask;
+
+  fcu_bank_ram u_ram (
+    .clk          (clk),
+    .read_enable  (request_valid),
+    .read_row     (request_row),
+    .read_word    (read_word),
+    .write_enable (write_enable),
+    .write_row    (write_row),
+    .write_word   (write_word),
+    .write_mask   (write_mask)
+  );
+
+  // Test the bit
+  assign bit_was_set = (|(read_word & bit_mask)) | read_forward;
+
+  fcu_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (read_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_tile <= read_tile;
+    response_tag <= read_tag;
+    response_new <= ~bit_was_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= read_valid;
+    end
+  end
+
+  assign busy = request_valid | read_valid | response_valid;
+
+  // Check that a zero write never meets a set
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      zero_meets_set: assert (!(zero_enable && read_valid));
+      zero_meets_read: assert (!(zero_enable && request_valid));
+    end
+  end
+
+endmodule

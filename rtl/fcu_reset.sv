@@ -1,0 +1,66 @@
+// Reset synchronizers and distribution
+
+module fcu_reset (
+  input  logic clk,
+  input  logic reg_clk,
+  input  logic rst_n,
+  input  logic reg_rst_n,
+  input  logic test_mode,
+  output logic core_rst_n_north,
+  output logic core_rst_n_south,
+  output logic reg_side_reset,
+  output logic handshake_reset
+);
+
+  logic core_rst_n_synced;
+  logic core_rst_n_selected;
+  logic core_rst_n_center;
+  logic reg_rst_n_synced;
+  logic reg_rst_n_in_core;
+
+  // Synchronize the core reset
+  fcu_sync u_core_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (rst_n),
+    .sync_out (core_rst_n_synced)
+  );
+
+  assign core_rst_n_selected = test_mode ? rst_n : core_rst_n_synced;
+
+  // Pipeline the core reset to each half of the unit
+  // Each tile and each own unit adds one more stage at its entry, so all logic
+  // sees the reset at the same edge.
+  always_ff @(posedge clk) begin
+    core_rst_n_center <= core_rst_n_selected;
+  end
+
+  always_ff @(posedge clk) begin
+    core_rst_n_north <= core_rst_n_center;
+  end
+
+  always_ff @(posedge clk) begin
+    core_rst_n_south <= core_rst_n_center;
+  end
+
+  // Synchronize the register-port reset to reg_clk
+  fcu_sync u_reg_sync (
+    .clk      (reg_clk),
+    .rst      (1'b0),
+    .async_in (reg_rst_n),
+    .sync_out (reg_rst_n_synced)
+  );
+
+  assign reg_side_reset = test_mode ? ~reg_rst_n : ~reg_rst_n_synced;
+
+  // Synchronize the register-port reset to clk for the core side of the handshake
+  fcu_sync u_handshake_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (reg_rst_n),
+    .sync_out (reg_rst_n_in_core)
+  );
+
+  assign handshake_reset = test_mode ? ~reg_rst_n : ~reg_rst_n_in_core;
+
+endmodule

@@ -113,9 +113,9 @@ Bank test-and-set
    the following cycle the bit is selected from the read word and loaded into the response
    register, while the row is written with that bit set by a masked write. The write does not
    depend on the read. A read of the same row taken at the edge of that write returns the old
-   word. The bank compares the row of the new read with the row being written and ORs in the
-   written bit. One stage of forwarding is enough because the read after that sees the written
-   word. The SRAM model returns the stored word for a read and a write of one row at the same
+   word. The bank therefore compares, one cycle ahead, the row and bit of each request with those
+   of the request before it, and the registered match is ORed into the selected bit. One stage of
+   forwarding is enough because the read after that sees the written word. The SRAM model returns the stored word for a read and a write of one row at the same
    edge, and the bank relies on no other collision behaviour.
 
 Response and credit return
@@ -214,10 +214,11 @@ Register port except `reg_clk` and `reg_rst_n`     reg_clk   2.5 ns (50% of the 
 
 The top spends at most 40 ps between a unit pin and the tile pin, in a port buffer and under
 10 um of wire. The lane ports of the tile are therefore constrained at 340 ps and its output ports
-at 370 ps. All spine-facing tile ports are registered inside the tile, and the tile keeps each
-such path within 150 ps of its pin. Its SDC gives them 590 ps outside. The top then has about
-480 ps for the flight from an outer tile to the farthest spine channel, about 370 um, which
-buffered M7 covers. The flat timing run across both levels checks the split.
+at 370 ps. All spine-facing tile ports are registered inside the tile, and its SDC gives them
+400 ps outside, which leaves the tile about 320 ps from its register to the pin or back. The top
+spends the 400 ps on the repeated M7 link from an outer tile to the farthest spine channel, about
+300 um, and on the queue write or the launch of a response at the spine. The flat timing run
+across both levels checks the split.
 
 The two one-cycle loops have these budgets at SS:
 
@@ -232,15 +233,16 @@ Crossing                        Direction          Scheme                      B
 =============================== ================== =========================== =================
 Register request                reg_clk to clk     Two-flop synchronizer       0.74 ns
 Write flag, address, write data reg_clk to clk     Held stable by handshake    0.74 ns
-Core acknowledge                clk to reg_clk     Two-flop synchronizer       5 ns
-Read data                       clk to reg_clk     Held stable while acked     5 ns
-`rst_n`                         pin to clk         Two-flop synchronizer       none (reset)
-`reg_rst_n`                     pin to reg_clk     Two-flop synchronizer       none (reset)
-`reg_rst_n`, core side          pin to clk         Two-flop synchronizer       none (reset)
+Core acknowledge                clk to reg_clk     Two-flop synchronizer       0.74 ns
+Read data                       clk to reg_clk     Held stable while acked     0.74 ns
+`rst_n`                         pin to clk         Two-flop synchronizer       0.74 ns
+`reg_rst_n`                     pin to reg_clk     Two-flop synchronizer       0.74 ns
+`reg_rst_n`, core side          pin to clk         Two-flop synchronizer       0.74 ns
 =============================== ================== =========================== =================
 
-Each bound is a maximum delay without clock latency, with hold false, and is shorter than the time
-that the receiving side waits before it uses the data. No other path crosses between the clocks.
+Each bound is a maximum delay of one core period without clock latency, with hold false. It is
+shorter than the time that the receiving side waits before it uses the data, because a held word
+is sampled only after its strobe has passed two synchronizer stages. No other path crosses between the clocks.
 Synthesis mixes RVT, LVT and SLVT cells, with SLVT at most 35% of the cells.
 
 Resets
@@ -272,8 +274,9 @@ and the top uses chains 32 to 39.
 With about 8,300 flops per tile and 15,200 in the top (derived under Floorplan), a tile chain holds
 about 2,075 flops and a top chain about 1,900. A full load at 10 ns takes about 21 us. The ASAP7
 scan flop has only an inverted output, the value inverts at each stage of a chain, and the shift
-simulation expects that. The `reg_clk` flops form the head of chain 39, followed by a lockup latch
-before its `clk` flops. No chain ends on the first stage of a synchronizer. `scan_en` opens all
+simulation expects that. In shift mode the tester drives `clk` and `reg_clk` in phase at 10 ns, and
+the constraints time them as one group. A chain may then pass between flops of the two clocks, and
+hold on that step is repaired like any other shift path. No chain ends on the first stage of a synchronizer. `scan_en` opens all
 clock gates and is buffered as a tree.
 
 Memories

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began. Each finding
+below was shown with a worked case, and the fix is part of the Cero-FCU specification. The last
+column names the bench run or flow stage that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - New IDs with local indices 0x100 to 0x107 reach eight banks but, with the group taken from
+       bank bits 4 to 2, only two group channels. The fourth request of a group leaves three
+       cycles late, and with the stages then allowed the latency reached 19 cycles.
+     - Serious
+     - The group is bank bits 2 to 0, which spreads an aligned run over all eight channels. The
+       latency table counts three cycles for four survivors in one group (16 in all), and at most
+       two stages may be added.
+     - Bench run `latency` (four survivors in one group, aligned runs), limit of 18 cycles.
+   * - R2
+     - Three tiles hold bank 0 at the head of their queue for group 0. Bank 0 grants one of them
+       while banks 1 to 3 idle with work queued behind. With one queue per tile and group the
+       banks saturate near 76%, and the culled stream runs at about 89% of full rate.
+     - Serious
+     - A two-entry queue per tile and bank, two credits per tile and bank, and a joint grant per
+       group in which no tile gets two grants in one cycle.
+     - Bench runs `culled` (at least 63.5 IDs per cycle) and `workload` (bank busy figure).
+   * - R3
+     - The workload offered 64 distinct random IDs per cycle, of which the banks accept fewer than
+       30. The lanes stalled in most cycles, and the filter and slot logic ran far below the
+       activity that IR drop is judged at.
+     - Serious
+     - The workload places 32 new IDs per cycle, one per bank, and fills the other 32 lanes with
+       repeats, so the lanes run at full rate and all banks are busy.
+     - Bench run `workload` (IDs per cycle and bank busy figures beside the power figure).
+   * - R4
+     - About 7,500 scan flops (2,730 um2) took 69% of the cell area that a 150 by 40 um tile holds
+       at 66%, which left less than a NAND2 for each other cell. The queues needed about twice
+       the area left between the SRAM rows.
+     - Serious
+     - Tile and spine enlarged, with 20 um channels that hold the queues of each pair of groups.
+       The specification derives about 8,300 flops and a tile of 172.8 by 43.2 um, to be redone
+       from synthesis.
+     - Synthesis of both levels (cell count and area), floorplan utilization check of the tile.
+   * - R5
+     - The SRAMs put 64 mW into the spine, about 3.4 W/mm2. Scaled from ASAP7 grids at a 50 um
+       bump pitch, the drop in the spine was 2.8% to 5.8% against the 2.0% of the unit, with M8
+       straps covering 4% of the layer.
+     - Serious
+     - M8 and M9 filled to about half of each layer with straps of both rails, bumps modelled as
+       points over their pads, and the drop in the spine estimated before the grid is fixed, with
+       the SRAM rows spread if it does not fit.
+     - Power grid stage estimate, IR run on the placed unit with the bump sources, sign-off IR.
+   * - R6
+     - The M7 track count over the innermost tile took the grid as free and the demand as 840
+       signals. A usual grid takes about 17% of M7, and the demand is about 1,000 signals or
+       more.
+     - Minor
+     - Tracks are counted after the straps and via keep-outs, and any added grid goes on M8 and
+       M9.
+     - Floorplan track count, global route overflow over the tiles.
+   * - R7
+     - A clear raised the stop one cycle after the command, but the registered `lane_ready` let a
+       tile accept batch B. The sequencer saw no slot in use and zeroed row 0 before the vertex
+       of B in row 0 was read and set, which left it visited into the next traversal. A batch
+       waiting on `out_ready` also took offset 0 of the new traversal.
+     - Serious
+     - A tile is idle only when its accepted and retired batch counts are equal, and the
+       sequencer takes the write ports only when all tiles are idle and all queues and bank
+       registers are empty.
+     - Bench run `clear` (a clear in each cycle around an accept, and with `out_ready` low).
+   * - R8
+     - Slot flags behind a clock gate enabled by the slot write never saw their synchronous
+       reset. From an all-ones start each tile emitted 32 batches of {PARTITION, 0x3FFFF}, and
+       from a random start a slot marked issued but unanswered hung the clear after reset.
+     - Serious
+     - The enable of the clock-gate wrapper includes the synchronized reset and `scan_en`.
+     - Gate-level bench runs from all-ones and random starts at sign-off, and the four-state
+       reset simulation.
+   * - R9
+     - `rst_n` fell within a cycle while the registered `lane_ready` stayed high. The lanes handed
+       over a batch at the edge that reset the lane register, and the batch was lost. The raw
+       reset also reached some tiles a cycle later than others.
+     - Serious
+     - Each reset is synchronized to its clock for assertion and release, the core reset is a
+       timed pipelined net, and `lane_ready`, `out_valid` and `reg_ack` are gated by the
+       synchronized reset.
+     - Bench run `resets` (reset asserted in each phase of a lane transfer and of a register
+       access).
+   * - R10
+     - A two-cycle window compare saw the window from before the previous batch was pushed. An
+       ID that batch had pushed out counted as a window duplicate, where the single-cycle rule
+       makes it a bitmap hit. The output matched, the counters did not.
+     - Minor
+     - Matches on the entries that the previous batch pushes out are masked, and a bypass
+       compares the survivors of that batch.
+     - Bench run `filter` (an ID repeated just after it left the window, counters checked).
+   * - R11
+     - A core reset one cycle after the core acknowledged a PARTITION write cleared the
+       acknowledge. The register side caught the pulse about 15% of the time and reported a
+       write that the reset had undone, and otherwise the write was performed again after the
+       reset.
+     - Minor
+     - The core side of the handshake is reset only by the register-port reset, the core takes no
+       new request while in reset, and a core reset undoes any write acknowledged before or
+       during it.
+     - Bench runs `resets` and `registers` (a core reset in each cycle of an access, then an
+       access in the first cycle after the reset ends).

@@ -115,22 +115,24 @@ Bank test-and-set
    depend on the read. A read of the same row taken at the edge of that write returns the old
    word. The bank therefore compares, one cycle ahead, the row and bit of each request with those
    of the request before it, and the registered match is ORed into the selected bit. One stage of
-   forwarding is enough because the read after that sees the written word. The SRAM model returns the stored word for a read and a write of one row at the same
-   edge, and the bank relies on no other collision behaviour.
+   forwarding is enough because the read after that sees the written word. The SRAM model returns
+   the stored word for a read and a write of one row at the same edge, and the bank relies on no
+   other collision behaviour.
 
 Response and credit return
    The response goes back on the group channel of its tile. Its latency from the grant is the same
    for all banks and tiles. A channel that received at most one grant per cycle then also receives
-   at most one response per cycle. A credit reaches the tile two cycles after its entry leaves the
-   queue, and the credit loop takes five cycles from one issue to the next issue on that credit.
+   at most one response per cycle. A credit goes back through a register in the spine and the entry
+   register of the tile, and the credit loop takes about five cycles from one issue to the next
+   issue on that credit.
 
 Sequencer and clear
    After a core reset, and when CONTROL.CLEAR is written with 1, the sequencer raises `lane_stop`
    on all tiles. It then waits until all tiles are idle and all queues and bank registers are
    empty. Only then does it take the write ports of the banks and write zero to rows 0 to 127 of
-   all 32 banks together, which takes 128 cycles. It pulses `tile_clear`, which empties the windows
-   and zeroes the offsets, loads the working copies of HASH_SEED, PARTITION and
-   CONTROL.WINDOW_ENABLE, and reopens the lanes. Because idle means equal accepted and retired
+   all 32 banks together, which takes 128 cycles. It then pulses `tile_clear`, which empties the
+   windows and zeroes the offsets. Last, it loads the working copies of HASH_SEED, PARTITION and
+   CONTROL.WINDOW_ENABLE and reopens the lanes. Because idle means equal accepted and retired
    counts, the wait covers a batch taken in the cycle before `lane_ready` falls and a batch whose
    slot has freed while its output still waits on `out_ready`. A clear without traffic takes about
    135 cycles. The working copies are the only ones the datapath reads, and a write while traffic
@@ -241,9 +243,9 @@ Read data                       clk to reg_clk     Held stable while acked     0
 =============================== ================== =========================== =================
 
 Each bound is a maximum delay of one core period without clock latency, with hold false. It is
-shorter than the time that the receiving side waits before it uses the data, because a held word
-is sampled only after its strobe has passed two synchronizer stages. No other path crosses between the clocks.
-Synthesis mixes RVT, LVT and SLVT cells, with SLVT at most 35% of the cells.
+shorter than the time that the receiving side waits before it uses the data, because a held word is
+sampled only after its strobe has passed two synchronizer stages. No other path crosses between the
+clocks. Synthesis mixes RVT, LVT and SLVT cells, with SLVT at most 35% of the cells.
 
 Resets
 ------
@@ -276,8 +278,8 @@ about 2,075 flops and a top chain about 1,900. A full load at 10 ns takes about 
 scan flop has only an inverted output, the value inverts at each stage of a chain, and the shift
 simulation expects that. In shift mode the tester drives `clk` and `reg_clk` in phase at 10 ns, and
 the constraints time them as one group. A chain may then pass between flops of the two clocks, and
-hold on that step is repaired like any other shift path. No chain ends on the first stage of a synchronizer. `scan_en` opens all
-clock gates and is buffered as a tree.
+hold on that step is repaired like any other shift path. No chain ends on the first stage of a
+synchronizer. `scan_en` opens all clock gates and is buffered as a tree.
 
 Memories
 --------
@@ -326,7 +328,7 @@ test pins are on the north edge. `clk` and `rst_n` enter on the west edge at the
 spine.
 
 The spine holds the SRAMs as eight rows of four, turned R90 so that their pins face down, with
-every second row mirrored (MXR90). Each pair of rows faces a shared 20 um channel, and the pairs
+every second row mirrored (MXR90). Each pair of rows faces a common 20 um channel, and the pairs
 sit back to back 1.08 um apart, which makes 8 × 8.36 + 4 × 20 + 3 × 1.08 = 150.1 um. Each row is
 one bank group. Each channel holds the queues, arbiters and bank registers of its two groups and
 the hold buffers of their SRAM inputs. The four SRAMs of a row are spread evenly, about 9.8 um
@@ -429,28 +431,29 @@ tiles and those of the spine.
 Power grid
 ----------
 
-VDD and VSS bumps each lie on a 50 um pitch over the whole outline, with VSS offset from VDD by
-25 um in both axes, about 40 of each over the unit. They are the only feed points of the IR
-analysis of the top, each modelled as points over its pad.
+VDD bumps lie on a 50 um square grid over the whole outline, and VSS bumps on the same grid
+offset by 25 um in both axes, at the centres of the VDD squares. Each rail thus has one bump per
+2,500 um2, about 40 over the unit, and neighbouring bumps are 35.4 um apart. The bumps are the only
+feed points of the IR analysis of the top, each modelled as points over its pad.
 
-======= ============ ======================================== ========================================
-Layer   Direction    Straps                                   Serves
-======= ============ ======================================== ========================================
-M1, M2  horizontal   0.018 um rails on all rows               Cells
-M5      vertical     0.12 um, VDD and VSS pair every 5.4 um   Tile (its supply pins) and spine cells
-M5      vertical     0.096 um, one on each SRAM supply        SRAM rows
-                     stripe (0.384 um pitch)
-M6      horizontal   0.288 um, pair every 5.4 um              Tiles and spine
-M7      vertical     0.544 um, pair every 10.8 um             Tiles and spine
-M8      horizontal   1.6 um, pair every 6.4 um                Whole unit, half the layer
-M9      vertical     1.6 um, pair every 6.4 um                Whole unit, half the layer
-======= ============ ======================================== ========================================
+======= ============ ========================================== ======================================
+Layer   Direction    Straps                                     Serves
+======= ============ ========================================== ======================================
+M1, M2  horizontal   0.018 um rails on all rows                 Cells
+M5      vertical     0.12 um, VDD and VSS pair every 2.16 um    Tile (its supply pins) and spine cells
+M5      vertical     0.12 um on the SRAM supply stripes, a      SRAM rows
+                     VDD and VSS pair every 3.072 um
+M6      horizontal   0.288 um, pair every 4.32 um               Tiles and spine
+M7      vertical     0.544 um, pair every 10.8 um               Tiles and spine
+M8      horizontal   1.6 um, pair every 6.4 um                  Whole unit, half the layer
+M9      vertical     1.6 um, pair every 6.4 um                  Whole unit, half the layer
+======= ============ ========================================== ======================================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 one of 0.114 um, as the
 spacing rules need. The SRAMs are turned R90, which makes their M4 supply stripes run vertically,
-parallel to M5. The grid must therefore place an M5 strap on each stripe, and the M6 straps cross
-these. A strap at the M5 pitch of the tile would miss most of them. The grid is set at floorplan
-and is not thinned later.
+parallel to M5, at a 0.384 um pitch. A strap at the M5 pitch of the cell areas would miss most of
+them, so the SRAM rows get their own M5 straps, laid on the stripes themselves (one stripe pair in
+four), and the M6 straps cross these. The grid is set at floorplan and is not thinned later.
 
 The drop limit is 3% per rail at 1.25 times the power of the workload. Sign-off computes the drop
 at the power of the workload, and static drop scales with current. The share of each level at the
@@ -481,16 +484,15 @@ each layer at about 0.4 Ω/sq (sign-off's 0.01 kΩ/um at the 0.04 um minimum wid
 gives these layers no resistance). Each rail then spreads through about 1.6 Ω/sq, or 1.3 Ω/sq with
 M6 and M7. Spreading from a feed of about 5 um radius to the edge of its cell drops about 2.8 mV.
 The segments down to the cells (M7 between M8 straps, M6 between M7 straps, M5 between M6 straps,
-and the rails) add about 1.2 mV, and over an SRAM the strap on a supply stripe adds up to about
-0.8 mV in place of the rails. The drop in the spine is then about 4 mV, 0.6% of 0.7 V, against
-the 2.0% of the unit. Taken as a single point per bump, the spreading term grows to about 8.1 mV
-and the drop to about 1.3%, which still fits. Over the tiles the drop of the top is about 2.1 mV
-(0.3%).
+and the rails) add about 0.7 mV, and over an SRAM the strap on a supply stripe adds about 0.3 mV.
+The drop in the spine is then about 3.5 mV, 0.5% of 0.7 V, against the 2.0% of the unit. Taken as
+a single point per bump, the spreading term grows to about 8.1 mV and the drop to about 1.3%,
+which still fits. Over the tiles the drop of the top is about 2.1 mV (0.3%).
 
-Inside a tile, fed along its M5 pins, the rails drop about 0.15 mV and the via stacks from M2 to
-M5 about 0.35 mV, 0.07% in all against 0.4%. The drop along the M5 straps of the tile between the
-M6 straps of the top, about 0.2 mV, falls in neither analysis when the top takes the current of
-the tile at its pins, and the margin covers it.
+Inside a tile, fed along its M5 pins, the rails and the via stacks from M2 to M5 drop about
+0.15 mV, 0.02% against 0.4%. The drop along the M5 straps of the tile between the M6 straps of the
+top, about 0.05 mV, falls in neither analysis when the top takes the current of the tile at its
+pins, and the margin covers it.
 
 Estimates and the runs that replace them
 -----------------------------------------
@@ -506,7 +508,7 @@ Tile utilization                          66% at 172.8 by 43.2 um   Floorplan of
 Top flops and cell area                   15,200, 7,580 um2         Synthesis of `fcu`
 M7 demand over tile 3                     about 1,230 signals       Floorplan track count, global route
 Unit power                                about 196 mW              Sign-off power on the workload run
-Drop in the spine at workload power       0.6% (1.3% point-fed)     IR run on the placed unit
+Drop in the spine at workload power       0.5% (1.3% point-fed)     IR run on the placed unit
 Culled throughput                         63.9 IDs per cycle        `culled` run
 Latency without contention                16 cycles                 `latency` run
 ========================================= ========================= ====================================

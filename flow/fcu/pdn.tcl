@@ -32,7 +32,7 @@ add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name tile -cells fcu_tile -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid tile -layers {M5 M6}
 
-# Lay M5 straps on the SRAMs' M4 supply pins, which run upright once the macro is turned
+# Lay an M5 strap on every M4 supply pin of the SRAMs, which run upright once the macro is turned
 set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set pin_pitch 0.768
 foreach orient {R90 MXR90} {
@@ -57,7 +57,7 @@ foreach orient {R90 MXR90} {
   define_pdn_grid -macro -name $name -cells fakeregfile_128x64 -orient $orient -voltage_domains CORE \
     -halo 0.5 -starts_with POWER
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing [expr {$pin_pitch / 2 - 0.12}] \
-    -pitch [expr {4 * $pin_pitch}] -offset [expr {$vdd_offset - 0.06}]
+    -pitch $pin_pitch -offset [expr {$vdd_offset - 0.06}]
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
   puts [format "fcu: SRAM %s VDD pins at %.3f um from the left edge, every %.3f um" $orient $vdd_offset $pin_pitch]

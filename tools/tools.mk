@@ -1,0 +1,16 @@
+# Team tools as the Makefile calls them
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis takes its settings from the environment, see tools/synth.tcl
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# One layout stage is one session that reads a script and ends
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Tool versions go into every stage stamp, so a new release redoes the stages
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) -version 2>/dev/null | head -1)

@@ -3,7 +3,7 @@
 # The bump map, the voltage source files and the sign-off feed points are generated
 # by this script from the routed grid's database; edit this script, never its output.
 
-read_db $::env(RESULTS_DIR)/2_3_pdn.odb
+read_db $::env(RESULTS_DIR)/3_pdn.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_verilog $::env(NETLIST)
+read_verilog $results_dir/1_synth.v
 link_design fcu
 read_sdc $::env(SDC_FILE)
 
@@ -124,7 +124,7 @@ if {$placed != 32} { error "fcu: found $placed SRAMs, expected 32" }
 
 # Keep rows clear of the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 14
+  -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 2
 
 # Put each tile's lanes on the west edge and outputs on the east edge, level with it
 for {set t 0} {$t < 8} {incr t} {
@@ -171,4 +171,5 @@ foreach inst [$block getInsts] {
     [$inst getOrient] [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]
 }
 
-write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+write_db $results_dir/2_floorplan.odb
+write_def $results_dir/2_floorplan.def

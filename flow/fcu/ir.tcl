@@ -1,7 +1,7 @@
 # Static drop of the unit at the margin load
 
 source [file dirname [info script]]/setup.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $results_dir/5_place.odb
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -62,8 +62,8 @@ puts [format "fcu: analysed at %.2f times, %.1f mW" $margin [expr {$margin * $to
 
 # Solve each rail from its bumps
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -vsrc $::env(RESULTS_DIR)/bumps/$net.vsrc \
-    -voltage_file $::env(REPORTS_DIR)/ir_$net.csv -error_file $::env(REPORTS_DIR)/ir_$net.errors
+  analyze_power_grid -net $net -vsrc $results_dir/bumps/$net.vsrc \
+    -voltage_file $reports_dir/ir_$net.csv -error_file $reports_dir/ir_$net.errors
 }
 
 # Report the worst drop of each rail over the unit and over the spine
@@ -75,13 +75,13 @@ foreach name $srams {
   set spine_high [expr {max($spine_high, double([$bbox yMax]) / $dbu)}]
 }
 set supply $::env(SUPPLY_VOLTAGE)
-set summary [open $::env(REPORTS_DIR)/ir_summary.txt w]
+set summary [open $reports_dir/ir_summary.txt w]
 foreach net {VDD VSS} {
   set reference [expr {$net eq "VDD" ? $supply : 0.0}]
   set worst 0.0
   set worst_spine 0.0
   set where {}
-  set file [open $::env(REPORTS_DIR)/ir_$net.csv]
+  set file [open $reports_dir/ir_$net.csv]
   gets $file
   while {[gets $file line] >= 0} {
     lassign [split $line ,] name terminal layer x y volts

@@ -1,7 +1,7 @@
 # Unit power grid
 
 source [file dirname [info script]]/setup.tcl
-read_db $::env(RESULTS_DIR)/2_2_scan.odb
+read_db $results_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -65,4 +65,5 @@ foreach orient {R90 MXR90} {
 
 pdngen
 
-write_db $::env(RESULTS_DIR)/2_3_pdn.odb
+write_db $results_dir/3_pdn.odb
+write_def $results_dir/3_pdn.def

@@ -1,7 +1,7 @@
 # Unit placement
 
 source [file dirname [info script]]/setup.tcl
-read_db $::env(RESULTS_DIR)/2_3_pdn.odb
+read_db $results_dir/4_scan.odb
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -51,6 +51,10 @@ for {set c 0} {$c < $chains} {incr c} {
   foreach inst $ordered {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_chain_${port}_[$inst getName]]
+      [$inst findITerm QN] connect $previous
+    }
   }
 
   # Take the chain end off its tie cell and drive the port through a buffer
@@ -74,6 +78,7 @@ foreach inst [$block getInsts] {
   }
   if {!$used} { odb::dbInst_destroy $inst }
 }
+global_connect
 
 # Buffer every port at the unit's edge
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
@@ -87,13 +92,54 @@ check_placement -verbose
 
 # Report timing at the slow corner
 estimate_parasitics -placement
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
-  -digits 1 > $::env(REPORTS_DIR)/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/3_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/3_place_electrical.rpt
+set report $reports_dir/5_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [format "fcu: placed at %s, WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-write_db $::env(RESULTS_DIR)/3_place.odb
+# Report the fill of each spine channel, between the facing rows of a pair
+set pair_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} { continue }
+  regexp {u_group_([0-9]+)} [$inst getName] -> group
+  set bbox [$inst getBBox]
+  set pair [expr {$group / 2}]
+  if {$group % 2 == 0} {
+    dict set pair_rows $pair top [$bbox yMin]
+  } else {
+    dict set pair_rows $pair bottom [$bbox yMax]
+  }
+}
+set utilization [open $reports_dir/5_place_channels.txt w]
+dict for {pair rows} $pair_rows {
+  set low [dict get $rows bottom]
+  set high [dict get $rows top]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $low && [$box yMax] <= $high} {
+      set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    set y [lindex [$inst getLocation] 1]
+    if {$y >= $low && $y < $high} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set line [format "fcu: spine channel %d (groups %d and %d), %.2f um high, cells %.1f of %.1f um2, %.1f%%" \
+    $pair [expr {2 * $pair}] [expr {2 * $pair + 1}] [expr {double($high - $low) / $dbu}] $cell_area $row_area \
+    [expr {100.0 * $cell_area / $row_area}]]
+  puts $line
+  puts $utilization $line
+}
+close $utilization
+
+write_db $results_dir/5_place.odb
+write_def $results_dir/5_place.def

@@ -1,7 +1,7 @@
 # Scan flops for the unit's own registers
 
 source [file dirname [info script]]/setup.tcl
-read_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+read_db $results_dir/3_pdn.odb
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
+global_connect
 
 # Stop on any flop that has no scan twin
 set plain 0
@@ -38,4 +39,5 @@ foreach inst [$block getInsts] {
 puts "fcu: $swapped flops swapped to scan flops"
 if {$plain > 0} { error "fcu: $plain registers left without scan" }
 
-write_db $::env(RESULTS_DIR)/2_2_scan.odb
+write_db $results_dir/4_scan.odb
+write_def $results_dir/4_scan.def

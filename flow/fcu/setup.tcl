@@ -2,11 +2,14 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
 set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set_thread_count 4
+set_thread_count $::env(THREADS)
+file mkdir $reports_dir
 
 # Read technology, cells, SRAM and tile abstract
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -27,8 +30,8 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $::env(TILE_LIB)
 
-# Keep repair off weak, scan and gate cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Keep repair off weak, scan, gate and unpaired flop cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
 # Use the platform's wire values for estimates
 source $platform_dir/setRC.tcl

@@ -1,6 +1,6 @@
 # M7 tracks left over the inner tiles
 
-read_db $::env(RESULTS_DIR)/2_3_pdn.odb
+read_db $::env(RESULTS_DIR)/3_pdn.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

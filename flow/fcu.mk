@@ -1,0 +1,60 @@
+# Unit layout
+
+FCU_SETUP := flow/fcu/setup.tcl
+FCU_SHIFT_SDC := constraints/fcu.shift.sdc
+FCU_TT_VOLTAGE := 0.70
+
+.PHONY: fcu fcu-floorplan fcu-place fcu-bumps fcu-ir fcu-tracks fcu-image clean-fcu
+fcu: fcu-place fcu-bumps fcu-ir fcu-tracks
+fcu-floorplan: $(U)/2_floorplan.odb
+fcu-place: $(U)/5_place.odb
+fcu-bumps: $(U)/bumps/fcu_bumps.csv
+fcu-ir: $(U)/reports/ir_summary.txt
+fcu-tracks: $(U)/reports/m7_tracks.txt
+fcu-image: doc/images/fcu_placed.png
+
+# Layout stages: each reads the database of the stage before and writes its own
+FCU_PNR_ENV = RESULTS_DIR=$(U) REPORTS_DIR=$(U)/reports SDC_FILE=$(FCU_SDC) SHIFT_SDC_FILE=$(FCU_SHIFT_SDC) \
+  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS)
+define fcu_stage
+$(U)/$(1).sig: $(2) FORCE
+	$$(call stamp,$(2) $(FCU_SETUP) flow/fcu/$(3).tcl $(FCU_SDC),$(FCU_PNR_ENV) $(THREADS))
+$(U)/$(1).odb: $(U)/$(1).sig
+	@mkdir -p $(U)/logs $(U)/reports
+	@echo "fcu: $(1)"
+	$(FCU_PNR_ENV) $$(PNR_RUN) -log $(U)/logs/$(1).log flow/fcu/$(3).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(U)/logs/$(1).log; exit 1; }
+	@grep "^fcu:" $(U)/logs/$(1).log || true
+endef
+$(eval $(call fcu_stage,2_floorplan,$(FCU_NETLIST) $(TILE_LEF) $(TILE_LIB_SS),floorplan))
+$(eval $(call fcu_stage,3_pdn,$(U)/2_floorplan.odb,pdn))
+$(eval $(call fcu_stage,4_scan,$(U)/3_pdn.odb,scan))
+$(eval $(call fcu_stage,5_place,$(U)/4_scan.odb,place))
+
+# Reports that read a stage's database and write no database of their own
+# $(1) output, $(2) inputs, $(3) script, $(4) settings
+define fcu_report
+$(1:%=%.sig): $(2) FORCE
+	$$(call stamp,$(2) $(FCU_SETUP) flow/fcu/$(3).tcl,$(FCU_PNR_ENV) $(4))
+$(1): $(1:%=%.sig)
+	@mkdir -p $(U)/logs $(U)/reports
+	@echo "fcu: $(3)"
+	$(FCU_PNR_ENV) $(4) $$(PNR_RUN) -log $(U)/logs/$(3).log flow/fcu/$(3).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(U)/logs/$(3).log; exit 1; }
+	@grep "^fcu:" $(U)/logs/$(3).log || true
+endef
+$(eval $(call fcu_report,$(U)/bumps/fcu_bumps.csv,$(U)/3_pdn.odb,bump_map,SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE)))
+$(eval $(call fcu_report,$(U)/reports/m7_tracks.txt,$(U)/3_pdn.odb,tracks,))
+$(eval $(call fcu_report,$(U)/reports/ir_summary.txt,$(U)/5_place.odb $(U)/bumps/fcu_bumps.csv $(TILE_LIB_TT),ir,\
+  CORNER=TT TILE_LIB=$(TILE_LIB_TT) SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE) TILE_POWER_MW=$(TILE_POWER_MW)))
+
+# Placed picture for the documents, from the DEF, since the viewer reads no database of the router
+doc/images/fcu_placed.png: $(U)/5_place.odb flow/fcu/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(U)/5_place.def IMAGE_FILE=$@ TILE_LEF=$(TILE_LEF) \
+	  $(OPENROAD) -no_splash -exit flow/fcu/image.tcl > $(U)/logs/image.log 2>&1 \
+	  || { tail -20 $(U)/logs/image.log; exit 1; }
+
+clean-fcu:
+	rm -rf $(U)/2_* $(U)/3_* $(U)/4_* $(U)/5_* $(U)/bumps $(U)/reports/5_* $(U)/reports/ir_* \
+	  $(U)/reports/m7_tracks.txt $(U)/logs/[2-5]_*.log

@@ -1,0 +1,172 @@
+# Cero-FCU build
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+THREADS ?= 4
+OPENROAD ?= openroad
+
+export PLATFORM_DIR THREADS
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all tile tile-synth tile-place tile-abstract tile-image fcu-synth clean-tile clean-fcu-synth FORCE
+FORCE:
+
+# Kit views
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS := $(call corner_libs,SS)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Cells that synthesis leaves alone: weak and delay cells, scan flops (placed by the scan step),
+# and flops without a scan twin
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# Sources, package first
+RTL_PACKAGE := rtl/fcu_pkg.sv
+RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+TILE_RTL ?= $(RTL_PACKAGE) rtl/fcu_clock_gate.sv $(sort $(wildcard rtl/fcu_tile*.sv))
+FCU_RTL ?= $(RTL)
+
+# Stage stamps
+# A stamp holds the hash of a stage's input files, settings and tool versions. Its date moves only
+# when that hash changes, so make redoes a stage on a change of content, never of dates alone.
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(strip $(2))' '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+all: tile fcu-synth
+
+# ---------------------------------------------------------------------------------------------
+# Tile
+
+T := $(BUILD)/fcu_tile
+TILE_SDC := constraints/fcu_tile.func.sdc
+TILE_SHIFT_SDC := constraints/fcu_tile.shift.sdc
+TILE_SETUP := flow/fcu_tile/setup.tcl
+
+tile: tile-place tile-abstract
+tile-synth: $(T)/1_synth.v
+tile-place: $(T)/5_place.odb $(T)/reports/5_place_timing.rpt
+tile-abstract: $(T)/abstract/fcu_tile.lef $(T)/abstract/fcu_tile_SS.lib $(T)/abstract/fcu_tile_TT.lib \
+  $(T)/abstract/fcu_tile_FF.lib
+
+# Synthesis
+TILE_SYNTH_ENV = SYNTH_TOP=fcu_tile SYNTH_NETLIST=$(T)/1_synth.v SYNTH_REPORTS=$(T)/reports/synth \
+  SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_THREADS=$(THREADS)
+$(T)/1_synth.sig: FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT),$(TILE_SYNTH_ENV))
+$(T)/1_synth.v: $(T)/1_synth.sig
+	@mkdir -p $(T)/logs
+	@echo "tile: synthesis"
+	@$(TILE_SYNTH_ENV) $(SYNTH_RUN) > $(T)/logs/1_synth.log 2>&1 || { tail -20 $(T)/logs/1_synth.log; exit 1; }
+	@grep "^synth:\|FLOW-040" $(T)/logs/1_synth.log
+
+# Layout stages: each reads the database of the stage before and writes its own
+TILE_PNR_ENV = RESULTS_DIR=$(T) REPORTS_DIR=$(T)/reports SDC_FILE=$(TILE_SDC) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC)
+define tile_stage
+$(T)/$(1).sig: $(2) FORCE
+	$$(call stamp,$(2) $(TILE_SETUP) flow/fcu_tile/$(3).tcl $(TILE_SDC) $(4),$(TILE_PNR_ENV) $(THREADS))
+$(T)/$(1).odb: $(T)/$(1).sig
+	@mkdir -p $(T)/logs $(T)/reports
+	@echo "tile: $(1)"
+	@$(TILE_PNR_ENV) $$(PNR_RUN) -log $(T)/logs/$(1).log flow/fcu_tile/$(3).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(T)/logs/$(1).log; exit 1; }
+	@grep "^fcu_tile:" $(T)/logs/$(1).log || true
+endef
+$(eval $(call tile_stage,2_floorplan,$(T)/1_synth.v,floorplan,flow/fcu_tile/pins.tcl))
+$(eval $(call tile_stage,3_pdn,$(T)/2_floorplan.odb,pdn,))
+$(eval $(call tile_stage,4_scan,$(T)/3_pdn.odb,scan,))
+$(eval $(call tile_stage,5_1_global,$(T)/4_scan.odb,global_place,flow/fcu_tile/pins.tcl))
+$(eval $(call tile_stage,5_2_stitch,$(T)/5_1_global.odb,stitch,))
+$(eval $(call tile_stage,5_place,$(T)/5_2_stitch.odb,detail_place,))
+
+# Placed timing at the slow corner
+$(T)/reports/5_place_timing.sig: $(T)/5_place.odb FORCE
+	$(call stamp,$(T)/5_place.odb $(TILE_SETUP) flow/fcu_tile/report.tcl $(TILE_SDC),$(TILE_PNR_ENV))
+$(T)/reports/5_place_timing.rpt: $(T)/reports/5_place_timing.sig
+	@echo "tile: placed timing"
+	@$(TILE_PNR_ENV) $(PNR_RUN) -log $(T)/logs/5_place_timing.log flow/fcu_tile/report.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(T)/logs/5_place_timing.log; exit 1; }
+	@grep "^fcu_tile:" $(T)/logs/5_place_timing.log || true
+
+# Abstract for the unit: LEF, and a timing view written for each corner in a session of its own
+TILE_ABSTRACT_SOURCE := $(T)/5_place.odb
+$(T)/abstract/fcu_tile.sig: $(TILE_ABSTRACT_SOURCE) FORCE
+	$(call stamp,$(TILE_ABSTRACT_SOURCE) $(TILE_SETUP) flow/fcu_tile/abstract_lef.tcl,$(TILE_PNR_ENV))
+$(T)/abstract/fcu_tile.lef: $(T)/abstract/fcu_tile.sig
+	@mkdir -p $(@D)
+	@echo "tile: abstract LEF"
+	@$(TILE_PNR_ENV) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) $(PNR_RUN) -log $(T)/logs/abstract_lef.log \
+	  flow/fcu_tile/abstract_lef.tcl > /dev/null 2>&1 || { tail -30 $(T)/logs/abstract_lef.log; exit 1; }
+$(T)/abstract/fcu_tile_%.sig: $(TILE_ABSTRACT_SOURCE) FORCE
+	$(call stamp,$(TILE_ABSTRACT_SOURCE) $(TILE_SETUP) flow/fcu_tile/abstract_lib.tcl $(TILE_SDC),$(TILE_PNR_ENV) $*)
+$(T)/abstract/fcu_tile_%.lib: $(T)/abstract/fcu_tile_%.sig
+	@mkdir -p $(@D)
+	@echo "tile: timing view $*"
+	@$(TILE_PNR_ENV) CORNER=$* ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) $(PNR_RUN) \
+	  -log $(T)/logs/abstract_lib_$*.log flow/fcu_tile/abstract_lib.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(T)/logs/abstract_lib_$*.log; exit 1; }
+.PRECIOUS: $(T)/abstract/fcu_tile_%.sig
+
+# Views that the unit's flow reads
+TILE_LEF := $(T)/abstract/fcu_tile.lef
+TILE_LIB_SS := $(T)/abstract/fcu_tile_SS.lib
+TILE_LIB_TT := $(T)/abstract/fcu_tile_TT.lib
+TILE_LIB_FF := $(T)/abstract/fcu_tile_FF.lib
+
+# Placed picture for the documents, from the DEF, since the viewer reads no database of the router
+tile-image: doc/images/fcu_tile_placed.png
+$(T)/image.sig: $(T)/5_place.odb FORCE
+	$(call stamp,$(T)/5_place.def flow/fcu_tile/image.tcl,$(OPENROAD))
+doc/images/fcu_tile_placed.png: $(T)/image.sig
+	@mkdir -p $(@D) $(T)/logs
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(T)/5_place.def IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_splash -exit flow/fcu_tile/image.tcl > $(T)/logs/image.log 2>&1 \
+	  || { tail -20 $(T)/logs/image.log; exit 1; }
+
+clean-tile:
+	rm -rf $(T)
+
+# ---------------------------------------------------------------------------------------------
+# Unit synthesis, with the tile as a black box
+
+U := $(BUILD)/fcu
+FCU_SDC := constraints/fcu.func.sdc
+FCU_NETLIST := $(U)/1_synth.v
+
+fcu-synth: $(FCU_NETLIST)
+
+FCU_SYNTH_ENV = SYNTH_TOP=fcu SYNTH_NETLIST=$(FCU_NETLIST) SYNTH_REPORTS=$(U)/reports/synth \
+  SYNTH_LIBS="$(LIBS_SS) $(SRAM_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$(FCU_RTL)" SYNTH_BLACKBOXES=fcu_tile \
+  SYNTH_SDC=$(FCU_SDC) SYNTH_THREADS=$(THREADS)
+$(U)/1_synth.sig: FORCE
+	$(call stamp,$(FCU_RTL) $(FCU_SDC) $(SYNTH_SCRIPT),$(FCU_SYNTH_ENV))
+$(FCU_NETLIST): $(U)/1_synth.sig
+	@mkdir -p $(U)/logs
+	@echo "fcu: synthesis"
+	@$(FCU_SYNTH_ENV) $(SYNTH_RUN) > $(U)/logs/1_synth.log 2>&1 || { tail -20 $(U)/logs/1_synth.log; exit 1; }
+	@grep "^synth:\|FLOW-040" $(U)/logs/1_synth.log
+
+clean-fcu-synth:
+	rm -rf $(U)/1_synth.v $(U)/1_synth.sig $(U)/reports/synth
+
+# ---------------------------------------------------------------------------------------------
+# Unit layout and protocol models
+
+-include flow/fcu.mk
+-include protocol/model.mk

@@ -1,0 +1,290 @@
+// Cero-FCU tile
+
+module fcu_tile
+  import fcu_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 32
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic [LANES-1:0]                    lane_valid,
+  input  logic [LANES*ID_WIDTH-1:0]           lane_id,
+  output logic                                lane_ready,
+
+  output logic [LANES-1:0]                    out_valid,
+  output logic [LANES*ID_WIDTH-1:0]           out_id,
+  output logic [ID_WIDTH-1:0]                 out_offset,
+  input  logic                                out_ready,
+
+  output logic [GROUPS-1:0]                   req_valid,
+  output logic [GROUPS*2-1:0]                 req_bank,
+  output logic [GROUPS*ROW_WIDTH-1:0]         req_row,
+  output logic [GROUPS*BIT_WIDTH-1:0]         req_bit,
+  output logic [GROUPS*TAG_WIDTH-1:0]         req_tag,
+  input  logic [BANKS-1:0]                    credit_return,
+  input  logic [GROUPS-1:0]                   rsp_valid,
+  input  logic [GROUPS*TAG_WIDTH-1:0]         rsp_tag,
+  input  logic [GROUPS-1:0]                   rsp_new,
+
+  input  logic                                cfg_window_enable,
+  input  logic [PARTITION_WIDTH-1:0]          cfg_partition,
+  input  logic [SEED_WIDTH-1:0]               cfg_hash_seed,
+  input  logic                                lane_stop,
+  input  logic                                tile_clear,
+  output logic                                tile_idle,
+  output logic [COUNT_WIDTH-1:0]              count_accepted,
+  output logic [COUNT_WIDTH-1:0]              count_foreign,
+  output logic [COUNT_WIDTH-1:0]              count_batch_dup,
+  output logic [COUNT_WIDTH-1:0]              count_window_dup,
+  output logic [COUNT_WIDTH-1:0]              count_hit,
+  output logic [COUNT_WIDTH-1:0]              count_new,
+  output logic                                count_stall,
+
+  input  logic                                scan_en,
+  input  logic                                test_mode,
+  input  logic [3:0]                          scan_in,
+  output logic [3:0]                          scan_out
+);
+
+  // Window storage rounds the depth up to whole columns of eight
+  localparam int WINDOW_ENTRIES = ((WINDOW_DEPTH + LANES - 1) / LANES) * LANES;
+
+  logic                                         reset;
+  logic                                         ready;
+  logic                                         accept;
+  logic [5:0]                                   held;
+  logic [5:0]                                   held_next;
+  logic                                         lane_clk;
+  logic [LANES-1:0]                             batch_valid;
+  logic [LANES-1:0][ID_WIDTH-1:0]               batch_id;
+
+  logic [WINDOW_ENTRIES-1:0][LOCAL_WIDTH-1:0]   entry_local;
+  logic [WINDOW_ENTRIES-1:0]                    entry_live;
+  logic [WINDOW_ENTRIES-1:0][4:0]               entry_slack;
+  logic [5:0]                                   window_pointer;
+
+  logic                                         stage_valid;
+  logic [LANES-1:0]                             stage_survivor;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]            stage_local;
+  logic [3:0]                                   stage_count;
+  logic [LANES-1:0][2:0]                        stage_rank;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]            stage_data;
+
+  logic [SLOT_WIDTH:0]                          write_pointer;
+  logic [SLOT_WIDTH:0]                          write_pointer_next;
+
+  logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0] slot_data;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_survivor;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_issued;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_answered;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_new;
+  logic [SLOTS-1:0][LANES-1:0]                  issue_set;
+  logic [SLOTS-1:0][LANES-1:0]                  answer_set;
+  logic [SLOTS-1:0][LANES-1:0]                  answer_new;
+
+  logic [GROUPS-1:0][1:0]                       request_bank;
+  logic [GROUPS-1:0][ROW_WIDTH-1:0]             request_row;
+  logic [GROUPS-1:0][BIT_WIDTH-1:0]             request_bit;
+  logic [GROUPS-1:0][TAG_WIDTH-1:0]             request_tag;
+
+  logic                                         retire;
+  logic [SLOT_WIDTH:0]                          retire_pointer;
+  logic [LANES-1:0]                             output_valid;
+  logic [LANES-1:0][ID_WIDTH-1:0]               output_id;
+
+  // Register the reset at the tile entry
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // Open the lanes only while every batch in flight is sure of a slot
+  // Batches count from acceptance, so the stages ahead of the slot write never stall.
+  assign lane_ready = ready && !reset;
+  assign accept = lane_ready && (lane_valid != '0);
+  assign held_next = held + 6'(accept) - 6'(retire);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+      held <= 6'd0;
+    end else begin
+      ready <= !lane_stop && (held_next < 6'(SLOTS));
+      held <= held_next;
+    end
+  end
+
+  assign count_stall = (lane_valid != '0) && !lane_ready;
+
+  // Capture the batch
+  fcu_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (ready | reset),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    batch_id <= lane_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      batch_valid <= '0;
+    end else begin
+      batch_valid <= lane_ready ? lane_valid : '0;
+    end
+  end
+
+  // Filter against the batch and the window
+  fcu_tile_window #(
+    .DEPTH   (WINDOW_DEPTH),
+    .ENTRIES (WINDOW_ENTRIES)
+  ) u_window (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .clear         (tile_clear),
+    .push_survivor (stage_survivor),
+    .push_local    (stage_local),
+    .push_count    (stage_count),
+    .push_rank     (stage_rank),
+    .entry_local   (entry_local),
+    .entry_live    (entry_live),
+    .entry_slack   (entry_slack),
+    .write_pointer (window_pointer)
+  );
+
+  fcu_tile_filter #(
+    .DEPTH   (WINDOW_DEPTH),
+    .ENTRIES (WINDOW_ENTRIES)
+  ) u_filter (
+    .clk               (clk),
+    .reset             (reset),
+    .lane_valid        (batch_valid),
+    .lane_id           (batch_id),
+    .cfg_window_enable (cfg_window_enable),
+    .cfg_partition     (cfg_partition),
+    .entry_local       (entry_local),
+    .entry_live        (entry_live),
+    .entry_slack       (entry_slack),
+    .window_column     (window_pointer[2:0]),
+    .stage_valid       (stage_valid),
+    .stage_survivor    (stage_survivor),
+    .stage_local       (stage_local),
+    .stage_count       (stage_count),
+    .stage_rank        (stage_rank),
+    .count_accepted    (count_accepted),
+    .count_foreign     (count_foreign),
+    .count_batch_dup   (count_batch_dup),
+    .count_window_dup  (count_window_dup)
+  );
+
+  // Hash survivors to their banks and write the slot
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      stage_data[k] = {stage_local[k][LOCAL_WIDTH-1:5], bank_of(stage_local[k], cfg_hash_seed)};
+    end
+  end
+
+  assign write_pointer_next = write_pointer + (SLOT_WIDTH + 1)'(stage_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer_next;
+    end
+  end
+
+  fcu_tile_slots u_slots (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .write_valid    (stage_valid),
+    .write_slot     (write_pointer[SLOT_WIDTH-1:0]),
+    .write_survivor (stage_survivor),
+    .write_data     (stage_data),
+    .issue_set      (issue_set),
+    .answer_set     (answer_set),
+    .answer_new     (answer_new),
+    .retire         (retire),
+    .retire_slot    (retire_pointer[SLOT_WIDTH-1:0]),
+    .slot_data      (slot_data),
+    .slot_survivor  (slot_survivor),
+    .slot_issued    (slot_issued),
+    .slot_answered  (slot_answered),
+    .slot_new       (slot_new)
+  );
+
+  // Issue requests and take responses
+  fcu_tile_issue u_issue (
+    .clk           (clk),
+    .reset         (reset),
+    .slot_data     (slot_data),
+    .slot_survivor (slot_survivor),
+    .slot_issued   (slot_issued),
+    .write_pointer (write_pointer),
+    .credit_return (credit_return),
+    .issue_set     (issue_set),
+    .req_valid     (req_valid),
+    .req_bank      (request_bank),
+    .req_row       (request_row),
+    .req_bit       (request_bit),
+    .req_tag       (request_tag)
+  );
+
+  assign req_bank = request_bank;
+  assign req_row = request_row;
+  assign req_bit = request_bit;
+  assign req_tag = request_tag;
+
+  fcu_tile_response u_response (
+    .clk        (clk),
+    .reset      (reset),
+    .rsp_valid  (rsp_valid),
+    .rsp_tag    (rsp_tag),
+    .rsp_new    (rsp_new),
+    .answer_set (answer_set),
+    .answer_new (answer_new),
+    .count_hit  (count_hit),
+    .count_new  (count_new)
+  );
+
+  // Compact and emit in acceptance order
+  fcu_tile_output u_output (
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .clear              (tile_clear),
+    .cfg_partition      (cfg_partition),
+    .cfg_hash_seed      (cfg_hash_seed),
+    .slot_data          (slot_data),
+    .slot_survivor      (slot_survivor),
+    .slot_answered      (slot_answered),
+    .slot_new           (slot_new),
+    .answer_set         (answer_set),
+    .answer_new         (answer_new),
+    .write_valid        (stage_valid),
+    .write_slot         (write_pointer[SLOT_WIDTH-1:0]),
+    .write_survivor     (stage_survivor),
+    .write_data         (stage_data),
+    .write_pointer_next (write_pointer_next),
+    .out_ready          (out_ready),
+    .retire             (retire),
+    .retire_pointer     (retire_pointer),
+    .output_valid       (output_valid),
+    .out_id             (output_id),
+    .out_offset         (out_offset)
+  );
+
+  // Hide the output while the tile samples reset
+  assign out_valid = reset ? '0 : output_valid;
+  assign out_id = output_id;
+
+  assign tile_idle = (held == 6'd0) && (output_valid == '0);
+
+  // Chains are stitched in the layout flow
+  assign scan_out = 4'b0000;
+
+endmodule

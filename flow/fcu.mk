@@ -45,8 +45,10 @@ $(1): $(1:%=%.sig)
 endef
 $(eval $(call fcu_report,$(U)/bumps/fcu_bumps.csv,$(U)/3_pdn.odb,bump_map,SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE)))
 $(eval $(call fcu_report,$(U)/reports/m7_tracks.txt,$(U)/3_pdn.odb,tracks,))
-$(eval $(call fcu_report,$(U)/reports/ir_summary.txt,$(U)/5_place.odb $(U)/bumps/fcu_bumps.csv $(TILE_LIB_TT),ir,\
-  CORNER=TT TILE_LIB=$(TILE_LIB_TT) SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE) TILE_POWER_MW=$(TILE_POWER_MW)))
+$(eval $(call fcu_report,$(U)/reports/tile_power_mw.txt,$(T)/5_place.odb $(TILE_SDC),tile_power,\
+  TILE_PLACED=$(T)/5_place.odb TILE_SDC_FILE=$(TILE_SDC)))
+$(eval $(call fcu_report,$(U)/reports/ir_summary.txt,$(U)/5_place.odb $(U)/bumps/fcu_bumps.csv $(TILE_LIB_TT) \
+  $(U)/reports/tile_power_mw.txt,ir,CORNER=TT TILE_LIB=$(TILE_LIB_TT) SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE)))
 
 # Placed picture for the documents, from the DEF, since the viewer reads no database of the router
 doc/images/fcu_placed.png: $(U)/5_place.odb flow/fcu/image.tcl

@@ -20,7 +20,6 @@ set margin 1.25
 set sram_mw 2.0
 set scene [sta::cmd_scene]
 set cell_mw 0.0
-set cell_area 0.0
 set srams {}
 set tiles {}
 foreach inst [$block getInsts] {
@@ -34,7 +33,6 @@ foreach inst [$block getInsts] {
     if {$power > 0.0} {
       set_pdnsim_inst_power -inst [$inst getName] -power [expr {$margin * $power}]
       set cell_mw [expr {$cell_mw + 1e3 * $power}]
-      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
   }
 }
@@ -42,22 +40,16 @@ foreach name $srams {
   set_pdnsim_inst_power -inst $name -power [expr {$margin * $sram_mw * 1e-3}]
 }
 
-# Take the tile's power from its own run, or else at the top's power per cell area
-if {[info exists ::env(TILE_POWER_MW)] && $::env(TILE_POWER_MW) ne ""} {
-  set tile_mw $::env(TILE_POWER_MW)
-  set tile_source "tile run"
-} else {
-  set tile_master [[ord::get_db] findMaster fcu_tile]
-  set tile_cells [expr {0.66 * [$tile_master getWidth] * [$tile_master getHeight] / $dbu / $dbu}]
-  set tile_mw [expr {$cell_mw / $cell_area * $tile_cells}]
-  set tile_source "estimate at the top's [format %.2f [expr {1e3 * $cell_mw / $cell_area}]] uW/um2 over 66% of the tile"
-}
+# Take each tile's power from its own placed run at the same activity
+set file [open $reports_dir/tile_power_mw.txt]
+set tile_mw [string trim [read $file]]
+close $file
 foreach name $tiles {
   set_pdnsim_inst_power -inst $name -power [expr {$margin * $tile_mw * 1e-3}]
 }
 set total_mw [expr {$cell_mw + [llength $srams] * $sram_mw + [llength $tiles] * $tile_mw}]
-puts [format "fcu: power %.1f mW: cells %.1f, SRAMs %d x %.1f, tiles %d x %.1f (%s)" \
-  $total_mw $cell_mw [llength $srams] $sram_mw [llength $tiles] $tile_mw $tile_source]
+puts [format "fcu: power %.1f mW: cells %.1f, SRAMs %d x %.1f, tiles %d x %.1f" \
+  $total_mw $cell_mw [llength $srams] $sram_mw [llength $tiles] $tile_mw]
 puts [format "fcu: analysed at %.2f times, %.1f mW" $margin [expr {$margin * $total_mw}]]
 
 # Solve each rail from its bumps

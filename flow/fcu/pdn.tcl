@@ -65,5 +65,9 @@ foreach orient {R90 MXR90} {
 
 pdngen
 
+# Stop on any supply shape that the grid leaves apart
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 write_db $results_dir/3_pdn.odb
 write_def $results_dir/3_pdn.def

@@ -1,0 +1,15 @@
+# Tile global placement
+
+source [file dirname [info script]]/setup.tcl
+read_db $results_dir/4_scan.odb
+read_sdc $::env(SDC_FILE)
+
+# Route the tile on M2 to M5
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# Place for timing and routability around the fixed pins
+# A target density a little above the 66% fill leaves room for repair buffers between cells.
+global_placement -timing_driven -routability_driven -skip_io -density 0.72
+
+write_db $results_dir/5_1_global.odb
+write_def $results_dir/5_1_global.def

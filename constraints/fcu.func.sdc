@@ -65,10 +65,13 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register port crossing
-# The request and acknowledge pass synchronizers, and address, data and read data are held while
-# they do. Bound each direction to one core period so that the held words settle before the
-# synchronized strobe samples them. The hold check is dropped, because the clocks have no phase.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The request, command and write data go from the pins straight into the core's synchronizer
+# and capture registers, and the host holds them while the request is up. Bound them to their
+# 2.5 ns pin budget plus one core period, so that the held words settle before the synchronized
+# request samples them. The hold check is dropped, because the clocks have no phase.
+set_max_delay 3240.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The acknowledge and the read data come back from core registers that hold while the
+# acknowledge passes its synchronizer. Bound them to one core period for the same reason.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -57,8 +57,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register port crossing
 # The tester runs the two shift clocks apart, and no chain holds registers of both, so the
-# functional crossing keeps its bound and drops its hold check as in functional mode.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# functional crossing keeps its bound and drops its hold check as in functional mode. The
+# bound into the core counts the pins' 4 ns budget, as the inputs reach the core from the pins.
+set_max_delay 14000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -83,10 +83,21 @@ global_connect
 # Buffer every port at the unit's edge
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
-# Place again with timing, then repair slew and load
+# Place again with timing on the top's layers
+set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.65 -skip_initial_place
 estimate_parasitics -placement
+
+# Buffer scan_en and every net over its slew or load limit
+# Case analysis would hide the shift enable's load from repair, so it is lifted while repair
+# builds the enable's buffer tree, and set again for timing.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup at the slow corner, then legalize
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -26,6 +26,21 @@ foreach net [$block getNets] {
   }
 }
 
+# Count the nets on the spine-facing pins of the tiles beyond each inner tile
+proc crossing_nets {tiles} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach t $tiles {
+    foreach iterm [[$block findInst u_tile_$t] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      if {[regexp {^(lane_|out_)} [[$iterm getMTerm] getName]]} { continue }
+      dict set nets [$net getName] 1
+    }
+  }
+  return [dict size $nets]
+}
+
 # Count the tracks over each tile that no shape comes within spacing of, across the tile's height
 set grid [$block findTrackGrid $layer]
 lassign [$grid getGridPatternX 0] origin count step
@@ -50,8 +65,14 @@ foreach t {1 2 3 4 5 6} {
     }
     if {!$blocked} { incr free }
   }
-  set line [format "fcu: u_tile_%d M7 tracks %d, free %d (%.1f%% taken by the grid)" $t $total $free \
-    [expr {100.0 * ($total - $free) / $total}]]
+  if {$t < 4} {
+    set outer [lrange {0 1 2} 0 [expr {$t - 1}]]
+  } else {
+    set outer [lrange {7 6 5} 0 [expr {6 - $t}]]
+  }
+  set demand [crossing_nets $outer]
+  set line [format "fcu: u_tile_%d M7 tracks %d, free %d (%.1f%% taken by the grid), %d nets of tiles %s cross it" \
+    $t $total $free [expr {100.0 * ($total - $free) / $total}] $demand [join $outer ,]]
   puts $line
   puts $report $line
 }

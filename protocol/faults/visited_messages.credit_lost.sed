@@ -1,0 +1,2 @@
+# expect: credits are conserved
+s/tiles\[t\]\.credits\[b\] := tiles\[t\]\.credits\[b\] + 1;//

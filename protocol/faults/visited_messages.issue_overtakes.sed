@@ -1,0 +1,2 @@
+# expect: bank tests a request ahead of an older one
+/^    & !OlderWaiting/d

@@ -1,0 +1,2 @@
+# expect: two responses on one group channel in one cycle
+s/ChannelsFree() & first != second &/ChannelsFree() \&/

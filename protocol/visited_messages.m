@@ -180,7 +180,7 @@ begin
   return false;
 end;
 
--- Count survivors of a vertex answered new and not yet emitted
+-- Check whether a vertex was answered new in this traversal
 function Owned(v: Vertex): boolean;
 begin
   if emitted[v] then

@@ -28,6 +28,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Price leakage of the faster thresholds, which sets how much SLVT the netlist takes
+set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
+
 # Read constraints
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 

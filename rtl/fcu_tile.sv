@@ -75,10 +75,8 @@ module fcu_tile
   logic [SLOT_WIDTH:0]                          write_pointer_next;
 
   logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0] slot_data;
-  logic [SLOTS-1:0][LANES-1:0]                  slot_survivor;
-  logic [SLOTS-1:0][LANES-1:0]                  slot_issued;
-  logic [SLOTS-1:0][LANES-1:0]                  slot_answered;
-  logic [SLOTS-1:0][LANES-1:0]                  slot_new;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_open;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_mark;
   logic [SLOTS-1:0][LANES-1:0]                  issue_set;
   logic [SLOTS-1:0][LANES-1:0]                  answer_set;
   logic [SLOTS-1:0][LANES-1:0]                  answer_new;
@@ -211,10 +209,8 @@ module fcu_tile
     .retire         (retire),
     .retire_slot    (retire_pointer[SLOT_WIDTH-1:0]),
     .slot_data      (slot_data),
-    .slot_survivor  (slot_survivor),
-    .slot_issued    (slot_issued),
-    .slot_answered  (slot_answered),
-    .slot_new       (slot_new)
+    .slot_open      (slot_open),
+    .slot_mark      (slot_mark)
   );
 
   // Issue requests and take responses
@@ -222,8 +218,8 @@ module fcu_tile
     .clk           (clk),
     .reset         (reset),
     .slot_data     (slot_data),
-    .slot_survivor (slot_survivor),
-    .slot_issued   (slot_issued),
+    .slot_open     (slot_open),
+    .slot_mark     (slot_mark),
     .write_pointer (write_pointer),
     .credit_return (credit_return),
     .issue_set     (issue_set),
@@ -260,9 +256,8 @@ module fcu_tile
     .cfg_partition      (cfg_partition),
     .cfg_hash_seed      (cfg_hash_seed),
     .slot_data          (slot_data),
-    .slot_survivor      (slot_survivor),
-    .slot_answered      (slot_answered),
-    .slot_new           (slot_new),
+    .slot_open          (slot_open),
+    .slot_mark          (slot_mark),
     .answer_set         (answer_set),
     .answer_new         (answer_new),
     .write_valid        (stage_valid),

@@ -6,8 +6,8 @@ module fcu_tile_issue
   input  logic                                          clk,
   input  logic                                          reset,
   input  logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0]  slot_data,
-  input  logic [SLOTS-1:0][LANES-1:0]                   slot_survivor,
-  input  logic [SLOTS-1:0][LANES-1:0]                   slot_issued,
+  input  logic [SLOTS-1:0][LANES-1:0]                   slot_open,
+  input  logic [SLOTS-1:0][LANES-1:0]                   slot_mark,
   input  logic [SLOT_WIDTH:0]                           write_pointer,
   input  logic [BANKS-1:0]                              credit_return,
   output logic [SLOTS-1:0][LANES-1:0]                   issue_set,
@@ -34,6 +34,7 @@ module fcu_tile_issue
   logic [BANKS-1:0]                                 credit_held;
   logic [BANKS-1:0]                                 credit_free;
 
+  logic [LANES-1:0][LANES-1:0]                      lane_ready_bank;
   logic [GROUPS-1:0][LANES-1:0][LANES-1:0]          candidate;
   logic [GROUPS-1:0][LANES-1:0]                     column_any;
   logic [GROUPS-1:0][LANES-1:0][LANES-1:0]          lane_pick;
@@ -62,12 +63,19 @@ module fcu_tile_issue
   // Lanes picked in the last cycle are masked until their issued flags are written.
   always_comb begin
     for (int c = 0; c < LANES; c++) begin
-      for (int k = 0; k < LANES; k++) begin
-        logic [SLOT_WIDTH-1:0] slot;
-        slot = {column_row[c], 3'(c)};
-        window_data[c][k] = slot_data[slot][k];
-        window_pending[c][k] = slot_survivor[slot][k] && !slot_issued[slot][k] && !picked_last[c][k];
+      logic [LANES-1:0] open;
+      logic [LANES-1:0] mark;
+      window_data[c] = '0;
+      open = '0;
+      mark = '0;
+      for (int r = 0; r < SLOTS / LANES; r++) begin
+        if (column_row[c] == 2'(r)) begin
+          window_data[c] = window_data[c] | slot_data[r * LANES + c];
+          open = open | slot_open[r * LANES + c];
+          mark = mark | slot_mark[r * LANES + c];
+        end
       end
+      window_pending[c] = open & ~mark & ~picked_last[c];
     end
   end
 
@@ -81,12 +89,15 @@ module fcu_tile_issue
 
   // Find each group's candidates
   always_comb begin
+    for (int c = 0; c < LANES; c++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_ready_bank[c][k] = window_pending[c][k] && credit_free[window_data[c][k][4:0]];
+      end
+    end
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < LANES; c++) begin
         for (int k = 0; k < LANES; k++) begin
-          logic [4:0] bank;
-          bank = window_data[c][k][4:0];
-          candidate[g][c][k] = window_pending[c][k] && (bank[2:0] == 3'(g)) && credit_free[{bank[4:3], 3'(g)}];
+          candidate[g][c][k] = lane_ready_bank[c][k] && (window_data[c][k][2:0] == 3'(g));
         end
         column_any[g][c] = |candidate[g][c];
       end

@@ -10,9 +10,8 @@ module fcu_tile_output
   input  logic [PARTITION_WIDTH-1:0]                    cfg_partition,
   input  logic [SEED_WIDTH-1:0]                         cfg_hash_seed,
   input  logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0]  slot_data,
-  input  logic [SLOTS-1:0][LANES-1:0]                   slot_survivor,
-  input  logic [SLOTS-1:0][LANES-1:0]                   slot_answered,
-  input  logic [SLOTS-1:0][LANES-1:0]                   slot_new,
+  input  logic [SLOTS-1:0][LANES-1:0]                   slot_open,
+  input  logic [SLOTS-1:0][LANES-1:0]                   slot_mark,
   input  logic [SLOTS-1:0][LANES-1:0]                   answer_set,
   input  logic [SLOTS-1:0][LANES-1:0]                   answer_new,
   input  logic                                          write_valid,
@@ -67,8 +66,8 @@ module fcu_tile_output
   // Find slots whose survivors are all answered after this edge
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_settled[s] = &(~slot_survivor[s] | slot_answered[s] | answer_set[s]);
-      new_next[s] = slot_new[s] | answer_new[s];
+      slot_settled[s] = &(~slot_open[s] | answer_set[s]);
+      new_next[s] = (slot_mark[s] & ~slot_open[s]) | answer_new[s];
     end
   end
 

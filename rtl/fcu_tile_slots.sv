@@ -16,10 +16,8 @@ module fcu_tile_slots
   input  logic                                          retire,
   input  logic [SLOT_WIDTH-1:0]                         retire_slot,
   output logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0]  slot_data,
-  output logic [SLOTS-1:0][LANES-1:0]                   slot_survivor,
-  output logic [SLOTS-1:0][LANES-1:0]                   slot_issued,
-  output logic [SLOTS-1:0][LANES-1:0]                   slot_answered,
-  output logic [SLOTS-1:0][LANES-1:0]                   slot_new
+  output logic [SLOTS-1:0][LANES-1:0]                   slot_open,
+  output logic [SLOTS-1:0][LANES-1:0]                   slot_mark
 );
 
   logic [SLOTS-1:0] write_hit;
@@ -49,7 +47,7 @@ module fcu_tile_slots
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    // Write the batch and its survivor mask once
+    // Write the batch once
     fcu_clock_gate u_data_gate (
       .clk         (clk),
       .enable      (write_hit[s] | reset),
@@ -58,24 +56,15 @@ module fcu_tile_slots
     );
 
     logic [LANES-1:0][LOCAL_WIDTH-1:0] data;
-    logic [LANES-1:0]                  survivor;
-    logic [LANES-1:0]                  issued;
-    logic [LANES-1:0]                  answered;
-    logic [LANES-1:0]                  vertex_new;
+    logic [LANES-1:0]                  open;
+    logic [LANES-1:0]                  mark;
 
     always_ff @(posedge data_clk[s]) begin
       data <= write_data;
     end
 
-    always_ff @(posedge data_clk[s]) begin
-      if (reset) begin
-        survivor <= '0;
-      end else begin
-        survivor <= write_survivor;
-      end
-    end
-
-    // Update lane flags while the slot is in use
+    // Update the lane states while the slot is in use
+    // Open is a survivor still waiting for its response. Mark is issued while open, new once answered.
     fcu_clock_gate u_flag_gate (
       .clk         (clk),
       .enable      (write_hit[s] | occupied[s] | reset),
@@ -84,22 +73,21 @@ module fcu_tile_slots
     );
 
     always_ff @(posedge flag_clk[s]) begin
-      if (reset || write_hit[s]) begin
-        issued <= '0;
-        answered <= '0;
-        vertex_new <= '0;
+      if (reset) begin
+        open <= '0;
+        mark <= '0;
+      end else if (write_hit[s]) begin
+        open <= write_survivor;
+        mark <= '0;
       end else begin
-        issued <= issued | issue_set[s];
-        answered <= answered | answer_set[s];
-        vertex_new <= vertex_new | answer_new[s];
+        open <= open & ~answer_set[s];
+        mark <= (mark | issue_set[s]) & ~(answer_set[s] & ~answer_new[s]);
       end
     end
 
     assign slot_data[s] = data;
-    assign slot_survivor[s] = survivor;
-    assign slot_issued[s] = issued;
-    assign slot_answered[s] = answered;
-    assign slot_new[s] = vertex_new;
+    assign slot_open[s] = open;
+    assign slot_mark[s] = mark;
   end
 
 endmodule

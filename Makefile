@@ -32,6 +32,12 @@ SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 # and flops without a scan twin
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
+# Synthesis effort and the leakage price of the faster thresholds
+# A price of 0.01 trades leakage for speed. The tile then has about a fifth of its cells in
+# SLVT, under the specification's 35%.
+SYNTH_EFFORT := high
+SYNTH_LEAK_PRICE := 0.01
+
 # Sources, package first
 RTL_PACKAGE := rtl/fcu_pkg.sv
 RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -66,7 +72,8 @@ tile-abstract: $(T)/abstract/fcu_tile.lef $(T)/abstract/fcu_tile_SS.lib $(T)/abs
 # Synthesis
 TILE_SYNTH_ENV = SYNTH_TOP=fcu_tile SYNTH_NETLIST=$(T)/1_synth.v SYNTH_REPORTS=$(T)/reports/synth \
   SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_THREADS=$(THREADS)
+  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_THREADS=$(THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
 $(T)/1_synth.sig: FORCE
 	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT),$(TILE_SYNTH_ENV))
 $(T)/1_synth.v: $(T)/1_synth.sig
@@ -153,7 +160,8 @@ fcu-synth: $(FCU_NETLIST)
 FCU_SYNTH_ENV = SYNTH_TOP=fcu SYNTH_NETLIST=$(FCU_NETLIST) SYNTH_REPORTS=$(U)/reports/synth \
   SYNTH_LIBS="$(LIBS_SS) $(SRAM_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$(FCU_RTL)" SYNTH_BLACKBOXES=fcu_tile \
-  SYNTH_SDC=$(FCU_SDC) SYNTH_THREADS=$(THREADS)
+  SYNTH_SDC=$(FCU_SDC) SYNTH_THREADS=$(THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
 $(U)/1_synth.sig: FORCE
 	$(call stamp,$(FCU_RTL) $(FCU_SDC) $(SYNTH_SCRIPT),$(FCU_SYNTH_ENV))
 $(FCU_NETLIST): $(U)/1_synth.sig

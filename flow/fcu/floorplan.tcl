@@ -105,14 +105,16 @@ proc group_and_way {name} {
 }
 
 # Place one row a bank group, pins toward the channel of its pair
-set sram_gap [expr {($die_width - 4 * $sram_width) / 5.0}]
+# The four banks of a row sit together at the middle, so the group's shared nets stay short.
+set sram_gap 8.0
+set row_left [expr {($die_width - 4 * $sram_width - 3 * $sram_gap) / 2}]
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} { continue }
   lassign [group_and_way [$inst getName]] group way
   set pair [expr {$group / 2}]
   set pair_top [expr {$spine_top - $spine_gap - $pair * $pair_pitch}]
-  set x [expr {$sram_gap + $way * ($sram_width + $sram_gap)}]
+  set x [expr {$row_left + $way * ($sram_width + $sram_gap)}]
   if {$group % 2 == 0} {
     place_fixed $inst $x [expr {$pair_top - $sram_height}] R90
   } else {

@@ -111,6 +111,19 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [format "fcu: placed at %s, WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# Split the unit's own paths from those that end in a tile's timing view
+set own_registers {}
+foreach cell [all_registers -cells] {
+  if {[get_property $cell ref_name] ne "fcu_tile"} { lappend own_registers $cell }
+}
+report_checks -path_delay max -from $own_registers -to $own_registers -group_path_count 10 -format end >> $report
+report_checks -path_delay max -from $own_registers -to $own_registers -group_path_count 3 -fields {slew cap fanout} \
+  -digits 1 >> $report
+set own_path [lindex [find_timing_paths -path_delay max -from $own_registers -to $own_registers -group_path_count 1 \
+  -sort_by_slack] 0]
+puts [format "fcu: worst path between the unit's own registers and SRAMs %.1f ps, to %s" \
+  [get_property $own_path slack] [get_full_name [get_property $own_path endpoint]]]
+
 # Report the fill of each spine channel, between the facing rows of a pair
 set pair_rows [dict create]
 foreach inst [$block getInsts] {

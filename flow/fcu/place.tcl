@@ -13,7 +13,7 @@ global_placement -density 0.65
 # Stitch the unit's own chains 32 to 39 by location, north to south in strips
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
 }

@@ -10,8 +10,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]} { continue }
-  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  if {![regexp {^DFF(H|L)QNx([123])_ASAP7_75t_([A-Z]+)$} $master -> edge drive flavour]} { continue }
+  set scan_master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
   set name [$inst getName]
   set nets {}
   foreach pin {CLK D QN} {

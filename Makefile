@@ -141,7 +141,7 @@ $(T)/image.sig: $(T)/5_place.odb FORCE
 	$(call stamp,$(T)/5_place.def flow/fcu_tile/image.tcl,$(OPENROAD))
 doc/images/fcu_tile_placed.png: $(T)/image.sig
 	@mkdir -p $(@D) $(T)/logs
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(T)/5_place.def IMAGE_FILE=$@ \
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(T)/5_place.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit flow/fcu_tile/image.tcl > $(T)/logs/image.log 2>&1 \
 	  || { tail -20 $(T)/logs/image.log; exit 1; }
 

@@ -1,0 +1,1761 @@
+// Cero-FCU unit testbench
+
+`timescale 1ns / 1ps
+
+module fcu_tb;
+  import fcu_ref_model::*;
+
+  localparam int TILES = 8;
+  localparam int LANES = 8;
+  localparam int CLEAR_ROWS = 128;
+  localparam int RESET_REACH = 6;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int ACCESS_LIMIT = 12;
+
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_CONTROL = 8'h01;
+  localparam bit [7:0] ADDR_STATUS = 8'h02;
+  localparam bit [7:0] ADDR_HASH_SEED = 8'h03;
+  localparam bit [7:0] ADDR_PARTITION = 8'h04;
+  localparam bit [7:0] ADDR_WINDOW_DEPTH = 8'h05;
+  localparam bit [7:0] ADDR_ACCEPTED_IDS = 8'h08;
+  localparam bit [7:0] ADDR_FOREIGN_IDS = 8'h09;
+  localparam bit [7:0] ADDR_BATCH_DUPLICATES = 8'h0A;
+  localparam bit [7:0] ADDR_WINDOW_DUPLICATES = 8'h0B;
+  localparam bit [7:0] ADDR_BITMAP_HITS = 8'h0C;
+  localparam bit [7:0] ADDR_NEW_VERTICES = 8'h0D;
+  localparam bit [7:0] ADDR_STALL_CYCLES = 8'h0E;
+  localparam bit [31:0] UNIT_ID = 32'h4643_5501;
+
+  localparam bit [31:0] STATUS_BUSY = 32'h1;
+  localparam bit [31:0] STATUS_CLEARING = 32'h2;
+  localparam bit [31:0] STATUS_FOREIGN_SEEN = 32'h4;
+  localparam bit [31:0] STATUS_LANES_OPEN = 32'h8;
+
+  // Lane stimulus kinds
+  localparam int STREAM_NONE = 0;
+  localparam int STREAM_CULLED = 1;
+  localparam int STREAM_WORKLOAD = 2;
+  localparam int STREAM_RANDOM = 3;
+
+  // Clocks, resets and ports
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic [63:0] lane_valid = '0;
+  logic [2047:0] lane_id = '0;
+  logic [7:0] lane_ready;
+  logic [63:0] out_valid;
+  logic [2047:0] out_id;
+  logic [255:0] out_offset;
+  logic [7:0] out_ready = '0;
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  fcu dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .lane_valid (lane_valid),
+    .lane_id    (lane_id),
+    .lane_ready (lane_ready),
+    .out_valid  (out_valid),
+    .out_id     (out_id),
+    .out_offset (out_offset),
+    .out_ready  (out_ready),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run settings
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  realtime clk_period = 0.7407;
+  realtime clk_high;
+  realtime clk_low;
+  realtime reg_period = 5.0;
+  realtime reg_phase;
+  longint max_edges = 40000;
+  bit verbose = 0;
+
+  fcu_unit_model model;
+  longint edge_count = 0;
+  longint reg_edge_count = 0;
+
+  // Batch offered on one tile
+  class lane_batch;
+    bit [7:0] valid;
+    bit [31:0] id [8];
+    int gap;
+  endclass
+
+  // Lane drivers
+  lane_batch lane_queue [TILES][$];
+  lane_batch current [TILES];
+  bit offering [TILES];
+  bit blind [TILES];
+  int stream_kind [TILES];
+  int gap_left [TILES];
+  int stream_batches [TILES];
+  longint accepted_ids_total = 0;
+  longint accepted_batches_total = 0;
+  longint survivors_total = 0;
+  longint last_accept_edge [TILES];
+
+  // Output side
+  int ready_percent [TILES];
+  bit out_waiting [TILES];
+  bit [7:0] held_valid [TILES];
+  bit [255:0] held_id [TILES];
+  bit [31:0] held_offset [TILES];
+  bit out_reset_seen [TILES];
+  longint last_output_edge = 0;
+  int latency_max = 0;
+  int latency_count = 0;
+  bit latency_enabled = 0;
+
+  // Reset and clear tracking
+  int core_state = 1;
+  longint core_reset_edge = 1;
+  longint core_release_edge = 0;
+  bit monitor_on = 0;
+  bit clear_expected = 0;
+  bit clear_from_reset = 0;
+  longint clear_request_edge = 0;
+  int closed_cycles = 0;
+  int traversals = 0;
+  bit [13:0] next_partition = 0;
+  bit [17:0] next_seed = 0;
+  bit next_window_enable = 1;
+  bit stall_exact = 1;
+  bit counters_exact = 1;
+
+  // Register file as the host expects it
+  bit reg_window_enable = 1;
+  bit [17:0] reg_seed = 0;
+  bit [13:0] reg_partition = 0;
+  int window_depth = 32;
+  bit seed_unknown = 0;
+  bit [17:0] seed_choices [2];
+
+  // Register host
+  bit host_abort = 0;
+  bit ack_must_be_low = 0;
+  int reg_reset_edges = 0;
+  longint access_count = 0;
+
+  // Vertices used in this traversal
+  bit used_local [local_t];
+
+  // Print one error line
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic int popcount8(bit [7:0] value);
+    int total = 0;
+    for (int i = 0; i < 8; i++) begin
+      total += value[i];
+    end
+    return total;
+  endfunction
+
+  // Clocks
+  initial begin
+    clk = 0;
+    forever begin
+      #(clk_low) clk = 1;
+      #(clk_high) clk = 0;
+    end
+  end
+
+  initial begin
+    reg_clk = 0;
+    #(reg_phase);
+    forever begin
+      #(reg_period / 2) reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge_count <= reg_edge_count + 1;
+    if (!reg_rst_n) begin
+      reg_reset_edges <= reg_reset_edges + 1;
+    end else begin
+      reg_reset_edges <= 0;
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (edge_count > max_edges) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, edge_count));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Fresh vertices
+  function automatic local_t fresh_local();
+    local_t value;
+    do begin
+      value = local_t'($urandom);
+    end while (used_local.exists(value));
+    used_local[value] = 1;
+    return value;
+  endfunction
+
+  function automatic local_t fresh_local_in_bank(bit [4:0] bank);
+    local_t value;
+    int tries = 0;
+    do begin
+      value = local_in_bank(13'($urandom), bank, model.seed);
+      tries++;
+    end while (used_local.exists(value) && tries < 100000);
+    if (used_local.exists(value)) begin
+      fail($sformatf("no fresh local index left in bank %0d", bank));
+    end
+    used_local[value] = 1;
+    return value;
+  endfunction
+
+  function automatic bit [31:0] vertex(local_t value);
+    return {model.partition, value};
+  endfunction
+
+  // Recent survivor of a tile, inside the window
+  function automatic bit pick_recent(int tile, output local_t value);
+    int reach;
+    reach = model.tiles[tile].window.size();
+    if (reach > 16) begin
+      reach = 16;
+    end
+    if (reach > window_depth - 8) begin
+      reach = window_depth - 8;
+    end
+    if (reach <= 0) begin
+      return 0;
+    end
+    value = model.tiles[tile].window[$urandom_range(reach - 1)];
+    return 1;
+  endfunction
+
+  // Fill the repeat lanes of a stream batch
+  function automatic void fill_repeats(int tile, lane_batch batch, bit [7:0] fresh_lanes);
+    local_t value;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (fresh_lanes[lane]) begin
+        continue;
+      end
+      if ($urandom_range(1) == 0 && pick_recent(tile, value)) begin
+        batch.id[lane] = vertex(value);
+      end else begin
+        int source;
+        do begin
+          source = $urandom_range(7);
+        end while (!fresh_lanes[source]);
+        batch.id[lane] = batch.id[source];
+      end
+    end
+  endfunction
+
+  function automatic bit [7:0] random_lanes(int count);
+    bit [7:0] lanes = 0;
+    while (popcount8(lanes) < count) begin
+      lanes[$urandom_range(7)] = 1;
+    end
+    return lanes;
+  endfunction
+
+  // Next batch of a stream
+  function automatic lane_batch stream_batch(int tile);
+    lane_batch batch = new();
+    batch.valid = 8'hFF;
+    batch.gap = 0;
+    case (stream_kind[tile])
+      STREAM_CULLED: begin
+        int fresh_count = (stream_batches[tile] % 3 == 2) ? 2 : 3;
+        bit [7:0] fresh_lanes = random_lanes(fresh_count);
+        for (int lane = 0; lane < 8; lane++) begin
+          if (fresh_lanes[lane]) begin
+            batch.id[lane] = vertex(fresh_local());
+          end
+        end
+        fill_repeats(tile, batch, fresh_lanes);
+      end
+      STREAM_WORKLOAD: begin
+        // Give every bank one new vertex per cycle: tile t takes group t+k+cycle for k = 0 to 3,
+        // bank k within that group
+        bit [7:0] fresh_lanes = random_lanes(4);
+        int k = 0;
+        longint rotation = edge_count;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (fresh_lanes[lane]) begin
+            bit [2:0] group = 3'((tile + k + rotation) % 8);
+            bit [4:0] bank = {k[1:0], group};
+            batch.id[lane] = vertex(fresh_local_in_bank(bank));
+            k++;
+          end
+        end
+        fill_repeats(tile, batch, fresh_lanes);
+      end
+      STREAM_RANDOM: begin
+        batch.valid = 8'($urandom);
+        if (batch.valid == 0) begin
+          batch.valid = 8'h01;
+        end
+        batch.gap = ($urandom_range(3) == 0) ? $urandom_range(4) : 0;
+        for (int lane = 0; lane < 8; lane++) begin
+          int choice = $urandom_range(9);
+          local_t value;
+          if (choice < 5) begin
+            batch.id[lane] = vertex(fresh_local());
+          end else if (choice < 7 && pick_recent(tile, value)) begin
+            batch.id[lane] = vertex(value);
+          end else if (choice < 8 && lane > 0) begin
+            batch.id[lane] = batch.id[$urandom_range(lane - 1)];
+          end else if (choice < 9) begin
+            batch.id[lane] = {14'($urandom), local_t'($urandom)};
+          end else begin
+            batch.id[lane] = vertex(local_t'($urandom_range(255)));
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    stream_batches[tile]++;
+    return batch;
+  endfunction
+
+  // Lane, output and reset checks, once per clk cycle ahead of the next rising edge
+  always @(negedge clk) begin
+    longint upcoming;
+    bit any_ready;
+    upcoming = edge_count + 1;
+    model.edge_now = upcoming;
+    any_ready = |lane_ready;
+
+    // Track the core reset
+    if (core_state == 1 && upcoming > core_reset_edge + RESET_REACH) begin
+      core_state = 2;
+      monitor_on = 1;
+      model.discard();
+      foreach (out_waiting[t]) begin
+        out_waiting[t] = 0;
+        out_reset_seen[t] = 0;
+      end
+      clear_expected = 1;
+      clear_from_reset = 1;
+      reg_window_enable = 1;
+      reg_seed = 0;
+      reg_partition = 0;
+      next_partition = 0;
+      next_seed = 0;
+      next_window_enable = 1;
+    end
+    if (core_state == 2) begin
+      if (out_valid !== '0) begin
+        fail($sformatf("out_valid 0x%016h during reset or the clear after it", out_valid));
+      end
+      if (!rst_n && lane_ready !== '0) begin
+        fail($sformatf("lane_ready 0x%02h during reset", lane_ready));
+      end
+    end
+
+    // Clear progress
+    if (lane_ready === '0) begin
+      closed_cycles++;
+    end else begin
+      if (core_state == 2 && rst_n) begin
+        if (upcoming - core_release_edge < CLEAR_ROWS) begin
+          fail($sformatf("lanes reopened %0d cycles after reset release, before a clear could finish",
+                         upcoming - core_release_edge));
+        end
+        finish_clear();
+        core_state = 0;
+      end else if (core_state == 0 && clear_expected) begin
+        if (closed_cycles >= CLEAR_ROWS) begin
+          finish_clear();
+        end else if (upcoming > clear_request_edge + 4) begin
+          fail($sformatf("lanes open %0d cycles after the clear was acknowledged, closed for only %0d",
+                         upcoming - clear_request_edge, closed_cycles));
+          clear_expected = 0;
+        end
+      end
+      closed_cycles = 0;
+    end
+
+    if (monitor_on) begin
+      check_outputs(upcoming);
+    end
+    drive_outputs();
+    drive_lanes(upcoming);
+  end
+
+  // Start the next traversal in the model
+  function automatic void finish_clear();
+    if (!clear_from_reset) begin
+      model.drain(edge_count + 1);
+    end
+    model.new_traversal(next_partition, next_seed, next_window_enable);
+    used_local.delete();
+    clear_expected = 0;
+    clear_from_reset = 0;
+    traversals++;
+  endfunction
+
+  // Compare offered outputs with the model
+  function automatic void check_outputs(longint upcoming);
+    for (int t = 0; t < TILES; t++) begin
+      bit [7:0] valid_now = out_valid[8*t+:8];
+      bit [255:0] id_now = out_id[256*t+:256];
+      bit [31:0] offset_now = out_offset[32*t+:32];
+      if (^{out_valid[8*t+:8]} === 1'bx) begin
+        fail($sformatf("tile %0d out_valid unknown", t));
+        continue;
+      end
+      if (out_waiting[t]) begin
+        bit changed = (valid_now != held_valid[t]) || (offset_now != held_offset[t]);
+        for (int lane = 0; lane < 8; lane++) begin
+          if (held_valid[t][lane] && id_now[32*lane+:32] != held_id[t][32*lane+:32]) begin
+            changed = 1;
+          end
+        end
+        if (changed) begin
+          if (core_state == 1 && valid_now == 0) begin
+            out_reset_seen[t] = 1;
+          end else begin
+            fail($sformatf("tile %0d output changed while waiting: valid 0x%02h offset %0d, was 0x%02h offset %0d",
+                           t, valid_now, offset_now, held_valid[t], held_offset[t]));
+          end
+        end
+        continue;
+      end
+      if (valid_now != 0) begin
+        bit [31:0] ids [8];
+        fcu_batch batch;
+        if (out_reset_seen[t]) begin
+          fail($sformatf("tile %0d offered an output after its reset had acted", t));
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+          ids[lane] = id_now[32*lane+:32];
+        end
+        if (verbose) begin
+          $display("[%0t] edge %0d tile %0d output 0x%02h offset %0d ids %p", $realtime, upcoming, t, valid_now,
+                   offset_now, ids);
+        end
+        batch = model.output_offered(t, valid_now, ids, offset_now, upcoming);
+        last_output_edge = upcoming;
+        if (batch != null) begin
+          int latency = int'(upcoming - batch.accept_edge);
+          latency_count++;
+          if (latency_enabled && latency > latency_max) begin
+            latency_max = latency;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Choose out_ready and note what the next edge takes
+  function automatic void drive_outputs();
+    for (int t = 0; t < TILES; t++) begin
+      bit ready = ($urandom_range(99) < ready_percent[t]);
+      bit [7:0] valid_now = out_valid[8*t+:8];
+      out_ready[t] = ready;
+      if (monitor_on && core_state != 2 && valid_now != 0 && !$isunknown(valid_now)) begin
+        out_waiting[t] = !ready;
+        held_valid[t] = valid_now;
+        held_id[t] = out_id[256*t+:256];
+        held_offset[t] = out_offset[32*t+:32];
+      end else begin
+        out_waiting[t] = 0;
+      end
+    end
+  endfunction
+
+  // Offer batches and account for those that the next edge takes
+  function automatic void drive_lanes(longint upcoming);
+    for (int t = 0; t < TILES; t++) begin
+      bit drive;
+      bit ready_now = (lane_ready[t] === 1'b1);
+      if (!offering[t]) begin
+        if (gap_left[t] > 0) begin
+          gap_left[t]--;
+        end else if (lane_queue[t].size() > 0) begin
+          current[t] = lane_queue[t].pop_front();
+          if (current[t].gap > 0) begin
+            gap_left[t] = current[t].gap - 1;
+            current[t].gap = 0;
+            lane_queue[t].push_front(current[t]);
+          end else begin
+            offering[t] = 1;
+          end
+        end else if (stream_kind[t] != STREAM_NONE) begin
+          current[t] = stream_batch(t);
+          if (current[t].gap > 0) begin
+            gap_left[t] = current[t].gap - 1;
+          end
+          offering[t] = 1;
+        end
+      end
+      if (offering[t] && gap_left[t] > 0) begin
+        gap_left[t]--;
+        drive = 0;
+      end else begin
+        drive = offering[t] && (blind[t] || ready_now);
+      end
+      if (drive) begin
+        lane_valid[8*t+:8] = current[t].valid;
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_id[256*t+32*lane+:32] = current[t].id[lane];
+        end
+      end else begin
+        lane_valid[8*t+:8] = '0;
+        lane_id[256*t+:256] = {8{$urandom}};
+      end
+      if (!monitor_on) begin
+        continue;
+      end
+      if (drive && !ready_now && core_state != 1) begin
+        model.count.stall_cycles++;
+        if (core_state == 2) begin
+          stall_exact = 0;
+        end
+      end
+      if (drive && !ready_now && core_state == 1) begin
+        stall_exact = 0;
+      end
+      if (drive && ready_now) begin
+        fcu_batch batch;
+        if (core_state == 2) begin
+          fail($sformatf("tile %0d lane_ready 1 while its logic is in reset", t));
+        end
+        batch = model.accept(t, current[t].valid, current[t].id, upcoming);
+        if (verbose) begin
+          $display("[%0t] edge %0d tile %0d accepted 0x%02h %p", $realtime, upcoming, t, current[t].valid,
+                   current[t].id);
+        end
+        offering[t] = 0;
+        accepted_ids_total += popcount8(current[t].valid);
+        accepted_batches_total++;
+        survivors_total += batch.survivor.size();
+        last_accept_edge[t] = upcoming;
+      end
+    end
+  endfunction
+
+  // Register host: one four-phase access, started at a reg_clk falling edge
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit done);
+    int waited = 0;
+    int counted = 0;
+    done = 0;
+    read_data = '0;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    ack_must_be_low = 0;
+    access_count++;
+    while (1) begin
+      @(negedge reg_clk);
+      if (host_abort) begin
+        reg_req = 0;
+        return;
+      end
+      waited++;
+      if (rst_n && core_state == 0) begin
+        counted++;
+      end
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      if (counted > ACCESS_LIMIT) begin
+        fail($sformatf("no reg_ack %0d reg_clk cycles after reg_req (address 0x%02h)", counted, address));
+        reg_req = 0;
+        return;
+      end
+      if (waited > 400) begin
+        fail($sformatf("access to 0x%02h never acknowledged", address));
+        reg_req = 0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    if (write && read_data !== '0) begin
+      fail($sformatf("reg_rdata 0x%08h after a write to 0x%02h", read_data, address));
+    end
+    reg_req = 0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (host_abort) begin
+        return;
+      end
+      if (waited > 40) begin
+        fail($sformatf("reg_ack stuck at 1 after an access to 0x%02h", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    done = 1;
+    @(negedge reg_clk);
+  endtask
+
+  task automatic reg_write(input bit [7:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    bit done;
+    reg_access(1, address, data, ignored, done);
+    if (done) begin
+      note_write(address, data);
+    end
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] data);
+    bit done;
+    reg_access(0, address, 0, data, done);
+  endtask
+
+  // Follow a performed write in the expected register file
+  function automatic void note_write(bit [7:0] address, bit [31:0] data);
+    case (address)
+      ADDR_CONTROL: begin
+        reg_window_enable = data[0];
+        if (data[2]) begin
+          model.count.clear();
+        end
+      end
+      ADDR_STATUS: begin
+        if (data[2]) begin
+          model.foreign_seen = 0;
+        end
+      end
+      ADDR_HASH_SEED: begin
+        reg_seed = data[17:0];
+        seed_unknown = 0;
+      end
+      ADDR_PARTITION: begin
+        reg_partition = data[13:0];
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Expected value of a register; returns 0 where the value is not known exactly
+  function automatic bit expected_value(bit [7:0] address, output bit [31:0] value);
+    value = 0;
+    case (address)
+      ADDR_ID: value = UNIT_ID;
+      ADDR_CONTROL: value = {31'd0, reg_window_enable};
+      ADDR_HASH_SEED: begin
+        value = {14'd0, reg_seed};
+        return !seed_unknown;
+      end
+      ADDR_PARTITION: value = {18'd0, reg_partition};
+      ADDR_WINDOW_DEPTH: value = window_depth;
+      ADDR_ACCEPTED_IDS: value = model.count.accepted;
+      ADDR_FOREIGN_IDS: value = model.count.foreign;
+      ADDR_BATCH_DUPLICATES: value = model.count.batch_duplicates;
+      ADDR_WINDOW_DUPLICATES: value = model.count.window_duplicates;
+      ADDR_BITMAP_HITS: value = model.count.bitmap_hits;
+      ADDR_NEW_VERTICES: value = model.count.new_vertices;
+      ADDR_STALL_CYCLES: begin
+        value = model.count.stall_cycles;
+        return stall_exact && counters_exact;
+      end
+      ADDR_STATUS: value = STATUS_LANES_OPEN | (model.foreign_seen ? STATUS_FOREIGN_SEEN : 0);
+      default: value = 0;
+    endcase
+    if (address >= ADDR_ACCEPTED_IDS && address <= ADDR_NEW_VERTICES) begin
+      return counters_exact;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_register(input bit [7:0] address, input string name);
+    bit [31:0] seen;
+    bit [31:0] expected;
+    reg_read(address, seen);
+    if (address == ADDR_HASH_SEED && seed_unknown) begin
+      if (seen != {14'd0, seed_choices[0]} && seen != {14'd0, seed_choices[1]}) begin
+        fail($sformatf("HASH_SEED reads 0x%08h, expected 0x%05h or 0x%05h", seen, seed_choices[0],
+                       seed_choices[1]));
+      end
+      reg_seed = seen[17:0];
+      seed_unknown = 0;
+      return;
+    end
+    if (expected_value(address, expected) && seen !== expected) begin
+      fail($sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h", name, address, seen, expected));
+    end
+  endtask
+
+  task automatic check_counters(input string where);
+    $display("[%0t] %s: checking counters (accepted %0d, new %0d, hits %0d)", $realtime, where,
+             model.count.accepted, model.count.new_vertices, model.count.bitmap_hits);
+    check_register(ADDR_ACCEPTED_IDS, "ACCEPTED_IDS");
+    check_register(ADDR_FOREIGN_IDS, "FOREIGN_IDS");
+    check_register(ADDR_BATCH_DUPLICATES, "BATCH_DUPLICATES");
+    check_register(ADDR_WINDOW_DUPLICATES, "WINDOW_DUPLICATES");
+    check_register(ADDR_BITMAP_HITS, "BITMAP_HITS");
+    check_register(ADDR_NEW_VERTICES, "NEW_VERTICES");
+    check_register(ADDR_STALL_CYCLES, "STALL_CYCLES");
+    check_register(ADDR_STATUS, "STATUS");
+  endtask
+
+  // Waits on the core clock
+  task automatic cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int t = 0; t < TILES; t++) begin
+      if (offering[t] || lane_queue[t].size() > 0 || stream_kind[t] != STREAM_NONE) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void set_ready(int percent);
+    foreach (ready_percent[t]) begin
+      ready_percent[t] = percent;
+    end
+  endfunction
+
+  function automatic void set_blind(bit value);
+    foreach (blind[t]) begin
+      blind[t] = value;
+    end
+  endfunction
+
+  function automatic void stop_streams();
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_NONE;
+    end
+  endfunction
+
+  // Let every batch leave, then settle the model
+  task automatic drain(input string where);
+    int quiet = 0;
+    int waited = 0;
+    stop_streams();
+    set_ready(100);
+    while (!lanes_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("%s: lanes never took the queued batches", where));
+        return;
+      end
+    end
+    while (quiet < 80) begin
+      @(negedge clk);
+      quiet = (out_valid === '0) ? quiet + 1 : 0;
+      waited++;
+      if (waited > 8000) begin
+        fail($sformatf("%s: outputs never stopped", where));
+        return;
+      end
+    end
+    model.drain(edge_count + 1);
+  endtask
+
+  task automatic wait_lanes_open(input string where);
+    int waited = 0;
+    while (clear_expected || core_state != 0 || lane_ready !== 8'hFF) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 6000) begin
+        fail($sformatf("%s: lanes did not open (lane_ready 0x%02h)", where, lane_ready));
+        return;
+      end
+    end
+  endtask
+
+  // Run a clear from the register port
+  task automatic clear_traversal(input string where);
+    $display("[%0t] %s: clear", $realtime, where);
+    next_partition = reg_partition;
+    next_seed = reg_seed;
+    next_window_enable = reg_window_enable;
+    reg_write(ADDR_CONTROL, {30'd0, 1'b1, reg_window_enable});
+    clear_request_edge = edge_count + 1;
+    clear_expected = 1;
+    wait_lanes_open(where);
+  endtask
+
+  task automatic set_config(input bit window_enable, input bit [13:0] partition, input bit [17:0] seed_value);
+    reg_write(ADDR_CONTROL, {31'd0, window_enable});
+    reg_write(ADDR_PARTITION, {18'd0, partition});
+    reg_write(ADDR_HASH_SEED, {14'd0, seed_value});
+    clear_traversal("configuration");
+  endtask
+
+  task automatic reset_counters();
+    reg_write(ADDR_CONTROL, {29'd0, 1'b1, 1'b0, reg_window_enable});
+    stall_exact = 1;
+    counters_exact = 1;
+  endtask
+
+  // Core reset at the pin, held for a number of clk cycles
+  task automatic core_reset(input int length);
+    $display("[%0t] core reset for %0d cycles", $realtime, length);
+    rst_n = 0;
+    if (core_state != 2) begin
+      core_state = 1;
+    end
+    core_reset_edge = edge_count + 1;
+    #(clk_period * length);
+    rst_n = 1;
+    core_release_edge = edge_count + 1;
+  endtask
+
+  // Register-port reset, held for a number of reg_clk cycles
+  task automatic register_reset(input int length);
+    $display("[%0t] register-port reset for %0d reg_clk cycles", $realtime, length);
+    reg_rst_n = 0;
+    host_abort = 1;
+    #(reg_period * length);
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    host_abort = 0;
+  endtask
+
+  // reg_ack must stay low from the second reg_clk edge of a register-port reset
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n && reg_reset_edges >= 2) begin
+      ack_must_be_low = 1;
+    end
+    if (ack_must_be_low && reg_ack !== 1'b0) begin
+      fail("reg_ack high during or after a register-port reset, before a new access");
+      ack_must_be_low = 0;
+    end
+  end
+
+  // Queue one batch
+  function automatic void offer(int tile, bit [7:0] valid, bit [31:0] id [8], int gap = 0);
+    lane_batch batch = new();
+    batch.valid = valid;
+    batch.id = id;
+    batch.gap = gap;
+    lane_queue[tile].push_back(batch);
+  endfunction
+
+  function automatic void offer_locals(int tile, local_t values [$], int gap = 0);
+    bit [31:0] id [8];
+    bit [7:0] valid = 0;
+    foreach (values[i]) begin
+      if (i < 8) begin
+        id[i] = vertex(values[i]);
+        valid[i] = 1;
+      end
+    end
+    offer(tile, valid, id, gap);
+  endfunction
+
+  task automatic wait_queues_empty();
+    int waited = 0;
+    while (!lanes_idle() && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Run start: reset both domains from whatever state they hold
+  task automatic power_up();
+    lane_valid = {2{$urandom}};
+    rst_n = 0;
+    reg_rst_n = 0;
+    core_state = 1;
+    core_reset_edge = 1;
+    repeat (CORE_RESET_CYCLES + 4) @(posedge clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    core_release_edge = edge_count + 1;
+    wait_lanes_open("power-up");
+    check_register(ADDR_ID, "ID");
+    reg_read(ADDR_WINDOW_DEPTH, window_depth);
+    model.window_depth = window_depth;
+    $display("[%0t] lanes open, WINDOW_DEPTH %0d", $realtime, window_depth);
+    if (window_depth < 8 || window_depth > 48) begin
+      fail($sformatf("WINDOW_DEPTH %0d outside 8 to 48", window_depth));
+    end
+  endtask
+
+  // Smoke: a few batches on some tiles, then the same vertices after a clear
+  task automatic test_smoke();
+    local_t sent [$];
+    set_blind(0);
+    for (int n = 0; n < 40; n++) begin
+      int tile = $urandom_range(3) * 2;
+      local_t values [$];
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane > 0 && $urandom_range(3) == 0) begin
+          values.push_back(values[$urandom_range(lane - 1)]);
+        end else if (sent.size() > 0 && $urandom_range(3) == 0) begin
+          values.push_back(sent[$urandom_range(sent.size() - 1)]);
+        end else begin
+          values.push_back(fresh_local());
+          sent.push_back(values[$]);
+        end
+      end
+      offer_locals(tile, values, $urandom_range(2));
+    end
+    drain("smoke first traversal");
+    check_counters("smoke");
+    clear_traversal("smoke");
+    for (int n = 0; n < sent.size(); n += 8) begin
+      local_t values [$];
+      for (int lane = 0; lane < 8 && n + lane < sent.size(); lane++) begin
+        values.push_back(sent[n + lane]);
+      end
+      offer_locals(n % 8, values);
+    end
+    drain("smoke second traversal");
+    check_counters("smoke second traversal");
+  endtask
+
+  // Throughput on a stream of the given kind; returns IDs per cycle and survivors per cycle
+  task automatic measure_stream(input int kind, input int warm_up, input int window, output real ids_per_cycle,
+                                output real survivors_per_cycle);
+    longint ids_start;
+    longint survivors_start;
+    set_blind(1);
+    set_ready(100);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = kind;
+    end
+    cycles(warm_up);
+    ids_start = accepted_ids_total;
+    survivors_start = survivors_total;
+    cycles(window);
+    ids_per_cycle = real'(accepted_ids_total - ids_start) / window;
+    survivors_per_cycle = real'(survivors_total - survivors_start) / window;
+    stop_streams();
+  endtask
+
+  task automatic test_culled();
+    real ids_per_cycle;
+    real survivors_per_cycle;
+    measure_stream(STREAM_CULLED, 500, 2000, ids_per_cycle, survivors_per_cycle);
+    $display("[%0t] culled stream: %0.2f survivors per cycle", $realtime, survivors_per_cycle);
+    $display("FIGURE culled_ids_per_cycle %0.2f", ids_per_cycle);
+    if (ids_per_cycle < 63.5) begin
+      fail($sformatf("culled stream took %0.2f IDs per cycle, limit 63.5", ids_per_cycle));
+    end
+    drain("culled");
+    check_counters("culled");
+  endtask
+
+  // Bank busy is taken from the ports: every survivor that the model sees accepted costs its bank one
+  // test-and-set, so survivors per cycle over 32 banks is the busy fraction.
+  task automatic test_workload();
+    real ids_per_cycle;
+    real survivors_per_cycle;
+    measure_stream(STREAM_WORKLOAD, 500, 2000, ids_per_cycle, survivors_per_cycle);
+    $display("FIGURE workload_ids_per_cycle %0.2f", ids_per_cycle);
+    $display("FIGURE bank_busy_pct %0.1f", 100.0 * survivors_per_cycle / 32.0);
+    drain("workload");
+    check_counters("workload");
+  endtask
+
+  // Local indices for eight distinct banks
+  function automatic void spread_banks(bit [4:0] banks [8], output local_t values [$]);
+    values.delete();
+    foreach (banks[i]) begin
+      values.push_back(fresh_local_in_bank(banks[i]));
+    end
+  endfunction
+
+  function automatic bit aligned_run(output local_t values [$]);
+    local_t base;
+    values.delete();
+    for (int tries = 0; tries < 1000; tries++) begin
+      bit clean = 1;
+      base = {local_t'($urandom)} & 18'h3FFF8;
+      for (int i = 0; i < 8; i++) begin
+        if (used_local.exists(base + i)) begin
+          clean = 0;
+        end
+      end
+      if (clean) begin
+        for (int i = 0; i < 8; i++) begin
+          used_local[base + i] = 1;
+          values.push_back(base + i);
+        end
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_latency();
+    set_blind(0);
+    set_ready(100);
+    latency_enabled = 1;
+
+    // One batch at a time
+    for (int n = 0; n < 64; n++) begin
+      int tile = n % 8;
+      local_t values [$];
+      bit [4:0] banks [8];
+      case (n % 4)
+        0: begin
+          void'(aligned_run(values));
+        end
+        1: begin
+          bit [2:0] group = 3'($urandom);
+          bit [7:0] groups_used = 0;
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = {i[1:0], group};
+          end
+          groups_used[group] = 1;
+          for (int i = 4; i < 8; i++) begin
+            bit [2:0] other;
+            do begin
+              other = 3'($urandom);
+            end while (groups_used[other]);
+            groups_used[other] = 1;
+            banks[i] = {2'($urandom), other};
+          end
+          banks.shuffle();
+          spread_banks(banks, values);
+        end
+        2: begin
+          bit [31:0] banks_used = 0;
+          for (int i = 0; i < 8; i++) begin
+            bit [4:0] bank;
+            do begin
+              bank = 5'($urandom);
+            end while (banks_used[bank]);
+            banks_used[bank] = 1;
+            banks[i] = bank;
+          end
+          spread_banks(banks, values);
+        end
+        default: begin
+          // Four in one group, behind duplicates and idle lanes
+          bit [31:0] id [8];
+          bit [7:0] valid = 8'hFF;
+          bit [2:0] group = 3'($urandom);
+          for (int i = 0; i < 4; i++) begin
+            id[2 * i] = vertex(fresh_local_in_bank({i[1:0], group}));
+            id[2 * i + 1] = id[2 * i];
+          end
+          valid[3] = 0;
+          offer(tile, valid, id);
+          cycles(40);
+          continue;
+        end
+      endcase
+      offer_locals(tile, values);
+      cycles(40);
+    end
+
+    // Four tiles together, each on one bank of every group
+    for (int n = 0; n < 8; n++) begin
+      for (int set = 0; set < 4; set++) begin
+        local_t values [$];
+        bit [4:0] banks [8];
+        for (int group = 0; group < 8; group++) begin
+          banks[group] = {set[1:0], group[2:0]};
+        end
+        banks.shuffle();
+        spread_banks(banks, values);
+        offer_locals((n + 2 * set) % 8, values);
+      end
+      cycles(40);
+    end
+    drain("latency");
+    latency_enabled = 0;
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 18) begin
+      fail($sformatf("largest latency %0d cycles, limit 18", latency_max));
+    end
+    check_counters("latency");
+  endtask
+
+  // Same vertex on several tiles at one edge
+  task automatic same_vertex_on_tiles(input int count);
+    local_t shared_value = fresh_local();
+    bit [7:0] tiles_used = random_lanes(count);
+    longint edge_seen = -1;
+    wait_queues_empty();
+    cycles(4);
+    for (int t = 0; t < TILES; t++) begin
+      if (tiles_used[t]) begin
+        local_t values [$];
+        int lane = $urandom_range(7);
+        for (int i = 0; i < 8; i++) begin
+          values.push_back(i == lane ? shared_value : fresh_local());
+        end
+        offer_locals(t, values);
+      end
+    end
+    wait_queues_empty();
+    for (int t = 0; t < TILES; t++) begin
+      if (tiles_used[t]) begin
+        if (edge_seen >= 0 && last_accept_edge[t] != edge_seen) begin
+          $display("[%0t] note: tiles took the shared vertex at different edges", $realtime);
+        end
+        edge_seen = last_accept_edge[t];
+      end
+    end
+  endtask
+
+  // Two local indices in one row of one bank
+  function automatic void same_row_pair(output local_t first, output local_t second, input bit same_bit);
+    bit [4:0] bank;
+    first = fresh_local();
+    bank = bank_of(first, model.seed);
+    if (same_bit) begin
+      second = first;
+      return;
+    end
+    do begin
+      bit [5:0] other_bit = 6'($urandom);
+      second = local_in_bank({first[17:11], other_bit}, bank, model.seed);
+    end while (second[10:5] == first[10:5] || used_local.exists(second));
+    used_local[second] = 1;
+  endfunction
+
+  task automatic row_sequences(input bit window_enable);
+    for (int n = 0; n < 24; n++) begin
+      local_t first;
+      local_t second;
+      local_t values [$];
+      int tile_a = $urandom_range(7);
+      int tile_b = (n % 3 == 0) ? tile_a : $urandom_range(7);
+      bit same_bit = (n % 2 == 1);
+      same_row_pair(first, second, same_bit);
+      wait_queues_empty();
+      values = '{first};
+      offer_locals(tile_a, values);
+      values = '{second};
+      if (tile_b == tile_a) begin
+        offer_locals(tile_b, values);
+      end else begin
+        lane_batch batch = new();
+        batch.valid = 8'h01;
+        batch.id[0] = vertex(second);
+        batch.gap = 1;
+        lane_queue[tile_b].push_back(batch);
+      end
+      // Third and fourth requests to the same row
+      if (n % 4 == 0) begin
+        local_t third;
+        local_t fourth;
+        same_row_pair(third, fourth, 0);
+        third = local_in_bank({first[17:11], third[10:5]}, bank_of(first, model.seed), model.seed);
+        values = '{third, first};
+        offer_locals(tile_a, values);
+        values = '{second};
+        offer_locals(tile_a, values);
+      end
+      cycles(3);
+    end
+  endtask
+
+  // One tile sends a vertex again after the window has lost it
+  task automatic repeat_after_eviction();
+    local_t first_batch [$];
+    for (int i = 0; i < 8; i++) begin
+      first_batch.push_back(fresh_local());
+    end
+    offer_locals(3, first_batch);
+    for (int filled = 0; filled < window_depth; filled += 8) begin
+      local_t values [$];
+      for (int i = 0; i < 8; i++) begin
+        values.push_back(fresh_local());
+      end
+      offer_locals(3, values);
+    end
+    offer_locals(3, first_batch);
+    wait_queues_empty();
+  endtask
+
+  // Many tiles drawing from a small pool
+  task automatic pool_stress(input int length, input int pool_size);
+    local_t pool [$];
+    for (int i = 0; i < pool_size; i++) begin
+      pool.push_back(fresh_local());
+    end
+    set_ready(85);
+    set_blind(1);
+    for (int n = 0; n < length; n++) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (lane_queue[t].size() < 2 && $urandom_range(3) != 0) begin
+          bit [31:0] id [8];
+          for (int lane = 0; lane < 8; lane++) begin
+            id[lane] = vertex(pool[$urandom_range(pool_size - 1)]);
+          end
+          offer(t, 8'($urandom) | 8'h01, id);
+        end
+      end
+      cycles(1);
+    end
+    set_ready(100);
+  endtask
+
+  task automatic test_collisions();
+    set_blind(0);
+    set_ready(100);
+    for (int count = 2; count <= 8; count++) begin
+      repeat (3) same_vertex_on_tiles(count);
+    end
+    row_sequences(1);
+    repeat_after_eviction();
+    pool_stress(300, 48);
+    drain("collisions, window enabled");
+    check_counters("collisions, window enabled");
+
+    set_config(0, reg_partition, reg_seed);
+    set_blind(0);
+    for (int count = 2; count <= 8; count += 3) begin
+      same_vertex_on_tiles(count);
+    end
+    row_sequences(0);
+    for (int n = 0; n < 8; n++) begin
+      local_t shared_value = fresh_local();
+      local_t values [$];
+      values = '{shared_value, fresh_local()};
+      offer_locals(5, values);
+      values = '{fresh_local(), shared_value};
+      offer_locals(5, values, n % 3);
+      values = '{shared_value};
+      offer_locals(5, values, n);
+    end
+    pool_stress(300, 40);
+    drain("collisions, window disabled");
+    check_counters("collisions, window disabled");
+    set_config(1, reg_partition, reg_seed);
+  endtask
+
+  // Emitted vertices of the running traversal
+  function automatic void emitted_list(output local_t values [$], input int limit);
+    values.delete();
+    foreach (model.emitter[value]) begin
+      if (values.size() < limit) begin
+        values.push_back(value);
+      end
+    end
+  endfunction
+
+  task automatic resend(input local_t values [$]);
+    for (int n = 0; n < values.size(); n += 8) begin
+      local_t chunk [$];
+      for (int lane = 0; lane < 8 && n + lane < values.size(); lane++) begin
+        chunk.push_back(values[n + lane]);
+        used_local[values[n + lane]] = 1;
+      end
+      offer_locals(n / 8 % 8, chunk);
+    end
+  endtask
+
+  task automatic test_clear();
+    local_t previous [$];
+    bit [31:0] status;
+
+    // Clear commands at every cycle offset against a stream of accepts
+    for (int n = 0; n < 12; n++) begin
+      int unsigned offset;
+      set_blind(1);
+      set_ready(n % 2 == 0 ? 100 : 70);
+      foreach (stream_kind[t]) begin
+        stream_kind[t] = (t % 3 == n % 3) ? STREAM_NONE : STREAM_RANDOM;
+      end
+      cycles(30 + n);
+      #(clk_period * n / 12.0);
+      emitted_list(previous, 64);
+      next_partition = reg_partition;
+      next_seed = reg_seed;
+      next_window_enable = reg_window_enable;
+      fork
+        begin
+          reg_write(ADDR_CONTROL, {30'd0, 1'b1, reg_window_enable});
+          clear_request_edge = edge_count + 1;
+          clear_expected = 1;
+        end
+      join
+      reg_read(ADDR_STATUS, status);
+      if (clear_expected && (status & (STATUS_CLEARING | STATUS_LANES_OPEN)) != STATUS_CLEARING) begin
+        fail($sformatf("STATUS 0x%08h during a clear, expected CLEARING 1 and LANES_OPEN 0", status));
+      end
+      wait_lanes_open("clear in traffic");
+      stop_streams();
+      resend(previous);
+      cycles(20);
+    end
+    drain("clear in traffic");
+    check_counters("clear in traffic");
+
+    // Clear while out_ready is held low
+    set_blind(1);
+    set_ready(0);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    cycles(150);
+    next_partition = reg_partition;
+    next_seed = reg_seed;
+    next_window_enable = reg_window_enable;
+    reg_write(ADDR_CONTROL, {30'd0, 1'b1, reg_window_enable});
+    clear_request_edge = edge_count + 1;
+    clear_expected = 1;
+    stop_streams();
+    reg_read(ADDR_STATUS, status);
+    if ((status & (STATUS_BUSY | STATUS_CLEARING | STATUS_LANES_OPEN)) != (STATUS_BUSY | STATUS_CLEARING)) begin
+      fail($sformatf("STATUS 0x%08h during a clear held by out_ready, expected BUSY and CLEARING", status));
+    end
+    for (int n = 0; n < 300; n++) begin
+      @(negedge clk);
+      if (lane_ready !== '0) begin
+        fail($sformatf("lane_ready 0x%02h while a clear waits for out_ready", lane_ready));
+        break;
+      end
+    end
+    emitted_list(previous, 64);
+    set_ready(100);
+    wait_lanes_open("clear held by out_ready");
+    resend(previous);
+    drain("clear held by out_ready");
+
+    // Configuration written during traffic takes effect at the clear
+    set_blind(1);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    reg_write(ADDR_PARTITION, 32'h0000_2A5C);
+    reg_write(ADDR_HASH_SEED, 32'h0001_5A3C);
+    reg_write(ADDR_CONTROL, 32'h0);
+    cycles(200);
+    stop_streams();
+    emitted_list(previous, 64);
+    clear_traversal("new configuration");
+    if (model.partition != 14'h2A5C || model.window_enable != 0) begin
+      fail("model did not take the new configuration");
+    end
+    begin
+      bit [31:0] id [8];
+      foreach (previous[i]) begin
+        id[i % 8] = {14'd0, previous[i]};
+        if (i % 8 == 7) begin
+          offer(i / 8 % 8, 8'hFF, id);
+        end
+      end
+    end
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    cycles(300);
+    drain("new configuration");
+    check_counters("new configuration");
+    set_config(1, 0, 0);
+  endtask
+
+  // Register access with a reset at a given delay after reg_req
+  task automatic access_with_reset(input int kind, input realtime delay, input bit write);
+    bit [31:0] read_data;
+    bit done = 0;
+    bit [17:0] old_seed = reg_seed;
+    bit [17:0] new_seed = 18'($urandom);
+    realtime start_time;
+    realtime ack_time = -1;
+    realtime reset_time = -1;
+    int state_at_start;
+    @(negedge reg_clk);
+    start_time = $realtime;
+    state_at_start = core_state;
+    fork
+      begin
+        reg_access(write, write ? ADDR_HASH_SEED : ADDR_ID, {14'd0, new_seed}, read_data, done);
+        if (done) begin
+          ack_time = $realtime;
+        end
+      end
+      begin
+        #(delay);
+        reset_time = $realtime;
+        if (kind == 0) begin
+          core_reset(CORE_RESET_CYCLES);
+        end else if (kind == 1) begin
+          register_reset(REG_RESET_CYCLES);
+        end else begin
+          fork
+            core_reset(CORE_RESET_CYCLES);
+            register_reset(REG_RESET_CYCLES);
+          join
+        end
+      end
+    join
+    if (done && !write && read_data !== UNIT_ID) begin
+      fail($sformatf("ID read 0x%08h across a reset", read_data));
+    end
+
+    // Start the next access in the first reg_clk cycle after the reset ends
+    if (write) begin
+      seed_unknown = 1;
+      seed_choices[0] = (kind == 1) ? old_seed : 18'd0;
+      seed_choices[1] = new_seed;
+      if (kind == 1 && done) begin
+        seed_unknown = 0;
+        reg_seed = new_seed;
+      end else if (kind == 0 && done && reg_ack === 1'b0 && state_at_start == 2) begin
+        seed_unknown = 0;
+        reg_seed = new_seed;
+      end
+      check_register(ADDR_HASH_SEED, "HASH_SEED after a reset in an access");
+    end else begin
+      check_register(ADDR_ID, "ID after a reset in an access");
+    end
+  endtask
+
+  task automatic test_resets();
+    set_blind(1);
+    set_ready(80);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = (t < 4) ? STREAM_RANDOM : STREAM_NONE;
+    end
+
+    // Each reset alone and both together, mid-traffic, at the minimum length
+    for (int n = 0; n < 6; n++) begin
+      bit [31:0] value;
+      cycles(40 + $urandom_range(40));
+      #(clk_period * $urandom_range(99) / 100.0);
+      case (n % 3)
+        0: core_reset(CORE_RESET_CYCLES);
+        1: register_reset(REG_RESET_CYCLES);
+        default: begin
+          fork
+            core_reset(CORE_RESET_CYCLES);
+            register_reset(REG_RESET_CYCLES);
+          join
+        end
+      endcase
+      check_register(ADDR_ID, "ID in the first access after a reset");
+      check_register(ADDR_CONTROL, "CONTROL after a reset");
+      wait_lanes_open("reset mid-traffic");
+    end
+
+    // Reset in each phase of a register access
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 14; step++) begin
+        access_with_reset(kind, reg_period * step / 2.0 + 0.13, step % 4 != 3);
+        wait_lanes_open("reset in an access");
+      end
+    end
+
+    // A request made while the core is in reset waits for it
+    begin
+      bit [31:0] value;
+      fork
+        core_reset(CORE_RESET_CYCLES * 3);
+        begin
+          #(clk_period * (RESET_REACH + 3));
+          @(negedge reg_clk);
+          reg_write(ADDR_HASH_SEED, 32'h0000_1234);
+        end
+      join
+      check_register(ADDR_HASH_SEED, "HASH_SEED written during a core reset");
+      wait_lanes_open("write during a core reset");
+    end
+
+    // Core reset in each cycle of a lane transfer and of the batch's trip
+    stop_streams();
+    drain("reset traffic");
+    set_blind(0);
+    set_ready(100);
+    for (int step = 0; step < 22; step++) begin
+      local_t values [$];
+      for (int i = 0; i < 8; i++) begin
+        values.push_back(fresh_local());
+      end
+      offer_locals(step % 8, values);
+      wait_queues_empty();
+      cycles(step);
+      #(clk_period * (step % 4) / 4.0 + 0.05);
+      core_reset(CORE_RESET_CYCLES);
+      wait_lanes_open("reset in a lane transfer");
+      offer_locals((step + 1) % 8, values);
+      cycles(30);
+    end
+    drain("resets");
+    reset_counters();
+    set_blind(0);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    cycles(300);
+    drain("after resets");
+    check_counters("after resets");
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [7:0] unlisted [] = '{8'h06, 8'h07, 8'h0F, 8'h10, 8'h1E, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    bit [7:0] listed [] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_HASH_SEED, ADDR_PARTITION,
+                            ADDR_WINDOW_DEPTH, ADDR_ACCEPTED_IDS, ADDR_FOREIGN_IDS, ADDR_BATCH_DUPLICATES,
+                            ADDR_WINDOW_DUPLICATES, ADDR_BITMAP_HITS, ADDR_NEW_VERTICES, ADDR_STALL_CYCLES};
+
+    // Reset values
+    foreach (listed[i]) begin
+      check_register(listed[i], "reset value");
+    end
+
+    // Unlisted addresses read 0 and ignore writes
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_read(unlisted[i], value);
+      if (value !== 0) begin
+        fail($sformatf("unlisted address 0x%02h reads 0x%08h", unlisted[i], value));
+      end
+    end
+    foreach (listed[i]) begin
+      check_register(listed[i], "after writes to unlisted addresses");
+    end
+
+    // Field widths and read-only registers
+    reg_write(ADDR_HASH_SEED, 32'hFFFF_FFFF);
+    reg_write(ADDR_PARTITION, 32'hFFFF_FFFF);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFF8);
+    check_register(ADDR_HASH_SEED, "HASH_SEED all ones");
+    check_register(ADDR_PARTITION, "PARTITION all ones");
+    check_register(ADDR_CONTROL, "CONTROL upper bits");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFF9);
+    check_register(ADDR_CONTROL, "CONTROL window enable");
+    reg_write(ADDR_ID, 32'h1234_5678);
+    reg_write(ADDR_WINDOW_DEPTH, 32'h0000_0003);
+    for (bit [7:0] address = ADDR_ACCEPTED_IDS; address <= ADDR_STALL_CYCLES; address++) begin
+      reg_write(address, 32'h5555_AAAA);
+    end
+    foreach (listed[i]) begin
+      check_register(listed[i], "after writes to read-only registers");
+    end
+    reg_write(ADDR_HASH_SEED, 32'h0002_7E11);
+    reg_write(ADDR_PARTITION, 32'h0000_0155);
+    check_register(ADDR_HASH_SEED, "HASH_SEED");
+    check_register(ADDR_PARTITION, "PARTITION");
+    clear_traversal("registers");
+
+    // Traffic with foreign IDs, stalls and hits
+    set_blind(1);
+    set_ready(60);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    cycles(100);
+    reg_read(ADDR_STATUS, value);
+    if ((value & STATUS_BUSY) == 0 || (value & STATUS_LANES_OPEN) == 0) begin
+      fail($sformatf("STATUS 0x%08h during traffic, expected BUSY and LANES_OPEN", value));
+    end
+    cycles(300);
+    drain("registers traffic");
+    check_counters("registers traffic");
+    if (!model.foreign_seen) begin
+      fail("stimulus sent no foreign ID");
+    end
+
+    // FOREIGN_SEEN is write-one-to-clear
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFB);
+    check_register(ADDR_STATUS, "STATUS after writing 0 to FOREIGN_SEEN");
+    reg_write(ADDR_STATUS, 32'h0000_0004);
+    check_register(ADDR_STATUS, "STATUS after clearing FOREIGN_SEEN");
+
+    // COUNTER_RESET zeroes every counter and reads 0
+    reset_counters();
+    check_counters("after COUNTER_RESET");
+    check_register(ADDR_CONTROL, "CONTROL after COUNTER_RESET");
+
+    // Counters again, with the window disabled and stalls from a full tile
+    set_config(0, 14'h0155, 18'h2_7E11);
+    reset_counters();
+    set_blind(1);
+    set_ready(30);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    cycles(400);
+    drain("registers window disabled");
+    check_counters("registers window disabled");
+    set_config(1, 0, 0);
+  endtask
+
+  // Window eviction around the depth read from WINDOW_DEPTH
+  task automatic eviction_case(input int tile, input int fill, input int newest);
+    local_t first [$];
+    local_t last [$];
+    local_t probe [$];
+    for (int i = 0; i < 8; i++) begin
+      first.push_back(fresh_local());
+    end
+    offer_locals(tile, first);
+    for (int filled = 0; filled < fill; filled += 8) begin
+      local_t values [$];
+      for (int i = 0; i < 8 && filled + i < fill; i++) begin
+        values.push_back(fresh_local());
+      end
+      offer_locals(tile, values);
+    end
+    for (int i = 0; i < newest; i++) begin
+      last.push_back(fresh_local());
+    end
+    offer_locals(tile, last);
+    probe = '{first[0], first[1], last[0], first[7], first[$urandom_range(7)], last[newest - 1], first[6],
+              fresh_local()};
+    offer_locals(tile, probe);
+  endtask
+
+  task automatic test_filter();
+    set_blind(0);
+    set_ready(100);
+
+    // Foreign lanes beside local ones with the same index
+    set_config(1, 14'h1C03, 18'h0_0A5A);
+    for (int n = 0; n < 40; n++) begin
+      bit [31:0] id [8];
+      bit [7:0] valid = 8'($urandom) | 8'h01;
+      local_t shared_value = fresh_local();
+      for (int lane = 0; lane < 8; lane++) begin
+        case ($urandom_range(4))
+          0: id[lane] = {14'($urandom), shared_value};
+          1: id[lane] = vertex(shared_value);
+          2: id[lane] = {model.partition ^ 14'(1 << $urandom_range(13)), fresh_local()};
+          default: id[lane] = vertex(fresh_local());
+        endcase
+      end
+      offer(n % 8, valid, id, $urandom_range(1));
+    end
+    drain("foreign");
+    check_counters("foreign");
+
+    // Eviction at the depth of this build, back to back
+    for (int fill = window_depth - 9; fill <= window_depth - 7; fill++) begin
+      for (int newest = 1; newest <= 8; newest += 3) begin
+        eviction_case((fill + newest) % 8, fill < 0 ? 0 : fill, newest);
+      end
+    end
+    wait_queues_empty();
+    drain("eviction");
+    check_counters("eviction");
+
+    // Window disabled: every repeat goes to the bitmap
+    set_config(0, 14'h1C03, 18'h0_0A5A);
+    set_blind(1);
+    for (int fill = window_depth - 9; fill <= window_depth - 7; fill += 2) begin
+      eviction_case(2, fill < 0 ? 0 : fill, 4);
+    end
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_CULLED;
+    end
+    cycles(200);
+    drain("window disabled");
+    check_counters("window disabled");
+    set_config(1, 0, 0);
+  endtask
+
+  task automatic test_backpressure();
+    foreach (blind[t]) begin
+      blind[t] = (t % 2 == 0);
+      ready_percent[t] = 10 + 12 * t;
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    cycles(300);
+
+    // Writes during traffic wait for the next clear
+    reg_write(ADDR_HASH_SEED, 32'h0003_0F0F);
+    reg_write(ADDR_PARTITION, 32'h0000_3FFE);
+    cycles(200);
+    for (int t = 0; t < TILES; t++) begin
+      ready_percent[t] = (t % 3 == 0) ? 0 : 50;
+    end
+    cycles(200);
+    foreach (ready_percent[t]) begin
+      ready_percent[t] = $urandom_range(20, 100);
+    end
+    cycles(200);
+    drain("backpressure");
+    check_counters("backpressure");
+    clear_traversal("backpressure");
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+      ready_percent[t] = $urandom_range(5, 95);
+      blind[t] = $urandom_range(1);
+    end
+    cycles(600);
+    drain("backpressure, second traversal");
+    check_counters("backpressure, second traversal");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "smoke": test_smoke();
+      "culled": test_culled();
+      "latency": test_latency();
+      "workload": test_workload();
+      "collisions": test_collisions();
+      "clear": test_clear();
+      "resets": test_resets();
+      "registers": test_registers();
+      "filter": test_filter();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    verbose = $test$plusargs("verbose");
+    clk_high = clk_period / 2;
+    clk_low = clk_period - clk_high;
+    reg_phase = 0.37 + 0.61 * ((seed * 7 + test_name.len() * 3) % 7);
+    void'($urandom(seed * 977 + test_name.len() * 131 + 7));
+    model = new();
+    model.test_name = test_name;
+    set_ready(100);
+    set_blind(1);
+    $display("[%0t] test %s seed %0d clk %0.4f ns reg_clk phase %0.3f ns", $realtime, test_name, seed,
+             clk_period, reg_phase);
+    power_up();
+    run_test();
+    if (model.errors == 0) begin
+      $display("[%0t] %s done after %0d cycles", $realtime, test_name, edge_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0t] %s: %0d errors", $realtime, test_name, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

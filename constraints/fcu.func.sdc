@@ -24,7 +24,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Drivers and loads
 # The timing views are written without drivers, because a driver's delay would count into every arc.
 if {![info exists ::sdc_no_drivers] || !$::sdc_no_drivers} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports {clk reg_clk}]]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

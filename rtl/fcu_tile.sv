@@ -51,6 +51,7 @@ module fcu_tile
   localparam int WINDOW_ENTRIES = ((WINDOW_DEPTH + LANES - 1) / LANES) * LANES;
 
   logic                                         reset;
+  logic                                         reset_next;
   logic                                         ready;
   logic                                         accept;
   logic [5:0]                                   held;
@@ -89,30 +90,36 @@ module fcu_tile
   logic                                         retire;
   logic [SLOT_WIDTH:0]                          retire_pointer;
   logic [LANES-1:0]                             output_valid;
+  logic [LANES-1:0]                             output_valid_next;
   logic [LANES-1:0][ID_WIDTH-1:0]               output_id;
 
   // Register the reset at the tile entry
+  assign reset_next = !rst_n;
+
   always_ff @(posedge clk) begin
-    reset <= !rst_n;
+    reset <= reset_next;
   end
 
   // Open the lanes only while every batch in flight is sure of a slot
   // Batches count from acceptance, so the stages ahead of the slot write never stall.
-  assign lane_ready = ready && !reset;
-  assign accept = lane_ready && (lane_valid != '0);
+  // The ready register also sees the incoming reset, so the port closes in the first reset cycle.
+  assign lane_ready = ready;
+  assign accept = ready && (lane_valid != '0);
   assign held_next = held + 6'(accept) - 6'(retire);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
       held <= 6'd0;
+      tile_idle <= 1'b1;
+      count_stall <= 1'b0;
     end else begin
-      ready <= !lane_stop && (held_next < 6'(SLOTS));
+      ready <= !reset_next && !lane_stop && (held_next < 6'(SLOTS));
       held <= held_next;
+      tile_idle <= (held_next == 6'd0) && (output_valid_next == '0);
+      count_stall <= (lane_valid != '0) && !ready;
     end
   end
-
-  assign count_stall = (lane_valid != '0) && !lane_ready;
 
   // Capture the batch
   fcu_clock_gate u_lane_gate (
@@ -130,7 +137,7 @@ module fcu_tile
     if (reset) begin
       batch_valid <= '0;
     end else begin
-      batch_valid <= lane_ready ? lane_valid : '0;
+      batch_valid <= ready ? lane_valid : '0;
     end
   end
 
@@ -251,6 +258,7 @@ module fcu_tile
   fcu_tile_output u_output (
     .clk                (clk),
     .reset              (reset),
+    .reset_next         (reset_next),
     .scan_en            (scan_en),
     .clear              (tile_clear),
     .cfg_partition      (cfg_partition),
@@ -263,21 +271,19 @@ module fcu_tile
     .write_valid        (stage_valid),
     .write_slot         (write_pointer[SLOT_WIDTH-1:0]),
     .write_survivor     (stage_survivor),
-    .write_data         (stage_data),
+    .write_local        (stage_local),
     .write_pointer_next (write_pointer_next),
     .out_ready          (out_ready),
     .retire             (retire),
     .retire_pointer     (retire_pointer),
     .output_valid       (output_valid),
+    .output_valid_next  (output_valid_next),
     .out_id             (output_id),
     .out_offset         (out_offset)
   );
 
-  // Hide the output while the tile samples reset
-  assign out_valid = reset ? '0 : output_valid;
+  assign out_valid = output_valid;
   assign out_id = output_id;
-
-  assign tile_idle = (held == 6'd0) && (output_valid == '0);
 
   // Chains are stitched in the layout flow
   assign scan_out = 4'b0000;

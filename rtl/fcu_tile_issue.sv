@@ -25,6 +25,10 @@ module fcu_tile_issue
   logic [SLOT_WIDTH:0]                              head;
   logic [2:0]                                       start;
   logic [LANES-1:0][1:0]                            column_row;
+  logic [LANES-1:0][SLOTS/LANES-1:0]                column_select;
+  logic [LANES-1:0][1:0]                            row_next;
+  logic [LANES-1:0][SLOTS/LANES-1:0]                select_next;
+  logic [LANES-1:0]                                 older_next;
   logic [LANES-1:0][LANES-1:0][LOCAL_WIDTH-1:0]     window_data;
   logic [LANES-1:0][LANES-1:0]                      window_pending;
   logic [LANES-1:0]                                 older_column;
@@ -49,15 +53,7 @@ module fcu_tile_issue
   logic [3:0]                                       head_step;
   logic [SLOT_WIDTH:0]                              head_next;
 
-  // Map each column of the window to its slot row
   assign start = head[2:0];
-
-  always_comb begin
-    for (int c = 0; c < LANES; c++) begin
-      older_column[c] = (3'(c) >= start);
-      column_row[c] = head[SLOT_WIDTH-1:3] + 2'(!older_column[c]);
-    end
-  end
 
   // Read the window out of the slots
   // Lanes picked in the last cycle are masked until their issued flags are written.
@@ -69,7 +65,7 @@ module fcu_tile_issue
       open = '0;
       mark = '0;
       for (int r = 0; r < SLOTS / LANES; r++) begin
-        if (column_row[c] == 2'(r)) begin
+        if (column_select[c][r]) begin
           window_data[c] = window_data[c] | slot_data[r * LANES + c];
           open = open | slot_open[r * LANES + c];
           mark = mark | slot_mark[r * LANES + c];
@@ -188,7 +184,7 @@ module fcu_tile_issue
   // A picked slot stays in the window for the next cycle, so its column still maps to it.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      issue_set[s] = (column_row[s % LANES] == 2'(s / LANES)) ? picked_last[s % LANES] : '0;
+      issue_set[s] = column_select[s % LANES][s / LANES] ? picked_last[s % LANES] : '0;
     end
   end
 
@@ -237,11 +233,31 @@ module fcu_tile_issue
     head_next = head + (SLOT_WIDTH + 1)'(head_step);
   end
 
+  // Map each column of the next window to its slot row
+  // The map is registered, which keeps the pointer decode out of the issue loop.
+  always_comb begin
+    for (int c = 0; c < LANES; c++) begin
+      older_next[c] = (3'(c) >= head_next[2:0]);
+      row_next[c] = head_next[SLOT_WIDTH-1:3] + 2'(!older_next[c]);
+      for (int r = 0; r < SLOTS / LANES; r++) begin
+        select_next[c][r] = (row_next[c] == 2'(r));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
+      older_column <= '1;
+      column_row <= '0;
+      for (int c = 0; c < LANES; c++) begin
+        column_select[c] <= 4'b0001;
+      end
     end else begin
       head <= head_next;
+      older_column <= older_next;
+      column_row <= row_next;
+      column_select <= select_next;
     end
   end
 

@@ -5,6 +5,7 @@ module fcu_tile_output
 (
   input  logic                                          clk,
   input  logic                                          reset,
+  input  logic                                          reset_next,
   input  logic                                          scan_en,
   input  logic                                          clear,
   input  logic [PARTITION_WIDTH-1:0]                    cfg_partition,
@@ -17,12 +18,13 @@ module fcu_tile_output
   input  logic                                          write_valid,
   input  logic [SLOT_WIDTH-1:0]                         write_slot,
   input  logic [LANES-1:0]                              write_survivor,
-  input  logic [LANES-1:0][LOCAL_WIDTH-1:0]             write_data,
+  input  logic [LANES-1:0][LOCAL_WIDTH-1:0]             write_local,
   input  logic [SLOT_WIDTH:0]                           write_pointer_next,
   input  logic                                          out_ready,
   output logic                                          retire,
   output logic [SLOT_WIDTH:0]                           retire_pointer,
   output logic [LANES-1:0]                              output_valid,
+  output logic [LANES-1:0]                              output_valid_next,
   output logic [LANES-1:0][ID_WIDTH-1:0]                out_id,
   output logic [ID_WIDTH-1:0]                           out_offset
 );
@@ -46,7 +48,6 @@ module fcu_tile_output
 
   logic                              has_new;
   logic                              load;
-  logic [LANES-1:0][LOCAL_WIDTH-1:0] head_local;
   logic [LANES-1:0][LOCAL_WIDTH-1:0] compact_local;
   logic [LANES-1:0]                  compact_valid;
   logic [3:0]                        new_count;
@@ -73,6 +74,7 @@ module fcu_tile_output
 
   // Prepare the head for both outcomes of this cycle
   // The head slot is read one cycle ahead, and a slot written now is taken from the write port.
+  // The head register holds local indices, so the compaction needs no hash.
   assign head_slot = retire_pointer[SLOT_WIDTH-1:0];
   assign next_slot = head_slot + SLOT_WIDTH'(1);
   assign written_head = write_valid && (write_slot == head_slot);
@@ -83,8 +85,10 @@ module fcu_tile_output
     done_next = ((retire_pointer + 1'b1) != write_pointer_next) && (written_next ? (write_survivor == '0) : slot_settled[next_slot]);
     new_head = written_head ? '0 : new_next[head_slot];
     new_following = written_next ? '0 : new_next[next_slot];
-    data_head = written_head ? write_data : head_data;
-    data_following = written_next ? write_data : slot_data[next_slot];
+    data_head = written_head ? write_local : head_data;
+    for (int k = 0; k < LANES; k++) begin
+      data_following[k] = written_next ? write_local[k] : local_of(slot_data[next_slot][k], cfg_hash_seed);
+    end
   end
 
   // Retire the head; one with new vertices needs the output register
@@ -117,12 +121,9 @@ module fcu_tile_output
     running = 4'd0;
     compact_local = '0;
     for (int k = 0; k < LANES; k++) begin
-      head_local[k] = local_of(head_data[k], cfg_hash_seed);
-    end
-    for (int k = 0; k < LANES; k++) begin
       for (int m = 0; m < LANES; m++) begin
         if (head_new[k] && (running == 4'(m))) begin
-          compact_local[m] = compact_local[m] | head_local[k];
+          compact_local[m] = compact_local[m] | head_data[k];
         end
       end
       running = running + 4'(head_new[k]);
@@ -134,13 +135,24 @@ module fcu_tile_output
   end
 
   // Hold the output until it is taken
+  // The next value is dropped when reset arrives, so the port is never valid in a reset cycle.
+  always_comb begin
+    if (reset_next) begin
+      output_valid_next = '0;
+    end else if (load) begin
+      output_valid_next = compact_valid;
+    end else if (out_ready) begin
+      output_valid_next = '0;
+    end else begin
+      output_valid_next = output_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       output_valid <= '0;
-    end else if (load) begin
-      output_valid <= compact_valid;
-    end else if (out_ready) begin
-      output_valid <= '0;
+    end else begin
+      output_valid <= output_valid_next;
     end
   end
 

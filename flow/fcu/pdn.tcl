@@ -53,14 +53,25 @@ foreach orient {R90 MXR90} {
       if {$vdd_offset eq ""} { set vdd_offset $offset }
     }
   }
+
+  # Start the straps at whichever rail's pin comes first from the left edge
+  set vss_offset [expr {fmod($vdd_offset + $pin_pitch / 2, $pin_pitch)}]
+  if {$vdd_offset < $vss_offset} {
+    set first POWER
+    set offset $vdd_offset
+  } else {
+    set first GROUND
+    set offset $vss_offset
+  }
   set name sram_[string tolower $orient]
   define_pdn_grid -macro -name $name -cells fakeregfile_128x64 -orient $orient -voltage_domains CORE \
-    -halo 0.5 -starts_with POWER
+    -halo 0.5 -starts_with $first
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing [expr {$pin_pitch / 2 - 0.12}] \
-    -pitch $pin_pitch -offset [expr {$vdd_offset - 0.06}]
+    -pitch $pin_pitch -offset [expr {$offset - 0.06}]
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
-  puts [format "fcu: SRAM %s VDD pins at %.3f um from the left edge, every %.3f um" $orient $vdd_offset $pin_pitch]
+  puts [format "fcu: SRAM %s VDD pins at %.3f um and VSS pins at %.3f um from the left edge, every %.3f um" \
+    $orient $vdd_offset $vss_offset $pin_pitch]
 }
 
 pdngen

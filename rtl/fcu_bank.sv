@@ -8,8 +8,9 @@ module fcu_bank
   input  logic                                clk,
   input  logic                                reset,
   input  logic                                scan_en,
-  input  logic                                any_request,
   input  logic [TILES-1:0]                    grant,
+  input  logic                                any_grant,
+  output logic [TILES-1:0]                    granted,
   input  logic [TILES-1:0][ENTRY_WIDTH-1:0]   head,
   input  logic                                zero_enable,
   input  logic [ROW_WIDTH-1:0]                zero_row,
@@ -20,11 +21,8 @@ module fcu_bank
   output logic                                busy
 );
 
-  logic [ENTRY_WIDTH-1:0] selected_entry;
-  logic [2:0]             selected_tile;
-
-  logic                   request_clk;
   logic                   request_valid;
+  logic [ENTRY_WIDTH-1:0] selected_entry;
   logic [ROW_WIDTH-1:0]   request_row;
   logic [BIT_WIDTH-1:0]   request_bit;
   logic [TAG_WIDTH-1:0]   request_tag;
@@ -48,40 +46,33 @@ module fcu_bank
   logic [WORD_WIDTH-1:0]  write_word;
   logic [WORD_WIDTH-1:0]  write_mask;
 
-  // Select the granted tile's queue head
-  always_comb begin
-    selected_entry = '0;
-    selected_tile = '0;
-    for (int t = 0; t < TILES; t++) begin
-      selected_entry = selected_entry | ({ENTRY_WIDTH{grant[t]}} & head[t]);
-      selected_tile = selected_tile | ({3{grant[t]}} & 3'(t));
-    end
-  end
-
-  // Register the request
-  // The gate opens on any waiting request rather than on the late grant. With
-  // no grant the data is loaded but marked invalid.
-  fcu_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (any_request | reset),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    request_row <= selected_entry[ENTRY_WIDTH-1 -: ROW_WIDTH];
-    request_bit <= selected_entry[TAG_WIDTH +: BIT_WIDTH];
-    request_tag <= selected_entry[TAG_WIDTH-1:0];
-    request_tile <= selected_tile;
-  end
-
+  // Register the grant as the bank request
+  // Only the one-hot grant is registered at the end of the arbitration cycle.
+  // The granted entry stays at its queue head until the next edge, so the
+  // crossbar runs in the SRAM address cycle, which has room for it.
   always_ff @(posedge clk) begin
     if (reset) begin
+      granted <= '0;
       request_valid <= 1'b0;
     end else begin
-      request_valid <= |grant;
+      granted <= grant;
+      request_valid <= any_grant;
     end
   end
+
+  // Select the granted queue head
+  always_comb begin
+    selected_entry = '0;
+    request_tile = '0;
+    for (int t = 0; t < TILES; t++) begin
+      selected_entry = selected_entry | ({ENTRY_WIDTH{granted[t]}} & head[t]);
+      request_tile = request_tile | ({3{granted[t]}} & 3'(t));
+    end
+  end
+
+  assign request_row = selected_entry[ENTRY_WIDTH-1 -: ROW_WIDTH];
+  assign request_bit = selected_entry[TAG_WIDTH +: BIT_WIDTH];
+  assign request_tag = selected_entry[TAG_WIDTH-1:0];
 
   // Advance to bit select and compare with the write in flight
   // The request in the read stage writes its row at the edge where this

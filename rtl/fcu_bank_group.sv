@@ -27,8 +27,11 @@ module fcu_bank_group
   logic [ROW_WIDTH-1:0]                               zero_row;
 
   logic [BANKS_PER_GROUP-1:0][TILES-1:0]              queue_not_empty;
+  logic [BANKS_PER_GROUP-1:0][TILES-1:0]              queue_waiting;
+  logic [BANKS_PER_GROUP-1:0][TILES-1:0]              granted;
   logic [BANKS_PER_GROUP-1:0][TILES-1:0][ENTRY_WIDTH-1:0] queue_head;
   logic [BANKS_PER_GROUP-1:0][TILES-1:0]              grant;
+  logic [BANKS_PER_GROUP-1:0]                         any_grant;
 
   logic [BANKS_PER_GROUP-1:0]                         bank_valid;
   logic [BANKS_PER_GROUP-1:0][2:0]                    bank_tile;
@@ -67,8 +70,9 @@ module fcu_bank_group
         .scan_en     (scan_en),
         .write       (request_valid[t] & (request_bank[t] == 2'(k))),
         .write_entry ({request_row[t], request_bit[t], request_tag[t]}),
-        .pop         (grant[k][t]),
+        .pop         (granted[k][t]),
         .not_empty   (queue_not_empty[k][t]),
+        .waiting     (queue_waiting[k][t]),
         .head        (queue_head[k][t])
       );
     end
@@ -76,21 +80,20 @@ module fcu_bank_group
 
   // Grant the banks jointly
   fcu_group_arbiter u_arbiter (
-    .clk     (clk),
-    .reset   (reset),
-    .request (queue_not_empty),
-    .grant   (grant)
+    .clk       (clk),
+    .reset     (reset),
+    .request   (queue_waiting),
+    .grant     (grant),
+    .any_grant (any_grant)
   );
 
-  // Return a credit for each entry that leaves
-  always_ff @(posedge clk) begin
+  // Return a credit for each granted entry
+  // The bank's grant register is the credit, so it reaches the tile in the
+  // cycle before the entry leaves.
+  always_comb begin
     for (int t = 0; t < TILES; t++) begin
       for (int k = 0; k < BANKS_PER_GROUP; k++) begin
-        if (reset) begin
-          credit[t][k] <= 1'b0;
-        end else begin
-          credit[t][k] <= grant[k][t];
-        end
+        credit[t][k] = granted[k][t];
       end
     end
   end
@@ -101,8 +104,9 @@ module fcu_bank_group
       .clk            (clk),
       .reset          (reset),
       .scan_en        (scan_en),
-      .any_request    (|queue_not_empty[k]),
       .grant          (grant[k]),
+      .any_grant      (any_grant[k]),
+      .granted        (granted[k]),
       .head           (queue_head[k]),
       .zero_enable    (zero_enable),
       .zero_row       (zero_row),

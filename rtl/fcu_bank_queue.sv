@@ -12,6 +12,7 @@ module fcu_bank_queue
   input  logic [ENTRY_WIDTH-1:0] write_entry,
   input  logic                   pop,
   output logic                   not_empty,
+  output logic                   waiting,
   output logic [ENTRY_WIDTH-1:0] head
 );
 
@@ -67,7 +68,11 @@ module fcu_bank_queue
     end
   end
 
+  // Leave the head in place for the cycle of its grant
+  // pop is the registered grant, so the entry leaves one edge after it was
+  // granted and the crossbar reads it in between. It no longer waits then.
   assign not_empty = |occupied;
+  assign waiting = (&occupied) | (not_empty & ~pop);
   assign head = read_pointer ? entry_1 : entry_0;
 
   // Check the credit protocol

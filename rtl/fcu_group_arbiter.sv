@@ -6,16 +6,26 @@ module fcu_group_arbiter
   input  logic                                   clk,
   input  logic                                   reset,
   input  logic [BANKS_PER_GROUP-1:0][TILES-1:0]  request,
-  output logic [BANKS_PER_GROUP-1:0][TILES-1:0]  grant
+  output logic [BANKS_PER_GROUP-1:0][TILES-1:0]  grant,
+  output logic [BANKS_PER_GROUP-1:0]             any_grant
 );
 
-  // Round-robin state: upper[k][j] is 1 where tile j ranks in the upper
-  // segment of bank k, which starts just after its last grant.
+  // Round-robin state: the tile that each bank granted last, one-hot
+  logic [BANKS_PER_GROUP-1:0][TILES-1:0]            last;
   logic [BANKS_PER_GROUP-1:0][TILES-1:0]            upper;
-  logic [BANKS_PER_GROUP-1:0][TILES-1:0]            upper_next;
   logic [BANKS_PER_GROUP-1:0][TILES-1:0][TILES-1:0] ahead;
   logic [TILES-1:0]                                 eligible [BANKS_PER_GROUP];
   logic [TILES-1:0]                                 taken [BANKS_PER_GROUP+1];
+
+  // Mark the tiles above the last grant as the upper segment
+  always_comb begin
+    for (int k = 0; k < BANKS_PER_GROUP; k++) begin
+      upper[k][0] = 1'b0;
+      for (int j = 1; j < TILES; j++) begin
+        upper[k][j] = upper[k][j-1] | last[k][j-1];
+      end
+    end
+  end
 
   // Rank the tiles of each bank
   // Tile j is ahead of tile i when it is in the upper segment and i is not,
@@ -46,25 +56,19 @@ module fcu_group_arbiter
     for (genvar i = 0; i < TILES; i++) begin : gen_tile
       assign grant[k][i] = eligible[k][i] & ~|(eligible[k] & ahead[k][i]);
     end
+    assign any_grant[k] = |eligible[k];
     assign taken[k+1] = taken[k] | grant[k];
   end
 
-  // Move each bank's segment start past its granted tile
-  always_comb begin
-    for (int k = 0; k < BANKS_PER_GROUP; k++) begin
-      upper_next[k][0] = 1'b0;
-      for (int j = 1; j < TILES; j++) begin
-        upper_next[k][j] = upper_next[k][j-1] | grant[k][j-1];
-      end
-    end
-  end
-
+  // Remember each bank's granted tile
+  // any_grant comes straight from the eligible set, ahead of the grant itself,
+  // which keeps this update one gate behind the last bank's grant.
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS_PER_GROUP; k++) begin
       if (reset) begin
-        upper[k] <= '0;
-      end else if (|grant[k]) begin
-        upper[k] <= upper_next[k];
+        last[k] <= TILES'(1) << (TILES - 1);
+      end else begin
+        last[k] <= grant[k] | (last[k] & ~{TILES{any_grant[k]}});
       end
     end
   end

@@ -11,7 +11,9 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
-# Stagger the rails on a 25 um checkerboard, so each rail repeats every 50 um
+# Stagger the rails: each rail on a 50 um square pitch, VSS offset 25 um from VDD in both axes.
+# On the 25 um lattice VDD takes even rows and columns, VSS odd rows and columns, and the
+# other points stay empty.
 set bump_pitch 25.0
 set pad_size 16.0
 set columns [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
@@ -43,7 +45,8 @@ set counts [dict create VDD 0 VSS 0]
 set half [expr {$pad_size / 2.0}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    if {$row % 2 != $column % 2} { continue }
+    set net [expr {$row % 2 == 0 ? "VDD" : "VSS"}]
     set x [expr {$first_x + $column * $bump_pitch}]
     set y [expr {$first_y + $row * $bump_pitch}]
     puts $map [format "%s,%.3f,%.3f,%.1f" $net $x $y $pad_size]
@@ -78,5 +81,5 @@ foreach net {VDD VSS} {
   puts [format "fcu: %d %s bumps fed at %d points" [dict get $counts $net] $net [llength $entries]]
 }
 close $points
-puts [format "fcu: bumps on a %dx%d checkerboard from (%.3f, %.3f), %.0f um apart" \
-  $columns $rows $first_x $first_y $bump_pitch]
+puts [format "fcu: bumps on a %dx%d lattice from (%.3f, %.3f), each rail %.0f um apart" \
+  $columns $rows $first_x $first_y [expr {2 * $bump_pitch}]]

@@ -6,15 +6,63 @@ read_verilog $results_dir/1_synth.v
 link_design fcu_tile
 read_sdc $::env(SDC_FILE)
 
-# Outline
-# The first synthesis of the tile gave 46,100 cells, 7,250 um2 with scan flops, against the
-# plan's 29,000. This outline keeps the plan's height, so that the outer tiles' link to the
-# spine stays short, and widens the tile until the scan netlist fills 64% of the core, which
-# placement repair brings to about 66%. The height is a whole number of 2.16 um (eight rows)
-# and the width of 0.432 um, so rows, sites and the M4 to M7 tracks line up at every copy.
-set width 268.704
-set height 43.2
+# Outline from the scan netlist's area
+# The tile is sized so that the netlist, with every flop counted at the area of its scan twin,
+# fills 66% of the core, and so that the unit it builds is about 1:3. The unit stacks eight
+# tiles, three 5 um channels in each half, a 5 um channel on each side of the 150.12 um spine
+# (four facing pairs of SRAM rows, 2 x 8.36 + 20 + 1.08 um a pair, less the last back gap) and
+# a 5 um north margin, and it adds 5 um on the west and east. So for a tile of w by h um:
+#   unit height = 8h + 3 x 2 x 5 + 2 x 5 + 150.12 + 5 = 8h + 195.12
+#   unit width  = w + 10
+# and an aspect of 3 gives 8h + 165.12 = 3w. With the core 0.54 um inside the die on each side,
+# (w - 1.08)(h - 1.08) is the core area, which is solved for h as a quadratic.
+# The height is then taken as a whole number of 2.16 um (eight rows) on either side of the
+# root, whichever gives the unit aspect closer to 3, and the width is the least multiple of
+# 0.432 um that holds 66% at that height, so rows, sites and the M4 to M7 tracks line up at
+# every copy.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF(H|L)QNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge size flavor]} {
+    set master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavor]
+  }
+  set scan_area [expr {$scan_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set utilization 0.66
 set margin 0.54
+set unit_aspect 3.0
+set unit_fixed_height 195.12
+set unit_fixed_width 10.0
+set core_area [expr {$scan_area / $utilization}]
+set offset [expr {($unit_aspect * $unit_fixed_width - $unit_fixed_height) / $unit_aspect}]
+set a [expr {8.0 / $unit_aspect}]
+set b [expr {-$offset - 2 * $margin - 2 * $margin * $a}]
+set c [expr {($offset + 2 * $margin) * 2 * $margin - $core_area}]
+set ideal_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set ideal_width [expr {$a * $ideal_height - $offset}]
+puts [format "fcu_tile: scan netlist %.1f um2, core %.1f um2 at 66%%, ideal outline %.2f x %.2f um" \
+  $scan_area $core_area $ideal_width $ideal_height]
+
+# Snap to the row and site grid
+set best ""
+foreach rows [list [expr {floor($ideal_height / 2.16)}] [expr {ceil($ideal_height / 2.16)}]] {
+  set candidate_height [expr {$rows * 2.16}]
+  set candidate_width [expr {ceil(($core_area / ($candidate_height - 2 * $margin) + 2 * $margin) / 0.432 - 1e-6) * 0.432}]
+  set unit_height [expr {ceil((8 * $candidate_height + $unit_fixed_height) / 2.16 - 1e-6) * 2.16}]
+  set unit_width [expr {ceil(($candidate_width + $unit_fixed_width) / 0.432 - 1e-6) * 0.432}]
+  set aspect [expr {$unit_height / $unit_width}]
+  if {$best eq "" || abs($aspect - $unit_aspect) < abs([lindex $best 2] - $unit_aspect)} {
+    set best [list $candidate_width $candidate_height $aspect $unit_width $unit_height]
+  }
+}
+lassign $best width height aspect unit_width unit_height
+puts [format "fcu_tile: outline %.3f x %.3f um, unit %.3f x %.3f um, aspect 1:%.2f" \
+  $width $height $unit_width $unit_height $aspect]
+
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
@@ -34,8 +82,6 @@ source [file dirname [info script]]/pins.tcl
 place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
 
 # Report the outline and fill
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0

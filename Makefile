@@ -10,7 +10,8 @@ export PLATFORM_DIR THREADS
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all tile tile-synth tile-place tile-abstract tile-image fcu-synth clean-tile clean-fcu-synth FORCE
+.PHONY: all tile tile-synth tile-place tile-abstract tile-image check-floorplan-tile check-floorplan-tile-faults \
+  fcu-synth clean-tile clean-fcu-synth FORCE
 FORCE:
 
 # Kit views
@@ -94,7 +95,7 @@ $(T)/$(1).odb: $(T)/$(1).sig
 	  || { tail -30 $(T)/logs/$(1).log; exit 1; }
 	@grep "^fcu_tile:" $(T)/logs/$(1).log || true
 endef
-$(eval $(call tile_stage,2_floorplan,$(T)/1_synth.v,floorplan,flow/fcu_tile/pins.tcl))
+$(eval $(call tile_stage,2_floorplan,$(T)/1_synth.v,floorplan,flow/fcu_tile/pins.tcl flow/common/unit_stack.tcl))
 $(eval $(call tile_stage,3_pdn,$(T)/2_floorplan.odb,pdn,))
 $(eval $(call tile_stage,4_scan,$(T)/3_pdn.odb,scan,))
 $(eval $(call tile_stage,5_1_global,$(T)/4_scan.odb,global_place,flow/fcu_tile/pins.tcl))
@@ -144,6 +145,32 @@ doc/images/fcu_tile_placed.png: $(T)/image.sig
 	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(T)/5_place.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit flow/fcu_tile/image.tcl > $(T)/logs/image.log 2>&1 \
 	  || { tail -20 $(T)/logs/image.log; exit 1; }
+
+# Floorplan and scan targets of the placed tile
+# The check passes only when the session ends cleanly and counts no failed item.
+check-floorplan-tile: $(T)/5_place.odb
+	@mkdir -p $(T)/logs && rm -f $(T)/logs/check_floorplan.log
+	@echo "tile: floorplan and scan check"
+	@$(TILE_PNR_ENV) PLACED_DB=$(T)/5_place.odb $(PNR_RUN) -log $(T)/logs/check_floorplan.log \
+	  flow/fcu_tile/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	  grep "^check:" $(T)/logs/check_floorplan.log; \
+	  test $$status -eq 0 && grep -q "^check: [0-9]* items, 0 failed" $(T)/logs/check_floorplan.log
+
+# The same check on a copy of the placed tile with a pin on the wrong edge, a cut chain and M7
+# allowed, which it must fail on each of the three items
+check-floorplan-tile-faults: $(T)/5_place.odb
+	@mkdir -p $(T)/faults $(T)/logs && rm -f $(T)/faults/5_place.odb $(T)/logs/check_floorplan_faults.log
+	@echo "tile: floorplan faults"
+	@$(TILE_PNR_ENV) PLACED_DB=$(T)/5_place.odb FAULT_DB=$(T)/faults/5_place.odb $(PNR_RUN) \
+	  -log $(T)/logs/floorplan_faults.log tests/cases/tile_floorplan_faults.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(T)/logs/floorplan_faults.log; exit 1; }
+	@grep "^faults:" $(T)/logs/floorplan_faults.log
+	@$(TILE_PNR_ENV) PLACED_DB=$(T)/faults/5_place.odb $(PNR_RUN) -log $(T)/logs/check_floorplan_faults.log \
+	  flow/fcu_tile/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	  grep "^check:" $(T)/logs/check_floorplan_faults.log; \
+	  test $$status -ne 0 && for item in "lane pins" "scan chains" "routing layers"; do \
+	    grep -q "^check: FAIL  $$item:" $(T)/logs/check_floorplan_faults.log || { echo "missed: $$item"; exit 1; }; \
+	  done
 
 clean-tile:
 	rm -rf $(T)

@@ -9,10 +9,9 @@ read_sdc $::env(SDC_FILE)
 # Outline from the scan netlist's area
 # The tile is sized so that the netlist, with every flop counted at the area of its scan twin,
 # fills 66% of the core, and so that the unit it builds is about 1:3. The unit stacks eight
-# tiles, three 5 um channels in each half, a 5 um channel on each side of the 150.12 um spine
-# (four facing pairs of SRAM rows, 2 x 8.36 + 20 + 1.08 um a pair, less the last back gap) and
-# a 5 um north margin, and it adds 5 um on the west and east. So for a tile of w by h um:
-#   unit height = 8h + 3 x 2 x 5 + 2 x 5 + 150.12 + 5 = 8h + 195.12
+# tiles with three 5 um channels in each half, a 5 um gap on each side of the 150.12 um spine
+# and a 5 um north margin, and adds 5 um on the west and east. For a tile of w by h um:
+#   unit height = 8h + 6 x 5 + 2 x 5 + 150.12 + 5 = 8h + 195.12
 #   unit width  = w + 10
 # and an aspect of 3 gives 8h + 165.12 = 3w. With the core 0.54 um inside the die on each side,
 # (w - 1.08)(h - 1.08) is the core area, which is solved for h as a quadratic.
@@ -20,6 +19,7 @@ read_sdc $::env(SDC_FILE)
 # root, whichever gives the unit aspect closer to 3, and the width is the least multiple of
 # 0.432 um that holds 66% at that height, so rows, sites and the M4 to M7 tracks line up at
 # every copy.
+source [file dirname [info script]]/../common/unit_stack.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -34,16 +34,13 @@ foreach inst [$block getInsts] {
 
 set utilization 0.66
 set margin 0.54
-set unit_aspect 3.0
-set unit_fixed_height 195.12
-set unit_fixed_width 10.0
 set core_area [expr {$scan_area / $utilization}]
+set slope [expr {8.0 / $unit_aspect}]
 set offset [expr {($unit_aspect * $unit_fixed_width - $unit_fixed_height) / $unit_aspect}]
-set a [expr {8.0 / $unit_aspect}]
-set b [expr {-$offset - 2 * $margin - 2 * $margin * $a}]
+set b [expr {-$offset - 2 * $margin - 2 * $margin * $slope}]
 set c [expr {($offset + 2 * $margin) * 2 * $margin - $core_area}]
-set ideal_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set ideal_width [expr {$a * $ideal_height - $offset}]
+set ideal_height [expr {(-$b + sqrt($b * $b - 4 * $slope * $c)) / (2 * $slope)}]
+set ideal_width [expr {$slope * $ideal_height - $offset}]
 puts [format "fcu_tile: scan netlist %.1f um2, core %.1f um2 at 66%%, ideal outline %.2f x %.2f um" \
   $scan_area $core_area $ideal_width $ideal_height]
 
@@ -52,8 +49,7 @@ set best ""
 foreach rows [list [expr {floor($ideal_height / 2.16)}] [expr {ceil($ideal_height / 2.16)}]] {
   set candidate_height [expr {$rows * 2.16}]
   set candidate_width [expr {ceil(($core_area / ($candidate_height - 2 * $margin) + 2 * $margin) / 0.432 - 1e-6) * 0.432}]
-  set unit_height [expr {ceil((8 * $candidate_height + $unit_fixed_height) / 2.16 - 1e-6) * 2.16}]
-  set unit_width [expr {ceil(($candidate_width + $unit_fixed_width) / 0.432 - 1e-6) * 0.432}]
+  lassign [unit_outline $candidate_width $candidate_height] unit_width unit_height
   set aspect [expr {$unit_height / $unit_width}]
   if {$best eq "" || abs($aspect - $unit_aspect) < abs([lindex $best 2] - $unit_aspect)} {
     set best [list $candidate_width $candidate_height $aspect $unit_width $unit_height]

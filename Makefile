@@ -170,7 +170,7 @@ check-floorplan-tile-faults: $(T)/5_place.odb
 	  grep "^check:" $(T)/logs/check_floorplan_faults.log; \
 	  test $$status -ne 0 && for item in "lane pins" "scan chains" "routing layers"; do \
 	    grep -q "^check: FAIL  $$item:" $(T)/logs/check_floorplan_faults.log || { echo "missed: $$item"; exit 1; }; \
-	  done
+	  done && test $$(grep -c "^check: FAIL" $(T)/logs/check_floorplan_faults.log) -eq 3
 
 clean-tile:
 	rm -rf $(T)

@@ -1,0 +1,93 @@
+{
+  "top": "fcu",
+  "files": [
+    "rtl/fcu_pkg.sv",
+    "rtl/fcu.sv",
+    "rtl/fcu_bank.sv",
+    "rtl/fcu_bank_group.sv",
+    "rtl/fcu_bank_queue.sv",
+    "rtl/fcu_bank_ram.sv",
+    "rtl/fcu_clock_gate.sv",
+    "rtl/fcu_event_counters.sv",
+    "rtl/fcu_group_arbiter.sv",
+    "rtl/fcu_reg_file.sv",
+    "rtl/fcu_reg_port.sv",
+    "rtl/fcu_reset.sv",
+    "rtl/fcu_sequencer.sv",
+    "rtl/fcu_sync.sv",
+    "rtl/fcu_tile.sv",
+    "rtl/fcu_tile_filter.sv",
+    "rtl/fcu_tile_issue.sv",
+    "rtl/fcu_tile_output.sv",
+    "rtl/fcu_tile_response.sv",
+    "rtl/fcu_tile_slots.sv",
+    "rtl/fcu_tile_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fcu_tb",
+    "files": [
+      "tb/fcu_ref_model.sv",
+      "tb/fcu_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=culled",
+      "+test=latency",
+      "+test=workload",
+      "+test=collisions",
+      "+test=clear",
+      "+test=resets",
+      "+test=registers",
+      "+test=filter",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/fcu_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fcu_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fcu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_culled_ids_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

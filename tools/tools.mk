@@ -9,8 +9,16 @@ EQUIV := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
+# Equivalence of a level's last netlist with its RTL, with settings from the environment
+EQUIV_RUN := tools/equiv.sh
+
 # One layout stage is one session that reads a script and ends
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # Tool versions go into every stage stamp, so a new release redoes the stages
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) -version 2>/dev/null | head -1)
+
+# Equivalence targets by the checker's name
+.PHONY: eqcheck-tile eqcheck-fcu
+eqcheck-tile: equiv-tile
+eqcheck-fcu: equiv-fcu

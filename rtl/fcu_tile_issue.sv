@@ -18,10 +18,10 @@ module fcu_tile_issue
   output logic [GROUPS-1:0][TAG_WIDTH-1:0]              req_tag
 );
 
-  // Slot data holds {local[17:5], bank[4:0]}; a request carries bits 17 to 3
+  // Slot data holds {local[17:5], bank[4:0]}, and a request carries bits 17 to 3
   localparam int PAYLOAD_WIDTH = LOCAL_WIDTH - 3;
 
-  // Issue window: eight slots from the oldest one that may hold an unissued survivor
+  // Issue window of eight slots from the oldest one that may hold an unissued survivor
   logic [SLOT_WIDTH:0]                              head;
   logic [2:0]                                       start;
   logic [LANES-1:0][1:0]                            column_row;
@@ -56,7 +56,7 @@ module fcu_tile_issue
   assign start = head[2:0];
 
   // Read the window out of the slots
-  // Lanes picked in the last cycle are masked until their issued flags are written.
+  // Lanes picked in the last cycle are masked until their issued marks are written.
   always_comb begin
     for (int c = 0; c < LANES; c++) begin
       logic [LANES-1:0] open;
@@ -180,7 +180,7 @@ module fcu_tile_issue
     end
   end
 
-  // Write issued flags for the lanes picked in the last cycle
+  // Mark the lanes picked in the last cycle as issued
   // A picked slot stays in the window for the next cycle, so its column still maps to it.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

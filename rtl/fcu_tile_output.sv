@@ -91,7 +91,7 @@ module fcu_tile_output
     end
   end
 
-  // Retire the head; one with new vertices needs the output register
+  // Retire the head, through the output register if it has new vertices
   assign has_new = |head_new;
   assign retire = head_done && !(has_new && (output_valid != '0) && !out_ready);
   assign load = retire && has_new;

@@ -20,7 +20,7 @@ module fcu_tile_window
   output logic [5:0]                          write_pointer
 );
 
-  // Slack saturates here, since a compare never looks more than two batches back
+  // Saturate slack at two batches, the furthest that a compare looks back
   localparam int SLACK_LIMIT = 2 * LANES;
 
   logic [LANES-1:0][LOCAL_WIDTH-1:0] column_local;

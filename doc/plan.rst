@@ -219,7 +219,7 @@ The top spends at most 40 ps between a unit pin and the tile pin, in a port buff
 at 370 ps. All spine-facing tile ports are registered inside the tile, and its SDC gives them
 400 ps outside, which leaves the tile about 320 ps from its register to the pin or back. The top
 spends the 400 ps on the repeated M7 link from an outer tile to the farthest spine channel, about
-300 um, and on the queue write or the launch of a response at the spine. The flat timing run
+315 um, and on the queue write or the launch of a response at the spine. The flat timing run
 across both levels checks the split.
 
 The two one-cycle loops have these budgets at SS:
@@ -308,17 +308,18 @@ Floorplan
 ================================= ===================== ============================================
 Region                            Size (um)             Contents
 ================================= ===================== ============================================
-Unit                              183.2 by 542.2        Eight tiles and the spine, about 1:3
-Tile                              172.8 by 43.2         160 rows of 0.27 um
+Unit                              215.6 by 628.6        Eight tiles and the spine, about 1:3
+Tile                              205.2 by 54.0         200 rows of 0.27 um
 Channel between tiles             5.0                   Top routing and buffers
 Channel between tile and spine    5.0                   Turn of the visited ports onto M6 and M7
-Spine                             183.2 by 150.1        32 SRAMs in eight rows, four 20 um channels
+Spine                             215.6 by 150.1        32 SRAMs in eight rows, four 20 um channels
 West, east and north margins      5.0                   Port buffers
 ================================= ===================== ============================================
 
-The outline is 5 + 2 × (4 × 43.2 + 3 × 5) + 5 + 150.1 + 5 = 540.7 um high, rounded up to a
-multiple of 2.16 um, and 172.8 + 10 = 182.8 um wide, rounded up to a multiple of 0.432 um. The
-south edge has no pins, and tile 7 sits on it.
+The outline is 5 + 2 × (4 × 54.0 + 3 × 5) + 5 + 150.1 + 5 = 627.1 um high, rounded up to a
+multiple of 2.16 um (628.56 um), and 205.2 + 10 = 215.2 um wide, rounded up to a multiple of
+0.432 um (215.57 um). The aspect is then 1:2.92. The south edge has no pins, and tile 7 sits on
+it.
 
 Tiles 0 to 3 stack down from the north margin to the spine and are placed R0. Tiles 4 to 7 stack
 up from the south edge and are placed MX, which turns the spine-facing edge of each tile (its south
@@ -361,8 +362,18 @@ of the 29,000 planned cells, at about 0.09 um2 each (a NAND2 takes 0.058 to 0.08
 0.131 um2), add about 1,860 um2, and clock gates and taps about 40 um2. A tile then needs about
 4,930 um2 of cells, and 7,470 um2 at 66%, which a tile of 172.8 by 43.2 um (7,465 um2) gives. The
 earlier estimate of 162 by 43 um would sit at about 71%, because it counted about 7,500 flops and
-left out the filter stages and the output side. The first synthesis replaces the cell area, and
-the width of the tile is then redone to reach 66% at RTL freeze.
+left out the filter stages and the output side.
+
+The tile's floorplan script replaces this estimate with the synthesized netlist. It counts every
+flop at the area of its scan twin, takes the core at 66% of that area, and solves for the tile
+of w by h um whose unit is 1:3, that is 8h + 195.1 = 3(w + 10), with the core 0.54 um inside the
+die. The height is then a whole number of 2.16 um, on the side of the root that gives the unit
+aspect closer to 3, and the width the least multiple of 0.432 um that keeps 66%. The first
+synthesis with registered issue and output paths gave 45,700 cells and 7,121 um2 with scan
+flops, so the core needs 10,789 um2, the root is 201.5 by 54.9 um, and the tile is 205.2 by
+54.0 um. Placement repair adds about 5% of cells, and the placed tile fills 69.5% of its core.
+You can rerun the derivation after any change of the RTL, because the script takes the area
+from the netlist each time.
 
 Spine size
 ^^^^^^^^^^
@@ -373,10 +384,10 @@ response and credit returns about 900, and the register file, counters, crossing
 about 800. The top then has about 15,200 flops (5,520 um2) and, with the other 23,000 of its
 38,000 planned cells, about 7,580 um2 of cells.
 
-Each 20 um channel leaves about 18 by 183 um for cells between the SRAM halos, 3,300 um2. The four
-channels and the two 5 um gaps beside the spine give about 14,650 um2, and the cells of the top
-fill about 52% of it. The two groups of one channel need 2,880 queue flops, about 1,050 um2, which
-is 32% of the channel.
+Each 20 um channel leaves about 18 by 216 um for cells between the SRAM halos, 3,880 um2. The four
+channels and the two 5 um gaps beside the spine give about 17,200 um2, and the cells of the top
+fill about 44% of it. The two groups of one channel need 2,880 queue flops, about 1,050 um2, which
+is 27% of the channel.
 
 Pins
 ^^^^
@@ -384,13 +395,13 @@ Pins
 ========================== ========= ================================= ========== ==========
 Edge                       Signals   Layer and pitch                   Length     Edge
 ========================== ========= ================================= ========== ==========
-Tile west (lanes)          265       M4, 0.096 um (two tracks)         25.4 um    43.2 um
-Tile east (outputs)        297       M4, 0.096 um                      28.5 um    43.2 um
-Tile spine-facing          377       M5, 0.096 um                      36.2 um    172.8 um
-Unit west, per tile        265       M4, 0.096 um, level with tile     25.4 um    43.2 um
+Tile west (lanes)          265       M4, 0.096 um (two tracks)         25.4 um    54.0 um
+Tile east (outputs)        297       M4, 0.096 um                      28.5 um    54.0 um
+Tile spine-facing          377       M3, 0.072 um (two tracks)         27.1 um    205.2 um
+Unit west, per tile        265       M4, 0.096 um, level with tile     25.4 um    54.0 um
 Unit west, `clk`, `rst_n`  2         M4, at the centre of the spine
-Unit east, per tile        297       M4, 0.096 um, level with tile     28.5 um    43.2 um
-Unit north                 159       M5, 0.096 um                      15.3 um    183.2 um
+Unit east, per tile        297       M4, 0.096 um, level with tile     28.5 um    54.0 um
+Unit north                 159       M5, 0.096 um                      15.3 um    215.6 um
 ========================== ========= ================================= ========== ==========
 
 The unit has 4,657 pins, with 2,122 on the west edge, 2,376 on the east edge and 159 on the north
@@ -403,15 +414,15 @@ M7 over the innermost tile
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The channels of the outer tiles cross the inner ones on M7, which runs vertically at a 0.064 um
-pitch. A 172.8 um tile lies under 2,700 M7 tracks. The grid has an M7 strap of 0.544 um each
-5.4 um, alternating VDD and VSS, and a strap with its spacing blocks about 10 tracks. The 32 straps
-over the tile take 320 tracks, and the vias between M6, M7 and M8 lie inside them. Three clock
-trunks with a double-width rule take about 15 more, which leaves about 2,365 tracks.
+pitch. A 205.2 um tile lies under 3,206 M7 tracks. The grid has an M7 strap of 0.544 um each
+5.4 um, alternating VDD and VSS, and a strap with its spacing blocks about 10 tracks. The 38 straps
+over the tile take 380 tracks, and the vias between M6, M7 and M8 lie inside them. Three clock
+trunks with a double-width rule take about 15 more, which leaves about 2,810 tracks.
 
 Tile 3, the innermost upper tile, is crossed by the spine-facing signals of tiles 0 to 2 (368 each
 without the clock and the chains, 1,104 in all) and by the signals from the north edge to the
 spine, namely 77 for the register port, `scan_en` and `test_mode`, the 16 chain wires of the top
-and the 32 of the lower tiles. That is about 1,230 signals, 52% of the free tracks. Tile 4 carries
+and the 32 of the lower tiles. That is about 1,230 signals, 44% of the free tracks. Tile 4 carries
 about 1,130. Any grid added later goes on M8 and M9, not on M6 or M7.
 
 Clock tree
@@ -419,7 +430,7 @@ Clock tree
 
 `clk` enters on the west edge at the height of the spine and feeds a root at its centre. A
 balanced trunk on M7 with a double-width, double-spacing rule reaches the clock pin of each tile,
-at the middle of its spine-facing edge. The pins lie about 80, 128, 176 and 225 um from the root
+at the middle of its spine-facing edge. The pins lie about 80, 139, 198 and 257 um from the root
 for tiles 3 to 0 (and 4 to 7). The trunk has the same number of buffer stages to each pin, and the
 branches to the inner tiles get added delay until the eight pins arrive within 10 ps of each other
 at SS. The tree of the spine is balanced to the pin arrival plus the internal insertion delay of

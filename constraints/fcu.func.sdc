@@ -51,11 +51,11 @@ set_output_delay {*}$register_side -max 2500 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan chains, north edge
-# The chain ends carry nothing in functional mode. Outside the unit they take 100 ps, which leaves
-# 200 ps for the route between the north edge and a tile's scan pins.
-set_input_delay {*}$core -max 100 [get_ports scan_in*]
+# The chain ends carry nothing in functional mode. Outside the unit they take 300 ps, which leaves
+# 440 ps for the repeated route of about 540 um between the north edge and the outer tiles.
+set_input_delay {*}$core -max 300 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Resets

@@ -20,3 +20,32 @@ sdc = ["constraints/fcu.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fcu_tile"
+lef = "build/fcu_tile/abstract/fcu_tile.lef"
+gds = "build/fcu_tile/final.gds"
+lib = { slow = "build/fcu_tile/abstract/fcu_tile_SS.lib", typical = "build/fcu_tile/abstract/fcu_tile_TT.lib", fast = "build/fcu_tile/abstract/fcu_tile_FF.lib" }
+
+# Ports that the specification's limits leave open: scan chain ends, and drivers and loads
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

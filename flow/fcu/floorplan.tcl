@@ -9,7 +9,6 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
-proc snap {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
 
 # Take the tile and SRAM sizes from their abstracts
 set tile_master [[ord::get_db] findMaster fcu_tile]
@@ -19,24 +18,30 @@ set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set sram_width [um [$sram_master getHeight]]
 set sram_height [um [$sram_master getWidth]]
 
-# Margins and channels
-set edge_margin 5.0
-set tile_channel 5.0
-set spine_channel 20.0
-set back_gap 1.08
-set sram_halo 1.0
+# Stack figures shared with the tile's outline, and the spine's own
+source [file dirname [info script]]/../common/unit_stack.tcl
+source [file dirname [info script]]/spine.tcl
 
-# Stack eight SRAM rows as four facing pairs, with at least 5 um to the tiles
+# Check that the SRAM rows fill the spine height that the tile was sized for
 set pair_pitch [expr {2 * $sram_height + $spine_channel + $back_gap}]
 set rows_height [expr {4 * $pair_pitch - $back_gap}]
+if {abs($rows_height - $unit_spine_height) > 0.01} {
+  error [format "fcu: SRAM rows take %.3f um, the tile outline assumes a spine of %.3f um" \
+    $rows_height $unit_spine_height]
+}
+
+# Size the outline around the tile stack
+set edge_margin $unit_edge_margin
+set tile_channel $unit_tile_channel
 set stack_height [expr {4 * $tile_height + 3 * $tile_channel}]
-set die_width [snap [expr {$tile_width + 2 * $edge_margin}] 0.432]
-set die_height [snap [expr {$edge_margin + 2 * $stack_height + $rows_height + 10.0}] 2.16]
+lassign [unit_outline $tile_width $tile_height] die_width die_height
 set spine_bottom $stack_height
 set spine_top [expr {$die_height - $edge_margin - $stack_height}]
 set spine_gap [expr {($spine_top - $spine_bottom - $rows_height) / 2}]
-puts [format "fcu: outline %.3f x %.3f um, tile %.3f x %.3f um, spine %.3f um with %.2f um to the tiles" \
-  $die_width $die_height $tile_width $tile_height [expr {$spine_top - $spine_bottom}] $spine_gap]
+puts [format "fcu: outline %.3f x %.3f um, aspect 1:%.3f, tile %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_height / $die_width}] $tile_width $tile_height]
+puts [format "fcu: spine %.3f um high with %.3f um to the tiles on each side" \
+  [expr {$spine_top - $spine_bottom}] $spine_gap]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
@@ -106,7 +111,9 @@ proc group_and_way {name} {
 
 # Place one row a bank group, pins toward the channel of its pair
 # The four banks of a row sit together at the middle, so the group's shared nets stay short.
-set sram_gap 8.0
+# The SRAM has its pins on its west edge, which R90 turns south. The database's MXR90 mirrors
+# before it turns and leaves them south, so the rows that face north take MYR90, which is R90
+# mirrored about the row's own axis.
 set row_left [expr {($die_width - 4 * $sram_width - 3 * $sram_gap) / 2}]
 set placed 0
 foreach inst [$block getInsts] {
@@ -118,7 +125,7 @@ foreach inst [$block getInsts] {
   if {$group % 2 == 0} {
     place_fixed $inst $x [expr {$pair_top - $sram_height}] R90
   } else {
-    place_fixed $inst $x [expr {$pair_top - 2 * $sram_height - $spine_channel}] MXR90
+    place_fixed $inst $x [expr {$pair_top - 2 * $sram_height - $spine_channel}] MYR90
   }
   incr placed
 }
@@ -126,7 +133,7 @@ if {$placed != 32} { error "fcu: found $placed SRAMs, expected 32" }
 
 # Keep rows clear of the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 2
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 2
 
 # Put each tile's lanes on the west edge and outputs on the east edge, level with it
 for {set t 0} {$t < 8} {incr t} {
@@ -157,12 +164,23 @@ foreach port [get_ports {reg_* scan_* test_mode}] {
 }
 set_io_pin_constraint -pin_names $north -region top:*
 
+# Keep north pins clear of the grid
+# They go on M3, away from the M5 straps (a VDD and VSS pair every 2.16 um from 0.5 um), because
+# the via stacks of each strap leave M3 patches at the edge.
+set strap_exclusions {}
+for {set x 0.5} {$x < $die_width} {set x [expr {$x + 2.16}]} {
+  foreach strap [list $x [expr {$x + 1.08}]] {
+    lappend strap_exclusions -exclude [format "top:%.3f-%.3f" [expr {max(0.0, $strap - 0.15)}] \
+      [expr {min($die_width, $strap + 0.27)}]]
+  }
+}
+
 # Bring clk and rst_n in on the west edge at the spine's centre
 set spine_center [expr {($spine_bottom + $spine_top) / 2}]
 place_pin -pin_name clk -layer M4 -location [list 0 $spine_center] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$spine_center - 2.0}]] -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks {*}$strap_exclusions
 
 # Report the outline and macro positions
 puts [format "fcu: spine from y %.3f to %.3f, SRAM columns %.3f um apart" $spine_bottom $spine_top $sram_gap]

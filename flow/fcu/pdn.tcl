@@ -35,7 +35,7 @@ add_pdn_connect -grid tile -layers {M5 M6}
 # Lay an M5 strap on every M4 supply pin of the SRAMs, which run upright once the macro is turned
 set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set pin_pitch 0.768
-foreach orient {R90 MXR90} {
+foreach orient {R90 MYR90} {
   set inst {}
   foreach candidate [$block getInsts] {
     if {[$candidate getMaster] eq $sram_master && [$candidate getOrient] eq $orient} {

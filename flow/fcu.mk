@@ -18,7 +18,7 @@ FCU_PNR_ENV = RESULTS_DIR=$(U) REPORTS_DIR=$(U)/reports SDC_FILE=$(FCU_SDC) SHIF
   TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS)
 define fcu_stage
 $(U)/$(1).sig: $(2) FORCE
-	$$(call stamp,$(2) $(FCU_SETUP) flow/fcu/$(3).tcl $(FCU_SDC),$(FCU_PNR_ENV) $(THREADS))
+	$$(call stamp,$(2) $(FCU_SETUP) flow/fcu/$(3).tcl $(FCU_SDC) $(4),$(FCU_PNR_ENV) $(THREADS))
 $(U)/$(1).odb: $(U)/$(1).sig
 	@mkdir -p $(U)/logs $(U)/reports
 	@echo "fcu: $(1)"
@@ -26,7 +26,8 @@ $(U)/$(1).odb: $(U)/$(1).sig
 	  || { tail -30 $(U)/logs/$(1).log; exit 1; }
 	@grep "^fcu:" $(U)/logs/$(1).log || true
 endef
-$(eval $(call fcu_stage,2_floorplan,$(FCU_NETLIST) $(TILE_LEF) $(TILE_LIB_SS),floorplan))
+$(eval $(call fcu_stage,2_floorplan,$(FCU_NETLIST) $(TILE_LEF) $(TILE_LIB_SS),floorplan,\
+  flow/fcu/spine.tcl flow/common/unit_stack.tcl))
 $(eval $(call fcu_stage,3_pdn,$(U)/2_floorplan.odb,pdn))
 $(eval $(call fcu_stage,4_scan,$(U)/3_pdn.odb,scan))
 $(eval $(call fcu_stage,5_place,$(U)/4_scan.odb,place))
@@ -60,3 +61,39 @@ doc/images/fcu_placed.png: $(U)/5_place.odb flow/fcu/image.tcl
 clean-fcu:
 	rm -rf $(U)/2_* $(U)/3_* $(U)/4_* $(U)/5_* $(U)/bumps $(U)/reports/5_* $(U)/reports/ir_* \
 	  $(U)/reports/m7_tracks.txt $(U)/logs/[2-5]_*.log
+
+# Floorplan and scan targets of the placed unit
+# The check passes only when the session ends cleanly and counts no failed item.
+.PHONY: check-floorplan-fcu check-floorplan-fcu-faults
+check-floorplan-fcu: $(U)/5_place.odb
+	@mkdir -p $(U)/logs && rm -f $(U)/logs/check_floorplan.log
+	@echo "fcu: floorplan and scan check"
+	@PLACED_DB=$(U)/5_place.odb $(PNR_RUN) -log $(U)/logs/check_floorplan.log flow/fcu/check_floorplan.tcl \
+	  > /dev/null 2>&1; status=$$?; \
+	  grep "^check:" $(U)/logs/check_floorplan.log | grep -v "^check: chain"; \
+	  test $$status -eq 0 && grep -q "^check: [0-9]* items, 0 failed" $(U)/logs/check_floorplan.log
+
+# The same check on a copy of the placed unit with an SRAM turned, a tile moved, a north pin on
+# the west edge, a tile chain fed from its neighbour, a synchronizer's first stage at a chain end
+# and M8 allowed for signals, which it must fail on exactly the items listed
+FCU_FAULT_ITEMS := "orientation u_group_3.*" "SRAM rows" "keep-out u_group_*" "tile stack" "tile channels" \
+  "keep-out u_tile_*" "register and test pins" "pins level with tiles" "scan chains" "tile chains" \
+  "routing layers"
+check-floorplan-fcu-faults: $(U)/5_place.odb
+	@mkdir -p $(U)/faults $(U)/logs && rm -f $(U)/faults/5_place.odb $(U)/logs/check_floorplan_faults.log
+	@echo "fcu: floorplan faults"
+	@PLACED_DB=$(U)/5_place.odb FAULT_DB=$(U)/faults/5_place.odb $(PNR_RUN) -log $(U)/logs/floorplan_faults.log \
+	  tests/cases/fcu_floorplan_faults.tcl > /dev/null 2>&1 || { tail -20 $(U)/logs/floorplan_faults.log; exit 1; }
+	@grep "^faults:" $(U)/logs/floorplan_faults.log
+	@PLACED_DB=$(U)/faults/5_place.odb $(PNR_RUN) -log $(U)/logs/check_floorplan_faults.log \
+	  flow/fcu/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	  grep "^check:" $(U)/logs/check_floorplan_faults.log | grep -v "^check: chain"; \
+	  test $$status -ne 0 || { echo "fcu: the check passed a faulty database"; exit 1; }; \
+	  expected=0; for item in $(FCU_FAULT_ITEMS); do \
+	    grep -qF "check: FAIL  $$item:" $(U)/logs/check_floorplan_faults.log || { echo "missed: $$item"; exit 1; }; \
+	    expected=$$((expected + 1)); \
+	  done; \
+	  grep -q "ends on synchronizer stage u_reset.u_core_sync.stage1" $(U)/logs/check_floorplan_faults.log \
+	    || { echo "missed: chain end on a synchronizer"; exit 1; }; \
+	  test $$(grep -c "^check: FAIL" $(U)/logs/check_floorplan_faults.log) -eq $$expected \
+	    || { echo "fcu: other items failed too"; exit 1; }

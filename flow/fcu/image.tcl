@@ -9,9 +9,13 @@ read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $::env(TILE_LEF)
 read_def $::env(DEF_FILE)
 
-# Show cells on their M1 rails and the macros, without the straps that would hide them
-set options {}
-foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
+# Hide the supply nets, pins, vias and the layers above M5, so that tiles, SRAMs and cells show
+# The detailed view draws cells that are smaller than a pixel, which the default view leaves out.
+set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Shape Types/Pins} false} -display_option {{Misc/Detailed view} true}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" || ([$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 5)} {
+    lappend options -display_option [list Layers/[$layer getName] false]
+  }
 }
-save_image -resolution 0.5 {*}$options $::env(IMAGE_FILE)
+save_image -resolution 0.6 {*}$options $::env(IMAGE_FILE)

@@ -74,11 +74,11 @@ check-floorplan-fcu: $(U)/5_place.odb
 	  test $$status -eq 0 && grep -q "^check: [0-9]* items, 0 failed" $(U)/logs/check_floorplan.log
 
 # The same check on a copy of the placed unit with an SRAM turned, a tile moved, a north pin on
-# the west edge, a tile chain fed from its neighbour, a synchronizer's first stage at a chain end
-# and M8 allowed for signals, which it must fail on exactly the items listed
+# the west edge, a tile chain fed from its neighbour, a synchronizer's first stage at a chain end,
+# a flop without scan and M8 allowed for signals, which it must fail on exactly the items listed
 FCU_FAULT_ITEMS := "orientation u_group_3.*" "SRAM rows" "keep-out u_group_*" "tile stack" "tile channels" \
-  "keep-out u_tile_*" "register and test pins" "pins level with tiles" "scan chains" "tile chains" \
-  "routing layers"
+  "keep-out u_tile_*" "register and test pins" "pins level with tiles" "full scan" "scan chains" \
+  "tile chains" "routing layers"
 check-floorplan-fcu-faults: $(U)/5_place.odb
 	@mkdir -p $(U)/faults $(U)/logs && rm -f $(U)/faults/5_place.odb $(U)/logs/check_floorplan_faults.log
 	@echo "fcu: floorplan faults"

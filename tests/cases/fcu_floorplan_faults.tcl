@@ -31,18 +31,30 @@ $input disconnect
 $input connect $other
 puts "faults: u_tile_5 scan_in\[2\] fed from scan_in\[3\]"
 
+# Load on a chain net that leads to the next scan input, through buffers
+proc chain_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [chain_load [[$inst findITerm Y] getNet]] ne ""} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Move the first stage of a synchronizer to the end of chain 32
 foreach inst [$block getInsts] {
   if {[string match *u_core_sync.stage1* [$inst getName]]} { set stage $inst }
 }
 set before [[$stage findITerm SI] getNet]
 set after [[$stage findITerm QN] getNet]
-foreach iterm [$after getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
-    $iterm connect $before
-  }
-}
+set next [chain_load $after]
+$next disconnect
+$next connect $before
+
+# Hang it between the last flop of chain 32 and the port's buffers
 set net [[$block findBTerm "scan_out\[32\]"] getNet]
 while {1} {
   set driver [$net getFirstOutput]
@@ -56,6 +68,10 @@ $load disconnect
 [$stage findITerm SI] connect $net
 $load connect $after
 puts "faults: [$stage getName] moved to the end of chain 32"
+
+# Add a flop without scan
+odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop
+puts "faults: plain_flop added without scan"
 
 # Let signals use M8
 puts "faults: signal routing up to M8"

@@ -18,4 +18,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend options -display_option [list Layers/[$layer getName] false]
   }
 }
-save_image -resolution 0.6 {*}$options $::env(IMAGE_FILE)
+save_image -resolution 0.63 {*}$options $::env(IMAGE_FILE)

@@ -24,6 +24,14 @@ gatesyn ref --top "$EQUIV_TOP" "${lib_options[@]}" "${box_options[@]}" "${port_o
   || { tail -20 "$work/ref.log"; exit 4; }
 grep -v "^wire\|^file\|^module\|^memory\|^box" "$work/in/findings.txt" | sed 's/^/equiv: reference finding: /'
 
+# Let an x of the RTL take any value where the reference holds one
+# A case without a default leaves x in the reference, which synthesis is free to fill.
+golden_x=free
+if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "equiv: the reference holds x, so the job takes golden_x: dont_care"
+fi
+
 # Copy the netlist without the same ports
 # The layout tool writes one port a line in the module header, so a removed port's line goes,
 # the line before it takes its closing bracket, and its declaration becomes a wire.
@@ -62,8 +70,9 @@ cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 # Write the job
 quoted() { local out=""; for item in "$@"; do out="$out${out:+, }'$item'"; done; echo "[$out]"; }
-constants=""
-for pair in ${EQUIV_CONSTANTS:-}; do constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"; done
+as_map() { local out=""; for pair in "$@"; do out="$out${out:+, }${pair%%=*}: ${pair#*=}"; done; echo "$out"; }
+constants=$(as_map ${EQUIV_CONSTANTS:-})
+resets=$(as_map ${EQUIV_RESETS:-})
 clocks=($EQUIV_CLOCKS)
 {
   echo "input_paths:"
@@ -73,11 +82,12 @@ clocks=($EQUIV_CLOCKS)
   echo "verilog_design2_top: '$EQUIV_TOP'"
   echo "liberty_files: $(quoted $EQUIV_LIBS)"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: $(quoted "${clocks[@]}")"
   [ ${#clocks[@]} -gt 1 ] && echo "control_rule: off"
   [ -n "$constants" ] && echo "constants: {$constants}"
+  [ -n "$resets" ] && echo "reset: {$resets}" && echo "reset_cycles: ${EQUIV_RESET_CYCLES:-16}"
   echo "hints: ['in/stages']"
   echo "threads: ${EQUIV_THREADS:-4}"
   echo "budget_wall_s: ${EQUIV_WALL_S:-1800}"

@@ -24,7 +24,7 @@ proc check_um {value} {
 }
 
 # Utilization of the standard cells over the core less its macros
-# Physical-only cells (taps and end caps) are left out, as in the floorplan's own figure.
+# Physical-only cells (taps and end caps) are left out, as in the placed timing report.
 proc check_utilization {low high {physical_only {TAPCELL*}}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

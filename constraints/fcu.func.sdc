@@ -51,12 +51,17 @@ set_output_delay {*}$register_side -max 2500 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan chains, north edge
-# The chain ends carry nothing in functional mode. Outside the unit they take 300 ps, which leaves
-# 440 ps for the repeated route of about 540 um between the north edge and the outer tiles.
+# The chain ends carry nothing in functional mode. Outside the unit they take 300 ps.
 set_input_delay {*}$core -max 300 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Exclude the chain ends from functional timing. The tester drives scan_in and reads scan_out only
+# in shift mode, which the shift constraints time at 10 ns, and the route of about 600 um from the
+# north edge to the outer tiles cannot also meet one core period. The interface gives both ports
+# no meaning while scan_en is 0.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # Resets
 # Bound both resets to one core period, because each enters through a synchronizer on its own clock.

@@ -219,6 +219,7 @@ clean-fcu-synth:
 
 -include flow/fcu.mk
 -include protocol/model.mk
+-include ci.mk
 
 # Unit's placed netlist, and its equivalence with the RTL with the tile as a black box
 # Two clocks leave glitches and crossings unchecked here, and the crossings are checked at

@@ -70,12 +70,12 @@ module fcu_tile
   logic [LANES-1:0][LOCAL_WIDTH-1:0]            stage_local;
   logic [3:0]                                   stage_count;
   logic [LANES-1:0][2:0]                        stage_rank;
-  logic [LANES-1:0][LOCAL_WIDTH-1:0]            stage_data;
+  logic [LOCAL_WIDTH-1:0][LANES-1:0]            stage_planes;
 
   logic [SLOT_WIDTH:0]                          write_pointer;
   logic [SLOT_WIDTH:0]                          write_pointer_next;
 
-  logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0] slot_data;
+  logic [SLOTS-1:0][LOCAL_WIDTH-1:0][LANES-1:0] slot_planes;
   logic [SLOTS-1:0][LANES-1:0]                  slot_open;
   logic [SLOTS-1:0][LANES-1:0]                  slot_mark;
   logic [SLOTS-1:0][LANES-1:0]                  issue_set;
@@ -185,10 +185,14 @@ module fcu_tile
     .count_window_dup  (count_window_dup)
   );
 
-  // Hash survivors to their banks and write the slot
+  // Hash survivors to their banks and write the slot by bit planes
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      stage_data[k] = {stage_local[k][LOCAL_WIDTH-1:5], bank_of(stage_local[k], cfg_hash_seed)};
+      logic [LOCAL_WIDTH-1:0] data;
+      data = {stage_local[k][LOCAL_WIDTH-1:5], bank_of(stage_local[k], cfg_hash_seed)};
+      for (int p = 0; p < LOCAL_WIDTH; p++) begin
+        stage_planes[p][k] = data[p];
+      end
     end
   end
 
@@ -209,13 +213,13 @@ module fcu_tile
     .write_valid    (stage_valid),
     .write_slot     (write_pointer[SLOT_WIDTH-1:0]),
     .write_survivor (stage_survivor),
-    .write_data     (stage_data),
+    .write_planes   (stage_planes),
     .issue_set      (issue_set),
     .answer_set     (answer_set),
     .answer_new     (answer_new),
     .retire         (retire),
     .retire_slot    (retire_pointer[SLOT_WIDTH-1:0]),
-    .slot_data      (slot_data),
+    .slot_planes    (slot_planes),
     .slot_open      (slot_open),
     .slot_mark      (slot_mark)
   );
@@ -224,7 +228,7 @@ module fcu_tile
   fcu_tile_issue u_issue (
     .clk           (clk),
     .reset         (reset),
-    .slot_data     (slot_data),
+    .slot_planes   (slot_planes),
     .slot_open     (slot_open),
     .slot_mark     (slot_mark),
     .write_pointer (write_pointer),
@@ -263,7 +267,7 @@ module fcu_tile
     .clear              (tile_clear),
     .cfg_partition      (cfg_partition),
     .cfg_hash_seed      (cfg_hash_seed),
-    .slot_data          (slot_data),
+    .slot_planes        (slot_planes),
     .slot_open          (slot_open),
     .slot_mark          (slot_mark),
     .answer_set         (answer_set),

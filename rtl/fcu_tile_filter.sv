@@ -27,32 +27,40 @@ module fcu_tile_filter
   output logic [COUNT_WIDTH-1:0]              count_window_dup
 );
 
+  // Each compare gives a lane vector, one bit per lane of the batch in the first stage, for the
+  // entry, column, slack or lane that the batch is compared with.
   logic [LANES-1:0]                  foreign;
   logic [LANES-1:0]                  live;
-  logic [LANES-1:0][LOCAL_WIDTH-1:0] local_index;
+  logic [LOCAL_WIDTH-1:0]            local_index [LANES];
+  logic [LOCAL_WIDTH-1:0]            entry_index [ENTRIES];
+  logic [LOCAL_WIDTH-1:0]            stage_index [LANES];
   logic [LANES-1:0]                  batch_dup;
   logic [ENTRIES-1:0]                entry_near;
   logic [ENTRIES-1:0]                entry_safe;
+  logic [LANES-1:0]                  entry_match [ENTRIES];
   logic [LANES-1:0][LANES-1:0]       column_hit;
   logic [LANES-1:0]                  window_safe_hit;
-  logic [LANES-1:0][LANES-1:0]       staged_match;
+  logic [LANES-1:0]                  staged_match [LANES];
   logic [LANES-1:0][LANES-1:0]       staged_bucket;
   logic [LANES-1:0]                  staged_safe_hit;
+  logic [LANES-1:0]                  staged_safe;
+  logic [LANES-1:0]                  staged_slot [LANES];
   logic [2:0]                        rotation;
   logic [LANES-1:0][LANES-1:0]       bucket_hit;
-  logic [LANES-1:0][LANES-1:0]       ahead_hit;
+  logic [LANES-1:0]                  ahead_hit [LANES];
 
   logic                              first_valid;
   logic [LANES-1:0]                  first_lane_valid;
   logic [LANES-1:0]                  first_foreign;
   logic [LANES-1:0]                  first_batch_dup;
   logic [LANES-1:0]                  first_candidate;
-  logic [LANES-1:0][LOCAL_WIDTH-1:0] first_local;
+  logic [LOCAL_WIDTH-1:0]            first_local [LANES];
   logic [LANES-1:0]                  first_safe;
   logic [LANES-1:0][LANES-1:0]       first_bucket;
   logic [LANES-1:0][LANES-1:0]       first_ahead;
 
   logic [LANES-1:0]                  keep;
+  logic [LANES-1:0]                  window_hit;
   logic [LANES-1:0]                  window_dup;
   logic [LANES-1:0]                  survivor;
   logic [3:0]                        survivor_count;
@@ -67,12 +75,22 @@ module fcu_tile_filter
     return total;
   endfunction
 
-  // Check the partition and take the local index
+  // Check the partition
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      foreign[k] = lane_valid[k] && (lane_id[k][ID_WIDTH-1:LOCAL_WIDTH] != cfg_partition);
+    end
+    live = lane_valid & ~foreign;
+  end
+
+  // Take the local indices
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       local_index[k] = lane_id[k][LOCAL_WIDTH-1:0];
-      foreign[k] = lane_valid[k] && (lane_id[k][ID_WIDTH-1:LOCAL_WIDTH] != cfg_partition);
-      live[k] = lane_valid[k] && !foreign[k];
+      stage_index[k] = stage_local[k];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_index[e] = entry_local[e];
     end
   end
 
@@ -81,12 +99,10 @@ module fcu_tile_filter
     for (int k = 0; k < LANES; k++) begin
       batch_dup[k] = 1'b0;
       for (int j = 0; j < k; j++) begin
-        if (live[j] && (local_index[j] == local_index[k])) begin
-          batch_dup[k] = 1'b1;
-        end
+        batch_dup[k] = batch_dup[k] | (live[j] && (local_index[j] == local_index[k]));
       end
-      batch_dup[k] = batch_dup[k] && live[k];
     end
+    batch_dup = batch_dup & live;
   end
 
   // Classify the window entries as the batch in the second stage leaves them
@@ -103,53 +119,50 @@ module fcu_tile_filter
 
   // Compare each lane with the window, near entries by column
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      column_hit[k] = '0;
-      window_safe_hit[k] = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (entry_local[e] == local_index[k]) begin
-          column_hit[k][e % LANES] = column_hit[k][e % LANES] | entry_near[e];
-          window_safe_hit[k] = window_safe_hit[k] | entry_safe[e];
-        end
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < LANES; k++) begin
+        entry_match[e][k] = (entry_index[e] == local_index[k]);
       end
+    end
+    window_safe_hit = '0;
+    column_hit = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      window_safe_hit = window_safe_hit | ({LANES{entry_safe[e]}} & entry_match[e]);
+      column_hit[e % LANES] = column_hit[e % LANES] | ({LANES{entry_near[e]}} & entry_match[e]);
     end
   end
 
   // Compare each lane with the survivors that wait in the second stage to be pushed
   // Their slack starts above the window's depth, so only a shallow window can lose them.
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      staged_bucket[k] = '0;
-      staged_safe_hit[k] = 1'b0;
-      for (int j = 0; j < LANES; j++) begin
-        logic [5:0] slack;
-        slack = 6'(DEPTH) - 6'(stage_count) + 6'(stage_rank[j]);
-        staged_match[k][j] = stage_survivor[j] && (stage_local[j] == local_index[k]);
-        if ((DEPTH >= 2 * LANES) || (slack >= 6'(LANES))) begin
-          staged_safe_hit[k] = staged_safe_hit[k] | staged_match[k][j];
-        end else begin
-          staged_bucket[k][slack[2:0]] = staged_bucket[k][slack[2:0]] | staged_match[k][j];
-        end
+    for (int j = 0; j < LANES; j++) begin
+      logic [5:0] slack;
+      slack = 6'(DEPTH) - 6'(stage_count) + 6'(stage_rank[j]);
+      staged_safe[j] = (DEPTH >= 2 * LANES) || (slack >= 6'(LANES));
+      staged_slot[j] = staged_safe[j] ? '0 : (LANES'(1) << slack[2:0]);
+      for (int k = 0; k < LANES; k++) begin
+        staged_match[j][k] = stage_survivor[j] && (stage_index[j] == local_index[k]);
+      end
+    end
+    staged_safe_hit = '0;
+    staged_bucket = '0;
+    for (int j = 0; j < LANES; j++) begin
+      staged_safe_hit = staged_safe_hit | ({LANES{staged_safe[j]}} & staged_match[j]);
+      for (int s = 0; s < LANES; s++) begin
+        staged_bucket[s] = staged_bucket[s] | ({LANES{staged_slot[j][s]}} & staged_match[j]);
       end
     end
   end
 
   // Turn near-entry columns into slack order
   assign rotation = window_column + stage_count[2:0] - 3'(DEPTH);
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int s = 0; s < LANES; s++) begin
-        bucket_hit[k][s] = column_hit[k][3'(3'(s) + rotation)] | staged_bucket[k][s];
-      end
-    end
-  end
+  assign bucket_hit = 64'({column_hit, column_hit} >> {rotation, 3'b000}) | staged_bucket;
 
   // Compare each lane with every lane of the batch in the first stage
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int j = 0; j < LANES; j++) begin
-        ahead_hit[k][j] = (first_local[j] == local_index[k]);
+    for (int j = 0; j < LANES; j++) begin
+      for (int k = 0; k < LANES; k++) begin
+        ahead_hit[j][k] = (first_local[j] == local_index[k]);
       end
     end
   end
@@ -172,12 +185,16 @@ module fcu_tile_filter
       first_candidate <= live & ~batch_dup;
       first_safe <= window_safe_hit | staged_safe_hit;
       first_bucket <= bucket_hit;
-      first_ahead <= ahead_hit;
+      for (int j = 0; j < LANES; j++) begin
+        first_ahead[j] <= ahead_hit[j];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    first_local <= local_index;
+    for (int k = 0; k < LANES; k++) begin
+      first_local[k] <= local_index[k];
+    end
   end
 
   // Keep the near hits that the batch now in the second stage leaves in the window
@@ -189,12 +206,12 @@ module fcu_tile_filter
 
   // Decide window duplicates and survivors
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      logic window_hit;
-      window_hit = first_safe[k] || |(first_bucket[k] & keep) || |(first_ahead[k] & stage_survivor);
-      window_dup[k] = first_candidate[k] && cfg_window_enable && window_hit;
-      survivor[k] = first_candidate[k] && !window_dup[k];
+    window_hit = first_safe;
+    for (int s = 0; s < LANES; s++) begin
+      window_hit = window_hit | ({LANES{keep[s]}} & first_bucket[s]) | ({LANES{stage_survivor[s]}} & first_ahead[s]);
     end
+    window_dup = first_candidate & {LANES{cfg_window_enable}} & window_hit;
+    survivor = first_candidate & ~window_dup;
   end
 
   // Count survivors and rank them in lane order
@@ -231,7 +248,9 @@ module fcu_tile_filter
   end
 
   always_ff @(posedge clk) begin
-    stage_local <= first_local;
+    for (int k = 0; k < LANES; k++) begin
+      stage_local[k] <= first_local[k];
+    end
   end
 
 endmodule

@@ -10,7 +10,7 @@ module fcu_tile_output
   input  logic                                          clear,
   input  logic [PARTITION_WIDTH-1:0]                    cfg_partition,
   input  logic [SEED_WIDTH-1:0]                         cfg_hash_seed,
-  input  logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0]  slot_data,
+  input  logic [SLOTS-1:0][LOCAL_WIDTH-1:0][LANES-1:0]  slot_planes,
   input  logic [SLOTS-1:0][LANES-1:0]                   slot_open,
   input  logic [SLOTS-1:0][LANES-1:0]                   slot_mark,
   input  logic [SLOTS-1:0][LANES-1:0]                   answer_set,
@@ -40,6 +40,7 @@ module fcu_tile_output
   logic [LANES-1:0]                  new_head;
   logic [LANES-1:0]                  new_following;
   logic [LANES-1:0][LOCAL_WIDTH-1:0] data_head;
+  logic [LOCAL_WIDTH-1:0][LANES-1:0] next_planes;
   logic [LANES-1:0][LOCAL_WIDTH-1:0] data_following;
 
   logic                              head_done;
@@ -48,6 +49,7 @@ module fcu_tile_output
 
   logic                              has_new;
   logic                              load;
+  logic [LANES-1:0][LANES-1:0]       compact_lane;
   logic [LANES-1:0][LOCAL_WIDTH-1:0] compact_local;
   logic [LANES-1:0]                  compact_valid;
   logic [3:0]                        new_count;
@@ -86,8 +88,13 @@ module fcu_tile_output
     new_head = written_head ? '0 : new_next[head_slot];
     new_following = written_next ? '0 : new_next[next_slot];
     data_head = written_head ? write_local : head_data;
+    next_planes = slot_planes[next_slot];
     for (int k = 0; k < LANES; k++) begin
-      data_following[k] = written_next ? write_local[k] : local_of(slot_data[next_slot][k], cfg_hash_seed);
+      logic [LOCAL_WIDTH-1:0] stored;
+      for (int p = 0; p < LOCAL_WIDTH; p++) begin
+        stored[p] = next_planes[p][k];
+      end
+      data_following[k] = written_next ? write_local[k] : local_of(stored, cfg_hash_seed);
     end
   end
 
@@ -119,17 +126,16 @@ module fcu_tile_output
   always_comb begin
     logic [3:0] running;
     running = 4'd0;
-    compact_local = '0;
     for (int k = 0; k < LANES; k++) begin
-      for (int m = 0; m < LANES; m++) begin
-        if (head_new[k] && (running == 4'(m))) begin
-          compact_local[m] = compact_local[m] | head_data[k];
-        end
-      end
+      compact_lane[k] = head_new[k] ? (LANES'(1) << running[2:0]) : '0;
       running = running + 4'(head_new[k]);
     end
     new_count = running;
     for (int m = 0; m < LANES; m++) begin
+      compact_local[m] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        compact_local[m] = compact_local[m] | ({LOCAL_WIDTH{compact_lane[k][m]}} & head_data[k]);
+      end
       compact_valid[m] = (4'(m) < new_count);
     end
   end

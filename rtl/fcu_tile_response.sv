@@ -17,8 +17,6 @@ module fcu_tile_response
   logic [GROUPS-1:0]                response_valid;
   logic [GROUPS-1:0][TAG_WIDTH-1:0] response_tag;
   logic [GROUPS-1:0]                response_new;
-  logic [GROUPS-1:0][SLOTS-1:0]     slot_hit;
-  logic [GROUPS-1:0][LANES-1:0]     lane_hit;
 
   function automatic logic [COUNT_WIDTH-1:0] ones(input logic [GROUPS-1:0] bits);
     logic [COUNT_WIDTH-1:0] total;
@@ -43,29 +41,16 @@ module fcu_tile_response
     response_new <= rsp_new;
   end
 
-  // Decode each channel's tag
+  // Decode each channel's tag into per-lane flag writes
+  // The tag is {slot, lane}, which is exactly the lane's position in the flag vectors.
   always_comb begin
+    answer_set = '0;
+    answer_new = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_hit[g][s] = response_valid[g] && (response_tag[g][TAG_WIDTH-1:LANE_WIDTH] == SLOT_WIDTH'(s));
-      end
-      for (int k = 0; k < LANES; k++) begin
-        lane_hit[g][k] = (response_tag[g][LANE_WIDTH-1:0] == LANE_WIDTH'(k));
-      end
-    end
-  end
-
-  // Merge the channels into per-lane flag writes
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int k = 0; k < LANES; k++) begin
-        answer_set[s][k] = 1'b0;
-        answer_new[s][k] = 1'b0;
-        for (int g = 0; g < GROUPS; g++) begin
-          answer_set[s][k] = answer_set[s][k] | (slot_hit[g][s] & lane_hit[g][k]);
-          answer_new[s][k] = answer_new[s][k] | (slot_hit[g][s] & lane_hit[g][k] & response_new[g]);
-        end
-      end
+      logic [SLOTS*LANES-1:0] hit;
+      hit = (SLOTS * LANES)'(response_valid[g]) << response_tag[g];
+      answer_set = answer_set | hit;
+      answer_new = answer_new | (hit & {SLOTS * LANES{response_new[g]}});
     end
   end
 

@@ -9,13 +9,13 @@ module fcu_tile_slots
   input  logic                                          write_valid,
   input  logic [SLOT_WIDTH-1:0]                         write_slot,
   input  logic [LANES-1:0]                              write_survivor,
-  input  logic [LANES-1:0][LOCAL_WIDTH-1:0]             write_data,
+  input  logic [LOCAL_WIDTH-1:0][LANES-1:0]             write_planes,
   input  logic [SLOTS-1:0][LANES-1:0]                   issue_set,
   input  logic [SLOTS-1:0][LANES-1:0]                   answer_set,
   input  logic [SLOTS-1:0][LANES-1:0]                   answer_new,
   input  logic                                          retire,
   input  logic [SLOT_WIDTH-1:0]                         retire_slot,
-  output logic [SLOTS-1:0][LANES-1:0][LOCAL_WIDTH-1:0]  slot_data,
+  output logic [SLOTS-1:0][LOCAL_WIDTH-1:0][LANES-1:0]  slot_planes,
   output logic [SLOTS-1:0][LANES-1:0]                   slot_open,
   output logic [SLOTS-1:0][LANES-1:0]                   slot_mark
 );
@@ -55,12 +55,12 @@ module fcu_tile_slots
       .gated_clk   (data_clk[s])
     );
 
-    logic [LANES-1:0][LOCAL_WIDTH-1:0] data;
+    logic [LOCAL_WIDTH-1:0][LANES-1:0] data;
     logic [LANES-1:0]                  open;
     logic [LANES-1:0]                  mark;
 
     always_ff @(posedge data_clk[s]) begin
-      data <= write_data;
+      data <= write_planes;
     end
 
     // Update the lane states while the slot is in use
@@ -85,7 +85,7 @@ module fcu_tile_slots
       end
     end
 
-    assign slot_data[s] = data;
+    assign slot_planes[s] = data;
     assign slot_open[s] = open;
     assign slot_mark[s] = mark;
   end

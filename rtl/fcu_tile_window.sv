@@ -23,6 +23,7 @@ module fcu_tile_window
   // Saturate slack at two batches, the furthest that a compare looks back
   localparam int SLACK_LIMIT = 2 * LANES;
 
+  logic [LANES-1:0][LANES-1:0]       push_column;
   logic [LANES-1:0][LOCAL_WIDTH-1:0] column_local;
   logic [ENTRIES-1:0]                write_enable;
   logic [ENTRIES-1:0]                filled;
@@ -34,12 +35,13 @@ module fcu_tile_window
 
   // Steer each survivor to the column it lands in
   always_comb begin
-    column_local = '0;
+    for (int j = 0; j < LANES; j++) begin
+      push_column[j] = push_survivor[j] ? (LANES'(1) << 3'(write_pointer[2:0] + push_rank[j])) : '0;
+    end
     for (int c = 0; c < LANES; c++) begin
+      column_local[c] = '0;
       for (int j = 0; j < LANES; j++) begin
-        if (push_survivor[j] && (3'(write_pointer[2:0] + push_rank[j]) == 3'(c))) begin
-          column_local[c] = column_local[c] | push_local[j];
-        end
+        column_local[c] = column_local[c] | ({LOCAL_WIDTH{push_column[j][c]}} & push_local[j]);
       end
     end
   end

@@ -10,22 +10,24 @@ module fcu_group_arbiter
   output logic [BANKS_PER_GROUP-1:0]             any_grant
 );
 
-  // Round-robin state: the tile that each bank granted last, one-hot
-  logic [BANKS_PER_GROUP-1:0][TILES-1:0]            last;
+  localparam int LAST_BANK = BANKS_PER_GROUP - 1;
+
+  logic [LAST_BANK-1:0][TILES-1:0]                  upper_stored;
   logic [BANKS_PER_GROUP-1:0][TILES-1:0]            upper;
+  logic [TILES-1:0]                                 last_bank_grant;
   logic [BANKS_PER_GROUP-1:0][TILES-1:0][TILES-1:0] ahead;
   logic [TILES-1:0]                                 eligible [BANKS_PER_GROUP];
   logic [TILES-1:0]                                 taken [BANKS_PER_GROUP+1];
 
-  // Mark the tiles above the last grant as the upper segment
-  always_comb begin
-    for (int k = 0; k < BANKS_PER_GROUP; k++) begin
-      upper[k][0] = 1'b0;
-      for (int j = 1; j < TILES; j++) begin
-        upper[k][j] = upper[k][j-1] | last[k][j-1];
-      end
+  // Tiles above a one-hot grant
+  function automatic logic [TILES-1:0] above(input logic [TILES-1:0] tile);
+    logic [TILES-1:0] result;
+    result[0] = 1'b0;
+    for (int j = 1; j < TILES; j++) begin
+      result[j] = result[j-1] | tile[j-1];
     end
-  end
+    return result;
+  endfunction
 
   // Rank the tiles of each bank
   // Tile j is ahead of tile i when it is in the upper segment and i is not,
@@ -60,17 +62,31 @@ module fcu_group_arbiter
     assign taken[k+1] = taken[k] | grant[k];
   end
 
-  // Remember each bank's granted tile
-  // any_grant comes straight from the eligible set, ahead of the grant itself,
-  // which keeps this update one gate behind the last bank's grant.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < BANKS_PER_GROUP; k++) begin
+  // Keep the round-robin state
+  // Every bank but the last stores its upper segment, so its ranking is one
+  // gate from the clock. The last bank's grant ends the cycle, so it stores
+  // its granted tile one gate behind that grant and ranks from it instead.
+  // any_grant comes straight from the eligible set, ahead of the grant.
+  for (genvar k = 0; k < LAST_BANK; k++) begin : gen_upper
+    always_ff @(posedge clk) begin
       if (reset) begin
-        last[k] <= TILES'(1) << (TILES - 1);
-      end else begin
-        last[k] <= grant[k] | (last[k] & ~{TILES{any_grant[k]}});
+        upper_stored[k] <= '0;
+      end else if (any_grant[k]) begin
+        upper_stored[k] <= above(grant[k]);
       end
     end
+
+    assign upper[k] = upper_stored[k];
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_bank_grant <= TILES'(1) << (TILES - 1);
+    end else begin
+      last_bank_grant <= grant[LAST_BANK] | (last_bank_grant & ~{TILES{any_grant[LAST_BANK]}});
+    end
+  end
+
+  assign upper[LAST_BANK] = above(last_bank_grant);
 
 endmodule

@@ -20,8 +20,8 @@ package fcu_ref_model;
 
   // Bank hash
   function automatic bit [4:0] bank_of(local_t local_index, bit [17:0] seed);
-    bit [12:0] mixed;
-    bit [4:0] fold;
+    bit [12:0] mixed = 0;
+    bit [4:0] fold = 0;
     mixed = local_index[17:5] ^ seed[12:0];
     fold = mixed[4:0] ^ mixed[9:5] ^ {2'b00, mixed[12:10]} ^ seed[17:13];
     return local_index[4:0] ^ fold;
@@ -44,13 +44,13 @@ package fcu_ref_model;
 
   // Event counters as the registers hold them
   class fcu_counters;
-    bit [31:0] accepted;
-    bit [31:0] foreign;
-    bit [31:0] batch_duplicates;
-    bit [31:0] window_duplicates;
-    bit [31:0] bitmap_hits;
-    bit [31:0] new_vertices;
-    bit [31:0] stall_cycles;
+    bit [31:0] accepted = 0;
+    bit [31:0] foreign = 0;
+    bit [31:0] batch_duplicates = 0;
+    bit [31:0] window_duplicates = 0;
+    bit [31:0] bitmap_hits = 0;
+    bit [31:0] new_vertices = 0;
+    bit [31:0] stall_cycles = 0;
 
     function void clear();
       accepted = 0;
@@ -64,34 +64,35 @@ package fcu_ref_model;
   endclass
 
   class fcu_batch;
-    int tile;
-    int number;
-    longint accept_edge;
-    bit [7:0] valid;
-    bit [31:0] id [8];
-    lane_class_e lane_class [8];
+    int tile = 0;
+    int number = 0;
+    longint accept_edge = 0;
+    bit [7:0] valid = 0;
+    bit [31:0] id [8] = '{default: 0};
+    lane_class_e lane_class [8] = '{default: LANE_IDLE};
     local_t survivor [$];
     bit [2:0] survivor_lane [$];
-    bit retired;
-    bit has_output;
-    longint output_edge;
+    bit retired = 0;
+    bit has_output = 0;
+    longint output_edge = 0;
   endclass
 
   // One survivor's bitmap test, as seen by the model
   class fcu_claim;
-    int tile;
+    fcu_claim next;
+    int tile = 0;
     fcu_batch batch;
-    bit settled;
-    bit emitted;
-    longint settle_edge;
+    bit settled = 0;
+    bit emitted = 0;
+    longint settle_edge = 0;
   endclass
 
   class fcu_tile_model;
-    int index;
+    int index = 0;
     local_t window [$];
     fcu_batch pending [$];
-    bit [31:0] offset;
-    int next_number;
+    bit [31:0] offset = 0;
+    int next_number = 0;
     fcu_batch last_accepted;
 
     function new(int index);
@@ -110,7 +111,7 @@ package fcu_ref_model;
 
   class fcu_unit_model;
     int window_depth = 32;
-    int epoch;
+    int epoch = 0;
 
     // Working configuration, loaded at each clear
     bit window_enable = 1;
@@ -119,17 +120,20 @@ package fcu_ref_model;
 
     fcu_tile_model tiles [8];
     fcu_counters count;
-    bit foreign_seen;
+    bit foreign_seen = 0;
 
-    // Bitmap state of the running traversal
-    int emitter [local_t];
-    longint emit_edge [local_t];
-    fcu_claim claims [local_t][$];
+    // Bitmap state of the running traversal, indexed by local index: the emitting tile plus one, and the
+    // bitmap tests in order of acceptance
+    byte emitter [262144] = '{default: 0};
+    fcu_claim first_claim [262144];
+    fcu_claim last_claim [262144];
+    local_t touched [$];
 
-    int errors;
+    int errors = 0;
+    int races = 0;
     int error_limit = 20;
     string test_name = "";
-    longint edge_now;
+    longint edge_now = 0;
 
     function new();
       count = new();
@@ -203,7 +207,13 @@ package fcu_ref_model;
         fcu_claim claim = new();
         claim.tile = tile;
         claim.batch = batch;
-        claims[batch.survivor[i]].push_back(claim);
+        if (first_claim[batch.survivor[i]] == null) begin
+          touched.push_back(batch.survivor[i]);
+          first_claim[batch.survivor[i]] = claim;
+        end else begin
+          last_claim[batch.survivor[i]].next = claim;
+        end
+        last_claim[batch.survivor[i]] = claim;
       end
 
       if (batch.survivor.size() == 0) begin
@@ -216,24 +226,22 @@ package fcu_ref_model;
     endfunction
 
     function fcu_claim claim_of(fcu_batch batch, local_t value);
-      if (claims.exists(value)) begin
-        foreach (claims[value][i]) begin
-          if (claims[value][i].batch == batch) begin
-            return claims[value][i];
-          end
+      for (fcu_claim claim = first_claim[value]; claim != null; claim = claim.next) begin
+        if (claim.batch == batch) begin
+          return claim;
         end
       end
       return null;
     endfunction
 
-    // Outcome of a survivor when its batch is matched
+    // Outcome of a survivor when its batch is matched. Where another tile holds the same vertex in flight,
+    // either may win the bit, so the observed output settles it.
     function outcome_e outcome_of(fcu_batch batch, local_t value);
       bit raced = 0;
-      if (emitter.exists(value)) begin
+      if (emitter[value] != 0) begin
         return OUTCOME_HIT;
       end
-      foreach (claims[value][i]) begin
-        fcu_claim other = claims[value][i];
+      for (fcu_claim other = first_claim[value]; other != null; other = other.next) begin
         if (other.batch == batch) begin
           continue;
         end
@@ -260,17 +268,18 @@ package fcu_ref_model;
             is_new = 1;
           end
         end
+        if (outcome_of(batch, value) == OUTCOME_FREE) begin
+          races++;
+        end
         claim.settled = 1;
         claim.settle_edge = edge_index;
         claim.emitted = is_new;
         if (is_new) begin
-          emitter[value] = batch.tile;
-          emit_edge[value] = edge_index;
+          emitter[value] = byte'(batch.tile + 1);
           count.new_vertices++;
 
           // A batch of another tile that retired before this one was accepted must have tested first
-          foreach (claims[value][j]) begin
-            fcu_claim other = claims[value][j];
+          for (fcu_claim other = first_claim[value]; other != null; other = other.next) begin
             if (other != claim && other.settled && !other.emitted &&
                 other.settle_edge < batch.accept_edge) begin
               fail($sformatf("local 0x%05h emitted by tile %0d (batch accepted at edge %0d), but tile %0d retired it as a hit by edge %0d",
@@ -399,9 +408,10 @@ package fcu_ref_model;
           settle(batch, edge_index, 0, none);
         end
       end
-      foreach (claims[value]) begin
-        if (!emitter.exists(value)) begin
-          fail($sformatf("local 0x%05h survived on tile %0d but no tile emitted it", value, claims[value][0].tile));
+      foreach (touched[i]) begin
+        if (emitter[touched[i]] == 0) begin
+          fail($sformatf("local 0x%05h survived on tile %0d but no tile emitted it", touched[i],
+                         first_claim[touched[i]].tile));
         end
       end
     endfunction
@@ -413,9 +423,12 @@ package fcu_ref_model;
         tiles[t].pending.delete();
         tiles[t].offset = 0;
       end
-      emitter.delete();
-      emit_edge.delete();
-      claims.delete();
+      foreach (touched[i]) begin
+        emitter[touched[i]] = 0;
+        first_claim[touched[i]] = null;
+        last_claim[touched[i]] = null;
+      end
+      touched.delete();
       partition = next_partition;
       seed = next_seed;
       window_enable = next_window_enable;
@@ -432,7 +445,7 @@ package fcu_ref_model;
     endfunction
 
     function bit is_visited(local_t value);
-      return emitter.exists(value);
+      return emitter[value] != 0;
     endfunction
   endclass
 

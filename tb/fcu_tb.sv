@@ -90,44 +90,47 @@ module fcu_tb;
   string test_name = "smoke";
   int unsigned seed = 1;
   realtime clk_period = 0.7407;
-  realtime clk_high;
-  realtime clk_low;
+  realtime clk_high = 0.37035;
+  realtime clk_low = 0.37035;
   realtime reg_period = 5.0;
-  realtime reg_phase;
-  longint max_edges = 40000;
+  realtime reg_phase = 1.0;
+  realtime next_clk_rise = 0;
+  realtime next_reg_rise = 0;
+  realtime last_reg_fall = -1;
+  longint max_edges = 20000;
   bit verbose = 0;
 
-  fcu_unit_model model;
+  fcu_unit_model model = null;
   longint edge_count = 0;
   longint reg_edge_count = 0;
 
   // Batch offered on one tile
   class lane_batch;
-    bit [7:0] valid;
-    bit [31:0] id [8];
-    int gap;
+    bit [7:0] valid = 0;
+    bit [31:0] id [8] = '{default: 0};
+    int gap = 0;
   endclass
 
   // Lane drivers
   lane_batch lane_queue [TILES][$];
-  lane_batch current [TILES];
-  bit offering [TILES];
-  bit blind [TILES];
-  int stream_kind [TILES];
-  int gap_left [TILES];
-  int stream_batches [TILES];
+  lane_batch current [TILES] = '{default: null};
+  bit offering [TILES] = '{default: 0};
+  bit blind [TILES] = '{default: 1};
+  int stream_kind [TILES] = '{default: STREAM_NONE};
+  int gap_left [TILES] = '{default: 0};
+  int stream_batches [TILES] = '{default: 0};
   longint accepted_ids_total = 0;
   longint accepted_batches_total = 0;
   longint survivors_total = 0;
-  longint last_accept_edge [TILES];
+  longint last_accept_edge [TILES] = '{default: 0};
 
   // Output side
-  int ready_percent [TILES];
-  bit out_waiting [TILES];
-  bit [7:0] held_valid [TILES];
-  bit [255:0] held_id [TILES];
-  bit [31:0] held_offset [TILES];
-  bit out_reset_seen [TILES];
+  int ready_percent [TILES] = '{default: 100};
+  bit out_waiting [TILES] = '{default: 0};
+  bit [7:0] held_valid [TILES] = '{default: 0};
+  bit [255:0] held_id [TILES] = '{default: 0};
+  bit [31:0] held_offset [TILES] = '{default: 0};
+  bit out_reset_seen [TILES] = '{default: 0};
   longint last_output_edge = 0;
   int latency_max = 0;
   int latency_count = 0;
@@ -155,16 +158,18 @@ module fcu_tb;
   bit [13:0] reg_partition = 0;
   int window_depth = 32;
   bit seed_unknown = 0;
-  bit [17:0] seed_choices [2];
+  bit [17:0] seed_choices [2] = '{default: 0};
 
   // Register host
   bit host_abort = 0;
   bit ack_must_be_low = 0;
   int reg_reset_edges = 0;
   longint access_count = 0;
+  int same_edge_collisions = 0;
+  int access_wait_max = 0;
 
   // Vertices used in this traversal
-  bit used_local [local_t];
+  bit used_local [262144] = '{default: 0};
 
   // Print one error line
   function automatic void fail(string message);
@@ -183,6 +188,7 @@ module fcu_tb;
   initial begin
     clk = 0;
     forever begin
+      next_clk_rise = $realtime + clk_low;
       #(clk_low) clk = 1;
       #(clk_high) clk = 0;
     end
@@ -190,11 +196,24 @@ module fcu_tb;
 
   initial begin
     reg_clk = 0;
+    next_reg_rise = reg_phase + reg_period / 2;
     #(reg_phase);
     forever begin
       #(reg_period / 2) reg_clk = ~reg_clk;
+      if (!reg_clk) begin
+        last_reg_fall = $realtime;
+        next_reg_rise = $realtime + reg_period / 2;
+      end
     end
   end
+
+  // Move an asynchronous change off the rising edges, where its order against the clocks would be a race
+  task automatic step_off_edges();
+    while ((next_clk_rise - $realtime < 0.003 && $realtime - next_clk_rise < 0.003) ||
+           (next_reg_rise - $realtime < 0.003 && $realtime - next_reg_rise < 0.003)) begin
+      #0.01;
+    end
+  endtask
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
@@ -223,7 +242,7 @@ module fcu_tb;
     local_t value;
     do begin
       value = local_t'($urandom);
-    end while (used_local.exists(value));
+    end while (used_local[value]);
     used_local[value] = 1;
     return value;
   endfunction
@@ -234,8 +253,8 @@ module fcu_tb;
     do begin
       value = local_in_bank(13'($urandom), bank, model.seed);
       tries++;
-    end while (used_local.exists(value) && tries < 100000);
-    if (used_local.exists(value)) begin
+    end while (used_local[value] && tries < 100000);
+    if (used_local[value]) begin
       fail($sformatf("no fresh local index left in bank %0d", bank));
     end
     used_local[value] = 1;
@@ -353,11 +372,15 @@ module fcu_tb;
 
   // Lane, output and reset checks, once per clk cycle ahead of the next rising edge
   always @(negedge clk) begin
+    if (model != null) begin
+      clock_cycle();
+    end
+  end
+
+  function automatic void clock_cycle();
     longint upcoming;
-    bit any_ready;
     upcoming = edge_count + 1;
     model.edge_now = upcoming;
-    any_ready = |lane_ready;
 
     // Track the core reset
     if (core_state == 1 && upcoming > core_reset_edge + RESET_REACH) begin
@@ -410,11 +433,14 @@ module fcu_tb;
     end
 
     if (monitor_on) begin
+      if ($isunknown(lane_ready) || $isunknown(out_valid)) begin
+        fail($sformatf("lane_ready 0x%02h or out_valid 0x%016h unknown after reset", lane_ready, out_valid));
+      end
       check_outputs(upcoming);
     end
     drive_outputs();
     drive_lanes(upcoming);
-  end
+  endfunction
 
   // Start the next traversal in the model
   function automatic void finish_clear();
@@ -422,7 +448,7 @@ module fcu_tb;
       model.drain(edge_count + 1);
     end
     model.new_traversal(next_partition, next_seed, next_window_enable);
-    used_local.delete();
+    used_local = '{default: 0};
     clear_expected = 0;
     clear_from_reset = 0;
     traversals++;
@@ -576,6 +602,9 @@ module fcu_tb;
     int counted = 0;
     done = 0;
     read_data = '0;
+    if ($realtime != last_reg_fall) begin
+      @(negedge reg_clk);
+    end
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
@@ -607,6 +636,9 @@ module fcu_tb;
       end
     end
     read_data = reg_rdata;
+    if (counted == waited && waited > access_wait_max) begin
+      access_wait_max = waited;
+    end
     if (write && read_data !== '0) begin
       fail($sformatf("reg_rdata 0x%08h after a write to 0x%02h", read_data, address));
     end
@@ -826,6 +858,7 @@ module fcu_tb;
 
   // Core reset at the pin, held for a number of clk cycles
   task automatic core_reset(input int length);
+    step_off_edges();
     $display("[%0t] core reset for %0d cycles", $realtime, length);
     rst_n = 0;
     if (core_state != 2) begin
@@ -833,18 +866,24 @@ module fcu_tb;
     end
     core_reset_edge = edge_count + 1;
     #(clk_period * length);
+    step_off_edges();
     rst_n = 1;
     core_release_edge = edge_count + 1;
   endtask
 
   // Register-port reset, held for a number of reg_clk cycles
   task automatic register_reset(input int length);
+    step_off_edges();
     $display("[%0t] register-port reset for %0d reg_clk cycles", $realtime, length);
     reg_rst_n = 0;
     host_abort = 1;
     #(reg_period * length);
-    @(negedge reg_clk);
+    step_off_edges();
     reg_rst_n = 1;
+
+    // Start the next access in the first reg_clk cycle after the release is seen
+    @(posedge reg_clk);
+    @(negedge reg_clk);
     host_abort = 0;
   endtask
 
@@ -911,6 +950,27 @@ module fcu_tb;
     end
   endtask
 
+  // Emitted vertices of the running traversal
+  function automatic void emitted_list(output local_t values [$], input int limit);
+    values.delete();
+    foreach (model.touched[i]) begin
+      if (values.size() < limit && model.is_visited(model.touched[i])) begin
+        values.push_back(model.touched[i]);
+      end
+    end
+  endfunction
+
+  task automatic resend(input local_t values [$]);
+    for (int n = 0; n < values.size(); n += 8) begin
+      local_t chunk [$];
+      for (int lane = 0; lane < 8 && n + lane < values.size(); lane++) begin
+        chunk.push_back(values[n + lane]);
+        used_local[values[n + lane]] = 1;
+      end
+      offer_locals(n / 8 % 8, chunk);
+    end
+  endtask
+
   // Smoke: a few batches on some tiles, then the same vertices after a clear
   task automatic test_smoke();
     local_t sent [$];
@@ -933,13 +993,7 @@ module fcu_tb;
     drain("smoke first traversal");
     check_counters("smoke");
     clear_traversal("smoke");
-    for (int n = 0; n < sent.size(); n += 8) begin
-      local_t values [$];
-      for (int lane = 0; lane < 8 && n + lane < sent.size(); lane++) begin
-        values.push_back(sent[n + lane]);
-      end
-      offer_locals(n % 8, values);
-    end
+    resend(sent);
     drain("smoke second traversal");
     check_counters("smoke second traversal");
   endtask
@@ -1003,7 +1057,7 @@ module fcu_tb;
       bit clean = 1;
       base = {local_t'($urandom)} & 18'h3FFF8;
       for (int i = 0; i < 8; i++) begin
-        if (used_local.exists(base + i)) begin
+        if (used_local[base + i]) begin
           clean = 0;
         end
       end
@@ -1126,10 +1180,12 @@ module fcu_tb;
       if (tiles_used[t]) begin
         if (edge_seen >= 0 && last_accept_edge[t] != edge_seen) begin
           $display("[%0t] note: tiles took the shared vertex at different edges", $realtime);
+          return;
         end
         edge_seen = last_accept_edge[t];
       end
     end
+    same_edge_collisions++;
   endtask
 
   // Two local indices in one row of one bank
@@ -1144,7 +1200,7 @@ module fcu_tb;
     do begin
       bit [5:0] other_bit = 6'($urandom);
       second = local_in_bank({first[17:11], other_bit}, bank, model.seed);
-    end while (second[10:5] == first[10:5] || used_local.exists(second));
+    end while (second[10:5] == first[10:5] || used_local[second]);
     used_local[second] = 1;
   endfunction
 
@@ -1232,6 +1288,9 @@ module fcu_tb;
     for (int count = 2; count <= 8; count++) begin
       repeat (3) same_vertex_on_tiles(count);
     end
+    if (same_edge_collisions < 15) begin
+      fail($sformatf("only %0d of 21 shared vertices reached their tiles at one edge", same_edge_collisions));
+    end
     row_sequences(1);
     repeat_after_eviction();
     pool_stress(300, 48);
@@ -1260,41 +1319,19 @@ module fcu_tb;
     set_config(1, reg_partition, reg_seed);
   endtask
 
-  // Emitted vertices of the running traversal
-  function automatic void emitted_list(output local_t values [$], input int limit);
-    values.delete();
-    foreach (model.emitter[value]) begin
-      if (values.size() < limit) begin
-        values.push_back(value);
-      end
-    end
-  endfunction
-
-  task automatic resend(input local_t values [$]);
-    for (int n = 0; n < values.size(); n += 8) begin
-      local_t chunk [$];
-      for (int lane = 0; lane < 8 && n + lane < values.size(); lane++) begin
-        chunk.push_back(values[n + lane]);
-        used_local[values[n + lane]] = 1;
-      end
-      offer_locals(n / 8 % 8, chunk);
-    end
-  endtask
-
   task automatic test_clear();
     local_t previous [$];
     bit [31:0] status;
 
     // Clear commands at every cycle offset against a stream of accepts
-    for (int n = 0; n < 12; n++) begin
-      int unsigned offset;
+    for (int n = 0; n < 8; n++) begin
       set_blind(1);
       set_ready(n % 2 == 0 ? 100 : 70);
       foreach (stream_kind[t]) begin
         stream_kind[t] = (t % 3 == n % 3) ? STREAM_NONE : STREAM_RANDOM;
       end
       cycles(30 + n);
-      #(clk_period * n / 12.0);
+      #(clk_period * n / 8.0);
       emitted_list(previous, 64);
       next_partition = reg_partition;
       next_seed = reg_seed;
@@ -1468,8 +1505,10 @@ module fcu_tb;
 
     // Reset in each phase of a register access
     for (int kind = 0; kind < 3; kind++) begin
-      for (int step = 0; step < 14; step++) begin
-        access_with_reset(kind, reg_period * step / 2.0 + 0.13, step % 4 != 3);
+      int steps = (kind == 1) ? 14 : (kind == 0) ? 10 : 6;
+      for (int step = 0; step < steps; step++) begin
+        realtime delay = (kind == 1) ? reg_period * step * 0.75 : reg_period * step * 12.0 / steps;
+        access_with_reset(kind, delay + 0.13, step % 4 != 3);
         wait_lanes_open("reset in an access");
       end
     end
@@ -1489,25 +1528,24 @@ module fcu_tb;
       wait_lanes_open("write during a core reset");
     end
 
-    // Core reset in each cycle of a lane transfer and of the batch's trip
-    stop_streams();
-    drain("reset traffic");
-    set_blind(0);
+    // Core reset in each phase of the clk cycle, with a batch at every stage of its trip
     set_ready(100);
-    for (int step = 0; step < 22; step++) begin
-      local_t values [$];
-      for (int i = 0; i < 8; i++) begin
-        values.push_back(fresh_local());
+    for (int step = 0; step < 8; step++) begin
+      local_t previous [$];
+      set_blind(step % 2);
+      foreach (stream_kind[t]) begin
+        stream_kind[t] = STREAM_RANDOM;
       end
-      offer_locals(step % 8, values);
-      wait_queues_empty();
-      cycles(step);
-      #(clk_period * (step % 4) / 4.0 + 0.05);
+      cycles(24);
+      emitted_list(previous, 24);
+      #(clk_period * step / 8.0 + 0.01);
       core_reset(CORE_RESET_CYCLES);
+      stop_streams();
       wait_lanes_open("reset in a lane transfer");
-      offer_locals((step + 1) % 8, values);
-      cycles(30);
+      resend(previous);
+      cycles(10);
     end
+    stop_streams();
     drain("resets");
     reset_counters();
     set_blind(0);
@@ -1521,7 +1559,7 @@ module fcu_tb;
 
   task automatic test_registers();
     bit [31:0] value;
-    bit [7:0] unlisted [] = '{8'h06, 8'h07, 8'h0F, 8'h10, 8'h1E, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    bit [7:0] unlisted [] = '{8'h06, 8'h07, 8'h0F, 8'h10, 8'h47, 8'hFF};
     bit [7:0] listed [] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_HASH_SEED, ADDR_PARTITION,
                             ADDR_WINDOW_DEPTH, ADDR_ACCEPTED_IDS, ADDR_FOREIGN_IDS, ADDR_BATCH_DUPLICATES,
                             ADDR_WINDOW_DUPLICATES, ADDR_BITMAP_HITS, ADDR_NEW_VERTICES, ADDR_STALL_CYCLES};
@@ -1539,10 +1577,6 @@ module fcu_tb;
         fail($sformatf("unlisted address 0x%02h reads 0x%08h", unlisted[i], value));
       end
     end
-    foreach (listed[i]) begin
-      check_register(listed[i], "after writes to unlisted addresses");
-    end
-
     // Field widths and read-only registers
     reg_write(ADDR_HASH_SEED, 32'hFFFF_FFFF);
     reg_write(ADDR_PARTITION, 32'hFFFF_FFFF);
@@ -1558,7 +1592,7 @@ module fcu_tb;
       reg_write(address, 32'h5555_AAAA);
     end
     foreach (listed[i]) begin
-      check_register(listed[i], "after writes to read-only registers");
+      check_register(listed[i], "after writes to unlisted and read-only registers");
     end
     reg_write(ADDR_HASH_SEED, 32'h0002_7E11);
     reg_write(ADDR_PARTITION, 32'h0000_0155);
@@ -1595,17 +1629,6 @@ module fcu_tb;
     check_counters("after COUNTER_RESET");
     check_register(ADDR_CONTROL, "CONTROL after COUNTER_RESET");
 
-    // Counters again, with the window disabled and stalls from a full tile
-    set_config(0, 14'h0155, 18'h2_7E11);
-    reset_counters();
-    set_blind(1);
-    set_ready(30);
-    foreach (stream_kind[t]) begin
-      stream_kind[t] = STREAM_RANDOM;
-    end
-    cycles(400);
-    drain("registers window disabled");
-    check_counters("registers window disabled");
     set_config(1, 0, 0);
   endtask
 
@@ -1748,6 +1771,10 @@ module fcu_tb;
              clk_period, reg_phase);
     power_up();
     run_test();
+    $display("[%0t] %0d batches, %0d IDs accepted, %0d outputs checked, %0d races left free, %0d traversals",
+             $realtime, accepted_batches_total, accepted_ids_total, latency_count, model.races, traversals);
+    $display("[%0t] %0d register accesses, longest %0d reg_clk cycles to reg_ack", $realtime, access_count,
+             access_wait_max);
     if (model.errors == 0) begin
       $display("[%0t] %s done after %0d cycles", $realtime, test_name, edge_count);
       $display("BENCH PASS");

@@ -29,7 +29,7 @@ ci-early: ci-early-tile ci-early-fcu
 ci-early-tile: tile-place
 	@echo "ci: early sign-off of fcu_tile"
 	$(SIGNOFF) run signoff/fcu_tile.toml --early $(T)/5_place.def -j $(CI_CORES) --out $(CI_OUT)/ci_fcu_tile_early
-ci-early-fcu: fcu-place
+ci-early-fcu: fcu-place tile-abstract
 	@echo "ci: early sign-off of fcu"
 	$(SIGNOFF) run signoff/fcu.toml --early $(U)/5_place.def -j $(CI_CORES) --out $(CI_OUT)/ci_fcu_early
 

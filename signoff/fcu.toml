@@ -49,3 +49,10 @@ name = "*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; functional mode holds scan_en and test_mode at 0"

@@ -74,7 +74,7 @@ A survivor is then a bitmap hit if its bit was already set in this traversal, an
 Only new vertices are emitted.
 
 The window of each tile holds the local indices of the last `WINDOW_DEPTH` survivors of that tile
-(32 in this build; the parameter accepts 8 to 48), newest first. After the filtering of each batch,
+(8 in this build; the parameter accepts 8 to 48), newest first. After the filtering of each batch,
 its survivors are pushed in ascending lane order, so the highest surviving lane becomes the newest
 entry, and the oldest entries fall out. Each batch is compared with the window exactly as it stands
 after the previous accepted batch of the same tile was pushed. The window is updated whether the
@@ -201,7 +201,7 @@ Addr  Name               Access Reset       Fields
                                             3 LANES_OPEN (lanes not held by reset or a clear).
 0x03  HASH_SEED          RW     0x00000000  17:0 seed for the bank hash
 0x04  PARTITION          RW     0x00000000  13:0 partition of this unit
-0x05  WINDOW_DEPTH       R      32          The window depth parameter
+0x05  WINDOW_DEPTH       R      8           The window depth parameter
 0x08  ACCEPTED_IDS       R      0           Valid lanes of accepted batches
 0x09  FOREIGN_IDS        R      0           Foreign lanes
 0x0A  BATCH_DUPLICATES   R      0           Batch duplicates

@@ -63,7 +63,9 @@ Filter
    batch is compared with all window entries as they stand. In the second, its matches on the
    entries that the previous batch pushes out are masked, and a bypass compares it with the
    survivors of that batch. The result equals the single-cycle rule in all cases, counters
-   included. The window holds `WINDOW_DEPTH` entries (32 planned, 8 to 48 accepted).
+   included. The window holds `WINDOW_DEPTH` entries (32 planned, 8 to 48 accepted). The build sets 8, the
+   accepted depth nearest the planned 29,000 cells a tile: the first synthesis gave 45,732 cells at 32
+   entries and 37,272 at 8.
 
 Hash and slot write
    Bank, row and bit follow the map in the Cero-FCU interface, section Vertex numbering. The bank

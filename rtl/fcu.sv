@@ -27,7 +27,7 @@ module fcu
 );
 
   // Window depth of fcu_tile as instantiated, for the WINDOW_DEPTH register
-  localparam int WINDOW_DEPTH = 32;
+  localparam int WINDOW_DEPTH = TILE_WINDOW_DEPTH;
 
   logic                                          core_rst_n_north;
   logic                                          core_rst_n_south;

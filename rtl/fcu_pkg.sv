@@ -19,6 +19,10 @@ package fcu_pkg;
   localparam int ROWS = 128;
   localparam int WORD_WIDTH = 64;
 
+  // Window depth of every tile. The first synthesis gave 45,700 cells a tile at 32 entries and
+  // 37,300 at 8, against a planned 29,000, so the tile takes the smallest accepted depth.
+  localparam int TILE_WINDOW_DEPTH = 8;
+
   // Tile batch slots and request tags
   localparam int SLOTS = 32;
   localparam int SLOT_WIDTH = 5;

@@ -3,7 +3,7 @@
 module fcu_tile
   import fcu_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = TILE_WINDOW_DEPTH
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

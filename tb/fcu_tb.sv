@@ -38,6 +38,7 @@ module fcu_tb;
   localparam int STREAM_CULLED = 1;
   localparam int STREAM_WORKLOAD = 2;
   localparam int STREAM_RANDOM = 3;
+  localparam int STREAM_OLD = 4;
 
   // Clocks, resets and ports
   logic clk = 0;
@@ -340,6 +341,19 @@ module fcu_tb;
           end
         end
         fill_repeats(tile, batch, fresh_lanes);
+      end
+      STREAM_OLD: begin
+        // Repeat the oldest entries, so that hits meet every slack as the earlier batches push
+        bit [7:0] fresh_lanes = random_lanes(3);
+        int size = model.tiles[tile].window.size();
+        for (int lane = 0; lane < 8; lane++) begin
+          if (fresh_lanes[lane] || size == 0) begin
+            batch.id[lane] = vertex(fresh_local());
+          end else begin
+            int low = (size > 20) ? size - 20 : 0;
+            batch.id[lane] = vertex(model.tiles[tile].window[$urandom_range(size - 1, low)]);
+          end
+        end
       end
       STREAM_RANDOM: begin
         batch.valid = 8'($urandom);
@@ -1032,12 +1046,53 @@ module fcu_tb;
 
   // Bank busy is taken from the ports: every survivor that the model sees accepted costs its bank one
   // test-and-set, so survivors per cycle over 32 banks is the busy fraction.
+  // Read the counters while the workload runs
+  // A counter counts an ID later than the model, which counts at acceptance, so the model's value at the
+  // acknowledge bounds it from above. Bitmap hits and new vertices are bounded by the accepted IDs.
+  task automatic counters_in_traffic(input int rounds);
+    bit [7:0] addresses [6] = '{ADDR_ACCEPTED_IDS, ADDR_FOREIGN_IDS, ADDR_BATCH_DUPLICATES,
+                                ADDR_WINDOW_DUPLICATES, ADDR_BITMAP_HITS, ADDR_NEW_VERTICES};
+    bit [31:0] previous [6] = '{default: 0};
+    $display("[%0t] reading the counters during traffic", $realtime);
+    set_blind(1);
+    set_ready(100);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_WORKLOAD;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      foreach (addresses[i]) begin
+        bit [31:0] seen;
+        bit [31:0] bound;
+        reg_read(addresses[i], seen);
+        case (addresses[i])
+          ADDR_ACCEPTED_IDS: bound = model.count.accepted;
+          ADDR_FOREIGN_IDS: bound = model.count.foreign;
+          ADDR_BATCH_DUPLICATES: bound = model.count.batch_duplicates;
+          ADDR_WINDOW_DUPLICATES: bound = model.count.window_duplicates;
+          default: bound = model.count.accepted;
+        endcase
+        if (seen < previous[i]) begin
+          fail($sformatf("counter 0x%02h went back from %0d to %0d during traffic", addresses[i], previous[i], seen));
+        end
+        if (seen > bound) begin
+          fail($sformatf("counter 0x%02h reads %0d during traffic, above the model's %0d", addresses[i], seen, bound));
+        end
+        previous[i] = seen;
+      end
+    end
+    if (previous[0] == 0) begin
+      fail("ACCEPTED_IDS still 0 during traffic");
+    end
+    stop_streams();
+  endtask
+
   task automatic test_workload();
     real ids_per_cycle;
     real survivors_per_cycle;
     measure_stream(STREAM_WORKLOAD, 500, 2000, ids_per_cycle, survivors_per_cycle);
     $display("FIGURE workload_ids_per_cycle %0.2f", ids_per_cycle);
     $display("FIGURE bank_busy_pct %0.1f", 100.0 * survivors_per_cycle / 32.0);
+    counters_in_traffic(3);
     drain("workload");
     check_counters("workload");
   endtask
@@ -1373,6 +1428,13 @@ module fcu_tb;
     if ((status & (STATUS_BUSY | STATUS_CLEARING | STATUS_LANES_OPEN)) != (STATUS_BUSY | STATUS_CLEARING)) begin
       fail($sformatf("STATUS 0x%08h during a clear held by out_ready, expected BUSY and CLEARING", status));
     end
+
+    // Merge a second clear command into the running clear
+    reg_write(ADDR_CONTROL, {30'd0, 1'b1, reg_window_enable});
+    reg_read(ADDR_STATUS, status);
+    if ((status & (STATUS_CLEARING | STATUS_LANES_OPEN)) != STATUS_CLEARING) begin
+      fail($sformatf("STATUS 0x%08h after a second clear command, expected CLEARING", status));
+    end
     for (int n = 0; n < 300; n++) begin
       @(negedge clk);
       if (lane_ready !== '0) begin
@@ -1383,6 +1445,15 @@ module fcu_tb;
     emitted_list(previous, 64);
     set_ready(100);
     wait_lanes_open("clear held by out_ready");
+
+    // Check that the merged command started no second clear
+    for (int n = 0; n < 300; n++) begin
+      @(negedge clk);
+      if (lane_ready !== 8'hFF) begin
+        fail($sformatf("lane_ready 0x%02h after a merged clear, as if a second clear ran", lane_ready));
+        break;
+      end
+    end
     resend(previous);
     drain("clear held by out_ready");
 
@@ -1501,6 +1572,53 @@ module fcu_tb;
       check_register(ADDR_ID, "ID in the first access after a reset");
       check_register(ADDR_CONTROL, "CONTROL after a reset");
       wait_lanes_open("reset mid-traffic");
+    end
+
+    // Register-port reset with a write left on the idle bus
+    // No access is in flight, so the write must not be performed and reg_ack must stay low after the release.
+    reg_write(ADDR_HASH_SEED, 32'h0001_2C5A);
+    @(negedge reg_clk);
+    reg_we = 1;
+    reg_addr = ADDR_HASH_SEED;
+    reg_wdata = 32'h0002_D3A5;
+    register_reset(REG_RESET_CYCLES);
+    repeat (24) @(negedge reg_clk);
+    check_register(ADDR_HASH_SEED, "HASH_SEED after a register-port reset with an idle bus");
+
+    // Core reset while outputs wait on out_ready, on every tile and then on every other tile
+    for (int n = 0; n < 2; n++) begin
+      foreach (ready_percent[t]) begin
+        ready_percent[t] = (n == 1 && t % 2 == 1) ? 100 : 0;
+      end
+      foreach (stream_kind[t]) begin
+        stream_kind[t] = STREAM_RANDOM;
+      end
+      cycles(80);
+      begin
+        bit waiting = 0;
+        for (int t = 0; t < TILES; t++) begin
+          if (out_valid[8*t+:8] != 0 && out_ready[t] === 1'b0) begin
+            waiting = 1;
+          end
+        end
+        if (!waiting) begin
+          fail("no output waiting on out_ready before the reset");
+        end
+      end
+      #(clk_period * 0.37);
+      core_reset(CORE_RESET_CYCLES);
+      stop_streams();
+      wait_lanes_open("reset with outputs waiting");
+      set_ready(100);
+      foreach (stream_kind[t]) begin
+        stream_kind[t] = STREAM_RANDOM;
+      end
+      cycles(100);
+      drain("reset with outputs waiting");
+    end
+    set_ready(80);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = (t < 4) ? STREAM_RANDOM : STREAM_NONE;
     end
 
     // Reset in each phase of a register access
@@ -1689,6 +1807,16 @@ module fcu_tb;
     wait_queues_empty();
     drain("eviction");
     check_counters("eviction");
+
+    // Hit the oldest entries back to back on every tile
+    set_blind(1);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_OLD;
+    end
+    cycles(300);
+    drain("oldest entries");
+    check_counters("oldest entries");
+    set_blind(0);
 
     // Window disabled: every repeat goes to the bitmap
     set_config(0, 14'h1C03, 18'h0_0A5A);

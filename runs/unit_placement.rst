@@ -54,3 +54,15 @@ Arbiter round-robin state                -15.0 ps  RTL: about 24 levels in the g
 ======================================== ========= =============================================
 
 The clock tree, routing and hold repair were not run.
+
+Surviving mutants
+-----------------
+
+The mutant bars passed at both levels in CI at e32b304. These survivors remain, each without a
+port behaviour that the Cero-FCU interface states, as far as was worked out by hand: the reset of
+``tile_idle`` (settled by registers that are in reset anyway), the reset term of the output
+register's clock-gate enable (it changes only ``out_id`` and ``out_offset`` while ``out_valid``
+is 0), the reset value of ``zero_enable`` (the clear after every core reset zeroes the bitmap),
+the retire condition on ``output_valid`` (it makes ``out_valid`` wait for ``out_ready``, which the
+interface does not forbid), and enables that only change clock gating. The survivors in the
+window's ``slack_next`` and the filter's ``staged_slot`` shift were not reproduced by hand.

@@ -15,25 +15,30 @@ designed floorplan. Clock trees, routing, GDS and the full sign-off run have not
 
 ## Targets
 
-Each figure names the run in [runs/runs.rst](runs/runs.rst) that gave it and the commit it ran on.
+The figures come from the CI run at commit e32b304 ("CI at e32b304" in
+[runs/runs.rst](runs/runs.rst)) unless the row names another run.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Culled stream throughput | at least 63.5 IDs per cycle | 63.98 | bench `culled`, RTL sign-off bench run, see below |
-| Latency without bank contention | at most 18 cycles | 16 | bench `latency`, same run |
-| Setup at SS, tile (placed, ideal clocks) | 0 ps | -63.5 ps WNS | tile placement on the 205.2 by 54.0 um outline, 2f46961 |
-| Setup at SS, unit (placed, ideal clocks) | 0 ps | -329.7 ps WNS | unit placement on the 1:2.92 outline, 42f28c7 |
-| Hold at SS and FF | 0 ps | not measured (no clock tree) | |
-| SLVT share, tile | at most 35% | 15.1% of placed cells | tile placement, 2f46961 |
-| Tile utilization at RTL freeze | 66% | 66.2% with scan flops, 69.5% after repair | tile placement, 2f46961 (RTL not frozen) |
-| Channels between tiles | at most 10 um | 5 um | unit floorplan, 42f28c7 |
-| Unit aspect | about 1:3 | 215.6 by 628.6 um, 1:2.92 | unit floorplan, 42f28c7 |
-| Static IR drop, unit share at 1.25 times power | at most 2.0% | 3.37% VDD, 3.98% VSS (estimate, assumed activity 0.5) | unit IR estimate, 42f28c7 |
-| Tile cells | planned 29,000 (limit 58,000) | 45,732 | tile synthesis, 5b8d494 |
-| Top's own cells | planned 38,000 (limit 76,000) | 40,126 | unit synthesis, 139ee3c |
+| Culled stream throughput | at least 63.5 IDs per cycle | 63.98 | CI at e32b304, bench `culled` |
+| Latency without bank contention | at most 18 cycles | 16 | CI at e32b304, bench `latency` |
+| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | CI at e32b304, bench `workload` |
+| Setup at SS, tile | 0 ps | -69.4 ps WNS, placed, ideal clocks | CI at e32b304 |
+| Setup at SS, unit | 0 ps | -83.2 ps WNS, placed, ideal clocks | CI at e32b304 |
+| Hold at SS and FF | 0 ps | not measured: no clock tree yet | |
+| SLVT share, tile | at most 35% | 15.4% of placed cells | CI at e32b304 |
+| Tile utilization at RTL freeze | 66% | 66.2% with scan flops, 69.3% after repair (RTL not frozen) | CI at e32b304 |
+| Channels between tiles | at most 10 um | 4.99 um | CI at e32b304 |
+| Unit outline | tall, about 1:3 | 203.0 by 594.0 um, 1:2.93 | CI at e32b304 |
+| Static IR drop, unit share at 1.25 times power | at most 2.0% | 3.37% VDD, 3.98% VSS (estimate, assumed activity) | unit placement on the 205.2 um tile, 42f28c7 |
+| Tile cells | planned 29,000 (limit 58,000) | 37,272 at window depth 8 | CI at e32b304 |
+| Top's own cells | planned 38,000 (limit 76,000) | 40,096 | CI at e32b304 |
 
-The IR figure is an estimate on the placed unit with an assumed switching activity, not the
-workload's, and without a clock tree. Open items are listed in `signoff/pending`.
+The window depth is set to 8, the accepted depth that comes nearest the planned tile size. At
+the planned 32 entries the tile synthesized to 45,732 cells. The IR figure is an estimate on an
+older placement with an assumed switching activity of 0.5, not the workload's, and it is over the
+limit. Open items are listed in `signoff/pending`, and the next work is the clock trees, routing,
+the hand-off views and a whole sign-off run at both levels.
 
 ## Building and testing
 

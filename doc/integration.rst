@@ -9,8 +9,8 @@ state of each view is given at the end, since the unit is not yet signed off.
 Outline and pins
 ----------------
 
-The unit is a tall rectangle of about 1:3 (215.6 by 628.6 um in the last placement, with a tile
-of 205.2 by 54.0 um). Pins are on three edges.
+The unit is a tall rectangle of about 1:3 (203.0 by 594.0 um in the last placement, with a tile
+of 192.7 by 49.7 um). Pins are on three edges.
 
 ============ ================================================= ==============================
 Edge         Pins                                              Layer

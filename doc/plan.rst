@@ -375,7 +375,11 @@ synthesis with registered issue and output paths gave 45,700 cells and 7,121 um2
 flops, so the core needs 10,789 um2, the root is 201.5 by 54.9 um, and the tile is 205.2 by
 54.0 um. Placement repair adds about 5% of cells, and the placed tile fills 69.5% of its core.
 You can rerun the derivation after any change of the RTL, because the script takes the area
-from the netlist each time.
+from the netlist each time. With the window depth set to 8 (CI at e32b304) the tile came to
+6,140 um2 with scan flops, a core of 9,302 um2, and an outline of 192.7 by 49.7 um, which makes the
+unit 203.0 by 594.0 um (1:2.93). The tables of this section still give the figures of the
+205.2 by 54.0 um tile at depth 32, and the edge and track margins only grow at the smaller tile's
+edges except on the west and east, where 265 and 297 pins still fit in 49.7 um.
 
 Spine size
 ^^^^^^^^^^

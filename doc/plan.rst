@@ -378,8 +378,8 @@ You can rerun the derivation after any change of the RTL, because the script tak
 from the netlist each time. With the window depth set to 8 (CI at e32b304) the tile came to
 6,140 um2 with scan flops, a core of 9,302 um2, and an outline of 192.7 by 49.7 um, which makes the
 unit 203.0 by 594.0 um (1:2.93). The tables of this section still give the figures of the
-205.2 by 54.0 um tile at depth 32, and the edge and track margins only grow at the smaller tile's
-edges except on the west and east, where 265 and 297 pins still fit in 49.7 um.
+205.2 by 54.0 um tile at depth 32. On the smaller tile the 265 lane pins and 297 output pins
+still fit their 49.7 um edges, in 25.4 um and 28.5 um.
 
 Spine size
 ^^^^^^^^^^

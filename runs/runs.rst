@@ -28,6 +28,12 @@ IDs per cycle, latency 16, workload 64 IDs per cycle), the mutant bars at both l
 sign-off of both placed levels, the floorplan checks and their planted faults, and the tile's
 equivalence (14 s). The surviving mutants are listed in the closing section of ``unit_placement``.
 
+CI at 5dbdd90 ran the same steps on the tile's timing changes (configuration registered at the
+tile entry, out_ready choosing between prepared outcomes, a shorter offset loop). The bench and
+mutants passed at both levels, with the same figures, but the tile grew to 38,798 cells and its
+placed fill to 70.2%, over the 70% bound of the floorplan check, which failed. The change was
+reverted, to come back with an outline margin for the cells that repair adds.
+
 The bench on the RTL, through the sign-off command (``--only lock,design,bench``) on the unit at
 commit 2335e10: every run passed, with ``culled_ids_per_cycle`` 63.98, ``latency_cycles`` 16,
 ``workload_ids_per_cycle`` 64 and ``bank_busy_pct`` 100, in 764 s, most of it the simulator's

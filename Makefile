@@ -219,6 +219,8 @@ clean-fcu-synth:
 
 -include flow/fcu.mk
 -include protocol/model.mk
+-include flow/targets.mk
+-include tests/netlist.mk
 -include ci.mk
 
 # Unit's placed netlist, and its equivalence with the RTL with the tile as a black box

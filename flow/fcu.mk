@@ -73,10 +73,11 @@ check-floorplan-fcu: $(U)/5_place.odb
 	  grep "^check:" $(U)/logs/check_floorplan.log | grep -v "^check: chain"; \
 	  test $$status -eq 0 && grep -q "^check: [0-9]* items, 0 failed" $(U)/logs/check_floorplan.log
 
-# The same check on a copy of the placed unit with an SRAM turned, a tile moved, a north pin on
-# the west edge, a tile chain fed from its neighbour, a synchronizer's first stage at a chain end,
-# a flop without scan and M8 allowed for signals, which it must fail on exactly the items listed
-FCU_FAULT_ITEMS := "orientation u_group_3.*" "SRAM rows" "keep-out u_group_*" "tile stack" "tile channels" \
+# The same check on a copy of the placed unit with an SRAM turned by 90 degrees, a tile moved, a
+# north pin on the west edge, a tile chain fed from its neighbour, a synchronizer's first stage at
+# a chain end, a flop without scan and M8 allowed for signals, which it must fail on exactly the
+# items listed
+FCU_FAULT_ITEMS := "SRAM turns" "orientation u_group_3.*" "SRAM columns" "keep-out u_group_*" "tile stack" "tile channels" \
   "keep-out u_tile_*" "register and test pins" "pins level with tiles" "full scan" "scan chains" \
   "tile chains" "routing layers"
 check-floorplan-fcu-faults: $(U)/5_place.odb

@@ -22,15 +22,15 @@ set aspect [expr {$height / $width}]
 check_result "unit aspect" [expr {$aspect >= 2.85 && $aspect <= 3.15}] \
   [format "%.3f x %.3f um, 1:%.3f (1:2.85 to 1:3.15)" $width $height $aspect]
 
-# Collect tiles and SRAM rows
+# Collect tiles and SRAM columns
 set tiles {}
 for {set t 0} {$t < 8} {incr t} {
   lappend tiles [$block findInst u_tile_$t]
 }
-set rows [dict create]
+set columns [dict create]
 foreach inst [check_find_macros u_group_*] {
   if {[regexp {^u_group_([0-9]+)\.} [$inst getName] -> group]} {
-    dict lappend rows $group $inst
+    dict lappend columns $group $inst
   }
 }
 set spine_low 1e9
@@ -41,8 +41,8 @@ foreach inst [check_find_macros u_group_*] {
 }
 
 # Check the tile stack: order, orientation and a shared west edge
-if {"NULL" in $tiles || [dict size $rows] != 8} {
-  check_result "tile stack" 0 "found [llength [lsearch -all -not $tiles NULL]] of 8 tiles and [dict size $rows] of 8 SRAM rows"
+if {"NULL" in $tiles || [dict size $columns] != 8} {
+  check_result "tile stack" 0 "found [llength [lsearch -all -not $tiles NULL]] of 8 tiles and [dict size $columns] of 8 SRAM columns"
 } else {
   set faults {}
   set west [[[lindex $tiles 0] getBBox] xMin]
@@ -68,7 +68,7 @@ if {"NULL" in $tiles || [dict size $rows] != 8} {
 proc channel {low_box high_box} {
   return [check_um [expr {[$high_box yMin] - [$low_box yMax]}]]
 }
-if {"NULL" ni $tiles && [dict size $rows] == 8} {
+if {"NULL" ni $tiles && [dict size $columns] == 8} {
   set figures {}
   set wrong {}
   foreach {upper lower} {0 1 1 2 2 3 4 5 5 6 6 7} {
@@ -78,19 +78,34 @@ if {"NULL" ni $tiles && [dict size $rows] == 8} {
   }
   check_result "tile channels" [expr {[llength $wrong] == 0}] "[join $figures {, }] um (open, at most 10) $wrong"
 
+  # The SRAM columns sit at the middle of the spine, with rows of the spine's cells above and below
   set upper_gap [expr {[check_um [[[lindex $tiles 3] getBBox] yMin]] - $spine_high}]
   set lower_gap [expr {$spine_low - [check_um [[[lindex $tiles 4] getBBox] yMax]]}]
-  check_result "spine gaps" [expr {$upper_gap > 0.0 && $upper_gap <= 10.0 && $lower_gap > 0.0 && $lower_gap <= 10.0}] \
-    [format "tile 3 to row 0 %.3f um, row 7 to tile 4 %.3f um (open, at most 10)" $upper_gap $lower_gap]
+  check_result "spine gaps" [expr {$upper_gap >= 5.0 && $lower_gap >= 5.0 && abs($upper_gap - $lower_gap) <= 1.0}] \
+    [format "tile 3 to the SRAM columns %.3f um, SRAM columns to tile 4 %.3f um (at least 5, equal within 1)" \
+    $upper_gap $lower_gap]
 } else {
-  check_result "tile channels" 0 "not measured without eight tiles and eight SRAM rows"
-  check_result "spine gaps" 0 "not measured without eight tiles and eight SRAM rows"
+  check_result "tile channels" 0 "not measured without eight tiles and eight SRAM columns"
+  check_result "spine gaps" 0 "not measured without eight tiles and eight SRAM columns"
 }
 
-# Check the SRAM orientation, one row a bank group
-# Odd rows are R90 mirrored about their own axis, which the database calls MYR90.
+# Check that no SRAM is turned by 90 degrees
+# The kit fixes the direction of fins and gates over the die, so a macro may be mirrored or
+# turned by 180 degrees, never by 90.
+set turned {}
+set srams 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} { continue }
+  incr srams
+  if {[$inst getOrient] ni {R0 R180 MX MY}} { lappend turned "[$inst getName] ([$inst getOrient])" }
+}
+check_result "SRAM turns" [expr {$srams == 32 && [llength $turned] == 0}] \
+  "[expr {$srams - [llength $turned]}] of $srams SRAMs in R0, R180, MX or MY [lrange $turned 0 4]"
+
+# Check the SRAM orientation, one column a bank group
+# The left column of each pair is mirrored so that its pins face the pair's channel.
 for {set group 0} {$group < 8} {incr group} {
-  check_macro_orientation "u_group_$group.*" [expr {$group % 2 == 0 ? "R90" : "MYR90"}]
+  check_macro_orientation "u_group_$group.*" [expr {$group % 2 == 0 ? "MY" : "R0"}]
 }
 
 # Side of a macro that its signal pins lie on
@@ -100,10 +115,10 @@ proc pin_side {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
     set pin [$iterm getBBox]
-    if {[$pin yMin] == [$box yMin]} {
-      lappend sides south
-    } elseif {[$pin yMax] == [$box yMax]} {
-      lappend sides north
+    if {[$pin xMin] == [$box xMin]} {
+      lappend sides west
+    } elseif {[$pin xMax] == [$box xMax]} {
+      lappend sides east
     } else {
       lappend sides other
     }
@@ -112,32 +127,40 @@ proc pin_side {inst} {
   return [expr {[llength $sides] == 1 ? $sides : "mixed"}]
 }
 
-# Check each row: four SRAMs level, rows in group order, pins facing the pair's channel
+# Check each column: four SRAMs stacked, columns in group order, pins facing the pair's channel
 set faults {}
 set channels {}
-set previous_low 1e9
+set previous_right -1e9
 for {set group 0} {$group < 8} {incr group} {
-  if {![dict exists $rows $group] || [llength [dict get $rows $group]] != 4} {
-    lappend faults "group $group has no row of four"
+  if {![dict exists $columns $group] || [llength [dict get $columns $group]] != 4} {
+    lappend faults "group $group has no column of four"
     continue
   }
-  set insts [dict get $rows $group]
-  set low [[[lindex $insts 0] getBBox] yMin]
-  set high [[[lindex $insts 0] getBBox] yMax]
-  set facing [expr {$group % 2 == 0 ? "south" : "north"}]
+  set insts [dict get $columns $group]
+  set left [[[lindex $insts 0] getBBox] xMin]
+  set right [[[lindex $insts 0] getBBox] xMax]
+  set facing [expr {$group % 2 == 0 ? "east" : "west"}]
+  set low 1e12
+  set high -1e12
+  set height 0
   foreach inst $insts {
-    if {[[$inst getBBox] yMin] != $low} { lappend faults "[$inst getName] off its row" }
+    set box [$inst getBBox]
+    if {[$box xMin] != $left} { lappend faults "[$inst getName] off its column" }
     set side [pin_side $inst]
     if {$side ne $facing} { lappend faults "[$inst getName] pins $side" }
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+    incr height [$box dy]
   }
-  if {$high > $previous_low} { lappend faults "group $group not under group [expr {$group - 1}]" }
+  if {$high - $low != $height} { lappend faults "group $group not stacked without gaps" }
+  if {$left < $previous_right} { lappend faults "group $group not right of group [expr {$group - 1}]" }
   if {$group % 2 == 1} {
-    lappend channels [format %.3f [check_um [expr {$previous_low - $high}]]]
+    lappend channels [format %.3f [check_um [expr {$left - $previous_right}]]]
   }
-  set previous_low $low
+  set previous_right $right
 }
-check_result "SRAM rows" [expr {[llength $faults] == 0}] \
-  "even groups face south and odd groups north across channels of $channels um [lrange $faults 0 4]"
+check_result "SRAM columns" [expr {[llength $faults] == 0}] \
+  "even groups face east and odd groups west across channels of $channels um [lrange $faults 0 4]"
 
 # Check the keep-out that the floorplan leaves around every macro
 check_keepout u_group_* $macro_halo
@@ -308,24 +331,32 @@ if {$signal_top eq "" || $supply_top eq ""} {
     "$settings layer ranges in the unit scripts, [llength $wrong] beyond M1 to $signal_top $wrong"
 }
 
-# Check the fill of each spine channel between the facing rows of a pair
-# A channel holds the queues of two groups, about 27% of it, and stays under 70% for the router.
+# Check the fill of each spine channel between the facing columns of a pair
+# A channel holds the queues of two groups and stays under 70% for the router.
 set faults {}
 set figures {}
 for {set pair 0} {$pair < 4} {incr pair} {
-  set upper [expr {2 * $pair}]
-  set lower [expr {2 * $pair + 1}]
-  if {![dict exists $rows $upper] || ![dict exists $rows $lower]} {
-    lappend faults "pair $pair has no rows"
+  set left_group [expr {2 * $pair}]
+  set right_group [expr {2 * $pair + 1}]
+  if {![dict exists $columns $left_group] || ![dict exists $columns $right_group]} {
+    lappend faults "pair $pair has no columns"
     continue
   }
-  set high [[[lindex [dict get $rows $upper] 0] getBBox] yMin]
-  set low [[[lindex [dict get $rows $lower] 0] getBBox] yMax]
+  set x_low [[[lindex [dict get $columns $left_group] 0] getBBox] xMax]
+  set x_high [[[lindex [dict get $columns $right_group] 0] getBBox] xMin]
+  set y_low 1e12
+  set y_high -1e12
+  foreach inst [concat [dict get $columns $left_group] [dict get $columns $right_group]] {
+    set y_low [expr {min($y_low, [[$inst getBBox] yMin])}]
+    set y_high [expr {max($y_high, [[$inst getBBox] yMax])}]
+  }
   set row_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $low && [$box yMax] <= $high} {
-      set row_area [expr {$row_area + [check_um [$box dx]] * [check_um [$box dy]]}]
+    if {[$box yMin] < $y_low || [$box yMax] > $y_high} { continue }
+    set overlap [expr {min([$box xMax], $x_high) - max([$box xMin], $x_low)}]
+    if {$overlap > 0} {
+      set row_area [expr {$row_area + [check_um $overlap] * [check_um [$box dy]]}]
     }
   }
   set cell_area 0.0
@@ -333,7 +364,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
     set box [$inst getBBox]
-    if {[$box yMin] >= $low && [$box yMax] <= $high} {
+    if {[$box yMin] >= $y_low && [$box yMax] <= $y_high && [$box xMin] >= $x_low && [$box xMax] <= $x_high} {
       set cell_area [expr {$cell_area + [check_um [$master getWidth]] * [check_um [$master getHeight]]}]
     }
   }

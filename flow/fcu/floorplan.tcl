@@ -15,20 +15,12 @@ set tile_master [[ord::get_db] findMaster fcu_tile]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
-set sram_width [um [$sram_master getHeight]]
-set sram_height [um [$sram_master getWidth]]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
 
 # Stack figures shared with the tile's outline, and the spine's own
 source [file dirname [info script]]/../common/unit_stack.tcl
 source [file dirname [info script]]/spine.tcl
-
-# Check that the SRAM rows fill the spine height that the tile was sized for
-set pair_pitch [expr {2 * $sram_height + $spine_channel + $back_gap}]
-set rows_height [expr {4 * $pair_pitch - $back_gap}]
-if {abs($rows_height - $unit_spine_height) > 0.01} {
-  error [format "fcu: SRAM rows take %.3f um, the tile outline assumes a spine of %.3f um" \
-    $rows_height $unit_spine_height]
-}
 
 # Size the outline around the tile stack
 set edge_margin $unit_edge_margin
@@ -37,11 +29,21 @@ set stack_height [expr {4 * $tile_height + 3 * $tile_channel}]
 lassign [unit_outline $tile_width $tile_height] die_width die_height
 set spine_bottom $stack_height
 set spine_top [expr {$die_height - $edge_margin - $stack_height}]
-set spine_gap [expr {($spine_top - $spine_bottom - $rows_height) / 2}]
 puts [format "fcu: outline %.3f x %.3f um, aspect 1:%.3f, tile %.3f x %.3f um" \
   $die_width $die_height [expr {$die_height / $die_width}] $tile_width $tile_height]
-puts [format "fcu: spine %.3f um high with %.3f um to the tiles on each side" \
-  [expr {$spine_top - $spine_bottom}] $spine_gap]
+
+# Check that the SRAM columns fit the spine that the tile outline was sized for
+set pair_width [expr {2 * $sram_width + $spine_channel}]
+set block_width [expr {4 * $pair_width + 3 * $back_gap}]
+set block_height [expr {4 * $sram_height}]
+set spine_height [expr {$spine_top - $spine_bottom}]
+set spine_gap [expr {($spine_height - $block_height) / 2}]
+if {$block_width > $die_width - 2 * $edge_margin || $spine_gap < $unit_spine_gap} {
+  error [format "fcu: SRAM columns take %.3f x %.3f um, the spine is %.3f x %.3f um" \
+    $block_width $block_height $die_width $spine_height]
+}
+puts [format "fcu: spine %.3f um high, SRAM columns %.3f x %.3f um with %.3f um of rows above and below" \
+  $spine_height $block_width $block_height $spine_gap]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
@@ -109,23 +111,23 @@ proc group_and_way {name} {
   return [list $group $way]
 }
 
-# Place one row a bank group, pins toward the channel of its pair
-# The four banks of a row sit together at the middle, so the group's shared nets stay short.
-# The SRAM has its pins on its west edge, which R90 turns south. The database's MXR90 mirrors
-# before it turns and leaves them south, so the rows that face north take MYR90, which is R90
-# mirrored about the row's own axis.
-set row_left [expr {($die_width - 4 * $sram_width - 3 * $sram_gap) / 2}]
+# Place one column a bank group, pins toward the channel of its pair
+# The SRAM has its pins on its west edge. The left column of a pair is mirrored (MY) so that its
+# pins face east across the channel, and the right column stays R0. Neither is turned by 90
+# degrees, because the kit fixes the direction of fins and gates over the die.
+set block_left [expr {($die_width - $block_width) / 2}]
+set block_bottom [expr {$spine_bottom + $spine_gap}]
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} { continue }
   lassign [group_and_way [$inst getName]] group way
   set pair [expr {$group / 2}]
-  set pair_top [expr {$spine_top - $spine_gap - $pair * $pair_pitch}]
-  set x [expr {$row_left + $way * ($sram_width + $sram_gap)}]
+  set pair_left [expr {$block_left + $pair * ($pair_width + $back_gap)}]
+  set y [expr {$block_bottom + (3 - $way) * $sram_height}]
   if {$group % 2 == 0} {
-    place_fixed $inst $x [expr {$pair_top - $sram_height}] R90
+    place_fixed $inst $pair_left $y MY
   } else {
-    place_fixed $inst $x [expr {$pair_top - 2 * $sram_height - $spine_channel}] MYR90
+    place_fixed $inst [expr {$pair_left + $sram_width + $spine_channel}] $y R0
   }
   incr placed
 }
@@ -183,7 +185,8 @@ place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$spine_center - 2.0
 place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks {*}$strap_exclusions
 
 # Report the outline and macro positions
-puts [format "fcu: spine from y %.3f to %.3f, SRAM columns %.3f um apart" $spine_bottom $spine_top $sram_gap]
+puts [format "fcu: spine from y %.3f to %.3f, SRAM columns from x %.3f to %.3f" $spine_bottom $spine_top \
+  $block_left [expr {$block_left + $block_width}]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set bbox [$inst getBBox]

@@ -32,47 +32,9 @@ add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name tile -cells fcu_tile -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid tile -layers {M5 M6}
 
-# Lay an M5 strap on every M4 supply pin of the SRAMs, which run upright once the macro is turned
-set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
-set pin_pitch 0.768
-foreach orient {R90 MYR90} {
-  set inst {}
-  foreach candidate [$block getInsts] {
-    if {[$candidate getMaster] eq $sram_master && [$candidate getOrient] eq $orient} {
-      set inst $candidate
-      break
-    }
-  }
-  set left [[$inst getBBox] xMin]
-  set vdd_offset {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ne "VDD"} { continue }
-    foreach shape [$iterm getGeometries] {
-      set box [lindex $shape 1]
-      set offset [expr {fmod((([$box xMin] + [$box xMax]) / 2.0 - $left) / $dbu, $pin_pitch)}]
-      if {$vdd_offset eq ""} { set vdd_offset $offset }
-    }
-  }
-
-  # Start the straps at whichever rail's pin comes first from the left edge
-  set vss_offset [expr {fmod($vdd_offset + $pin_pitch / 2, $pin_pitch)}]
-  if {$vdd_offset < $vss_offset} {
-    set first POWER
-    set offset $vdd_offset
-  } else {
-    set first GROUND
-    set offset $vss_offset
-  }
-  set name sram_[string tolower $orient]
-  define_pdn_grid -macro -name $name -cells fakeregfile_128x64 -orient $orient -voltage_domains CORE \
-    -halo 0.5 -starts_with $first
-  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing [expr {$pin_pitch / 2 - 0.12}] \
-    -pitch $pin_pitch -offset [expr {$offset - 0.06}]
-  add_pdn_connect -grid $name -layers {M4 M5}
-  add_pdn_connect -grid $name -layers {M5 M6}
-  puts [format "fcu: SRAM %s VDD pins at %.3f um and VSS pins at %.3f um from the left edge, every %.3f um" \
-    $orient $vdd_offset $vss_offset $pin_pitch]
-}
+# Drop the M5 straps onto the SRAMs' M4 supply pins, which run across each macro
+define_pdn_grid -macro -name sram -cells fakeregfile_128x64 -voltage_domains CORE -halo 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 

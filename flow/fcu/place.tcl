@@ -124,42 +124,42 @@ set own_path [lindex [find_timing_paths -path_delay max -from $own_registers -to
 puts [format "fcu: worst path between the unit's own registers and SRAMs %.1f ps, to %s" \
   [get_property $own_path slack] [get_full_name [get_property $own_path endpoint]]]
 
-# Report the fill of each spine channel, between the facing rows of a pair
-set pair_rows [dict create]
+# Report the fill of each spine channel, between the facing columns of a pair
+set pair_columns [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} { continue }
   regexp {u_group_([0-9]+)} [$inst getName] -> group
   set bbox [$inst getBBox]
   set pair [expr {$group / 2}]
   if {$group % 2 == 0} {
-    dict set pair_rows $pair top [$bbox yMin]
+    dict set pair_columns $pair left [$bbox xMax]
   } else {
-    dict set pair_rows $pair bottom [$bbox yMax]
+    dict set pair_columns $pair right [$bbox xMin]
   }
+  if {![dict exists $pair_columns $pair low]} {
+    dict set pair_columns $pair low [$bbox yMin]
+    dict set pair_columns $pair high [$bbox yMax]
+  }
+  dict set pair_columns $pair low [expr {min([$bbox yMin], [dict get $pair_columns $pair low])}]
+  dict set pair_columns $pair high [expr {max([$bbox yMax], [dict get $pair_columns $pair high])}]
 }
 set utilization [open $reports_dir/5_place_channels.txt w]
-dict for {pair rows} $pair_rows {
-  set low [dict get $rows bottom]
-  set high [dict get $rows top]
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $low && [$box yMax] <= $high} {
-      set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+dict for {pair columns} $pair_columns {
+  dict with columns {
+    set channel_area [expr {double($right - $left) * ($high - $low) / $dbu / $dbu}]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} { continue }
+      lassign [$inst getLocation] x y
+      if {$x >= $left && $x < $right && $y >= $low && $y < $high} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
     }
   }
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} { continue }
-    set y [lindex [$inst getLocation] 1]
-    if {$y >= $low && $y < $high} {
-      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  set line [format "fcu: spine channel %d (groups %d and %d), %.2f um high, cells %.1f of %.1f um2, %.1f%%" \
-    $pair [expr {2 * $pair}] [expr {2 * $pair + 1}] [expr {double($high - $low) / $dbu}] $cell_area $row_area \
-    [expr {100.0 * $cell_area / $row_area}]]
+  set line [format "fcu: spine channel %d (groups %d and %d), %.2f um wide, cells %.1f of %.1f um2, %.1f%%" \
+    $pair [expr {2 * $pair}] [expr {2 * $pair + 1}] [expr {double($right - $left) / $dbu}] $cell_area $channel_area \
+    [expr {100.0 * $cell_area / $channel_area}]]
   puts $line
   puts $utilization $line
 }

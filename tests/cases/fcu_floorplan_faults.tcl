@@ -4,11 +4,11 @@ read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Turn one SRAM of a north-facing row so that its pins face south
+# Turn one SRAM by 90 degrees, which the kit forbids
 set sram [$block findInst {u_group_3.gen_bank\[1\].u_bank.u_ram.u_ram}]
-puts "faults: [$sram getName] turned to MXR90"
+puts "faults: [$sram getName] turned to R90"
 $sram setPlacementStatus PLACED
-$sram setOrient MXR90
+$sram setOrient R90
 $sram setPlacementStatus FIRM
 
 # Move tile 1 down by 6 um, which widens its north channel to 11 um and closes its south one

@@ -56,6 +56,13 @@ module fcu_tile
   logic                                         accept;
   logic [5:0]                                   held;
   logic [5:0]                                   held_next;
+  logic [5:0]                                   held_up;
+  logic [5:0]                                   held_down;
+  logic                                         held_room;
+  logic                                         held_empty;
+  logic                                         window_enable;
+  logic [PARTITION_WIDTH-1:0]                   partition;
+  logic [SEED_WIDTH-1:0]                        hash_seed;
   logic                                         lane_clk;
   logic [LANES-1:0]                             batch_valid;
   logic [LANES-1:0][ID_WIDTH-1:0]               batch_id;
@@ -90,8 +97,20 @@ module fcu_tile
   logic                                         retire;
   logic [SLOT_WIDTH:0]                          retire_pointer;
   logic [LANES-1:0]                             output_valid;
-  logic [LANES-1:0]                             output_valid_next;
+  logic                                         output_idle_next;
   logic [LANES-1:0][ID_WIDTH-1:0]               output_id;
+
+  // Swap bit 8i + j with bit 8j + i of an 8-by-8 block
+  function automatic logic [63:0] transpose(input logic [63:0] bits);
+    logic [63:0] step;
+    step = (bits & 64'hAA55_AA55_AA55_AA55) | ((bits & 64'h00AA_00AA_00AA_00AA) << 7)
+           | ((bits >> 7) & 64'h00AA_00AA_00AA_00AA);
+    step = (step & 64'hCCCC_3333_CCCC_3333) | ((step & 64'h0000_CCCC_0000_CCCC) << 14)
+           | ((step >> 14) & 64'h0000_CCCC_0000_CCCC);
+    step = (step & 64'hF0F0_F0F0_0F0F_0F0F) | ((step & 64'h0000_0000_F0F0_F0F0) << 28)
+           | ((step >> 28) & 64'h0000_0000_F0F0_F0F0);
+    return step;
+  endfunction
 
   // Register the reset at the tile entry
   assign reset_next = !rst_n;
@@ -103,9 +122,28 @@ module fcu_tile
   // Open the lanes only while every batch in flight is sure of a slot
   // Batches count from acceptance, so the stages ahead of the slot write never stall.
   // The ready register also sees the incoming reset, so the port closes in the first reset cycle.
+  // The count for each outcome is prepared from registers, because accept and retire come late from
+  // the lane and output ports.
   assign lane_ready = ready;
   assign accept = ready && (lane_valid != '0);
-  assign held_next = held + 6'(accept) - 6'(retire);
+  assign held_up = held + 6'd1;
+  assign held_down = held - 6'd1;
+
+  always_comb begin
+    if (accept && !retire) begin
+      held_next = held_up;
+      held_room = (held_up < 6'(SLOTS));
+      held_empty = (held_up == 6'd0);
+    end else if (retire && !accept) begin
+      held_next = held_down;
+      held_room = (held_down < 6'(SLOTS));
+      held_empty = (held_down == 6'd0);
+    end else begin
+      held_next = held;
+      held_room = (held < 6'(SLOTS));
+      held_empty = (held == 6'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -114,11 +152,20 @@ module fcu_tile
       tile_idle <= 1'b1;
       count_stall <= 1'b0;
     end else begin
-      ready <= !reset_next && !lane_stop && (held_next < 6'(SLOTS));
+      ready <= !reset_next && !lane_stop && held_room;
       held <= held_next;
-      tile_idle <= (held_next == 6'd0) && (output_valid_next == '0);
+      tile_idle <= held_empty && output_idle_next;
       count_stall <= (lane_valid != '0) && !ready;
     end
+  end
+
+  // Register the configuration at the tile entry
+  // The working copies change only in a clear while the tile is idle, and the lanes reopen at least
+  // two cycles later, so the extra cycle is never seen.
+  always_ff @(posedge clk) begin
+    window_enable <= cfg_window_enable;
+    partition <= cfg_partition;
+    hash_seed <= cfg_hash_seed;
   end
 
   // Capture the batch
@@ -168,8 +215,8 @@ module fcu_tile
     .reset             (reset),
     .lane_valid        (batch_valid),
     .lane_id           (batch_id),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
+    .window_enable     (window_enable),
+    .partition         (partition),
     .entry_local       (entry_local),
     .entry_live        (entry_live),
     .entry_slack       (entry_slack),
@@ -186,14 +233,20 @@ module fcu_tile
   );
 
   // Hash survivors to their banks and write the slot by bit planes
+  // Bits 0 to 15 turn into planes as two 8-by-8 transposes.
   always_comb begin
+    logic [LANES-1:0][LOCAL_WIDTH-1:0] data;
+    logic [LANES-1:0][7:0]             low;
+    logic [LANES-1:0][7:0]             high;
     for (int k = 0; k < LANES; k++) begin
-      logic [LOCAL_WIDTH-1:0] data;
-      data = {stage_local[k][LOCAL_WIDTH-1:5], bank_of(stage_local[k], cfg_hash_seed)};
-      for (int p = 0; p < LOCAL_WIDTH; p++) begin
-        stage_planes[p][k] = data[p];
-      end
+      data[k] = {stage_local[k][LOCAL_WIDTH-1:5], bank_of(stage_local[k], hash_seed)};
+      low[k] = data[k][7:0];
+      high[k] = data[k][15:8];
+      stage_planes[16][k] = data[k][16];
+      stage_planes[17][k] = data[k][17];
     end
+    stage_planes[7:0] = transpose(low);
+    stage_planes[15:8] = transpose(high);
   end
 
   assign write_pointer_next = write_pointer + (SLOT_WIDTH + 1)'(stage_valid);
@@ -265,8 +318,8 @@ module fcu_tile
     .reset_next         (reset_next),
     .scan_en            (scan_en),
     .clear              (tile_clear),
-    .cfg_partition      (cfg_partition),
-    .cfg_hash_seed      (cfg_hash_seed),
+    .partition          (partition),
+    .hash_seed          (hash_seed),
     .slot_planes        (slot_planes),
     .slot_open          (slot_open),
     .slot_mark          (slot_mark),
@@ -281,7 +334,7 @@ module fcu_tile
     .retire             (retire),
     .retire_pointer     (retire_pointer),
     .output_valid       (output_valid),
-    .output_valid_next  (output_valid_next),
+    .output_idle_next   (output_idle_next),
     .out_id             (output_id),
     .out_offset         (out_offset)
   );

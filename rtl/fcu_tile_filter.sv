@@ -10,8 +10,8 @@ module fcu_tile_filter
   input  logic                                reset,
   input  logic [LANES-1:0]                    lane_valid,
   input  logic [LANES-1:0][ID_WIDTH-1:0]      lane_id,
-  input  logic                                cfg_window_enable,
-  input  logic [PARTITION_WIDTH-1:0]          cfg_partition,
+  input  logic                                window_enable,
+  input  logic [PARTITION_WIDTH-1:0]          partition,
   input  logic [ENTRIES-1:0][LOCAL_WIDTH-1:0] entry_local,
   input  logic [ENTRIES-1:0]                  entry_live,
   input  logic [ENTRIES-1:0][4:0]             entry_slack,
@@ -43,8 +43,6 @@ module fcu_tile_filter
   logic [LANES-1:0]                  staged_match [LANES];
   logic [LANES-1:0][LANES-1:0]       staged_bucket;
   logic [LANES-1:0]                  staged_safe_hit;
-  logic [LANES-1:0]                  staged_safe;
-  logic [LANES-1:0]                  staged_slot [LANES];
   logic [2:0]                        rotation;
   logic [LANES-1:0][LANES-1:0]       bucket_hit;
   logic [LANES-1:0]                  ahead_hit [LANES];
@@ -78,7 +76,7 @@ module fcu_tile_filter
   // Check the partition
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      foreign[k] = lane_valid[k] && (lane_id[k][ID_WIDTH-1:LOCAL_WIDTH] != cfg_partition);
+      foreign[k] = lane_valid[k] && (lane_id[k][ID_WIDTH-1:LOCAL_WIDTH] != partition);
     end
     live = lane_valid & ~foreign;
   end
@@ -133,23 +131,38 @@ module fcu_tile_filter
   end
 
   // Compare each lane with the survivors that wait in the second stage to be pushed
-  // Their slack starts above the window's depth, so only a shallow window can lose them.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      logic [5:0] slack;
-      slack = 6'(DEPTH) - 6'(stage_count) + 6'(stage_rank[j]);
-      staged_safe[j] = (DEPTH >= 2 * LANES) || (slack >= 6'(LANES));
-      staged_slot[j] = staged_safe[j] ? '0 : (LANES'(1) << slack[2:0]);
       for (int k = 0; k < LANES; k++) begin
         staged_match[j][k] = stage_survivor[j] && (stage_index[j] == local_index[k]);
       end
     end
-    staged_safe_hit = '0;
-    staged_bucket = '0;
-    for (int j = 0; j < LANES; j++) begin
-      staged_safe_hit = staged_safe_hit | ({LANES{staged_safe[j]}} & staged_match[j]);
-      for (int s = 0; s < LANES; s++) begin
-        staged_bucket[s] = staged_bucket[s] | ({LANES{staged_slot[j][s]}} & staged_match[j]);
+  end
+
+  // Sort the staged hits by the slack that they will have
+  // Their slack starts above the window's depth, so only a window of less than two batches can lose them.
+  if (DEPTH >= 2 * LANES) begin : g_deep
+    always_comb begin
+      staged_safe_hit = '0;
+      for (int j = 0; j < LANES; j++) begin
+        staged_safe_hit = staged_safe_hit | staged_match[j];
+      end
+    end
+
+    assign staged_bucket = '0;
+  end else begin : g_shallow
+    always_comb begin
+      staged_safe_hit = '0;
+      staged_bucket = '0;
+      for (int j = 0; j < LANES; j++) begin
+        logic [5:0]       slack;
+        logic [LANES-1:0] slot;
+        slack = 6'(DEPTH) - 6'(stage_count) + 6'(stage_rank[j]);
+        slot = (slack >= 6'(LANES)) ? '0 : (LANES'(1) << slack[2:0]);
+        staged_safe_hit = staged_safe_hit | ({LANES{slack >= 6'(LANES)}} & staged_match[j]);
+        for (int s = 0; s < LANES; s++) begin
+          staged_bucket[s] = staged_bucket[s] | ({LANES{slot[s]}} & staged_match[j]);
+        end
       end
     end
   end
@@ -210,7 +223,7 @@ module fcu_tile_filter
     for (int s = 0; s < LANES; s++) begin
       window_hit = window_hit | ({LANES{keep[s]}} & first_bucket[s]) | ({LANES{stage_survivor[s]}} & first_ahead[s]);
     end
-    window_dup = first_candidate & {LANES{cfg_window_enable}} & window_hit;
+    window_dup = first_candidate & {LANES{window_enable}} & window_hit;
     survivor = first_candidate & ~window_dup;
   end
 

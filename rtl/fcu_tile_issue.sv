@@ -31,11 +31,13 @@ module fcu_tile_issue
   logic [2:0]                                           start;
   logic [1:0][LANES-1:0]                                row_bits;
   logic [ROWS_OF_SLOTS-1:0][LANES-1:0]                  row_select;
+  logic [ROWS_OF_SLOTS-1:0][LANES-1:0]                  bank_select;
   logic [LANES-1:0][1:0]                                row_next;
   logic [ROWS_OF_SLOTS-1:0][LANES-1:0]                  select_next;
   logic [LANES-1:0]                                     older_next;
   logic [LANES-1:0]                                     older_column;
   logic [WINDOW_LANES-1:0]                              row_mask [ROWS_OF_SLOTS];
+  logic [WINDOW_LANES-1:0]                              bank_mask [ROWS_OF_SLOTS];
   logic [LOCAL_WIDTH-1:0][LANES-1:0]                   column_data [LANES];
   logic [WINDOW_LANES-1:0]                              window_bits [LOCAL_WIDTH];
   logic [WINDOW_LANES-1:0]                              window_open;
@@ -59,7 +61,6 @@ module fcu_tile_issue
   logic [TAG_WIDTH-1:0]                                 pick_tag [GROUPS];
 
   logic [LANES-1:0]                                     column_pending;
-  logic [3:0]                                           head_step;
   logic [SLOT_WIDTH:0]                                  head_next;
 
   // Lowest set bit of a column vector
@@ -105,12 +106,13 @@ module fcu_tile_issue
     logic [WINDOW_LANES-1:0] mark;
     for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
       row_mask[r] = spread(row_select[r]);
+      bank_mask[r] = spread(bank_select[r]);
     end
     open = '0;
     mark = '0;
     for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
-      open = open | (row_mask[r] & slot_open[r * LANES +: LANES]);
-      mark = mark | (row_mask[r] & slot_mark[r * LANES +: LANES]);
+      open = open | (bank_mask[r] & slot_open[r * LANES +: LANES]);
+      mark = mark | (bank_mask[r] & slot_mark[r * LANES +: LANES]);
     end
     window_open = transpose(open);
     window_mark = transpose(mark);
@@ -119,10 +121,15 @@ module fcu_tile_issue
 
   always_comb begin
     for (int c = 0; c < LANES; c++) begin
-      column_data[c] = '0;
+      logic [4:0][LANES-1:0]             bank;
+      logic [LOCAL_WIDTH-6:0][LANES-1:0] rest;
+      bank = '0;
+      rest = '0;
       for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
-        column_data[c] = column_data[c] | ({LOCAL_WIDTH * LANES{row_select[r][c]}} & slot_planes[r * LANES + c]);
+        bank = bank | ({5 * LANES{bank_select[r][c]}} & slot_planes[r * LANES + c][4:0]);
+        rest = rest | ({(LOCAL_WIDTH - 5) * LANES{row_select[r][c]}} & slot_planes[r * LANES + c][LOCAL_WIDTH-1:5]);
       end
+      column_data[c] = {rest, bank};
     end
     for (int p = 0; p < LOCAL_WIDTH; p++) begin
       window_bits[p] = transpose({column_data[7][p], column_data[6][p], column_data[5][p], column_data[4][p],
@@ -241,24 +248,34 @@ module fcu_tile_issue
     end
   end
 
-  // Move the window start to the oldest slot with a pending lane
+  // Move the window start to the oldest slot with a pending lane, but not past the write pointer
   // The step uses this cycle's flags, so a slot that empties now leaves the window one cycle later.
+  // Which steps stay behind the write pointer is found from registers, by column, so the late flags
+  // only pick the column and the row carry.
   always_comb begin
     logic [LANES-1:0]    older;
     logic [LANES-1:0]    oldest;
-    logic [3:0]          step;
+    logic [LANES-1:0]    reach;
     logic [SLOT_WIDTH:0] distance;
+    logic                past;
+    distance = write_pointer - head;
+    for (int c = 0; c < LANES; c++) begin
+      reach[c] = ((SLOT_WIDTH + 1)'(3'(3'(c) - start)) <= distance);
+    end
     column_pending = columns(window_pending);
     older = column_pending & older_column;
     oldest = (older != '0) ? first_one(older) : first_one(column_pending & ~older_column);
-    step = (column_pending == '0) ? 4'd8 : {1'b0, 3'(encode(oldest) - start)};
-    distance = write_pointer - head;
-    head_step = (6'(step) > distance) ? distance[3:0] : step;
-    head_next = head + (SLOT_WIDTH + 1)'(head_step);
+    past = (column_pending == '0) ? (distance < (SLOT_WIDTH + 1)'(LANES)) : ((oldest & reach) == '0);
+    if (past) begin
+      head_next = write_pointer;
+    end else begin
+      head_next = {head[SLOT_WIDTH:3] + 3'(older == '0), (column_pending == '0) ? start : encode(oldest)};
+    end
   end
 
   // Map each column of the next window to its slot row
-  // The map is registered, which keeps the pointer decode out of the issue loop.
+  // The map is registered, which keeps the pointer decode out of the issue loop. The flags and bank
+  // bits, which the loop reads first, take their own copy of the row selects, which cuts its load.
   always_comb begin
     for (int c = 0; c < LANES; c++) begin
       older_next[c] = (3'(c) >= head_next[2:0]);
@@ -275,6 +292,7 @@ module fcu_tile_issue
       older_column <= '1;
       row_bits <= '0;
       row_select <= {{(ROWS_OF_SLOTS - 1) * LANES{1'b0}}, {LANES{1'b1}}};
+      bank_select <= {{(ROWS_OF_SLOTS - 1) * LANES{1'b0}}, {LANES{1'b1}}};
     end else begin
       head <= head_next;
       older_column <= older_next;
@@ -283,6 +301,7 @@ module fcu_tile_issue
         row_bits[1][c] <= row_next[c][1];
       end
       row_select <= select_next;
+      bank_select <= select_next;
     end
   end
 

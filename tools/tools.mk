@@ -22,3 +22,9 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) -versi
 .PHONY: eqcheck-tile eqcheck-fcu
 eqcheck-tile: equiv-tile
 eqcheck-fcu: equiv-fcu
+
+# Simulation: $(call sim_run,TOP,DEFINES,ARGUMENT_FILE) followed by the sources
+# Runs are four-state from an unknown start and exit nonzero on $error. Cell models run without
+# their specify blocks, whose delays are all zero.
+SIM_THREADS ?= $(THREADS)
+sim_run = $(SIM) sim -nospecify --threads $(SIM_THREADS) --top $(1) $(addprefix -D,$(2)) $(if $(3),-f $(3))

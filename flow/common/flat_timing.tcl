@@ -55,8 +55,12 @@ foreach library $::env(FLAT_LIBS) {
 read_liberty $::env(SRAM_LIB)
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(UNIT_NETLIST)
-link_design fcu
+if {![link_design -no_black_boxes fcu]} {
+  problem "the netlists name cells that no library or netlist holds"
+  finish
+}
 
+# Find the tile instances, each with the tile netlist inside
 set tiles {}
 foreach instance [get_cells *] {
   if {[get_property $instance ref_name] eq $tile_cell} { lappend tiles [get_full_name $instance] }
@@ -65,6 +69,9 @@ note "linked fcu with [llength $tiles] tile instances"
 if {[llength $tiles] == 0} {
   problem "no instance of $tile_cell in the unit netlist"
   finish
+}
+foreach tile $tiles {
+  if {[llength [get_cells -quiet $tile/*]] == 0} { problem "$tile holds no cells" }
 }
 
 # Read the parasitics of the unit and of each tile instance

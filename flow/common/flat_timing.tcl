@@ -55,10 +55,7 @@ foreach library $::env(FLAT_LIBS) {
 read_liberty $::env(SRAM_LIB)
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(UNIT_NETLIST)
-if {![link_design -no_black_boxes fcu]} {
-  problem "the netlists name cells that no library or netlist holds"
-  finish
-}
+link_design fcu
 
 # Find the tile instances, each with the tile netlist inside
 set tiles {}
@@ -73,6 +70,22 @@ if {[llength $tiles] == 0} {
 foreach tile $tiles {
   if {[llength [get_cells -quiet $tile/*]] == 0} { problem "$tile holds no cells" }
 }
+
+# Check that every connected cell has a timing view
+# Cells without pins, such as decaps, carry no timing and may lack one.
+set physical 0
+foreach scope [list {} [lindex $tiles 0]/] {
+  foreach instance [get_cells -quiet ${scope}*] {
+    if {[get_property $instance liberty_cell] ne "NULL" || [get_property $instance is_hierarchical]} { continue }
+    if {[llength [get_pins -quiet -of_objects $instance]] == 0} {
+      incr physical
+    } else {
+      problem "[get_full_name $instance] ([get_property $instance ref_name]) has no timing view"
+    }
+  }
+}
+if {$physical > 0} { note "$physical cells without pins and without a timing view left out" }
+if {[llength $problems] > 0} { finish }
 
 # Read the parasitics of the unit and of each tile instance
 read_spef $::env(UNIT_SPEF)

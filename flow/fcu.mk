@@ -4,10 +4,11 @@ FCU_SETUP := flow/fcu/setup.tcl
 FCU_SHIFT_SDC := constraints/fcu.shift.sdc
 FCU_TT_VOLTAGE := 0.70
 
-.PHONY: fcu fcu-floorplan fcu-place fcu-bumps fcu-ir fcu-tracks fcu-image clean-fcu
+.PHONY: fcu fcu-floorplan fcu-place fcu-cts fcu-bumps fcu-ir fcu-tracks fcu-image clean-fcu
 fcu: fcu-place fcu-bumps fcu-ir fcu-tracks
 fcu-floorplan: $(U)/2_floorplan.odb
 fcu-place: $(U)/5_place.odb
+fcu-cts: $(U)/6_cts.odb
 fcu-bumps: $(U)/bumps/fcu_bumps.csv
 fcu-ir: $(U)/reports/ir_summary.txt
 fcu-tracks: $(U)/reports/m7_tracks.txt
@@ -15,15 +16,18 @@ fcu-image: doc/images/fcu_placed.png
 
 # Layout stages: each reads the database of the stage before and writes its own
 FCU_PNR_ENV = RESULTS_DIR=$(U) REPORTS_DIR=$(U)/reports SDC_FILE=$(FCU_SDC) SHIFT_SDC_FILE=$(FCU_SHIFT_SDC) \
-  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS)
+  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_TT=$(TILE_LIB_TT) \
+  TILE_LIB_FF=$(TILE_LIB_FF)
+# $(1) stage, $(2) inputs, $(3) script, $(4) other files it reads, $(5) settings
 define fcu_stage
 $(U)/$(1).sig: $(2) FORCE
-	$$(call stamp,$(2) $(FCU_SETUP) flow/fcu/$(3).tcl $(FCU_SDC) $(4),$(FCU_PNR_ENV) $(THREADS))
+	$$(call stamp,$(2) $(FCU_SETUP) flow/fcu/$(3).tcl $(FCU_SDC) $(4),$(FCU_PNR_ENV) $(5) $(THREADS))
 $(U)/$(1).odb: $(U)/$(1).sig
 	@mkdir -p $(U)/logs $(U)/reports
 	@echo "fcu: $(1)"
-	$(FCU_PNR_ENV) $$(PNR_RUN) -log $(U)/logs/$(1).log flow/fcu/$(3).tcl > /dev/null 2>&1 \
-	  || { tail -30 $(U)/logs/$(1).log; exit 1; }
+	@start=$$$$(date +%s); $(FCU_PNR_ENV) $(5) $$(PNR_RUN) -log $(U)/logs/$(1).log flow/fcu/$(3).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(U)/logs/$(1).log; exit 1; }; \
+	  echo "fcu: $(1) took $$$$(( $$$$(date +%s) - start )) s" >> $(U)/logs/$(1).log
 	@grep "^fcu:" $(U)/logs/$(1).log || true
 endef
 $(eval $(call fcu_stage,2_floorplan,$(FCU_NETLIST) $(TILE_LEF) $(TILE_LIB_SS),floorplan,\
@@ -31,6 +35,9 @@ $(eval $(call fcu_stage,2_floorplan,$(FCU_NETLIST) $(TILE_LEF) $(TILE_LIB_SS),fl
 $(eval $(call fcu_stage,3_pdn,$(U)/2_floorplan.odb,pdn))
 $(eval $(call fcu_stage,4_scan,$(U)/3_pdn.odb,scan))
 $(eval $(call fcu_stage,5_place,$(U)/4_scan.odb,place))
+$(eval $(call fcu_stage,6_cts,$(U)/5_place.odb $(TILE_LIB_SS) $(TILE_LIB_FF),cts,,CORNERS="SS FF"))
+$(eval $(call fcu_stage,7_global_route,$(U)/6_cts.odb,global_route,,CORNERS="SS FF"))
+$(eval $(call fcu_stage,8_detail_route,$(U)/7_global_route.odb,detail_route,,CORNERS="SS FF"))
 
 # Reports that read a stage's database and write no database of their own
 # $(1) output, $(2) inputs, $(3) script, $(4) settings

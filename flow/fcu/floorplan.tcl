@@ -50,34 +50,59 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Shift a macro so that its pins sit on the routing tracks
+# A block with pins on layers of different pitch (the tile's M3 pins and M5 clock pin) needs a
+# shift that serves every layer at once, so the shift is searched over their common period.
+proc gcd {a b} { return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}] }
+proc best_shift {residues} {
+  set period 1
+  dict for {pitch offsets} $residues {
+    set period [expr {$period * $pitch / [gcd $period $pitch]}]
+  }
+  set best 0
+  set best_off -1
+  for {set shift 0} {$shift < $period} {incr shift} {
+    set off 0
+    dict for {pitch offsets} $residues {
+      foreach offset $offsets {
+        if {($offset + $shift) % $pitch != 0} { incr off }
+      }
+    }
+    if {$best_off < 0 || $off < $best_off} {
+      set best $shift
+      set best_off $off
+    }
+    if {$off == 0} { break }
+  }
+  return $best
+}
 proc align_to_tracks {inst} {
   set block [ord::get_db_block]
-  set dx 0
-  set dy 0
+  set across [dict create]
+  set along [dict create]
   foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} { continue }
-    foreach mpin [$mterm getMPins] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} { continue }
+    foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [$box getTechLayer]
         set grid [$block findTrackGrid $layer]
         set bbox [$iterm getBBox]
-        if {[$layer getDirection] eq "HORIZONTAL" && $dy == 0} {
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          lassign [$grid getGridPatternY 0] origin count pitch
           set center [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-          set origin [lindex [$grid getGridPatternY 0] 0]
-          set pitch [lindex [$grid getGridPatternY 0] 2]
-          set dy [expr {($origin - $center) % $pitch}]
-        } elseif {[$layer getDirection] eq "VERTICAL" && $dx == 0} {
+          dict lappend along $pitch [expr {($center - $origin) % $pitch}]
+        } else {
+          lassign [$grid getGridPatternX 0] origin count pitch
           set center [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-          set origin [lindex [$grid getGridPatternX 0] 0]
-          set pitch [lindex [$grid getGridPatternX 0] 2]
-          set dx [expr {($origin - $center) % $pitch}]
+          dict lappend across $pitch [expr {($center - $origin) % $pitch}]
         }
       }
     }
   }
+  foreach key [dict keys $across] { dict set across $key [lsort -unique [dict get $across $key]] }
+  foreach key [dict keys $along] { dict set along $key [lsort -unique [dict get $along $key]] }
   set location [$inst getLocation]
-  $inst setLocation [expr {[lindex $location 0] + $dx}] [expr {[lindex $location 1] + $dy}]
+  $inst setLocation [expr {[lindex $location 0] + [best_shift $across]}] \
+    [expr {[lindex $location 1] + [best_shift $along]}]
 }
 
 proc place_fixed {inst x y orient} {

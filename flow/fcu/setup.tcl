@@ -1,13 +1,16 @@
-# Unit views at one corner
+# Unit views and corners
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
-set corner SS
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+set corners SS
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
 }
+set corner [lindex $corners 0]
 set_thread_count $::env(THREADS)
 file mkdir $reports_dir
 
@@ -19,19 +22,54 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $::env(TILE_LEF)
 
-# Read the corner for every threshold flavour
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Tile timing view of a corner
+# A stage may name one view for its only corner (TILE_LIB) or one for each (TILE_LIB_SS and so on).
+proc tile_view {lib_corner} {
+  if {[info exists ::env(TILE_LIB_$lib_corner)]} { return $::env(TILE_LIB_$lib_corner) }
+  if {[llength $::corners] == 1 && [info exists ::env(TILE_LIB)]} { return $::env(TILE_LIB) }
+  error "fcu: no tile timing view for corner $lib_corner"
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $::env(TILE_LIB)
+
+# Read each corner for every threshold flavour
+# Stages that repair hold load the slow and the fast corner together. The SRAM has a typical
+# view only, which serves every corner under the constraints' derate.
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach lib_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $lib_corner]
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $lib_dir/fakeregfile_128x64.lib
+  read_liberty {*}$corner_option [tile_view $lib_corner]
+}
 
 # Keep repair off weak, scan, gate and unpaired flop cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
 # Use the platform's wire values for estimates
 source $platform_dir/setRC.tcl
+
+# Worst setup, TNS and worst hold at each corner, as one line
+proc stage_summary {stage} {
+  set hold {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    with_output_to_variable text [list report_checks -path_delay min -scene $name -format end -group_path_count 1 \
+      -digits 1]
+    if {![regexp -line {^\S+.*\s([-0-9.]+) \((MET|VIOLATED)\)\s*$} $text -> slack]} {
+      error "fcu: unparsed hold report at $name: $text"
+    }
+    lappend hold "$name $slack"
+  }
+  return [format "%s at %s, WNS %.1f ps, TNS %.1f ps, worst hold %s ps" $stage [join $::corners /] \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [join $hold {, }]]
+}

@@ -21,8 +21,8 @@ NETLIST_TILE ?= $(T)/final.v
 NETLIST_FCU ?= $(U)/final.v
 SPEF_TILE_SS ?= $(T)/fcu_tile_SS.spef
 SPEF_TILE_FF ?= $(T)/fcu_tile_FF.spef
-SPEF_FCU_SS ?= $(U)/fcu_SS.spef
-SPEF_FCU_FF ?= $(U)/fcu_FF.spef
+SPEF_FCU_SS ?= $(U)/views/fcu_SS.spef
+SPEF_FCU_FF ?= $(U)/views/fcu_FF.spef
 FLAT_CLOCKS ?= propagated
 endif
 

@@ -226,9 +226,9 @@ and release alike. The clocks run during reset.
 =========== ===================================== ============================================
 Reset       Minimum length                        What it clears
 =========== ===================================== ============================================
-rst_n       16 `clk` cycles (no `reg_clk` cycles   Every register of the core domain: tiles,
-            are needed)                           queues, bank pipelines, sequencer, register
-                                                  file and counters. Not the SRAM contents,
+rst_n       16 `clk` cycles and 2 `reg_clk`      Every register of the core domain: tiles,
+            cycles (16 `clk` cycles cover both    queues, bank pipelines, sequencer, register
+            at the clocks of this page)           file and counters. Not the SRAM contents,
                                                   which the clear that follows zeroes.
 reg_rst_n   4 `reg_clk` cycles and 16 `clk`       The register port's `reg_clk` side and the
             cycles                                core side of its handshake.
@@ -240,10 +240,22 @@ reset reaches the logic behind them. No lane or output transfer completes in a c
 logic is in reset. A batch accepted before then is discarded by the reset with everything else in
 flight. `lane_ready` stays 0 until the clear that follows the reset reopens the lanes.
 
-A core reset alone leaves the register port working. A request made during it waits, and is
-performed, once, after the core leaves reset. A write that was acknowledged before or during the
-core reset is undone by it, since the register file returns to its reset values. A read answered
-before it stands.
+A core reset alone leaves the register port working, and `reg_ack` tells the host which accesses
+the reset has undone. The register port takes the core reset at the second `reg_clk` edge after
+`rst_n` is low, and the register file is reset only after that edge.
+
+- `reg_ack` can still rise at the first and second `reg_clk` edges after `rst_n` is low, for an
+  access that the core performed before the reset. Such a write is undone by the reset, like
+  every write acknowledged earlier, and such a read stands.
+- From the third edge on, `reg_ack` never rises while the core is in reset. An access whose
+  `reg_ack` has not risen by the second edge is performed again, once, after the core leaves
+  reset, even if the core had performed it already, and `reg_ack` rises only then. Its write
+  therefore stands, and its read returns values from after the reset.
+- A request made during the reset waits and is performed once after it.
+- A `reg_ack` that is already 1 when the reset arrives stays 1 until the host drops `reg_req`.
+
+The core leaves reset, for the register port, at most three `reg_clk` cycles after `rst_n` is seen
+high, and the access then takes the usual time.
 
 A register-port reset alone stops the handshake. `reg_ack` is 0 from the second `reg_clk` edge after
 `reg_rst_n` is low until the first access after its release. An access in flight is abandoned. A

@@ -143,11 +143,21 @@ Sequencer and clear
 Register port crossing
    The register file lives in the core domain. The `reg_clk` side registers the request of the
    host, and the request crosses into the core by a two-flop synchronizer while address, write
-   flag and write data stay stable under the handshake. The core performs the access once, holds
-   the read data, and raises its acknowledge, which crosses back by a two-flop synchronizer on
-   `reg_clk`. The return to idle crosses the same way. While the core is in reset it takes no new
-   request. The core side of the handshake is reset by the register-port reset, synchronized into
-   the core domain, and not by the core reset.
+   flag and write data stay stable under the handshake. The core performs the access, holds the
+   read data, and raises its acknowledge, which crosses back by a two-flop synchronizer on
+   `reg_clk`. The return to idle crosses the same way. The core side of the handshake is reset by
+   the register-port reset, synchronized into the core domain, and not by the core reset.
+
+   A core reset must not erase a write whose acknowledge is still on its way to `reg_ack`. The
+   core reset is therefore also synchronized to `reg_clk`, where it stops `reg_ack` from rising,
+   and that view of it is brought back into the core domain as the reset of the register file.
+   The register file is thus reset only after `reg_ack` has stopped rising. The core keeps each
+   access until `reg_ack` is known to have risen, through a third synchronizer from `reg_ack`
+   back to `clk`. A rise before the stop arrives there at least one `reg_clk` cycle ahead of the
+   register file's reset, because both cross by two flops. While the core reset is in the tiles'
+   pipeline or the register file, the core performs nothing and withdraws an acknowledge that
+   has not reached `reg_ack`. When the register file's reset arrives, an access whose `reg_ack`
+   never rose is set to be performed again after the reset.
 
 Counters
    The top registers the event counts of the eight tiles, sums them in a two-stage adder tree, and
@@ -242,12 +252,16 @@ Read data                       clk to reg_clk     Held stable while acked     0
 `rst_n`                         pin to clk         Two-flop synchronizer       0.74 ns
 `reg_rst_n`                     pin to reg_clk     Two-flop synchronizer       0.74 ns
 `reg_rst_n`, core side          pin to clk         Two-flop synchronizer       0.74 ns
+`rst_n`, register side          pin to reg_clk     Two-flop synchronizer       0.74 ns
+Register file reset             reg_clk to clk     Two-flop synchronizer       3.24 ns
+`reg_ack` returned              reg_clk to clk     Two-flop synchronizer       3.24 ns
 =============================== ================== =========================== =================
 
-Each bound is a maximum delay of one core period without clock latency, with hold false. It is
-shorter than the time that the receiving side waits before it uses the data, because a held word is
-sampled only after its strobe has passed two synchronizer stages. No other path crosses between the
-clocks. Synthesis mixes RVT, LVT and SLVT cells, with SLVT at most 35% of the cells.
+Each bound is a maximum delay without clock latency, with hold false: one core period, or for
+paths from `reg_clk` registers into the core the 2.5 ns pin budget plus one core period that the
+constraints give every such path. It is shorter than the time that the receiving side waits before
+it uses the data, because a held word is sampled only after its strobe has passed two synchronizer
+stages. No other path crosses between the clocks. Synthesis mixes RVT, LVT and SLVT cells, with SLVT at most 35% of the cells.
 
 Resets
 ------
@@ -260,10 +274,14 @@ pipelined net that ends in one register at the entry of each tile. It reaches al
 six edges of the pin, and the 16-cycle minimum then holds it there for at least ten more, where a
 synchronous reset needs one. The register-port reset needs four `reg_clk` cycles for its
 synchronizer and the handshake registers, and 16 `clk` cycles because its copy in the core domain
-passes the same depth as the core reset. The clock runs during reset.
+passes the same depth as the core reset. The core reset also needs two `reg_clk` cycles, so that
+the register port sees it and every acknowledge already in the `reg_clk` synchronizer has left it
+before `reg_ack` may rise again. At the specified clocks the 16 `clk` cycles (11.85 ns) are longer.
+The clock runs during reset.
 
 `lane_ready`, `out_valid` and `reg_ack` are gated by the synchronized reset of the logic behind
-them. No port can then complete a transfer in a cycle in which that logic is in reset. The enable
+them, and `reg_ack` cannot rise while the register port sees the core in reset. No port can then
+complete a transfer in a cycle in which that logic is in reset. The enable
 of the clock-gate wrapper includes the synchronized reset and `scan_en`, and a gated register
 therefore sees its reset.
 

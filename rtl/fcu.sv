@@ -33,6 +33,8 @@ module fcu
   logic                                          core_rst_n_south;
   logic                                          reg_side_reset;
   logic                                          handshake_reset;
+  logic                                          core_reset_reg_side;
+  logic                                          file_reset;
 
   logic [TILES-1:0][GROUPS-1:0]                  tile_req_valid;
   logic [TILES-1:0][2*GROUPS-1:0]                tile_req_bank;
@@ -94,15 +96,17 @@ module fcu
 
   // Resets
   fcu_reset u_reset (
-    .clk              (clk),
-    .reg_clk          (reg_clk),
-    .rst_n            (rst_n),
-    .reg_rst_n        (reg_rst_n),
-    .test_mode        (test_mode),
-    .core_rst_n_north (core_rst_n_north),
-    .core_rst_n_south (core_rst_n_south),
-    .reg_side_reset   (reg_side_reset),
-    .handshake_reset  (handshake_reset)
+    .clk                 (clk),
+    .reg_clk             (reg_clk),
+    .rst_n               (rst_n),
+    .reg_rst_n           (reg_rst_n),
+    .test_mode           (test_mode),
+    .core_rst_n_north    (core_rst_n_north),
+    .core_rst_n_south    (core_rst_n_south),
+    .reg_side_reset      (reg_side_reset),
+    .handshake_reset     (handshake_reset),
+    .core_reset_reg_side (core_reset_reg_side),
+    .file_reset          (file_reset)
   );
 
   // Tiles
@@ -599,29 +603,31 @@ module fcu
 
   // Register port
   fcu_reg_port u_reg_port (
-    .clk               (clk),
-    .reg_clk           (reg_clk),
-    .reg_side_reset    (reg_side_reset),
-    .handshake_reset   (handshake_reset),
-    .core_reset_n_in   (core_rst_n_north),
-    .reg_req           (reg_req),
-    .reg_we            (reg_we),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_ack           (reg_ack),
-    .reg_rdata         (reg_rdata),
-    .access            (access),
-    .access_write      (access_write),
-    .access_address    (access_address),
-    .access_write_data (access_write_data),
-    .access_read_data  (access_read_data)
+    .clk                 (clk),
+    .reg_clk             (reg_clk),
+    .reg_side_reset      (reg_side_reset),
+    .handshake_reset     (handshake_reset),
+    .core_reset_n_in     (core_rst_n_north),
+    .core_reset_reg_side (core_reset_reg_side),
+    .file_reset_in       (file_reset),
+    .reg_req             (reg_req),
+    .reg_we              (reg_we),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .access              (access),
+    .access_write        (access_write),
+    .access_address      (access_address),
+    .access_write_data   (access_write_data),
+    .access_read_data    (access_read_data)
   );
 
   fcu_reg_file #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_reg_file (
     .clk               (clk),
-    .reset_n_in        (core_rst_n_north),
+    .file_reset_in     (file_reset),
     .access            (access),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -6,7 +6,7 @@ module fcu_reg_file
   parameter int WINDOW_DEPTH = 32
 ) (
   input  logic                       clk,
-  input  logic                       reset_n_in,
+  input  logic                       file_reset_in,
   input  logic                       access,
   input  logic                       access_write,
   input  logic [7:0]                 access_address,
@@ -35,7 +35,7 @@ module fcu_reg_file
   logic busy;
 
   always_ff @(posedge clk) begin
-    reset <= ~reset_n_in;
+    reset <= file_reset_in;
   end
 
   assign write = access & access_write;

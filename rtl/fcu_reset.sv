@@ -9,7 +9,9 @@ module fcu_reset (
   output logic core_rst_n_north,
   output logic core_rst_n_south,
   output logic reg_side_reset,
-  output logic handshake_reset
+  output logic handshake_reset,
+  output logic core_reset_reg_side,
+  output logic file_reset
 );
 
   logic core_rst_n_synced;
@@ -17,6 +19,8 @@ module fcu_reset (
   logic core_rst_n_center;
   logic reg_rst_n_synced;
   logic reg_rst_n_in_core;
+  logic core_rst_n_in_reg;
+  logic core_rst_n_returned;
 
   // Synchronize the core reset
   fcu_sync u_core_sync (
@@ -62,5 +66,27 @@ module fcu_reset (
   );
 
   assign handshake_reset = test_mode ? ~reg_rst_n : ~reg_rst_n_in_core;
+
+  // Synchronize the core reset to reg_clk, where it stops reg_ack from rising
+  fcu_sync u_core_in_reg_sync (
+    .clk      (reg_clk),
+    .rst      (1'b0),
+    .async_in (rst_n),
+    .sync_out (core_rst_n_in_reg)
+  );
+
+  assign core_reset_reg_side = test_mode ? ~rst_n : ~core_rst_n_in_reg;
+
+  // Return that view of the core reset to clk for the register file
+  // The register file takes its reset from here, after reg_ack can no longer
+  // rise, and not from the core reset's own pipeline.
+  fcu_sync u_file_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (core_rst_n_in_reg),
+    .sync_out (core_rst_n_returned)
+  );
+
+  assign file_reset = test_mode ? ~rst_n : ~core_rst_n_returned;
 
 endmodule

@@ -137,7 +137,16 @@ Sequencer and clear
    CONTROL.WINDOW_ENABLE and reopens the lanes. Because idle means equal accepted and retired
    counts, the wait covers a batch taken in the cycle before `lane_ready` falls and a batch whose
    slot has freed while its output still waits on `out_ready`. A clear without traffic takes about
-   135 cycles. The working copies are the only ones the datapath reads, and a write while traffic
+   135 cycles.
+
+   The idle flags that the sequencer holds in the first cycles after it raises `lane_stop` can be
+   older than the last batch. `lane_stop` reaches the tiles in the cycle after it rises, and a tile
+   whose `lane_ready` is still 1 can take a batch in that cycle. Its idle flag falls at the edge
+   that captures the batch and passes two more registers before the sequencer's compare, so the
+   compare reflects that batch from the fourth cycle after `lane_stop` rises. The sequencer
+   therefore reads the compare only from the ninth cycle on. The five cycles to spare cover a
+   register stage added on the `lane_stop` or the `tile_idle` link (two cycles for both) with
+   three left over. The working copies are the only ones the datapath reads, and a write while traffic
    runs changes nothing until the next clear.
 
 Register port crossing

@@ -8,8 +8,10 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # Place for timing and routability around the fixed pins
-# A target density a little above the 66% fill leaves room for repair buffers between cells.
-global_placement -timing_driven -routability_driven -skip_io -density 0.72
+# The pins are placed at the floorplan, so the placer is not told to skip them, which would also
+# turn off its timing and routability aims. A target density above the scan netlist's fill leaves
+# room for repair buffers between cells.
+global_placement -timing_driven -routability_driven -density 0.72
 
 write_db $results_dir/5_1_global.odb
 write_def $results_dir/5_1_global.def

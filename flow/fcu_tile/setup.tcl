@@ -1,13 +1,16 @@
-# Tile views at one corner
+# Tile technology, cells and corners
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
-set corner SS
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+set corners SS
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
 }
+set corner [lindex $corners 0]
 set_thread_count $::env(THREADS)
 file mkdir $reports_dir
 
@@ -17,13 +20,24 @@ foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Read the corner for every threshold flavour
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+# Read each corner for every threshold flavour
+# A stage that repairs hold loads the slow and the fast corner together, and every other stage
+# one corner.
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach lib_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $lib_corner]
   }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
 }
 
 # Keep repair off weak, scan, gate and unpaired flop cells

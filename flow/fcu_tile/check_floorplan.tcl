@@ -11,9 +11,13 @@ set die [$block getDieArea]
 set width [check_um [$die dx]]
 set height [check_um [$die dy]]
 
-# Check the placed fill
-# Placement repair adds about 5% of cells to the 66% that the outline is sized for.
-check_utilization 64 70
+# Check the placed fill against the fill budget
+# The outline holds the scan netlist at the budget's fill, and placement adds its repair on top,
+# so the placed fill lies between the two. One point below allows for the outline's snap to the
+# row and site grid.
+source [file dirname [info script]]/fill_budget.tcl
+set scan_percent [expr {100 * $tile_scan_fill}]
+check_utilization [format %.1f [expr {$scan_percent - 1}]] [format %.1f [expr {$scan_percent * (1 + $tile_place_growth)}]]
 
 # Check the outline against the unit's aspect and the row and site grid
 lassign [unit_outline $width $height] unit_width unit_height

@@ -341,7 +341,7 @@ Unit                              215.6 by 628.6        Eight tiles and the spin
 Tile                              205.2 by 54.0         200 rows of 0.27 um
 Channel between tiles             5.0                   Top routing and buffers
 Channel between tile and spine    5.0                   Turn of the visited ports onto M6 and M7
-Spine                             215.6 by 150.1        32 SRAMs in eight rows, four 20 um channels
+Spine                             215.6 by 150.1        32 SRAMs in eight columns, four 20 um channels
 West, east and north margins      5.0                   Port buffers
 ================================= ===================== ============================================
 
@@ -357,13 +357,39 @@ level with the lane and output pins of the unit. The register port, `reg_clk`, `
 test pins are on the north edge. `clk` and `rst_n` enter on the west edge at the centre of the
 spine.
 
-The spine holds the SRAMs as eight rows of four, turned R90 so that their pins face down, with
-every second row mirrored (MXR90). Each pair of rows faces a common 20 um channel, and the pairs
-sit back to back 1.08 um apart, which makes 8 × 8.36 + 4 × 20 + 3 × 1.08 = 150.1 um. Each row is
-one bank group. Each channel holds the queues, arbiters and bank registers of its two groups and
-the hold buffers of their SRAM inputs. The four SRAMs of a row are spread evenly, about 9.8 um
-apart, and each is shifted to put its pins on the routing tracks. Rows narrower than 14 um beside a
-macro get no tap cells, and the gaps between SRAMs carry wires only.
+The core stops 0.54 um short of the east edge. The grid's M5 straps follow the core, and without
+that margin the last VSS strap would stand 0.09 um from the edge, where the via stacks from the
+cell rails leave M4 pads against the output pins.
+
+ASAP7 fixes the direction of fins and gates over the die, so a macro may be mirrored or turned by
+180 degrees, but never by 90. The spine therefore holds the SRAMs upright, in eight columns of
+four, and each column is one bank group. The SRAM has all its pins on its west edge, in M4. In
+each pair of columns the right one is placed R0 and the left one MY, which turns its pins east, so
+both face a common 20 um channel. The four SRAMs of a column are stacked without gaps, and the
+pairs stand back to back.
+
+================================= ========================================================
+Figure                            Value
+================================= ========================================================
+Width of the columns              8 × 8.36 + 4 × 20 = 146.9 um
+Height of the columns             4 × 33.6 = 134.4 um
+Rows above and below the columns  (150.1 + 2 × 5 − 134.4) / 2 = 12.9 um on each side
+Rows beside the columns           (215.6 − 146.9) / 2 = 34.4 um on each side
+================================= ========================================================
+
+The columns sit at the centre of the spine. Each channel holds the queues, arbiters and bank
+registers of its two groups and the hold buffers of their SRAM inputs, and it runs straight from
+the upper to the lower tiles, so the requests of every tile enter it from its ends. The logic of
+the top that serves all groups (sequencer, register file, counters) takes the rows above, below
+and beside the columns. Every macro is shifted so that the pins of all its layers lie on their
+routing tracks at once, which for the tile means a shift that suits both its M3 pins and its M5
+clock pin. Rows narrower than 14 um beside a macro get no tap cells.
+
+The SRAMs' M4 supply stripes run across each macro at a 0.384 um pitch, and the unit's M5 straps
+cross them. Each SRAM lies under four pairs of straps, and the grid places an M4 to M5 via at each
+crossing of a strap with a stripe of its own rail, 176 on each rail of an SRAM. The check of the
+placed unit fails on any SRAM that is turned by 90 degrees, and on a column that is out of order
+or whose pins do not face its channel.
 
 Tiles route on M1 to M5, and the top on M1 to M7. M8 and M9 carry power only.
 
@@ -417,10 +443,12 @@ response and credit returns about 900, and the register file, counters, crossing
 about 800. The top then has about 15,200 flops (5,520 um2) and, with the other 23,000 of its
 38,000 planned cells, about 7,580 um2 of cells.
 
-Each 20 um channel leaves about 18 by 216 um for cells between the SRAM halos, 3,880 um2. The four
-channels and the two 5 um gaps beside the spine give about 17,200 um2, and the cells of the top
-fill about 44% of it. The two groups of one channel need 2,880 queue flops, about 1,050 um2, which
-is 27% of the channel.
+Each 20 um channel leaves about 18 by 134.4 um for cells between the SRAM halos, 2,420 um2. The
+four channels give about 9,700 um2, and the rows above, below and beside the columns, the two 5 um
+gaps included, about 14,800 um2 more, so the cells of the top fill about 30% of the spine. The two
+groups of one channel need 2,880 queue flops, about 1,050 um2, which is 43% of the channel. The
+floorplan check holds each channel between 10% and 70% full, and the first placement in columns
+filled them to between 44% and 50%.
 
 Pins
 ^^^^

@@ -4,11 +4,13 @@ FCU_SETUP := flow/fcu/setup.tcl
 FCU_SHIFT_SDC := constraints/fcu.shift.sdc
 FCU_TT_VOLTAGE := 0.70
 
-.PHONY: fcu fcu-floorplan fcu-place fcu-cts fcu-bumps fcu-ir fcu-tracks fcu-image clean-fcu
-fcu: fcu-place fcu-bumps fcu-ir fcu-tracks
+.PHONY: fcu fcu-floorplan fcu-place fcu-cts fcu-route fcu-final fcu-gds fcu-views fcu-clock-report fcu-routed-image fcu-bumps fcu-ir fcu-tracks fcu-image clean-fcu
+fcu: fcu-place fcu-bumps fcu-ir fcu-tracks fcu-cts fcu-route fcu-final fcu-gds fcu-views
 fcu-floorplan: $(U)/2_floorplan.odb
 fcu-place: $(U)/5_place.odb
 fcu-cts: $(U)/6_cts.odb
+fcu-route: $(U)/8_detail_route.odb
+fcu-final: $(U)/10_final.odb
 fcu-bumps: $(U)/bumps/fcu_bumps.csv
 fcu-ir: $(U)/reports/ir_summary.txt
 fcu-tracks: $(U)/reports/m7_tracks.txt
@@ -38,6 +40,8 @@ $(eval $(call fcu_stage,5_place,$(U)/4_scan.odb,place))
 $(eval $(call fcu_stage,6_cts,$(U)/5_place.odb $(TILE_LIB_SS) $(TILE_LIB_FF),cts,,CORNERS="SS FF"))
 $(eval $(call fcu_stage,7_global_route,$(U)/6_cts.odb,global_route,,CORNERS="SS FF"))
 $(eval $(call fcu_stage,8_detail_route,$(U)/7_global_route.odb,detail_route,,CORNERS="SS FF"))
+$(eval $(call fcu_stage,9_eco,$(U)/8_detail_route.odb,eco,,CORNERS="SS FF"))
+$(eval $(call fcu_stage,10_final,$(U)/9_eco.odb,final,))
 
 # Reports that read a stage's database and write no database of their own
 # $(1) output, $(2) inputs, $(3) script, $(4) settings
@@ -64,6 +68,59 @@ doc/images/fcu_placed.png: $(U)/5_place.odb flow/fcu/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(U)/5_place.def IMAGE_FILE=$@ TILE_LEF=$(TILE_LEF) \
 	  $(OPENROAD) -no_splash -exit flow/fcu/image.tcl > $(U)/logs/image.log 2>&1 \
 	  || { tail -20 $(U)/logs/image.log; exit 1; }
+
+# GDS of the unit: the final DEF with the kit's cells and the tiles' GDS
+# The SRAMs have no layout in the kit and stay empty abstracts. The tile's GDS must be given
+# (TILE_GDS), and the merge fails while it is missing.
+TILE_GDS ?= $(T)/final.gds
+FCU_GDS_ENV = DEF_FILE=$(U)/final.def TECH_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt TOP=fcu OUTPUT=$(U)/final.gds \
+  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)" ALLOW_EMPTY='^fakeregfile_128x64$$' \
+  GDS_FILES="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_GDS)"
+fcu-gds: $(U)/final.gds
+$(U)/final.gds.sig: $(U)/10_final.odb FORCE
+	$(call stamp,$(U)/final.def $(TILE_GDS) $(TILE_LEF) flow/fcu/gds_merge.py,$(FCU_GDS_ENV))
+$(U)/final.gds: $(U)/final.gds.sig
+	@echo "fcu: GDS merge"
+	@$(FCU_GDS_ENV) python3 flow/fcu/gds_merge.py > $(U)/logs/gds_merge.log 2>&1 \
+	  || { rm -f $@; tail -20 $(U)/logs/gds_merge.log; exit 1; }
+	@grep "^gds:" $(U)/logs/gds_merge.log | tail -3
+
+# Hand-off views: abstract and netlist, and the parasitics and timing view of each corner, each
+# in a session of its own
+FCU_VIEWS := $(U)/views/fcu.lef $(foreach corner,SS TT FF,$(U)/views/fcu_$(corner).lib)
+fcu-views: $(FCU_VIEWS)
+$(U)/views/fcu.lef: $(U)/10_final.odb flow/fcu/views.tcl
+	@mkdir -p $(@D)
+	@echo "fcu: abstract and netlist"
+	@$(FCU_PNR_ENV) VIEW=lef $(PNR_RUN) -log $(U)/logs/views_lef.log flow/fcu/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(U)/logs/views_lef.log; exit 1; }
+$(U)/views/fcu_%.lib: $(U)/10_final.odb flow/fcu/views.tcl $(FCU_SDC)
+	@mkdir -p $(@D)
+	@echo "fcu: parasitics and timing view $*"
+	@$(FCU_PNR_ENV) VIEW=lib CORNER=$* $(PNR_RUN) -log $(U)/logs/views_$*.log flow/fcu/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(U)/logs/views_$*.log; exit 1; }
+
+# Clock skew and insertion delay after the tree and on the final wires, one corner a session
+fcu-clock-report: $(foreach corner,SS FF,$(U)/reports/clock_cts_$(corner).txt $(U)/reports/clock_final_$(corner).txt)
+$(U)/reports/clock_cts_%.txt: $(U)/6_cts.odb flow/fcu/clock_report.tcl
+	@echo "fcu: clock report after the tree, $*"
+	@$(FCU_PNR_ENV) CORNER=$* CLOCK_STAGE=cts CLOCK_DB=$(U)/6_cts.odb $(PNR_RUN) -log $(U)/logs/clock_cts_$*.log \
+	  flow/fcu/clock_report.tcl > /dev/null 2>&1 || { tail -20 $(U)/logs/clock_cts_$*.log; exit 1; }
+	@grep "^clock:" $(U)/logs/clock_cts_$*.log
+$(U)/reports/clock_final_%.txt: $(U)/10_final.odb $(U)/views/fcu_%.lib flow/fcu/clock_report.tcl
+	@echo "fcu: clock report on the final wires, $*"
+	@$(FCU_PNR_ENV) CORNER=$* CLOCK_STAGE=final CLOCK_DB=$(U)/10_final.odb CLOCK_SPEF=$(U)/views/fcu_$*.spef \
+	  $(PNR_RUN) -log $(U)/logs/clock_final_$*.log flow/fcu/clock_report.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(U)/logs/clock_final_$*.log; exit 1; }
+	@grep "^clock:" $(U)/logs/clock_final_$*.log
+
+# Routed picture for the documents, from the final DEF
+fcu-routed-image: doc/images/fcu_routed.png
+doc/images/fcu_routed.png: $(U)/10_final.odb flow/fcu/image_routed.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(U)/final.def IMAGE_FILE=$@ TILE_LEF=$(TILE_LEF) \
+	  $(OPENROAD) -no_splash -exit flow/fcu/image_routed.tcl > $(U)/logs/image_routed.log 2>&1 \
+	  || { tail -20 $(U)/logs/image_routed.log; exit 1; }
 
 clean-fcu:
 	rm -rf $(U)/2_* $(U)/3_* $(U)/4_* $(U)/5_* $(U)/bumps $(U)/reports/5_* $(U)/reports/ir_* \

@@ -4,10 +4,17 @@ include = "signoff/fcu.limits.toml"
 design = "designs/fcu.json"
 patience = 4
 
+# Build folder and the tile views that the unit was laid out with; a run names others by
+# -D build=FOLDER -D tile_views=FOLDER -D tile_gds=FILE
+[vars]
+build = "build"
+tile_views = "build/fcu_tile/abstract"
+tile_gds = "build/fcu_tile/final.gds"
+
 [files]
-synth = "build/fcu/1_synth.v"
-def = "build/fcu/final.def"
-gds = "build/fcu/final.gds"
+synth = "$build/fcu/1_synth.v"
+def = "$build/fcu/final.def"
+gds = "$build/fcu/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +30,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fcu_tile"
-lef = "build/fcu_tile/abstract/fcu_tile.lef"
-gds = "build/fcu_tile/final.gds"
-lib = { slow = "build/fcu_tile/abstract/fcu_tile_SS.lib", typical = "build/fcu_tile/abstract/fcu_tile_TT.lib", fast = "build/fcu_tile/abstract/fcu_tile_FF.lib" }
+lef = "$tile_views/fcu_tile.lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_views/fcu_tile_SS.lib", typical = "$tile_views/fcu_tile_TT.lib", fast = "$tile_views/fcu_tile_FF.lib" }
 
 # Ports that the specification's limits leave open: scan chain ends, and drivers and loads
 [[timing.port]]

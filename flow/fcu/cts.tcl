@@ -37,8 +37,12 @@ puts "fcu: [llength $sram_clock_pins] SRAM and [llength $tile_clock_pins] tile c
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Build the register tree
-clock_tree_synthesis -max_skew 25 -apply_ndr root_only
+# Build the register tree from LVT buffers, with leaf clusters of up to 30 sinks within 60 um
+# The stock choice of cells and clusters gave about 495 ps of latency at SS, and this one
+# about 360 ps with less skew. Less latency leaves less to on-chip variation between the
+# tree and the tile trunk, which share no buffer.
+clock_tree_synthesis -max_skew 25 -apply_ndr root_only -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -228,10 +232,10 @@ foreach lib_corner $corners {
 }
 
 # Balance the trunk against the register tree
-# A tile register is clocked at its pin's arrival plus the tile's own insertion delay. The tiles
-# may be early by up to 15 ps at the corner where they come latest, never late, so the paths
-# into the tiles keep their hold margin. Delay stages go ahead of the trunk root while the tiles
-# are earlier than that, or ahead of the register tree while they are late.
+# A tile register is clocked at its pin's arrival plus the tile's own insertion delay. Delay
+# stages go ahead of the trunk root while the tiles are early, or ahead of the register tree
+# while they are late, until a stage would no longer bring the larger gap of the two corners
+# down. Trunk and tree scale apart between the corners, so both are seldom met at once.
 proc register_mean {scene} {
   set total 0.0
   set count 0
@@ -253,6 +257,8 @@ proc tile_mean {scene} {
 }
 set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_stages 0
+set previous_error 1e9
+set previous_stage ""
 for {set step 0} {$step < 12} {incr step} {
   set gaps {}
   foreach scene $corners {
@@ -261,9 +267,30 @@ for {set step 0} {$step < 12} {incr step} {
     lappend gaps [expr {$tiles - $spine}]
     puts [format "fcu: balance step %d at %s, spine registers %.1f ps, tile registers %.1f ps" $step $scene $spine $tiles]
   }
-  set latest [tcl::mathfunc::max {*}$gaps]
-  if {$latest <= 0.0 && $latest >= -15.0} { break }
-  if {$latest < 0} {
+  set low [tcl::mathfunc::min {*}$gaps]
+  set high [tcl::mathfunc::max {*}$gaps]
+  set error [expr {max(abs($low), abs($high))}]
+
+  # Take the last stage out again if it made the larger gap worse
+  if {$error >= $previous_error && $previous_stage ne ""} {
+    set input [[$previous_stage findITerm A] getNet]
+    set output [[$previous_stage findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $previous_stage} { continue }
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $previous_stage
+    odb::dbNet_destroy $output
+    incr delay_stages -1
+    estimate_parasitics -placement
+    break
+  }
+  if {$error < 8.0} { break }
+  set previous_error $error
+
+  set mean_gap [expr {($low + $high) / 2.0}]
+  if {$mean_gap < 0} {
     set input_iterm [$root findITerm A]
     set name clock_trunk_delay_$step
   } else {
@@ -285,6 +312,7 @@ for {set step 0} {$step < 12} {incr step} {
   }
   [$delay findITerm A] connect $clock_net
   [$delay findITerm Y] connect $delayed
+  set previous_stage $delay
   incr delay_stages
   detailed_placement
   estimate_parasitics -placement

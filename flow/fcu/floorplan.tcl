@@ -45,8 +45,13 @@ if {$block_width > $die_width - 2 * $edge_margin || $spine_gap < $unit_spine_gap
 puts [format "fcu: spine %.3f um high, SRAM columns %.3f x %.3f um with %.3f um of rows above and below" \
   $spine_height $block_width $block_height $spine_gap]
 
+# Stop the core 0.54 um short of the east edge
+# The grid's M5 straps follow the core, and at this width the last VSS strap would stand 0.09 um
+# from the east edge, where the via stacks from the cell rails left M4 pads against every
+# output pin (1,675 spacing faults in the first detailed route).
+set east_keepout 0.54
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list 0 0 [expr {$die_width - $east_keepout}] $die_height] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Shift a macro so that its pins sit on the routing tracks

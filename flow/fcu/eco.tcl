@@ -1,0 +1,76 @@
+# Unit timing ECO on the routed database
+
+source [file dirname [info script]]/setup.tcl
+read_db $results_dir/8_detail_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+set block [ord::get_db_block]
+
+# Extract the routed wires and time every corner on them
+set rules $platform_dir/rcx_patterns.rules
+proc extract_and_read {spef} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach scene $::corners {
+    read_spef -corner $scene $spef
+  }
+}
+extract_and_read $results_dir/9_eco_routed.spef
+puts "fcu: [stage_summary "detailed route"]"
+
+# Note each cell's master and place, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair the last misses on the extracted wires
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement
+
+# Take the wires off every net whose cells changed or moved, so the router draws them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "fcu: [dict size $touched] nets to route again after the repair"
+global_route -end_incremental
+
+# Route the touched nets and extract again
+detailed_route -output_drc $reports_dir/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations 0
+if {[file exists $reports_dir/9_eco_drc.rpt]} {
+  set drc [open $reports_dir/9_eco_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  }
+  close $drc
+}
+puts "fcu: the ECO route left $violations violations"
+extract_and_read $results_dir/9_eco.spef
+
+# Report timing on the extracted wires
+set report $reports_dir/9_eco_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "fcu: [stage_summary "timing ECO"]"
+
+write_db $results_dir/9_eco.odb
+write_def $results_dir/9_eco.def

@@ -117,7 +117,7 @@ $(eval $(call tile_stage,5_place,$(T)/5_2_stitch.odb,detail_place,$(TILE_STAGE_R
 # Clock tree, routing, ECO and fill, with the slow and fast corners loaded together
 # A detailed route that has not converged after the time limit stops with its violations.
 TILE_ROUTE_CORNERS := CORNERS="SS FF"
-TILE_ROUTE_TIME_LIMIT := 2400
+TILE_ROUTE_TIME_LIMIT := 900
 $(eval $(call tile_stage,6_cts,$(T)/5_place.odb,cts,$(TILE_STAGE_REPORT),$(TILE_ROUTE_CORNERS)))
 $(eval $(call tile_stage,7_grt,$(T)/6_cts.odb,global_route,$(TILE_STAGE_REPORT),$(TILE_ROUTE_CORNERS)))
 $(eval $(call tile_stage,8_route,$(T)/7_grt.odb,detail_route,$(TILE_STAGE_REPORT),\

@@ -4,10 +4,14 @@ include = "signoff/fcu_tile.limits.toml"
 design = "designs/fcu_tile.json"
 patience = 4
 
+# Build folder of the layout, e.g. -D build=/var/cache/cero-fcu/NAME for a build of one's own
+[vars]
+build = "build"
+
 [files]
-synth = "build/fcu_tile/1_synth.v"
-def = "build/fcu_tile/final.def"
-gds = "build/fcu_tile/final.gds"
+synth = "$build/fcu_tile/1_synth.v"
+def = "$build/fcu_tile/final.def"
+gds = "$build/fcu_tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -64,3 +68,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; functional mode holds scan_en and test_mode at 0"
+
+# The tile holds no synchronizer, so its test_mode pin is read only by the unit
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode bypasses the reset synchronizers, which sit in the unit; the tile declares the pin so that every level has the same test port"

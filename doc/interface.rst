@@ -217,6 +217,10 @@ class is decided, so after all traffic has drained ACCEPTED_IDS equals the sum o
 counters. The counters and STATUS.FOREIGN_SEEN are read as they stand when the access is
 performed in the core domain.
 
+COUNTER_RESET zeroes the counters together with the counts still on their way to them. The
+counters then count exactly the IDs whose class is decided after the cycle in which the write is
+performed, and no ID decided in that cycle or before it. STATUS.FOREIGN_SEEN is not affected.
+
 Resets
 ------
 

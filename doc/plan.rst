@@ -54,7 +54,9 @@ fixed.
 Lane register
    A batch is captured when `lane_ready` is high and any `lane_valid` bit is set. `lane_ready`
    comes from a register. It falls while fewer slots are free than batches that can still reach
-   the slot stage, and the filter stages therefore never stall.
+   the slot stage, and the filter stages therefore never stall. A batch that retires is taken off
+   that count one cycle later, from a register, so that `out_ready` reaches neither the count nor
+   `lane_ready`.
 
 Filter
    Each valid ID is checked against the working PARTITION, and a foreign ID is dropped and
@@ -90,7 +92,10 @@ Compaction and append
    The offset adds the count of each output taken and is zeroed by a clear. This add and select is
    one of the two one-cycle loops. The output register holds while `out_ready` is low. A slot with
    no new vertex frees without an output cycle. The tile is idle when its accepted and retired
-   batch counts are equal.
+   batch counts are equal and the output register is empty. The idle flag is formed from
+   registers and the accept of the current cycle. It falls at the edge that captures a batch and
+   rises one or two cycles after the last batch has left, which keeps `out_ready`, which enters on
+   the east edge, away from the flag at the spine-facing edge.
 
 Event counts
    In each cycle the tile sends the number of accepted, foreign, batch-duplicate,
@@ -137,7 +142,12 @@ Sequencer and clear
    CONTROL.WINDOW_ENABLE and reopens the lanes. Because idle means equal accepted and retired
    counts, the wait covers a batch taken in the cycle before `lane_ready` falls and a batch whose
    slot has freed while its output still waits on `out_ready`. A clear without traffic takes about
-   135 cycles.
+   135 cycles. The working copies are the only ones the datapath reads, and a write while traffic
+   runs changes nothing until the next clear. They pass one register in the spine for each half
+   of the unit and one at the entry of each tile. Since they change only while every tile is idle,
+   and the lanes reopen two cycles after the sequencer loads them, the stages are never seen. The
+   zero enable of the sweep is registered in each bank, because it drives the data and mask pins
+   and the row select of that bank's SRAM.
 
    The idle flags that the sequencer holds in the first cycles after it raises `lane_stop` can be
    older than the last batch. `lane_stop` reaches the tiles in the cycle after it rises, and a tile
@@ -146,8 +156,7 @@ Sequencer and clear
    compare reflects that batch from the fourth cycle after `lane_stop` rises. The sequencer
    therefore reads the compare only from the ninth cycle on. The five cycles to spare cover a
    register stage added on the `lane_stop` or the `tile_idle` link (two cycles for both) with
-   three left over. The working copies are the only ones the datapath reads, and a write while traffic
-   runs changes nothing until the next clear.
+   three left over.
 
 Register port crossing
    The register file lives in the core domain. The `reg_clk` side registers the request of the
@@ -169,9 +178,15 @@ Register port crossing
    never rose is set to be performed again after the reset.
 
 Counters
-   The top registers the event counts of the eight tiles, sums them in a two-stage adder tree, and
-   adds the sums to the 32-bit counters. A counter lags its events by a few cycles, which the
-   interface allows because it compares counters only after traffic has drained.
+   The top registers the event counts of the eight tiles and sums them in three stages of
+   two-input adds, neighbouring tiles first, so that no stage has to gather counts from the whole
+   height of the unit. Each 32-bit counter adds the sum to its low eight bits and steps its upper
+   bits on their carry, taking them from a register that already holds the upper bits plus one. A
+   sum is at most 64, so carries come at least two cycles apart, and the counter's loop is an 8-bit
+   add and a select. A counter lags its events by six cycles, which the interface allows because it
+   compares counters only after traffic has drained. COUNTER_RESET is registered once and then
+   clears the adder stages together with the counters, which makes the cut between counted and
+   uncounted IDs exact, as the interface states.
 
 Latency and throughput
 ----------------------

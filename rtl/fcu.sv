@@ -62,6 +62,9 @@ module fcu
   logic                                          cfg_window_enable;
   logic [PARTITION_WIDTH-1:0]                    cfg_partition;
   logic [SEED_WIDTH-1:0]                         cfg_hash_seed;
+  logic [1:0]                                    half_window_enable;
+  logic [1:0][PARTITION_WIDTH-1:0]               half_partition;
+  logic [1:0][SEED_WIDTH-1:0]                    half_hash_seed;
   logic                                          zero_enable;
   logic [ROW_WIDTH-1:0]                          zero_row;
   logic                                          clearing;
@@ -109,6 +112,18 @@ module fcu
     .file_reset          (file_reset)
   );
 
+  // Copy the working configuration to each half of the unit
+  // The copies change only during a clear, while every tile is idle, and the lanes reopen two
+  // cycles after the sequencer loads them, so the stage is never seen. It shortens the wire from
+  // the sequencer to the outer tiles, which register the inputs again at their entry.
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      half_window_enable[h] <= cfg_window_enable;
+      half_partition[h] <= cfg_partition;
+      half_hash_seed[h] <= cfg_hash_seed;
+    end
+  end
+
   // Tiles
   fcu_tile u_tile_0 (
     .clk               (clk),
@@ -133,9 +148,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[0]),
     .rsp_tag           (tile_rsp_tag[0]),
     .rsp_new           (tile_rsp_new[0]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[0]),
+    .cfg_partition     (half_partition[0]),
+    .cfg_hash_seed     (half_hash_seed[0]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[0]),
@@ -171,9 +186,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[1]),
     .rsp_tag           (tile_rsp_tag[1]),
     .rsp_new           (tile_rsp_new[1]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[0]),
+    .cfg_partition     (half_partition[0]),
+    .cfg_hash_seed     (half_hash_seed[0]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[1]),
@@ -209,9 +224,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[2]),
     .rsp_tag           (tile_rsp_tag[2]),
     .rsp_new           (tile_rsp_new[2]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[0]),
+    .cfg_partition     (half_partition[0]),
+    .cfg_hash_seed     (half_hash_seed[0]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[2]),
@@ -247,9 +262,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[3]),
     .rsp_tag           (tile_rsp_tag[3]),
     .rsp_new           (tile_rsp_new[3]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[0]),
+    .cfg_partition     (half_partition[0]),
+    .cfg_hash_seed     (half_hash_seed[0]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[3]),
@@ -285,9 +300,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[4]),
     .rsp_tag           (tile_rsp_tag[4]),
     .rsp_new           (tile_rsp_new[4]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[1]),
+    .cfg_partition     (half_partition[1]),
+    .cfg_hash_seed     (half_hash_seed[1]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[4]),
@@ -323,9 +338,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[5]),
     .rsp_tag           (tile_rsp_tag[5]),
     .rsp_new           (tile_rsp_new[5]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[1]),
+    .cfg_partition     (half_partition[1]),
+    .cfg_hash_seed     (half_hash_seed[1]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[5]),
@@ -361,9 +376,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[6]),
     .rsp_tag           (tile_rsp_tag[6]),
     .rsp_new           (tile_rsp_new[6]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[1]),
+    .cfg_partition     (half_partition[1]),
+    .cfg_hash_seed     (half_hash_seed[1]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[6]),
@@ -399,9 +414,9 @@ module fcu
     .rsp_valid         (tile_rsp_valid[7]),
     .rsp_tag           (tile_rsp_tag[7]),
     .rsp_new           (tile_rsp_new[7]),
-    .cfg_window_enable (cfg_window_enable),
-    .cfg_partition     (cfg_partition),
-    .cfg_hash_seed     (cfg_hash_seed),
+    .cfg_window_enable (half_window_enable[1]),
+    .cfg_partition     (half_partition[1]),
+    .cfg_hash_seed     (half_hash_seed[1]),
     .lane_stop         (lane_stop),
     .tile_clear        (tile_clear),
     .tile_idle         (tile_idle[7]),

@@ -12,7 +12,7 @@ module fcu_bank
   input  logic                                any_grant,
   output logic [TILES-1:0]                    granted,
   input  logic [TILES-1:0][ENTRY_WIDTH-1:0]   head,
-  input  logic                                zero_enable,
+  input  logic                                zero_enable_in,
   input  logic [ROW_WIDTH-1:0]                zero_row,
   output logic                                response_valid,
   output logic [2:0]                          response_tile,
@@ -41,6 +41,7 @@ module fcu_bank
 
   logic                   response_clk;
 
+  logic                   zero_enable;
   logic                   write_enable;
   logic [ROW_WIDTH-1:0]   write_row;
   logic [WORD_WIDTH-1:0]  write_word;
@@ -97,6 +98,15 @@ module fcu_bank
       read_valid <= 1'b0;
     end else begin
       read_valid <= request_valid;
+    end
+  end
+
+  // Take the zero sweep at the bank
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      zero_enable <= 1'b0;
+    end else begin
+      zero_enable <= zero_enable_in;
     end
   end
 

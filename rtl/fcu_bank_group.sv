@@ -23,7 +23,6 @@ module fcu_bank_group
 );
 
   logic                                               reset;
-  logic                                               zero_enable;
   logic [ROW_WIDTH-1:0]                               zero_row;
 
   logic [BANKS_PER_GROUP-1:0][TILES-1:0]              queue_not_empty;
@@ -44,17 +43,11 @@ module fcu_bank_group
   logic [TILES-1:0]                                   return_new;
   logic                                               return_clk;
 
-  // Take the reset and the zero sweep at the group's entry
+  // Take the reset and the zero row at the group's entry
+  // Each bank registers the zero enable itself, because it drives the write data, mask and row
+  // of its SRAM, and one register for the group would fan out to four SRAMs.
   always_ff @(posedge clk) begin
     reset <= ~reset_n_in;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      zero_enable <= 1'b0;
-    end else begin
-      zero_enable <= zero_enable_in;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -108,7 +101,7 @@ module fcu_bank_group
       .any_grant      (any_grant[k]),
       .granted        (granted[k]),
       .head           (queue_head[k]),
-      .zero_enable    (zero_enable),
+      .zero_enable_in (zero_enable_in),
       .zero_row       (zero_row),
       .response_valid (bank_valid[k]),
       .response_tile  (bank_tile[k]),

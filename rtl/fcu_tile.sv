@@ -59,7 +59,7 @@ module fcu_tile
   logic [5:0]                                   held_up;
   logic [5:0]                                   held_down;
   logic                                         held_room;
-  logic                                         held_empty;
+  logic                                         retired;
   logic                                         window_enable;
   logic [PARTITION_WIDTH-1:0]                   partition;
   logic [SEED_WIDTH-1:0]                        hash_seed;
@@ -97,7 +97,6 @@ module fcu_tile
   logic                                         retire;
   logic [SLOT_WIDTH:0]                          retire_pointer;
   logic [LANES-1:0]                             output_valid;
-  logic                                         output_idle_next;
   logic [LANES-1:0][ID_WIDTH-1:0]               output_id;
 
   // Swap bit 8i + j with bit 8j + i of an 8-by-8 block
@@ -122,39 +121,42 @@ module fcu_tile
   // Open the lanes only while every batch in flight is sure of a slot
   // Batches count from acceptance, so the stages ahead of the slot write never stall.
   // The ready register also sees the incoming reset, so the port closes in the first reset cycle.
-  // The count for each outcome is prepared from registers, because accept and retire come late from
-  // the lane and output ports.
+  // The count for each outcome is prepared from registers, because accept comes late from the lane
+  // port. A retired batch leaves the count one cycle late, from a register, which keeps out_ready
+  // away from the count, the ready register and the idle flag at the spine-facing edge.
   assign lane_ready = ready;
   assign accept = ready && (lane_valid != '0);
   assign held_up = held + 6'd1;
   assign held_down = held - 6'd1;
 
   always_comb begin
-    if (accept && !retire) begin
+    if (accept && !retired) begin
       held_next = held_up;
       held_room = (held_up < 6'(SLOTS));
-      held_empty = (held_up == 6'd0);
-    end else if (retire && !accept) begin
+    end else if (retired && !accept) begin
       held_next = held_down;
       held_room = (held_down < 6'(SLOTS));
-      held_empty = (held_down == 6'd0);
     end else begin
       held_next = held;
       held_room = (held < 6'(SLOTS));
-      held_empty = (held == 6'd0);
     end
   end
 
+  // Report idle from registers and this cycle's accept
+  // The flag falls at the edge that captures a batch and rises a cycle or two after the last one
+  // has left.
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
       held <= 6'd0;
+      retired <= 1'b0;
       tile_idle <= 1'b1;
       count_stall <= 1'b0;
     end else begin
       ready <= !reset_next && !lane_stop && held_room;
       held <= held_next;
-      tile_idle <= held_empty && output_idle_next;
+      retired <= retire;
+      tile_idle <= !accept && (held == 6'd0) && (output_valid == '0);
       count_stall <= (lane_valid != '0) && !ready;
     end
   end
@@ -334,7 +336,6 @@ module fcu_tile
     .retire             (retire),
     .retire_pointer     (retire_pointer),
     .output_valid       (output_valid),
-    .output_idle_next   (output_idle_next),
     .out_id             (output_id),
     .out_offset         (out_offset)
   );

@@ -24,7 +24,6 @@ module fcu_tile_output
   output logic                                          retire,
   output logic [SLOT_WIDTH:0]                           retire_pointer,
   output logic [LANES-1:0]                              output_valid,
-  output logic                                          output_idle_next,
   output logic [LANES-1:0][ID_WIDTH-1:0]                out_id,
   output logic [ID_WIDTH-1:0]                           out_offset
 );
@@ -188,13 +187,10 @@ module fcu_tile_output
     valid_held = (head_done && has_new && output_empty) ? compact_valid : output_valid;
     if (reset_next) begin
       output_valid_next = '0;
-      output_idle_next = 1'b1;
     end else if (out_ready) begin
       output_valid_next = valid_taken;
-      output_idle_next = (valid_taken == '0);
     end else begin
       output_valid_next = valid_held;
-      output_idle_next = (valid_held == '0);
     end
   end
 

@@ -255,18 +255,18 @@ check-floorplan-tile-faults: $(T)/5_place.odb
 	    grep -q "^check: FAIL  $$item:" $(T)/logs/check_floorplan_faults.log || { echo "missed: $$item"; exit 1; }; \
 	  done && test $$(grep -c "^check: FAIL" $(T)/logs/check_floorplan_faults.log) -eq 3
 
-# Placed netlist, and its equivalence with the RTL
-# The netlist is written from the placed database, with the scan chains stitched. The check
+# Placed netlist, and the equivalence of the final netlist with the RTL
+# The final netlist holds the stitched chains, the clock tree and every repair buffer. The check
 # holds scan_en at 0 and leaves scan_out out of both designs.
 $(T)/5_place.v: $(T)/5_place.odb flow/common/netlist.tcl
 	@mkdir -p $(T)/logs
 	@echo "tile: placed netlist"
 	@PLACED_DB=$(T)/5_place.odb NETLIST=$@ $(PNR_RUN) -log $(T)/logs/5_place_netlist.log flow/common/netlist.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(T)/logs/5_place_netlist.log; exit 1; }
-TILE_EQUIV_ENV = EQUIV_TOP=fcu_tile EQUIV_NETLIST=$(T)/5_place.v EQUIV_SOURCES="$(TILE_RTL)" \
+TILE_EQUIV_ENV = EQUIV_TOP=fcu_tile EQUIV_NETLIST=$(TILE_NETLIST) EQUIV_SOURCES="$(TILE_RTL)" \
   EQUIV_LIBS="$(LIBS_SS)" EQUIV_STAGES=$(T)/reports/synth/stages EQUIV_DIR=$(T)/equiv EQUIV_CLOCKS=clk \
   EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=1800
-equiv-tile: $(T)/5_place.v
+equiv-tile: $(T)/final.odb
 	@$(TILE_EQUIV_ENV) $(EQUIV_RUN)
 
 clean-tile:

@@ -124,6 +124,7 @@ module fcu_tb;
   longint accepted_batches_total = 0;
   longint survivors_total = 0;
   longint last_accept_edge [TILES] = '{default: 0};
+  longint window_picks = 0;
 
   // Output side
   int ready_percent [TILES] = '{default: 100};
@@ -157,7 +158,7 @@ module fcu_tb;
   bit reg_window_enable = 1;
   bit [17:0] reg_seed = 0;
   bit [13:0] reg_partition = 0;
-  int window_depth = 32;
+  int window_depth = fcu_pkg::TILE_WINDOW_DEPTH;
   bit seed_unknown = 0;
   bit [17:0] seed_choices [2] = '{default: 0};
 
@@ -267,19 +268,16 @@ module fcu_tb;
   endfunction
 
   // Recent survivor of a tile, inside the window
+  // A stream offers one batch of a tile at a time, made after the previous one was accepted, so the
+  // model's window is exactly the one that the batch meets, at whatever depth the build sets.
   function automatic bit pick_recent(int tile, output local_t value);
     int reach;
     reach = model.tiles[tile].window.size();
-    if (reach > 16) begin
-      reach = 16;
-    end
-    if (reach > window_depth - 8) begin
-      reach = window_depth - 8;
-    end
     if (reach <= 0) begin
       return 0;
     end
     value = model.tiles[tile].window[$urandom_range(reach - 1)];
+    window_picks++;
     return 1;
   endfunction
 
@@ -959,6 +957,9 @@ module fcu_tb;
     reg_read(ADDR_WINDOW_DEPTH, window_depth);
     model.window_depth = window_depth;
     $display("[%0t] lanes open, WINDOW_DEPTH %0d", $realtime, window_depth);
+    if (window_depth != fcu_pkg::TILE_WINDOW_DEPTH) begin
+      fail($sformatf("WINDOW_DEPTH reads %0d, the build sets %0d", window_depth, fcu_pkg::TILE_WINDOW_DEPTH));
+    end
     if (window_depth < 8 || window_depth > 48) begin
       fail($sformatf("WINDOW_DEPTH %0d outside 8 to 48", window_depth));
     end
@@ -1034,13 +1035,17 @@ module fcu_tb;
   task automatic test_culled();
     real ids_per_cycle;
     real survivors_per_cycle;
+    longint picks_start = window_picks;
     measure_stream(STREAM_CULLED, 500, 2000, ids_per_cycle, survivors_per_cycle);
-    $display("[%0t] culled stream: %0.2f survivors per cycle", $realtime, survivors_per_cycle);
+    $display("[%0t] culled stream: %0.2f survivors per cycle, %0d repeats picked from the windows", $realtime,
+             survivors_per_cycle, window_picks - picks_start);
     $display("FIGURE culled_ids_per_cycle %0.2f", ids_per_cycle);
     if (ids_per_cycle < 63.5) begin
       fail($sformatf("culled stream took %0.2f IDs per cycle, limit 63.5", ids_per_cycle));
     end
     drain("culled");
+    $display("[%0t] culled stream: %0d window duplicates and %0d batch duplicates of %0d IDs", $realtime,
+             model.count.window_duplicates, model.count.batch_duplicates, model.count.accepted);
     check_counters("culled");
   endtask
 
@@ -1091,6 +1096,8 @@ module fcu_tb;
     real survivors_per_cycle;
     measure_stream(STREAM_WORKLOAD, 500, 2000, ids_per_cycle, survivors_per_cycle);
     $display("FIGURE workload_ids_per_cycle %0.2f", ids_per_cycle);
+    $display("[%0t] workload: %0d window duplicates and %0d batch duplicates of %0d IDs", $realtime,
+             model.count.window_duplicates, model.count.batch_duplicates, model.count.accepted);
     $display("FIGURE bank_busy_pct %0.1f", 100.0 * survivors_per_cycle / 32.0);
     counters_in_traffic(3);
     drain("workload");

@@ -33,6 +33,8 @@ foreach netlist $netlists {
   set handle [open $netlist]
   set text [read $handle]
   close $handle
+  regsub -all -line {//.*$} $text "" text
+  regsub -all {/\*.*?\*/} $text "" text
   set module {}
   foreach statement [split $text ";"] {
     set statement [string trim $statement]

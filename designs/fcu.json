@@ -57,7 +57,7 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,filter",
       "+test=culled",
       "+test=latency",
       "+test=workload",
@@ -65,8 +65,10 @@
       "+test=clear",
       "+test=resets",
       "+test=registers",
-      "+test=filter",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=back_to_back",
+      "+test=clear_race",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,7 +47,7 @@
     "instance": "dut.u_tile_0",
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,filter",
       "+test=culled",
       "+test=latency",
       "+test=workload",
@@ -55,8 +55,10 @@
       "+test=clear",
       "+test=resets",
       "+test=registers",
-      "+test=filter",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=back_to_back",
+      "+test=clear_race",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/interface.rst",

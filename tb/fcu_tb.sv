@@ -125,6 +125,8 @@ module fcu_tb;
   longint survivors_total = 0;
   longint last_accept_edge [TILES] = '{default: 0};
   longint window_picks = 0;
+  bit log_batches = 0;
+  fcu_batch batch_log [$];
 
   // Output side
   int ready_percent [TILES] = '{default: 100};
@@ -170,8 +172,21 @@ module fcu_tb;
   int same_edge_collisions = 0;
   int access_wait_max = 0;
 
-  // Vertices used in this traversal
+  // Vertices used in this traversal, and those emitted in the one that ended last
   bit used_local [262144] = '{default: 0};
+  local_t ended_visited [$];
+
+  // Register acknowledge and clear closing
+  realtime last_clk_rise = 0;
+  realtime ack_rise_time = -1;
+  longint ack_rise_edge = -1;
+  int ack_edges_after_fall = 0;
+  realtime core_fall_time = 0;
+  int reg_edges_after_fall = 0;
+  int reg_edges_after_rise = 0;
+  int ack_rises = 0;
+  bit clear_in_flight = 0;
+  int clear_close_checks = 0;
 
   // Print one error line
   function automatic void fail(string message);
@@ -219,6 +234,7 @@ module fcu_tb;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
+    last_clk_rise = $realtime;
   end
 
   always @(posedge reg_clk) begin
@@ -459,6 +475,7 @@ module fcu_tb;
     if (!clear_from_reset) begin
       model.drain(edge_count + 1);
     end
+    emitted_list(ended_visited, 256);
     model.new_traversal(next_partition, next_seed, next_window_enable);
     used_local = '{default: 0};
     clear_expected = 0;
@@ -594,6 +611,9 @@ module fcu_tb;
           fail($sformatf("tile %0d lane_ready 1 while its logic is in reset", t));
         end
         batch = model.accept(t, current[t].valid, current[t].id, upcoming);
+        if (log_batches) begin
+          batch_log.push_back(batch);
+        end
         if (verbose) begin
           $display("[%0t] edge %0d tile %0d accepted 0x%02h %p", $realtime, upcoming, t, current[t].valid,
                    current[t].id);
@@ -609,7 +629,7 @@ module fcu_tb;
 
   // Register host: one four-phase access, started at a reg_clk falling edge
   task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
-                            output bit [31:0] read_data, output bit done);
+                            output bit [31:0] read_data, output bit done, input int hold = 0);
     int waited = 0;
     int counted = 0;
     done = 0;
@@ -623,6 +643,7 @@ module fcu_tb;
     reg_req = 1;
     ack_must_be_low = 0;
     access_count++;
+    clear_in_flight = write && address == ADDR_CONTROL && data[1];
     while (1) begin
       @(negedge reg_clk);
       if (host_abort) begin
@@ -653,6 +674,16 @@ module fcu_tb;
     end
     if (write && read_data !== '0) begin
       fail($sformatf("reg_rdata 0x%08h after a write to 0x%02h", read_data, address));
+    end
+
+    // Keep the request a while, during which reg_ack must stay 1
+    for (int n = 0; n < hold && !host_abort; n++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 && !host_abort) begin
+        fail($sformatf("reg_ack fell while reg_req was held after an access to 0x%02h, %0d reg_clk edges after rst_n fell",
+                       address, reg_edges_after_fall));
+        break;
+      end
     end
     reg_req = 0;
     waited = 0;
@@ -907,6 +938,53 @@ module fcu_tb;
     if (ack_must_be_low && reg_ack !== 1'b0) begin
       fail("reg_ack high during or after a register-port reset, before a new access");
       ack_must_be_low = 0;
+    end
+  end
+
+  // Count reg_clk edges from each edge of rst_n
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    reg_edges_after_fall = 0;
+  end
+
+  always @(posedge rst_n) begin
+    reg_edges_after_rise = 0;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edges_after_fall++;
+    if (rst_n) begin
+      reg_edges_after_rise++;
+    end
+  end
+
+  // Check reg_ack against the core reset and the lanes against an acknowledged clear
+  // From the third reg_clk edge after rst_n falls, reg_ack must not rise until the core is out of reset.
+  // A redone access needs the release to cross into clk and its acknowledge to cross back, so a rise in
+  // the first two reg_clk edges after rst_n rises is still one from before the reset.
+  // The core performs an access before it raises its acknowledge, so a clear command lies before the rise
+  // of reg_ack, and its lanes close at most two cycles later. The check allows one cycle more, for the
+  // sampling of lane_ready.
+  function automatic bit ack_barred();
+    return reg_edges_after_fall >= 3 && (!rst_n || reg_edges_after_rise < 2);
+  endfunction
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edge = edge_count;
+    ack_edges_after_fall = reg_edges_after_fall;
+    ack_rises++;
+    if (model != null && ack_barred()) begin
+      fail($sformatf("reg_ack rose at the reg_clk edge %0d after rst_n fell, while the core was in reset",
+                     reg_edges_after_fall));
+    end
+    if (model != null && clear_in_flight) begin
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      clear_close_checks++;
+      if (lane_ready !== '0) begin
+        fail($sformatf("lane_ready 0x%02h two cycles after reg_ack rose for a clear command", lane_ready));
+      end
     end
   end
 
@@ -1873,8 +1951,380 @@ module fcu_tb;
     check_counters("backpressure, second traversal");
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // Back-to-back batches on tile 0, each with four survivors in the four banks of one group
+  function automatic void group_batch(bit [2:0] group, int layout, output bit [7:0] valid,
+                                      output bit [31:0] id [8]);
+    bit [7:0] lanes;
+    int k = 0;
+    valid = 0;
+    id = '{default: 0};
+    lanes = (layout == 0) ? 8'h0F : random_lanes(4);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane]) begin
+        id[lane] = vertex(fresh_local_in_bank({k[1:0], group}));
+        valid[lane] = 1;
+        k++;
+      end else if (layout != 0 && valid != 0 && $urandom_range(1) == 0) begin
+        int source;
+        do begin
+          source = $urandom_range(lane - 1);
+        end while (!valid[source] || !lanes[source]);
+        id[lane] = id[source];
+        valid[lane] = 1;
+      end else begin
+        id[lane] = {$urandom};
+      end
+    end
+  endfunction
+
+  task automatic back_to_back(input bit [2:0] group, input int count, input int layout, inout int worst,
+                              inout int over);
+    int waited = 0;
+    wait_queues_empty();
+    cycles(40);
+    batch_log.delete();
+    log_batches = 1;
+    for (int n = 0; n < count; n++) begin
+      bit [7:0] valid;
+      bit [31:0] id [8];
+      group_batch(group, layout, valid, id);
+      offer(0, valid, id);
+    end
+    while (batch_log.size() < count && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    log_batches = 0;
+    cycles(40);
+    if (batch_log.size() != count) begin
+      fail($sformatf("back to back: tile 0 took %0d of %0d batches", batch_log.size(), count));
+      return;
+    end
+    foreach (batch_log[i]) begin
+      fcu_batch batch = batch_log[i];
+      int latency = int'(batch.output_edge - batch.accept_edge);
+      if (batch.accept_edge != batch_log[0].accept_edge + i) begin
+        fail($sformatf("back to back: batch %0d of %0d accepted at edge %0d, not in the cycle after the one before",
+                       i + 1, count, batch.accept_edge));
+      end
+      if (batch.survivor.size() != 4 || !batch.has_output) begin
+        fail($sformatf("back to back: batch %0d of %0d has %0d survivors and %s output", i + 1, count,
+                       batch.survivor.size(), batch.has_output ? "an" : "no"));
+        continue;
+      end
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency > 18) begin
+        over++;
+        if (over <= 6) begin
+          fail($sformatf("back to back: group %0d, batch %0d of %0d took %0d cycles, limit 18", group, i + 1,
+                         count, latency));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_back_to_back();
+    int worst [4] = '{default: 0};
+    int over = 0;
+    set_blind(0);
+    set_ready(100);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int group = 0; group < 8; group++) begin
+        for (int count = 1; count <= 3; count++) begin
+          for (int layout = 0; layout < 2; layout++) begin
+            back_to_back(3'(group), count, layout, worst[count], over);
+          end
+        end
+        $display("[%0t] back to back in group %0d, seed 0x%05h: worst latency so far %0d, %0d and %0d cycles for 1, 2 and 3 batches",
+                 $realtime, group, model.seed, worst[1], worst[2], worst[3]);
+      end
+
+      // Repeat with another working seed
+      if (pass == 0) begin
+        set_config(1, 0, 18'h2_B1C5);
+        set_blind(0);
+      end
+    end
+    $display("[%0t] back to back: %0d batches over 18 cycles", $realtime, over);
+    $display("FIGURE back_to_back_latency_cycles %0d", worst[3] > worst[2] ? worst[3] : worst[2]);
+    drain("back to back");
+    check_counters("back to back");
+  endtask
+
+  // Clear command meeting batches on every tile
+  // The batches start at a given cycle after reg_req rises, with reg_req in a given quarter of the clk
+  // cycle, and each tile is offered one in every cycle while lane_ready is 1. They mix vertices visited in
+  // the ending traversal with fresh ones, so a read that met a half-cleared bitmap would show.
+  function automatic void clear_race_batch(local_t old [$], output bit [7:0] valid, output bit [31:0] id [8],
+                                           inout local_t sent [$]);
+    valid = 8'hFF;
+    for (int lane = 0; lane < 8; lane++) begin
+      int choice = $urandom_range(7);
+      if (choice < 3 && old.size() > 0) begin
+        id[lane] = vertex(old[$urandom_range(old.size() - 1)]);
+      end else if (choice == 3 && lane > 0) begin
+        id[lane] = id[$urandom_range(lane - 1)];
+      end else if (choice == 4) begin
+        id[lane] = {$urandom};
+        valid[lane] = 0;
+      end else begin
+        id[lane] = vertex(fresh_local());
+      end
+      if (valid[lane]) begin
+        sent.push_back(id[lane][17:0]);
+      end
+    end
+    if (valid == 0) begin
+      valid = 8'h01;
+    end
+  endfunction
+
+  function automatic int clk_quarter();
+    real fraction = ($realtime - last_clk_rise) / clk_period;
+    int quarter = int'($floor(fraction * 4.0));
+    return (quarter > 3) ? 3 : (quarter < 0) ? 0 : quarter;
+  endfunction
+
+  task automatic clear_meets_batches(input int offset, input int quarter, inout int taken_before);
+    local_t old [$];
+    local_t sent [$];
+    int tries = 0;
+    longint request_edge;
+    longint closed_edge = -1;
+    int taken = 0;
+
+    // Start from idle tiles and a traversal with visited vertices
+    wait_queues_empty();
+    drain("clear race, before the command");
+    emitted_list(old, 48);
+    if (old.size() < 24) begin
+      for (int t = 0; t < TILES; t++) begin
+        local_t values [$];
+        for (int i = 0; i < 8; i++) begin
+          values.push_back(fresh_local());
+        end
+        offer_locals(t, values);
+      end
+      drain("clear race, first vertices");
+      emitted_list(old, 48);
+    end
+
+    // Raise reg_req in the wanted quarter of the clk cycle
+    do begin
+      @(negedge reg_clk);
+      tries++;
+    end while (clk_quarter() != quarter && tries < 64);
+    next_partition = reg_partition;
+    next_seed = reg_seed;
+    next_window_enable = reg_window_enable;
+    request_edge = edge_count + 1;
+    log_batches = 1;
+    batch_log.delete();
+    fork
+      begin
+        reg_write(ADDR_CONTROL, {30'd0, 1'b1, reg_window_enable});
+        clear_request_edge = edge_count + 1;
+        clear_expected = 1;
+      end
+      begin
+        cycles(offset);
+        for (int t = 0; t < TILES; t++) begin
+          for (int n = 0; n < 12; n++) begin
+            bit [7:0] valid;
+            bit [31:0] id [8];
+            clear_race_batch(old, valid, id, sent);
+            offer(t, valid, id);
+          end
+        end
+      end
+      begin
+        while (lane_ready !== '0 && edge_count < request_edge + 200) begin
+          @(negedge clk);
+        end
+        closed_edge = edge_count + 1;
+      end
+    join
+    foreach (batch_log[i]) begin
+      if (batch_log[i].accept_edge < closed_edge) begin
+        taken++;
+      end
+    end
+    log_batches = 0;
+    taken_before += taken;
+    wait_lanes_open("clear race");
+
+    // Every vertex of the ended traversal and of the batches is new again
+    stop_streams();
+    for (int i = 0; i < ended_visited.size(); i++) begin
+      sent.push_back(ended_visited[i]);
+    end
+    sent.shuffle();
+    while (sent.size() > 96) begin
+      void'(sent.pop_back());
+    end
+    resend(sent);
+    wait_queues_empty();
+  endtask
+
+  task automatic test_clear_race();
+    int taken_before = 0;
+    set_ready(100);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      string counts = "";
+      for (int offset = 0; offset < 16; offset++) begin
+        int previous = taken_before;
+        set_blind(offset % 2);
+        clear_meets_batches(offset, quarter, taken_before);
+        counts = {counts, $sformatf(" %0d", taken_before - previous)};
+      end
+      $display("[%0t] clear race, reg_req in quarter %0d of the clk cycle: batches taken before the lanes closed, by offset:%s",
+               $realtime, quarter, counts);
+    end
+    if (taken_before == 0) begin
+      fail("clear race: no batch was taken between the command and the lanes closing");
+    end
+    $display("[%0t] clear race: %0d clear commands checked against lane_ready", $realtime, clear_close_checks);
+    drain("clear race");
+    check_counters("clear race");
+  endtask
+
+  // Register access caught by a core reset
+  // reg_req rises at a reg_clk falling edge, and rst_n falls at an offset from it that sweeps several
+  // clk and reg_clk cycles either side. An access acknowledged by the second reg_clk edge after rst_n
+  // falls was performed before the reset, so its write is undone and its read stands. One acknowledged
+  // later was performed after the reset.
+  task automatic access_across_reset(input int kind, input realtime offset, input int hold,
+                                     inout int outcomes [4]);
+    bit write = (kind != 2);
+    bit [7:0] address = (kind == 1) ? ADDR_HASH_SEED : ADDR_PARTITION;
+    bit [31:0] value = (kind == 1) ? {14'd0, 18'($urandom) | 18'h1} : {18'd0, 14'($urandom) | 14'h1};
+    bit [31:0] read_data;
+    bit [31:0] seen;
+    bit [31:0] expected;
+    bit [31:0] before_reset;
+    bit check = 1;
+    bit done = 0;
+    realtime request_time;
+    realtime release_time;
+    realtime ack_time;
+    int ack_edge;
+    int rises_before;
+    string outcome;
+
+    // Give PARTITION a known value ahead of a read
+    wait_lanes_open("access across a reset");
+    if (!write) begin
+      reg_write(ADDR_PARTITION, value);
+    end
+    before_reset = write ? 32'd0 : value;
+
+    @(negedge reg_clk);
+    request_time = $realtime + 3 * reg_period;
+    rises_before = ack_rises;
+    fork
+      begin
+        repeat (3) @(negedge reg_clk);
+        reg_access(write, address, value, read_data, done, hold);
+      end
+      begin
+        #(3 * reg_period + offset);
+        core_reset(CORE_RESET_CYCLES);
+        release_time = $realtime;
+      end
+    join
+    ack_time = ack_rise_time;
+    ack_edge = ack_edges_after_fall;
+    if (!done || ack_rises != rises_before + 1) begin
+      fail($sformatf("access to 0x%02h across a reset: %0d acknowledges, access %s", address,
+                     ack_rises - rises_before, done ? "done" : "not done"));
+    end
+
+    // Sort the access by the reg_clk edge of its acknowledge
+    if (ack_time < core_fall_time || ack_edge <= 2) begin
+      outcome = "before the reset";
+      expected = write ? 32'd0 : before_reset;
+      outcomes[0]++;
+    end else if (ack_time < release_time + 2 * reg_period) begin
+      outcome = "in the reset";
+      check = 0;
+      outcomes[1]++;
+    end else begin
+      realtime start = release_time + 4 * reg_period;
+      outcome = "after the reset";
+      expected = write ? value : 32'd0;
+      outcomes[2]++;
+      if (request_time > start) begin
+        start = request_time;
+      end
+      if (ack_time - start > ACCESS_LIMIT * reg_period) begin
+        fail($sformatf("access to 0x%02h acknowledged %0.1f ns after the core left reset", address,
+                       ack_time - start));
+      end
+    end
+
+    // Read back after the reset and its clear
+    wait_lanes_open("access across a reset");
+    if (write) begin
+      reg_read(address, seen);
+    end else begin
+      seen = read_data;
+    end
+    $display("[%0t] %s 0x%02h, rst_n %0.2f ns after reg_req: reg_ack %0.2f ns after reg_req (reg_clk edge %0d after rst_n fell), held %0d, %s, %s 0x%08h",
+             $realtime, write ? "write" : "read", address, offset, ack_time - request_time, ack_edge, hold, outcome,
+             write ? "reads back" : "returned", seen);
+    if (check && seen !== expected) begin
+      outcomes[3]++;
+      fail($sformatf("%s of 0x%02h acknowledged %s gives 0x%08h, expected 0x%08h", write ? "write" : "read",
+                     address, outcome, seen, expected));
+    end
+    reg_read(ADDR_PARTITION, seen);
+    reg_partition = seen[13:0];
+    reg_read(ADDR_HASH_SEED, seen);
+    reg_seed = seen[17:0];
+  endtask
+
+  // Send a few batches with IDs of the working partition and of another one
+  task automatic partition_traffic(input bit [13:0] other);
+    for (int n = 0; n < 4; n++) begin
+      bit [31:0] id [8];
+      for (int lane = 0; lane < 8; lane++) begin
+        id[lane] = (lane % 3 == 0) ? {other, fresh_local()} : vertex(fresh_local());
+      end
+      offer($urandom_range(7), 8'hFF, id);
+    end
+    drain("access across a reset, traffic");
+  endtask
+
+  task automatic test_reset_write();
+    int outcomes [4] = '{default: 0};
+    int step = 0;
+    set_blind(0);
+    set_ready(100);
+    for (realtime offset = -2.5 * reg_period; offset < 3.5 * reg_period; offset += 0.85 * clk_period) begin
+      int kind = step % 3;
+      bit [13:0] previous_partition = reg_partition;
+      access_across_reset(kind, offset, (step / 3) % 4, outcomes);
+
+      // Load the working copies and check that the partition read back is in effect
+      if (kind == 0) begin
+        clear_traversal("access across a reset");
+        partition_traffic(previous_partition);
+      end
+      step++;
+    end
+    $display("[%0t] accesses across a core reset: %0d acknowledged before it, %0d in it, %0d after it, %0d wrong",
+             $realtime, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    if (outcomes[0] == 0 || outcomes[2] == 0) begin
+      fail("the sweep did not reach both outcomes of an access across a core reset");
+    end
+    check_register(ADDR_ID, "ID after accesses across resets");
+    check_counters("accesses across resets");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "smoke": test_smoke();
       "culled": test_culled();
       "latency": test_latency();
@@ -1885,8 +2335,26 @@ module fcu_tb;
       "registers": test_registers();
       "filter": test_filter();
       "backpressure": test_backpressure();
-      default: fail($sformatf("unknown test %s", test_name));
+      "back_to_back": test_back_to_back();
+      "clear_race": test_clear_race();
+      "reset_write": test_reset_write();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Run the tests of a comma-separated list in order
+  task automatic run_tests();
+    string name = "";
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        $display("[%0t] starting %s", $realtime, name);
+        max_edges = edge_count + 25000;
+        run_test(name);
+        name = "";
+      end else begin
+        name = {name, test_name[i]};
+      end
+    end
   endtask
 
   initial begin
@@ -1905,7 +2373,7 @@ module fcu_tb;
     $display("[%0t] test %s seed %0d clk %0.4f ns reg_clk phase %0.3f ns", $realtime, test_name, seed,
              clk_period, reg_phase);
     power_up();
-    run_test();
+    run_tests();
     $display("[%0t] %0d batches, %0d IDs accepted, %0d outputs checked, %0d races left free, %0d traversals",
              $realtime, accepted_batches_total, accepted_ids_total, latency_count, model.races, traversals);
     $display("[%0t] %0d register accesses, longest %0d reg_clk cycles to reg_ack", $realtime, access_count,

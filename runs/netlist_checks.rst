@@ -103,7 +103,7 @@ slot data of the farthest tile::
 
 It passes an inverter and nine buffers in the spine and four inverters in the tile before the
 hash logic. The RTL change that registers the configuration at the tile entry (commit 896d50d)
-cuts this path at the tile's edge, and the check should be run again on a tile built from it. The worst path out of the tiles
+cuts this path at the tile's edge, and the routed run below no longer shows it. The worst path out of the tiles
 (``u_tile_7/tile_idle`` to ``u_reg_file.busy``) meets setup by 50.4 ps. The hold miss at FF
 (``u_group_3.zero_enable`` to an SRAM input, -9.2 ps) comes before any hold repair, which the
 flow does after the clock tree.
@@ -134,27 +134,80 @@ flat-timing-faults     Constraints that cut every path through a    No path acro
                        tile port                                    ports in any section
 ====================== ============================================ ===========================
 
-Run on a unit with a clock tree
--------------------------------
+Run on routed netlists
+----------------------
 
-The unit's clock-tree database then in progress (``6_cts.odb`` in the folder
-``/var/cache/cero-fcu/unit-pnr``, built on the same tile views) was written out as a netlist and
-checked with the placed tile netlist. ``scan-sim-fcu`` and ``reset-sim`` passed through its
-1,446 clock buffers. Its top chains hold 1,879 flops each.
+Routed netlists of both levels then came from the layout work in progress, not yet from a
+committed flow run: the tile's final netlist and SPEF from a routing trial at RTL commit 8732178
+(window depth 8, configuration registered at the tile entry, 55,048 cells, 7,232 scan flops), and
+the unit's detailed-route database (``8_detail_route.odb`` in ``/var/cache/cero-fcu/unit-pnr``),
+written out as a netlist and extracted with the platform's rules. The unit had been placed and
+routed on the abstract of the placed tile at window depth 32, whose ports are the same, so the
+wires to the tile pins are those of the older outline. All targets ran on this pair with
+propagated clocks, with the scripts at commit 98cec45 and the trace's comment fix after it.
+
+================= ========= ========================================================== =======
+Target            Result    Figures                                                    Time
+================= ========= ========================================================== =======
+scan-sim-tile     PASS      Four chains of 1,808 flops, not inverted, no wrong bit     4 s
+scan-sim-fcu      PASS      32 tile chains as above and 8 top chains of 1,879 flops    16 s
+reset-sim         PASS      As on the placed netlists                                  4 s
+flat-timing       FAIL      Negative setup slack at SS in ``func``                     189 s
+================= ========= ========================================================== =======
+
+====== ====== ============ ============== ============ ============
+Mode   Corner Setup WNS    Setup TNS      Hold WNS     Hold TNS
+====== ====== ============ ============== ============ ============
+func   SS     -196.1 ps    -172,082.5 ps  11.6 ps      0.0 ps
+func   FF     63.6 ps      0.0 ps         0.5 ps       0.0 ps
+shift  SS     4,720.6 ps   0.0 ps         11.6 ps      0.0 ps
+shift  FF     5,308.0 ps   0.0 ps         0.5 ps       0.0 ps
+====== ====== ============ ============== ============ ============
+
+Every SPEF annotated every loaded net. The worst path of the unit crosses out of a tile. It
+leaves ``u_tile_1/ready`` for ``lane_ready[1]``, and after the port buffer it passes five hold
+buffers of the unit (``hold49665`` to ``hold49669``, 153 ps), which a 300 ps budget outside
+cannot take::
+
+   Startpoint: u_tile_1/ready$_SDFF_PP0_
+   Endpoint: lane_ready[1] (output port clocked by clk)
+     39.8 1116.8 v hold49669/Y (BUFx2_ASAP7_75t_R)
+          -196.1   slack (VIOLATED)
+
+The worst path into the tiles runs from ``lane_id[937]`` to ``u_tile_3/batch_id[169]``
+(-98.9 ps), and no path from the working configuration is among the worst, since this tile
+registers it at its entry. Hold is met in flat timing. The least slack is 0.5 ps at FF inside the
+spine (a queue's ``occupied`` to another queue's ``read_pointer``), and 4.7 ps on the paths into
+the tiles.
+
+The clock reaches the tiles' registers close to the spine's. Each tile's mean late arrival lies
+within 21.6 ps of the spine's mean at SS and within 13.1 ps at FF:
+
+========= ========= ========== ========== ========== ===========
+Group     Registers Early min  Late mean  Late max   Mean offset
+========= ========= ========== ========== ========== ===========
+spine     15,027    272.0 ps   320.6 ps   350.6 ps   0.0 ps
+u_tile_3  7,232     255.2 ps   307.6 ps   327.1 ps   -13.1 ps
+u_tile_7  7,232     273.2 ps   327.8 ps   347.4 ps   7.2 ps
+========= ========= ========== ========== ========== ===========
+
+The table gives the FF corner of ``func``, with the innermost and the farthest tile of each
+half. Every fault target failed its bad input on these netlists too, as in the table above.
 
 What is not checked yet
 -----------------------
 
-- No routed netlist or extracted SPEF exists yet, so flat timing ran on placement estimates with
-  ideal clocks, and the skew between spine and tile registers was not measured. The script's
-  propagated-clock path was run once on the placed netlists, whose clocks have no tree, only to
-  see it work.
+- The routed pair above did not come from committed flow runs of both levels, and the unit was
+  routed for the older tile outline. The checks must run again on the final netlists and SPEF of
+  ``make tile`` and ``make fcu``, which the targets read by default.
 - Chain 32 passes between ``clk`` and ``reg_clk`` registers in the register port, 9 times in the
-  placed unit and 29 times in the unit with a clock tree. The shift constraints drop hold between
-  the two clocks on the grounds that no chain holds registers of both, so hold on those steps is
-  timed nowhere. The simulation drives both clocks in phase without delays and cannot show it.
+  placed unit and 33 times in the routed one. The shift constraints drop hold between the two
+  clocks on the grounds that no chain holds registers of both, so hold on those steps is timed
+  nowhere. The simulation drives both clocks in phase without delays and cannot show it.
 - The simulations run without cell delays. They show connectivity, order, inversion and reset
   values, not timing.
+- Nets driven by tie cells are not required to carry parasitics. The placed unit has 73, which
+  the placement estimate leaves out.
 - The fault cases cut and swap flops at fixed chain positions, and drop the reset of a register
   by name. A change of the chains' lengths or of that name makes the fault target fail with a
   message, not pass.

@@ -36,15 +36,7 @@ if {[llength $registers] == 0 || [llength $srams] != 64} {
 }
 
 # Tile insertion delay from the corner's timing view
-set view [open [tile_view $corner]]
-set text [read $view]
-close $view
-set insertion 0.0
-foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
-  if {![regexp $pattern $text -> value]} { error "clock: the tile view of $corner gives no ${kind}_clock_tree_path" }
-  set insertion [expr {$insertion + $value / 2.0}]
-}
+set insertion [expr {([tile_tree_path $corner min] + [tile_tree_path $corner max]) / 2.0}]
 set tiles {}
 for {set t 0} {$t < 8} {incr t} {
   lappend tiles [latency [get_pins u_tile_$t/clk]]

@@ -216,19 +216,11 @@ for {set t 0} {$t < 8} {incr t} {
   replace_cell [$head getName] $best_size
 }
 
-# Tile insertion delay from its timing views, the clock tree paths averaged over the corners
-set tile_insertion 0.0
+# Tile insertion delay at each corner from its timing view, early and late averaged
+set tile_insertion [dict create]
 foreach lib_corner $corners {
-  set view [open [tile_view $lib_corner]]
-  set text [read $view]
-  close $view
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "fcu: the tile timing view of $lib_corner gives no ${kind}_clock_tree_path"
-    }
-    set tile_insertion [expr {$tile_insertion + $value / (2.0 * [llength $corners])}]
-  }
+  dict set tile_insertion $lib_corner \
+    [expr {([tile_tree_path $lib_corner min] + [tile_tree_path $lib_corner max]) / 2.0}]
 }
 
 # Balance the trunk against the register tree
@@ -253,7 +245,7 @@ proc tile_mean {scene} {
   for {set t 0} {$t < 8} {incr t} {
     set total [expr {$total + [clock_arrival u_tile_$t/clk $scene]}]
   }
-  return [expr {$total / 8.0 + $::tile_insertion}]
+  return [expr {$total / 8.0 + [dict get $::tile_insertion $scene]}]
 }
 set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_stages 0
@@ -317,7 +309,8 @@ for {set step 0} {$step < 12} {incr step} {
   detailed_placement
   estimate_parasitics -placement
 }
-puts [format "fcu: trunk balanced with %d delay stages, tile insertion %.1f ps from its views" $delay_stages $tile_insertion]
+puts "fcu: trunk balanced with $delay_stages delay stages, tile insertion from its views\
+  [join [lmap {name value} $tile_insertion {format "%s %.1f ps" $name $value}] {, }]"
 
 # Keep repair off the trunk and its delay stages
 foreach inst [$block getInsts] {

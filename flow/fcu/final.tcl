@@ -5,9 +5,15 @@ read_db $results_dir/9_eco.odb
 
 set block [ord::get_db_block]
 
-# Fill the gaps in the rows with decap and filler cells of the base flavour
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the gaps in the rows with decap and filler cells of every threshold flavour
+# A gap takes the flavour of its neighbours' implant, so each flavour needs its own fill.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 

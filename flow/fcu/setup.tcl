@@ -73,3 +73,29 @@ proc stage_summary {stage} {
   return [format "%s at %s, WNS %.1f ps, TNS %.1f ps, worst hold %s ps" $stage [join $::corners /] \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [join $hold {, }]]
 }
+
+# Tile's clock tree path of one kind (min or max) from its timing view of a corner
+# A table over the input slew is read at 20 ps, about the slew that the trunk gives the pin.
+proc tile_tree_path {lib_corner kind} {
+  set view [open [tile_view $lib_corner]]
+  set text [read $view]
+  close $view
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*values\("([-0-9.,]+)"\)} $kind]
+  if {![regexp $pattern $text -> template values]} {
+    error "fcu: the tile timing view of $lib_corner gives no ${kind}_clock_tree_path"
+  }
+  set values [split $values ,]
+  if {$template eq "scalar"} { return [lindex $values 0] }
+  set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\("([-0-9.,]+)"\)} $template]
+  if {![regexp $pattern $text -> slews]} { error "fcu: no slew index for $template in the tile view of $lib_corner" }
+  set slews [split $slews ,]
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set low [lindex $slews [expr {$i - 1}]]
+    set high [lindex $slews $i]
+    if {$high >= 20.0} {
+      set share [expr {(20.0 - $low) / ($high - $low)}]
+      return [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+    }
+  }
+  return [lindex $values end]
+}

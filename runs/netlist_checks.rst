@@ -3,9 +3,9 @@ Netlist checks
 
 Beside the sign-off command, the netlists of both levels go through three checks of the
 project's own: a scan shift simulation through every chain, a four-state reset simulation, and
-flat timing of the unit with its eight tiles. Each has a make target in ``tests/netlist.mk`` that prints
-its progress and ends with a PASS or FAIL line, and a fault target that shows it failing on a bad
-input.
+flat timing of the unit with its eight tiles. Each has a make target in ``tests/netlist.mk``
+that prints its progress and ends with a PASS or FAIL line, and a fault target that shows it
+failing on a bad input.
 
 ======================== =================================================================
 Target                   What it checks
@@ -26,8 +26,8 @@ Target                   What it checks
 
 By default the targets read the final netlists and parasitics of the layout flow
 (``$(T)/final.v``, ``$(U)/final.v`` and ``fcu_tile_SS.spef`` and so on beside them). You can name
-others with ``NETLIST_TILE``, ``NETLIST_FCU`` and ``SPEF_TILE_SS`` to ``SPEF_FCU_FF``. Until
-routed results exist, ``make netlist-placed`` writes the placed netlists of both levels and
+others with ``NETLIST_TILE``, ``NETLIST_FCU`` and ``SPEF_TILE_SS`` to ``SPEF_FCU_FF``. Before
+routing, ``make netlist-placed`` writes the placed netlists of both levels and
 parasitics estimated from the placement, and ``NETLIST_STAGE=placed`` makes every target read
 them, with ideal clocks in flat timing. Results go to ``$(BUILD)/netsim``.
 
@@ -60,55 +60,74 @@ Flat timing
    empty report section. The target passes only if all four sessions run through, with
    propagated clocks and no negative slack.
 
-Run on the placed netlists
---------------------------
+Run on the final netlists
+-------------------------
 
-The scripts at commit 42776c1 were run on the placed databases of the main build
-(``build/fcu_tile/5_place.odb`` and ``build/fcu/5_place.odb``, at window depth 32, from the RTL
-before commit a208663), with ``make BUILD=/var/cache/cero-fcu/netsim THREADS=2
-NETLIST_STAGE=placed`` after ``make netlist-placed``. The tile netlist has 46,556 cells and
-7,729 scan flops, and the unit's own netlist 67,613 cells and 15,008 scan flops. The RTL run of
-the reset check read ``rtl/`` at commit 896d50d.
+The first final netlists and parasitics of both levels were copied from the layout build
+folders into ``/var/cache/cero-fcu/netsim/final`` under the flow's own names, and the scripts at
+commit 018da53 ran on them with ``make BUILD=/var/cache/cero-fcu/netsim/final THREADS=2``. The
+tile came from ``/var/cache/cero-fcu/tile-pnr`` (RTL of commit 896d50d, 55,928 cells, 7,232 scan
+flops, SPEF written for SS and FF), and the unit from ``/var/cache/cero-fcu/unit-pnr``, routed on
+that tile's views (RTL as of commit 36cb1d2, 95,292 cells of its own, 15,429 scan flops). The RTL
+run of the reset check read ``rtl/`` at commit 018da53.
 
 ================= ========= ========================================================== =======
 Target            Result    Figures                                                    Time
 ================= ========= ========================================================== =======
-scan-sim-tile     PASS      Chains of 1,933, 1,933, 1,933 and 1,930 flops, no wrong    11 s
-                            bit
-scan-sim-fcu      PASS      32 tile chains as above and 8 top chains of 1,876 flops,   20 s
-                            no wrong bit
-reset-sim         PASS      No unknown sample in 416 cycles on any of the three runs,  9 s
+scan-sim-tile     PASS      Four chains of 1,808 flops, not inverted, no wrong bit     4 s
+scan-sim-fcu      PASS      The 32 tile chains and 8 top chains of 1,929 flops,        14 s
+                            inverted, no wrong bit
+reset-sim         PASS      No unknown sample in 416 cycles on any of the three runs,  4 s
                             lanes open 144 cycles after release, ID read after 4
                             ``reg_clk`` cycles, 64 and 8 vertices emitted
-flat-timing       FAIL      Negative setup and hold slack, and ideal clocks            88 s
+flat-timing       FAIL      Negative setup slack at SS in ``func``                     182 s
 ================= ========= ========================================================== =======
 
 ====== ====== ============ ============== ============ ============
 Mode   Corner Setup WNS    Setup TNS      Hold WNS     Hold TNS
 ====== ====== ============ ============== ============ ============
-func   SS     -208.8 ps    -945,920.8 ps  25.4 ps      0.0 ps
-func   FF     47.5 ps      0.0 ps         -9.2 ps      -187.3 ps
-shift  SS     5,215.5 ps   0.0 ps         25.4 ps      0.0 ps
-shift  FF     5,495.8 ps   0.0 ps         -9.2 ps      -187.3 ps
+func   SS     -55.2 ps     -95,663.7 ps   22.2 ps      0.0 ps
+func   FF     134.1 ps     0.0 ps         2.5 ps       0.0 ps
+shift  SS     4,572.6 ps   0.0 ps         22.2 ps      0.0 ps
+shift  FF     5,251.4 ps   0.0 ps         2.5 ps       0.0 ps
 ====== ====== ============ ============== ============ ============
 
-The worst setup path lies inside every tile (``u_issue.row_select[4]`` to
-``u_issue.row_bits[4]``, -208.8 ps), the same path and slack that the tile's own placed report
-gives. The worst path into the tiles runs from the spine's working copy of the hash seed to the
-slot data of the farthest tile::
+Every SPEF annotated every loaded net. The worst setup path lies inside each tile
+(``u_slots.g_slot[12].data[8]`` to ``u_issue.req_bit[37]``, -55.2 ps), as in the tile's own
+final report, and the eight tiles' misses make up nearly all of the TNS. The worst paths across
+the tile ports are
 
-   Startpoint: u_sequencer.cfg_hash_seed[4]$_DFFE_PP_
-   Endpoint: u_tile_7/u_slots.g_slot[13].data[35]$_DFF_P_
-          -204.4   slack (VIOLATED)
+.. code-block:: text
 
-It passes an inverter and nine buffers in the spine and four inverters in the tile before the
-hash logic. The RTL change that registers the configuration at the tile entry (commit 896d50d)
-cuts this path at the tile's edge, and the routed run below no longer shows it. The worst path out of the tiles
-(``u_tile_7/tile_idle`` to ``u_reg_file.busy``) meets setup by 50.4 ps. The hold miss at FF
-(``u_group_3.zero_enable`` to an SRAM input, -9.2 ps) comes before any hold repair, which the
-flow does after the clock tree.
+   Startpoint: lane_valid[26] (input port clocked by clk)
+   Endpoint: u_tile_3/tile_idle$_SDFF_PP1_
+           -39.9   slack (VIOLATED)
 
-Every fault target passed, that is, each check failed on its bad input:
+   Startpoint: u_tile_5/ready$_SDFF_PP0_
+   Endpoint: lane_ready[5] (output port clocked by clk)
+           -26.6   slack (VIOLATED)
+
+Both are lane port paths, timed against the unit's 300 ps budgets with the clock arrival of the
+mean register. Hold is met. Its least slack in flat timing is 2.5 ps at FF, from
+``lane_valid[61]`` into ``u_tile_7/batch_valid[5]``, where the tile alone reads 6.1 ps.
+
+Each tile's mean clock arrival lies within 17.3 ps of the spine's at SS:
+
+========= ========= ========== ========== ========== ===========
+Group     Registers Early min  Late mean  Late max   Mean offset
+========= ========= ========== ========== ========== ===========
+spine     15,422    465.4 ps   553.5 ps   592.3 ps   0.0 ps
+u_tile_3  7,232     462.5 ps   549.2 ps   568.5 ps   -4.3 ps
+u_tile_4  7,232     463.2 ps   549.9 ps   569.1 ps   -3.6 ps
+u_tile_5  7,232     481.4 ps   570.8 ps   590.0 ps   17.3 ps
+u_tile_7  7,232     478.6 ps   567.2 ps   586.4 ps   13.6 ps
+========= ========= ========== ========== ========== ===========
+
+The table gives the ``func`` mode at SS, with the innermost tiles and the two farthest from the
+spine's mean. A tile register clocked late can meet a spine register clocked early 124.6 ps
+apart, and the other way round 129.8 ps. At FF the offsets lie within 8.4 ps.
+
+Every fault target passed on these netlists, that is, each check failed on its bad input:
 
 ====================== ============================================ ===========================
 Target                 Bad input                                    How the check failed
@@ -134,76 +153,30 @@ flat-timing-faults     Constraints that cut every path through a    No path acro
                        tile port                                    ports in any section
 ====================== ============================================ ===========================
 
-Run on routed netlists
-----------------------
+Earlier runs
+------------
 
-Routed netlists of both levels then came from the layout work in progress, not yet from a
-committed flow run: the tile's final netlist and SPEF from a routing trial at RTL commit 8732178
-(window depth 8, configuration registered at the tile entry, 55,048 cells, 7,232 scan flops), and
-the unit's detailed-route database (``8_detail_route.odb`` in ``/var/cache/cero-fcu/unit-pnr``),
-written out as a netlist and extracted with the platform's rules. The unit had been placed and
-routed on the abstract of the placed tile at window depth 32, whose ports are the same, so the
-wires to the tile pins are those of the older outline. All targets ran on this pair with
-propagated clocks, with the scripts at commit 98cec45 and the trace's comment fix after it.
+Before routing, the checks ran on the placed databases of the main build (window depth 32, RTL
+before commit a208663) with ``NETLIST_STAGE=placed``, scripts at commit 42776c1. Chains, resets
+and the fault targets passed as above. Flat timing, on placement estimates with ideal clocks,
+read -208.8 ps of setup at SS, and its worst path into the tiles ran from the spine's working
+hash seed to the slot data of the farthest tile (``u_sequencer.cfg_hash_seed[4]`` to
+``u_tile_7/u_slots.g_slot[13].data[35]``, -204.4 ps). The tile of commit 896d50d registers its
+configuration at its entry, and the final run no longer shows that path.
 
-================= ========= ========================================================== =======
-Target            Result    Figures                                                    Time
-================= ========= ========================================================== =======
-scan-sim-tile     PASS      Four chains of 1,808 flops, not inverted, no wrong bit     4 s
-scan-sim-fcu      PASS      32 tile chains as above and 8 top chains of 1,879 flops    16 s
-reset-sim         PASS      As on the placed netlists                                  4 s
-flat-timing       FAIL      Negative setup slack at SS in ``func``                     189 s
-================= ========= ========================================================== =======
-
-====== ====== ============ ============== ============ ============
-Mode   Corner Setup WNS    Setup TNS      Hold WNS     Hold TNS
-====== ====== ============ ============== ============ ============
-func   SS     -196.1 ps    -172,082.5 ps  11.6 ps      0.0 ps
-func   FF     63.6 ps      0.0 ps         0.5 ps       0.0 ps
-shift  SS     4,720.6 ps   0.0 ps         11.6 ps      0.0 ps
-shift  FF     5,308.0 ps   0.0 ps         0.5 ps       0.0 ps
-====== ====== ============ ============== ============ ============
-
-Every SPEF annotated every loaded net. The worst path of the unit crosses out of a tile. It
-leaves ``u_tile_1/ready`` for ``lane_ready[1]``, and after the port buffer it passes five hold
-buffers of the unit (``hold49665`` to ``hold49669``, 153 ps), which a 300 ps budget outside
-cannot take::
-
-   Startpoint: u_tile_1/ready$_SDFF_PP0_
-   Endpoint: lane_ready[1] (output port clocked by clk)
-     39.8 1116.8 v hold49669/Y (BUFx2_ASAP7_75t_R)
-          -196.1   slack (VIOLATED)
-
-The worst path into the tiles runs from ``lane_id[937]`` to ``u_tile_3/batch_id[169]``
-(-98.9 ps), and no path from the working configuration is among the worst, since this tile
-registers it at its entry. Hold is met in flat timing. The least slack is 0.5 ps at FF inside the
-spine (a queue's ``occupied`` to another queue's ``read_pointer``), and 4.7 ps on the paths into
-the tiles.
-
-The clock reaches the tiles' registers close to the spine's. Each tile's mean late arrival lies
-within 21.6 ps of the spine's mean at SS and within 13.1 ps at FF:
-
-========= ========= ========== ========== ========== ===========
-Group     Registers Early min  Late mean  Late max   Mean offset
-========= ========= ========== ========== ========== ===========
-spine     15,027    272.0 ps   320.6 ps   350.6 ps   0.0 ps
-u_tile_3  7,232     255.2 ps   307.6 ps   327.1 ps   -13.1 ps
-u_tile_7  7,232     273.2 ps   327.8 ps   347.4 ps   7.2 ps
-========= ========= ========== ========== ========== ===========
-
-The table gives the FF corner of ``func``, with the innermost and the farthest tile of each
-half. Every fault target failed its bad input on these netlists too, as in the table above.
+A routed trial of the tile (RTL of commit 8732178) with the unit's detailed route, extracted
+here, gave the first propagated-clock figures: -196.1 ps at SS on ``lane_ready[1]``, which then
+passed five hold buffers of the unit (153 ps) after its port buffer. The worst ``lane_ready``
+path of the final unit passes none.
 
 What is not checked yet
 -----------------------
 
-- The routed pair above did not come from committed flow runs of both levels, and the unit was
-  routed for the older tile outline. The checks must run again on the final netlists and SPEF of
-  ``make tile`` and ``make fcu``, which the targets read by default.
-- Chain 32 passes between ``clk`` and ``reg_clk`` registers in the register port, 9 times in the
-  placed unit and 33 times in the routed one. The shift constraints drop hold between the two
-  clocks on the grounds that no chain holds registers of both, so hold on those steps is timed
-  nowhere. The simulation drives both clocks in phase without delays and cannot show it.
+- The final netlists of this run came from the layout folders of the day. The checks must run
+  again at every new final netlist, which is what the targets read by default.
+- Chain 32 passes between ``clk`` and ``reg_clk`` registers in the register port, 20 times in
+  the final unit. The shift constraints drop hold between the two clocks on the grounds that no
+  chain holds registers of both, so hold on those steps is timed nowhere. The simulation drives both clocks in phase without delays and cannot show it.
 - The simulations run without cell delays. They show connectivity, order, inversion and reset
   values, not timing.
 - Nets driven by tie cells are not required to carry parasitics. The placed unit has 73, which

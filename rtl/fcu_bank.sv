@@ -154,12 +154,24 @@ module fcu_bank
 
   assign busy = request_valid | read_valid | response_valid;
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // A random start state can break them in the cycles before the reset arrives.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a zero write never meets a set
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       zero_meets_set: assert (!(zero_enable && read_valid));
       zero_meets_read: assert (!(zero_enable && request_valid));
     end
   end
+`endif
 
 endmodule

@@ -158,9 +158,20 @@ module fcu_bank_group
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // A random start state can break them in the cycles before the reset arrives.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check one response per tile and cycle
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       for (int k = 0; k < BANKS_PER_GROUP; k++) begin
         for (int m = k + 1; m < BANKS_PER_GROUP; m++) begin
           assert (!(bank_valid[k] && bank_valid[m] && bank_tile[k] == bank_tile[m]));
@@ -168,5 +179,6 @@ module fcu_bank_group
       end
     end
   end
+`endif
 
 endmodule

@@ -75,12 +75,24 @@ module fcu_bank_queue
   assign waiting = (&occupied) | (not_empty & ~pop);
   assign head = read_pointer ? entry_1 : entry_0;
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // A random start state can break them in the cycles before the reset arrives.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the credit protocol
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       queue_overflow: assert (!(write && (&occupied)));
       queue_underflow: assert (!(pop && !not_empty));
     end
   end
+`endif
 
 endmodule

@@ -74,7 +74,11 @@ column names the bench run or flow stage that covers it.
      - A tile is idle only when its accepted and retired batch counts are equal, and the
        sequencer takes the write ports only when all tiles are idle and all queues and bank
        registers are empty.
-     - Bench run `clear` (a clear in each cycle around an accept, and with `out_ready` low).
+     - Bench runs `clear` (a clear in each cycle around an accept, and with `out_ready` low) and
+       `clear_race` (batches offered on every tile in each of the first 16 cycles after the
+       command, in each quarter of the clock cycle). A second reading of this case, with one
+       register each way on the spine link, found the sequencer's first idle compare five cycles
+       after the last batch can enter, so the plan already covered it.
    * - R8
      - Slot flags behind a clock gate enabled by the slot write never saw their synchronous
        reset. From an all-ones start each tile emitted 32 batches of {PARTITION, 0x3FFFF}, and
@@ -112,3 +116,37 @@ column names the bench run or flow stage that covers it.
        during it.
      - Bench runs `resets` and `registers` (a core reset in each cycle of an access, then an
        access in the first cycle after the reset ends).
+   * - R12
+     - The plan turned all 32 SRAMs by 90 degrees. The kit fixes the direction of fins and gates
+       over the whole die, so a macro may be mirrored or turned by 180 degrees but not by 90.
+       The SRAM has no GDS and DRC and LVS treat it as a black box, so the turned macros would
+       have signed off clean.
+     - Serious
+     - The spine holds eight columns of four SRAMs in R0 and MY only, one bank group a column,
+       each pair of columns facing a shared 20 um channel. The M5 straps cross the SRAMs'
+       horizontal M4 supply pins.
+     - Floorplan check of the unit (orientation of every SRAM, with a planted case that turns
+       one by 90 degrees).
+   * - R13
+     - A core reset one reg_clk cycle after the core performed a PARTITION write erased it, while
+       the acknowledge, reset only by the register-port reset, still reached `reg_ack` after the
+       reset. The host took the write as done. The fix of R11 left this case open.
+     - Serious
+     - The core reset is also synchronized to `reg_clk`, where it stops `reg_ack` from rising
+       from its second edge on. An access not yet acknowledged when the reset arrives is held
+       and performed again, once, after the reset, and `reg_ack` rises only then.
+     - Bench run `reset_write` (the core reset swept over six reg_clk cycles around a write and a
+       read, with `reg_req` held after `reg_ack`).
+   * - R14
+     - Tile 0 alone takes batches in consecutive cycles, each with four new vertices in banks 0,
+       8, 16 and 24. No request waits for a bank, but the four share the tile's channel to
+       group 0, which carries one request a cycle. The second batch leaves after 19 cycles and a
+       third after 22, against the bound of 18 without bank contention.
+     - Serious
+     - Open. Channels that reach any bank still meet the joint grant of one request per tile and
+       group a cycle. A channel for each bank grows the issue stage from about 14,200 to 34,700
+       cells and needs about 3,300 M7 tracks over the innermost tile, where about 2,800 are
+       free. With two credits per tile and bank over a four-cycle loop, a longer stream of such
+       batches misses the bound even with unlimited channels. Meeting it needs a larger
+       architecture change that has not been made.
+     - Bench run `back_to_back` (one, two and three such batches, every group), a listed miss.

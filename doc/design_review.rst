@@ -133,7 +133,8 @@ column names the bench run or flow stage that covers it.
        reset. The host took the write as done. The fix of R11 left this case open.
      - Serious
      - The core reset is also synchronized to `reg_clk`, where it stops `reg_ack` from rising
-       from its second edge on. An access not yet acknowledged when the reset arrives is held
+       from its third edge on. An acknowledge at the first two edges belongs to an access
+       performed before the reset, and such a write is undone. An access not yet acknowledged when the reset arrives is held
        and performed again, once, after the reset, and `reg_ack` rises only then.
      - Bench run `reset_write` (the core reset swept over six reg_clk cycles around a write and a
        read, with `reg_req` held after `reg_ack`).

@@ -1,5 +1,13 @@
 # Static drop of the unit at the margin load
 
+# Stop without the workload's activity, which make power-tile, power-fcu and ir-maps pass
+foreach name {FLOW_SCRIPTS ACTIVITY_SAIF ACTIVITY_SCOPE} {
+  if {![info exists ::env($name)]} {
+    puts "ir: $name not given, no workload activity to analyse"
+    exit 1
+  }
+}
+
 source $::env(FLOW_SCRIPTS)/activity.tcl
 source $::env(FLOW_SCRIPTS)/drop_map.tcl
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM

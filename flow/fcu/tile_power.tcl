@@ -1,5 +1,13 @@
 # Tile power on the workload
 
+# Stop without the workload's activity, which make power-tile, power-fcu and ir-maps pass
+foreach name {FLOW_SCRIPTS ACTIVITY_SAIF ACTIVITY_SCOPE} {
+  if {![info exists ::env($name)]} {
+    puts "power: $name not given, no workload activity to analyse"
+    exit 1
+  }
+}
+
 source $::env(FLOW_SCRIPTS)/activity.tcl
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set corner $::env(CORNER)

@@ -1760,6 +1760,83 @@ module fcu_tb;
     check_counters("after resets");
   endtask
 
+  // COUNTER_RESET written during traffic
+  // The counters then hold exactly the IDs decided after the write. An ID accepted after reg_ack rose
+  // was decided after it. A tile decides its batches in order, so an ID of a batch accepted no later
+  // than one whose output was offered before reg_req rose was decided before the write. These bound
+  // each counter from both sides.
+  task automatic counter_reset_in_traffic();
+    longint request_edge;
+    longint ack_edge;
+    bit [31:0] low [6] = '{default: 0};
+    bit [31:0] high [6] = '{default: 0};
+    longint decided [TILES] = '{default: 0};
+    bit [7:0] addresses [6] = '{ADDR_ACCEPTED_IDS, ADDR_FOREIGN_IDS, ADDR_BATCH_DUPLICATES,
+                                ADDR_WINDOW_DUPLICATES, ADDR_BITMAP_HITS, ADDR_NEW_VERTICES};
+    set_blind(1);
+    set_ready(100);
+    batch_log.delete();
+    log_batches = 1;
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    cycles(60);
+    @(negedge reg_clk);
+    request_edge = edge_count + 1;
+    reg_write(ADDR_CONTROL, {29'd0, 1'b1, 1'b0, reg_window_enable});
+    ack_edge = ack_rise_edge;
+    cycles(80);
+    drain("counter reset in traffic");
+    log_batches = 0;
+
+    // Bound each counter by the batches that must and that may count
+    foreach (batch_log[i]) begin
+      if (batch_log[i].has_output && batch_log[i].output_edge < request_edge &&
+          batch_log[i].accept_edge > decided[batch_log[i].tile]) begin
+        decided[batch_log[i].tile] = batch_log[i].accept_edge;
+      end
+    end
+    foreach (batch_log[i]) begin
+      fcu_batch batch = batch_log[i];
+      bit must = batch.accept_edge > ack_edge + 1;
+      bit may = batch.accept_edge > decided[batch.tile];
+      for (int lane = 0; lane < 8; lane++) begin
+        int index;
+        case (batch.lane_class[lane])
+          LANE_FOREIGN: index = 1;
+          LANE_BATCH_DUPLICATE: index = 2;
+          LANE_WINDOW_DUPLICATE: index = 3;
+          LANE_SURVIVOR: begin
+            fcu_claim claim = model.claim_of(batch, batch.id[lane][17:0]);
+            index = (claim != null && claim.emitted) ? 5 : 4;
+          end
+          default: index = -1;
+        endcase
+        if (index < 0) begin
+          continue;
+        end
+        low[0] += must;
+        high[0] += may;
+        low[index] += must;
+        high[index] += may;
+      end
+    end
+    foreach (addresses[i]) begin
+      bit [31:0] seen;
+      reg_read(addresses[i], seen);
+      $display("[%0t] counter 0x%02h after COUNTER_RESET in traffic: %0d, bounds %0d to %0d", $realtime,
+               addresses[i], seen, low[i], high[i]);
+      if (seen < low[i] || seen > high[i]) begin
+        fail($sformatf("counter 0x%02h reads %0d after COUNTER_RESET in traffic, outside %0d to %0d",
+                       addresses[i], seen, low[i], high[i]));
+      end
+    end
+
+    // Start the expected counters afresh
+    reset_counters();
+    check_counters("after COUNTER_RESET in traffic");
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [7:0] unlisted [] = '{8'h06, 8'h07, 8'h0F, 8'h10, 8'h47, 8'hFF};
@@ -1831,6 +1908,7 @@ module fcu_tb;
     reset_counters();
     check_counters("after COUNTER_RESET");
     check_register(ADDR_CONTROL, "CONTROL after COUNTER_RESET");
+    counter_reset_in_traffic();
 
     set_config(1, 0, 0);
   endtask

@@ -73,19 +73,17 @@ The table gives the route at dd60138, four threads, with placement estimates up 
 global routes for the global route stage and extracted parasitics from the detailed route on.
 Area is the standard-cell area without taps and fill.
 
-=============== ======== =========== ========== =========== =============== ========= ===========
-Stage           Time (s) WNS SS (ps) TNS SS (ns) Hold (ps)   Overflow        DRC       Area (um2)
-=============== ======== =========== ========== =========== =============== ========= ===========
-Floorplan to    66       +21.2       0          +13.6       not run         not run   6,897
-placement                (ideal)
-Clock tree      135      +1.0        0          +10.0 (FF)  not run         not run   7,558
-Global route    82       -99.5       -18.02     +6.6 (FF)   29,822 tracks,  not run   7,692
-                                                            0 edges short
-Detailed route  159      -77.8       -16.51     +4.4 (FF)                   0         7,692
-ECO             185      -55.2       -11.91     +6.1 (FF)                   0         7,751
-Fill and final  13       -55.2       -12.01     +6.1 (FF)                   0         7,751
-GDS             17
-=============== ======== =========== ========== =========== =============== ========= ===========
+====================== ======== ============= =========== ========== ============= ======= ==========
+Stage                  Time (s) WNS SS (ps)   TNS SS (ns) Hold (ps)  Overflow      DRC     Area (um2)
+====================== ======== ============= =========== ========== ============= ======= ==========
+Floorplan to placement 66       +21.2 (ideal) 0           +13.6      not run       not run 6,897
+Clock tree             135      +1.0          0           +10.0 (FF) not run       not run 7,558
+Global route           82       -99.5         -18.02      +6.6 (FF)  29,822 tracks not run 7,692
+Detailed route         159      -77.8         -16.51      +4.4 (FF)                0       7,692
+ECO                    185      -55.2         -11.91      +6.1 (FF)                0       7,751
+Fill and final         13       -55.2         -12.01      +6.1 (FF)                0       7,751
+GDS                    17
+====================== ======== ============= =========== ========== ============= ======= ==========
 
 The tree reaches 7,232 registers through 74 clock gates. The clock report of the final tile
 (``make tile-clock``) reads, from the midway arrival at each register clock pin,
@@ -142,15 +140,57 @@ The second run (``--only drc,lvs``) read the GDS of the route at dd60138 and pas
 ran the flow's deck on 36 of the die's 132 windows in 794 s, and its 15,420 markers lie in the 9
 rules that stock blocks break too. LVS traced the metal and vias to every cell pin in 154 s.
 
+The third run (``--only layout,timing,logic``) read the route at dd60138. Structure, electrical
+(slew, load and a buffer at every port), routing, placement, grid, equivalence, crossings,
+parasitics and corners passed, so the port buffers, the allowed test_mode pin and the scan
+enable repair in the ECO cleared the first run's failures. Setup missed at SS:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.037252 ns (at least 0), u_issue.bank_select[3]$_SDFF_PP1_/QN to
+   u_issue.req_row[16]$_DFF_P_/D; 372 of 14521 endpoints miss, by 6.593 ns in all
+
+The flow's report of the same tile read -55.2 ps, so the flow is again about 20 ps more
+pessimistic than sign-off. The run's power, drop, clock and constraint checks had not ended when
+this record was written.
+
 The tile's own checks pass on the same build: the floorplan check (13 items) and its three
 planted faults, the clock report and its two faulty inputs (a missing database, and a database
 whose clock pins are cut), and the equivalence of the final netlist with the RTL (14 s).
 
+Route at 36cb1d2
+----------------
+
+The tile RTL changed at commit 36cb1d2 (out_ready kept off the slot count and the idle flag), and
+the whole tile was built again from synthesis with the same flow, in a build of its own. It took
+14 minutes at four threads.
+
+================================ ================ ================
+Figure                           Tile RTL 896d50d Tile RTL 36cb1d2
+================================ ================ ================
+Synthesized cells                38,798           37,714
+Outline (um)                     212.5 by 58.3    213.4 by 58.3
+Scan netlist fill                51.5%            51.4%
+Placed fill                      57.0%            56.6%
+Global route overflow (tracks)   29,822           11,826
+Detailed route                   clean, 159 s     clean, 135 s
+Final fill                       64.0%            64.5%
+WNS at SS, final (flow)          -55.2 ps         -11.8 ps
+TNS at SS, final (flow)          -12.01 ns        -0.12 ns
+Hold WNS, final                  6.1 ps (FF)      9.4 ps (FF)
+Skew at SS, final                29.6 ps          33.8 ps
+SLVT share of cells              26.6%            33.6%
+================================ ================ ================
+
+The SLVT share at 36cb1d2 is close to the specification's 35%, because repair on the global
+routes swaps thresholds to close setup. The floorplan check, the clock report and the equivalence
+of the final netlist (26 s) pass at 36cb1d2. Sign-off has not read this build.
+
 Not done
 --------
 
-The route at dd60138 was read by the sign-off command for DRC and LVS only when this record was
-written, so its slack, slew, port buffers and drop at sign-off are not recorded here. The unit
+The drop at sign-off of the route at dd60138 is not recorded here, and the build at 36cb1d2
+has had no sign-off run. The unit
 has not been rebuilt on the larger tile. The timing views are written from the routed tile with
 extracted parasitics, but no flat timing across both levels has been run. The kit has one set of
 extraction rules, so the SPEF files of the three corners hold the same wires.

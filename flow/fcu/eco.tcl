@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 
 # Repair the last misses on the extracted wires
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 3
 

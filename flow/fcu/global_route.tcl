@@ -16,8 +16,12 @@ estimate_parasitics -global_routing
 puts "fcu: [stage_summary "global route before repair"]"
 
 # Repair on the routes' parasitics, then route the changed nets again
+# Case analysis would hide the shift enable's tree from repair, so it is lifted for repair_design,
+# which keeps a tenth of each slew limit in hand for the detailed routes.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -83,63 +83,6 @@ global_connect
 # Buffer every port at the unit's edge
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
-# Give each SRAM a small tree of its own on a net that fans out over its column
-# The clear enable of a bank group drives the write data of all four SRAMs in the column. Left to
-# repair, the net became a chain of buffers along the column's pins, about 900 ps long. Each SRAM
-# gets a buffer that feeds one buffer for every 16 of its pins, and repair may not undo them.
-set bank_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set segment_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set clock_net [[$block findBTerm clk] getNet]
-proc sram_buffer {name master x y input} {
-  set inst [odb::dbInst_create $::block $master $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block ${name}_net]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  lappend ::sram_buffers $name
-  return $output
-}
-set sram_buffers {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || $net eq $clock_net} { continue }
-  set loads [dict create]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
-      dict lappend loads [$iterm getInst] $iterm
-    }
-  }
-  if {[dict size $loads] < 2} { continue }
-  dict for {sram pins} $loads {
-    set box [$sram getBBox]
-    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-    set edge [expr {$side > 0 ? [$box xMax] : [$box xMin]}]
-    set ordered {}
-    foreach iterm $pins {
-      lappend ordered [list $iterm [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]]
-    }
-    set ordered [lsort -integer -index 1 $ordered]
-    set middle [lindex $ordered [expr {[llength $ordered] / 2}] 1]
-    set name sram_fanout_[llength $sram_buffers]
-    set bank_net [sram_buffer $name $bank_cell [expr {$edge + $side * 4.0 * $dbu}] $middle $net]
-    for {set first 0} {$first < [llength $ordered]} {incr first 16} {
-      set segment [lrange $ordered $first [expr {$first + 15}]]
-      set y [lindex $segment [expr {[llength $segment] / 2}] 1]
-      set segment_net [sram_buffer sram_fanout_[llength $sram_buffers] $segment_cell \
-        [expr {$edge + $side * 2.0 * $dbu}] $y $bank_net]
-      foreach pair $segment {
-        [lindex $pair 0] disconnect
-        [lindex $pair 0] connect $segment_net
-      }
-    }
-  }
-}
-global_connect
-foreach name $sram_buffers {
-  set_dont_touch $name
-}
-puts "fcu: [llength $sram_buffers] SRAM buffers on nets that fan out over a column"
-
 # Place again with timing on the top's layers
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.65 -skip_initial_place

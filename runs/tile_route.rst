@@ -151,7 +151,10 @@ enable repair in the ECO cleared the first run's failures. Setup missed at SS:
    u_issue.req_row[16]$_DFF_P_/D; 372 of 14521 endpoints miss, by 6.593 ns in all
 
 The flow's report of the same tile read -55.2 ps, so the flow is again about 20 ps more
-pessimistic than sign-off. The run's power, drop, clock and constraint checks had not ended when
+pessimistic than sign-off. The RTL check failed on 8 of 7,232 registers (``tile_idle`` and
+``held``), because the tile RTL in the work tree had moved to 36cb1d2 during the run, and that
+commit rewrites exactly the next states of these registers. It says nothing about the netlist of
+896d50d, whose equivalence with its own RTL passed. The run's power, drop, clock and constraint checks had not ended when
 this record was written.
 
 The tile's own checks pass on the same build: the floorplan check (13 items) and its three

@@ -154,8 +154,18 @@ The flow's report of the same tile read -55.2 ps, so the flow is again about 20 
 pessimistic than sign-off. The RTL check failed on 8 of 7,232 registers (``tile_idle`` and
 ``held``), because the tile RTL in the work tree had moved to 36cb1d2 during the run, and that
 commit rewrites exactly the next states of these registers. It says nothing about the netlist of
-896d50d, whose equivalence with its own RTL passed. The run's power, drop, clock and constraint checks had not ended when
-this record was written.
+896d50d, whose equivalence with its own RTL passed. Power passed. The drop failed again, now worse:
+
+.. code-block:: text
+
+   fail drop/VSS: 0.51629 % (at most 0.4), 3.61 mV at clkbuf_leaf_1__07297_ (1.026, 41.58)
+
+Both runs find the worst drop at a clock buffer 1 um from the west edge. The grid's first M5
+strap is VDD at 1.08 um and the first VSS strap is at 3.24 um, so cells at the west edge reach
+VSS only along the M2 rails. The tree's leaf buffers draw much current and sit there in both
+layouts. A VSS strap at the west edge, or keeping clock buffers off the first strap pitch, is the
+next change to the grid. The clock and constraint checks had not ended when this record was
+written.
 
 The tile's own checks pass on the same build: the floorplan check (13 items) and its three
 planted faults, the clock report and its two faulty inputs (a missing database, and a database
@@ -192,8 +202,7 @@ of the final netlist (26 s) pass at 36cb1d2. Sign-off has not read this build.
 Not done
 --------
 
-The drop at sign-off of the route at dd60138 is not recorded here, and the build at 36cb1d2
-has had no sign-off run. The unit
+The build at 36cb1d2 has had no sign-off run, and the drop limit is missed at the west edge. The unit
 has not been rebuilt on the larger tile. The timing views are written from the routed tile with
 extracted parasitics, but no flat timing across both levels has been run. The kit has one set of
 extraction rules, so the SPEF files of the three corners hold the same wires.

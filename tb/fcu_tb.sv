@@ -1632,6 +1632,40 @@ module fcu_tb;
     end
   endtask
 
+  // Resets with test_mode at 1, which takes them past the synchronizers
+  task automatic resets_in_test_mode();
+    local_t values [$];
+    drain("before test_mode");
+    step_off_edges();
+    $display("[%0t] test_mode 1", $realtime);
+    test_mode = 1;
+    core_reset(CORE_RESET_CYCLES);
+    wait_lanes_open("core reset in test_mode");
+    check_register(ADDR_ID, "ID after a core reset in test_mode");
+    reg_write(ADDR_HASH_SEED, 32'h0001_6B2D);
+    check_register(ADDR_HASH_SEED, "HASH_SEED in test_mode");
+    register_reset(REG_RESET_CYCLES);
+    check_register(ADDR_HASH_SEED, "HASH_SEED after a register-port reset in test_mode");
+    for (int t = 0; t < TILES; t++) begin
+      values.delete();
+      for (int i = 0; i < 8; i++) begin
+        values.push_back(fresh_local());
+      end
+      offer_locals(t, values);
+    end
+    drain("traffic in test_mode");
+
+    // Back to functional mode through a reset of both domains
+    step_off_edges();
+    test_mode = 0;
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      register_reset(REG_RESET_CYCLES);
+    join
+    wait_lanes_open("after test_mode");
+    check_register(ADDR_HASH_SEED, "HASH_SEED after leaving test_mode");
+  endtask
+
   task automatic test_resets();
     set_blind(1);
     set_ready(80);
@@ -1758,6 +1792,7 @@ module fcu_tb;
     cycles(300);
     drain("after resets");
     check_counters("after resets");
+    resets_in_test_mode();
   endtask
 
   // COUNTER_RESET written during traffic

@@ -15,6 +15,9 @@ EQUIV_RUN := tools/equiv.sh
 # One layout stage is one session that reads a script and ends
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# Settings of the layout tool's own, which the layout scripts source from PNR_SETTINGS
+PNR_SETTINGS := tools/pnr_settings.tcl
+
 # Tool versions go into every stage stamp, so a new release redoes the stages
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) -version 2>/dev/null | head -1)
 

@@ -92,7 +92,8 @@ $(T)/1_synth.v: $(T)/1_synth.sig
 	@grep "^synth:\|FLOW-040" $(T)/logs/1_synth.log
 
 # Layout stages: each reads the database of the stage before and writes its own
-TILE_PNR_ENV = RESULTS_DIR=$(T) REPORTS_DIR=$(T)/reports SDC_FILE=$(TILE_SDC) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC)
+TILE_PNR_ENV = RESULTS_DIR=$(T) REPORTS_DIR=$(T)/reports SDC_FILE=$(TILE_SDC) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC) \
+  PNR_SETTINGS=$(CURDIR)/$(PNR_SETTINGS)
 # $(1) stage, $(2) inputs, $(3) script, $(4) other files, $(5) settings of the stage alone
 # Each stage's wall time goes into logs/stage_times.txt.
 define tile_stage
@@ -112,7 +113,7 @@ $(eval $(call tile_stage,3_pdn,$(T)/2_floorplan.odb,pdn,))
 $(eval $(call tile_stage,4_scan,$(T)/3_pdn.odb,scan,))
 $(eval $(call tile_stage,5_1_global,$(T)/4_scan.odb,global_place,flow/fcu_tile/pins.tcl))
 $(eval $(call tile_stage,5_2_stitch,$(T)/5_1_global.odb,stitch,))
-$(eval $(call tile_stage,5_place,$(T)/5_2_stitch.odb,detail_place,$(TILE_STAGE_REPORT)))
+$(eval $(call tile_stage,5_place,$(T)/5_2_stitch.odb,detail_place,$(TILE_STAGE_REPORT) $(PNR_SETTINGS)))
 
 # Clock tree, routing, ECO and fill, with the slow and fast corners loaded together
 # A detailed route that has not converged after the time limit stops with its violations.

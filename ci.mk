@@ -5,23 +5,23 @@ CI_OUT := $(BUILD)/signoff
 CI_CORES ?= 4
 
 .PHONY: ci ci-function ci-function-tile ci-function-fcu ci-flow ci-early ci-early-tile ci-early-fcu \
-  ci-floorplan ci-slack ci-equiv
+  ci-floorplan ci-route ci-route-faults ci-equiv signoff signoff-tile signoff-fcu signoff-scripts
 
-ci: ci-function ci-early ci-floorplan ci-slack ci-equiv
+ci: ci-function ci-flow ci-early ci-floorplan ci-route ci-route-faults ci-equiv
 	@echo "ci: 7 passed, 0 failed"
 
-# Bench and mutants on the RTL, at each level
+# Bench, mutants and coverage on the RTL, at each level
 ci-function: ci-function-tile ci-function-fcu
 ci-function-tile:
 	@echo "ci: function of fcu_tile"
-	$(SIGNOFF) run signoff/fcu_tile.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	$(SIGNOFF) run signoff/fcu_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
 	  --out $(CI_OUT)/ci_fcu_tile_function
 ci-function-fcu:
 	@echo "ci: function of fcu"
-	$(SIGNOFF) run signoff/fcu.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	$(SIGNOFF) run signoff/fcu.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
 	  --out $(CI_OUT)/ci_fcu_function
 
-# The flow at full size as far as it goes: both levels placed
+# The flow at full size through detailed routing, the ECO and the GDS, at both levels
 ci-flow: tile fcu
 
 # Constraints and taps on the placed layouts
@@ -36,11 +36,34 @@ ci-early-fcu: fcu-place tile-abstract
 # Floorplan and scan targets, each check also seen to fail on its planted faults
 ci-floorplan: check-floorplan-tile check-floorplan-tile-faults check-floorplan-fcu check-floorplan-fcu-faults
 
-# Negative placed slack only where the open items list it
-ci-slack: tile-place fcu-place
-	flow/common/slack_gate.sh fcu_tile $(T)/logs/5_place_timing.log
-	flow/common/slack_gate.sh fcu $(U)/logs/5_place.log
+# Routed slack and router violations only where the open items list them
+ci-route: ci-flow
+	flow/common/route_gate.sh fcu_tile $(T)/logs/9_eco.log
+	flow/common/route_gate.sh fcu $(U)/logs/9_eco.log
+
+# The same gate on a planted log with a hold miss and router violations, which it must fail
+ci-route-faults:
+	@echo "ci: routed gate on its planted case"
+	@if flow/common/route_gate.sh fcu_tile tests/cases/route_gate_violations.log tests/cases/route_gate_pending; then \
+	  echo "ci: the routed gate passed a planted miss"; exit 1; fi
 
 # The tile's last netlist against its RTL. The unit's check ends without an answer today and is
 # an open item (equiv_fcu in signoff/pending), so it runs outside CI as make equiv-fcu.
 ci-equiv: equiv-tile
+
+# Whole sign-off of every level and the project's own scripts, outside CI
+# Each level is built to GDS first. The tile is judged before the unit, one run at a time, and
+# every step runs even when an earlier one fails, so one call lists every miss.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff: tile fcu
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-fcu || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some level or script is not signed off"; fi; \
+	exit $$status
+signoff-tile:
+	$(SIGNOFF) run signoff/fcu_tile.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu_tile
+signoff-fcu:
+	$(SIGNOFF) run signoff/fcu.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu
+signoff-scripts: targets targets-faults netlist-checks netlist-faults

@@ -72,7 +72,8 @@ made with the scripts at 018da53, before the shift enable's repair (signoff-1). 
 
 ::
 
-    PASS  placement, grid, macros, power, size, equiv, rtl, parasitics, corners
+    PASS  placement, grid, macros, power, size, equiv, rtl, parasitics, corners, clocks, sdc,
+          constrained, exceptions
     FAIL  structure    14 unread inputs: reg_wdata[18] to reg_wdata[31]
     FAIL  crossings    68 crossings with no [[crossing]] entry
     FAIL  electrical   slew/func/SS: 40 pins over; worst u_group_4...entry_0[5]/SE 0.333 ns (at most 0.32)
@@ -81,7 +82,9 @@ made with the scripts at 018da53, before the shift enable's repair (signoff-1). 
     ERROR routing      openroad exited with -9 in the router's rule check
     FAIL  ir           drop/VDD 15.3%, drop/VSS 15.3% (at most 2), fed over the M8 pin shapes
 
-Hold passed at every mode and corner. The slew misses were on the shift enable, whose buffer
+The verdict was SIGNOFF FAIL in 88 minutes, with cell area 13,687 um2, wire 1,074,500 um, power
+286.6 mW, setup slack -32.6 ps and hold slack +0.7 ps. Hold passed at every mode and corner, and
+so did the clock checks (tree, clock slew, port registers within 30 ps of the mean). The slew misses were on the shift enable, whose buffer
 tree had been built on placement estimates and was not repaired again, because case analysis
 hides the net from repair. The global route stage now lifts the case analysis for its
 repair_design and keeps a tenth of each slew limit in hand. The rule check of the routing was

@@ -71,8 +71,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # Clock pin at the middle of the south edge, where the unit's trunk arrives
-# The grid has a strap every 2.16 um from 1.08 um on, so the pin goes on M5 at the multiple of
-# 2.16 um nearest the middle, halfway between two straps.
+# The grid's M5 straps sit at 1.08, 1.62, 3.24 and 3.78 um from the west die edge and every
+# 4.32 um on, so the pin goes on M5 at the multiple of 2.16 um nearest the middle, 0.54 um or more
+# from any strap.
 set clock_x [expr {round($width / 2 / 2.16) * 2.16}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
 

@@ -98,7 +98,7 @@ TILE_PNR_ENV = RESULTS_DIR=$(T) REPORTS_DIR=$(T)/reports SDC_FILE=$(TILE_SDC) SH
 # Each stage's wall time goes into logs/stage_times.txt.
 define tile_stage
 $(T)/$(1).sig: $(2) FORCE
-	$$(call stamp,$(2) $(TILE_SETUP) flow/fcu_tile/$(3).tcl $(TILE_SDC) $(4),$(TILE_PNR_ENV) $(5) $(THREADS))
+	$$(call stamp,$(2) $(TILE_SETUP) $(PNR_SETTINGS) flow/fcu_tile/$(3).tcl $(TILE_SDC) $(4),$(TILE_PNR_ENV) $(5) $(THREADS))
 $(T)/$(1).odb: $(T)/$(1).sig
 	@mkdir -p $(T)/logs $(T)/reports
 	@echo "tile: $(1)"
@@ -113,7 +113,7 @@ $(eval $(call tile_stage,3_pdn,$(T)/2_floorplan.odb,pdn,))
 $(eval $(call tile_stage,4_scan,$(T)/3_pdn.odb,scan,))
 $(eval $(call tile_stage,5_1_global,$(T)/4_scan.odb,global_place,flow/fcu_tile/pins.tcl))
 $(eval $(call tile_stage,5_2_stitch,$(T)/5_1_global.odb,stitch,))
-$(eval $(call tile_stage,5_place,$(T)/5_2_stitch.odb,detail_place,$(TILE_STAGE_REPORT) $(PNR_SETTINGS)))
+$(eval $(call tile_stage,5_place,$(T)/5_2_stitch.odb,detail_place,$(TILE_STAGE_REPORT)))
 
 # Clock tree, routing, ECO and fill, with the slow and fast corners loaded together
 # A detailed route that has not converged after the time limit stops with its violations.

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # Build the tree on clk
 # The skew bound keeps the tree builder from spending skew on timing, so that every register
 # on a port path stays near the mean arrival that the port budgets count from.
-clock_tree_synthesis -max_skew 25
+clock_tree_synthesis {*}[clock_skew_options 25]
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival

@@ -23,7 +23,6 @@ set_case_analysis 0 [get_ports scan_en]
 # High effort rebuilds logic on the late paths and places it again, for 16 ps of worst slack
 # and 40 s more.
 estimate_parasitics -placement
-source $::env(PNR_SETTINGS)
 set_repair_effort high
 repair_timing -setup
 detailed_placement

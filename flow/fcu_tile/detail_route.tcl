@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 # The time limit stops a route that does not converge, and the violations left are reported.
 set drc_report $reports_dir/8_route_drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $drc_report \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  {*}[route_time_options $::env(ROUTE_TIME_LIMIT)]
 
 # Count the violations left
 set violations [route_violations $reports_dir/8_route_check.rpt]

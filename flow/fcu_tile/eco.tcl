@@ -40,7 +40,8 @@ proc net_pins {block} {
 
 # Repair on the extracted parasitics and route the touched nets again
 # Wires of every net whose pins changed or moved are destroyed, so that the router draws them
-# anew from the incremental global routes.
+# anew from the incremental global routes. High effort rebuilds the logic of the issue select,
+# whose paths of about 20 levels lose the most between the global and the extracted wires.
 if {$misses > 0} {
   set before [net_pins $block]
   set_routing_layers -signal M2-M5 -clock M4-M5
@@ -48,6 +49,7 @@ if {$misses > 0} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
+  set_repair_effort high
   repair_timing -setup
   repair_timing -hold -hold_margin 5
   detailed_placement
@@ -66,7 +68,7 @@ if {$misses > 0} {
   puts "fcu_tile: ECO touched $touched nets"
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports_dir/9_eco_drc.rpt \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+    {*}[route_time_options $::env(ROUTE_TIME_LIMIT)]
 } else {
   puts "fcu_tile: no setup or hold miss after routing, no ECO"
 }

@@ -22,6 +22,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+set_repair_effort high
 repair_timing -setup
 repair_timing -hold -hold_margin 8
 detailed_placement

@@ -14,6 +14,9 @@ set corner [lindex $corners 0]
 set_thread_count $::env(THREADS)
 file mkdir $reports_dir
 
+# Read the layout tool's own settings
+source $::env(PNR_SETTINGS)
+
 # Read technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

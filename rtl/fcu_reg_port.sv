@@ -128,9 +128,10 @@ module fcu_reg_port (
   );
 
   // Raise reg_ack only while the core is out of reset
-  // An acknowledge that is already up stays up until the request drops.
-  // read_hold has been stable for at least two reg_clk edges when ack_seen rises.
-  assign ack_next = ack_out ? ack_seen : (ack_seen & ~core_reset_reg_side);
+  // An acknowledge that is already up stays up until the request drops, also when a core reset
+  // withdraws ack_flag behind it. read_hold has been stable for at least two reg_clk edges when
+  // ack_seen rises.
+  assign ack_next = ack_out ? (ack_seen | reg_req) : (ack_seen & ~core_reset_reg_side);
 
   always_ff @(posedge reg_clk) begin
     if (reg_side_reset) begin

@@ -46,3 +46,8 @@ Records
 
    tile_outline
    unit_placement
+   tile_route
+   unit_route
+   bench
+   netlist_checks
+   power_ir

@@ -89,7 +89,10 @@ tree had been built on placement estimates and was not repaired again, because c
 hides the net from repair. The global route stage now lifts the case analysis for its
 repair_design and keeps a tenth of each slew limit in hand. The rule check of the routing was
 ended by the machine while other sign-off runs held most of its memory, so routing is unchecked.
-The setup misses are tile ports (lane inputs, tile_clear), where the tile's view asks more than
+A second run on the layout of 64eac66 (signoff-2, ``--only parasitics,slack,electrical,routing``)
+passed electrical (13 of 13) and routing (6 of 6: the router's rules, no open, no short, nothing
+outside the die), kept hold at +0.4 ps, and left setup at -27.6 ps (74 endpoints, 1.108 ns in all)
+and the same minimum period. The setup misses are tile ports (lane inputs, tile_clear), where the tile's view asks more than
 the unit's budget leaves, and min_period is the tile's own view, which asks about 796 ps.
 
 Placed-view run
@@ -139,5 +142,6 @@ What is open
   Liberty power; neither is set in the sign-off configuration yet.
 - Crossings and unread register-port inputs need entries in the sign-off configuration or RTL
   changes.
-- The routing check, and every check after the last commit's slew repair, were not run again.
+- The second run checked only parasitics, slack, electrical and routing. The logic, grid, IR and
+  constraint checks rest on the first run, one layout earlier.
 - The trunk is balanced on the mean of SS and FF, and the tile pins spread by 15 to 17 ps.

@@ -88,7 +88,7 @@ so did the clock checks (tree, clock slew, port registers within 30 ps of the me
 tree had been built on placement estimates and was not repaired again, because case analysis
 hides the net from repair. The global route stage now lifts the case analysis for its
 repair_design and keeps a tenth of each slew limit in hand. The rule check of the routing was
-ended by the machine while other sign-off runs held most of its memory, so routing is unchecked.
+ended by the machine while other sign-off runs held most of its memory.
 A second run on the layout of 64eac66 (signoff-2, ``--only parasitics,slack,electrical,routing``)
 passed electrical (13 of 13) and routing (6 of 6: the router's rules, no open, no short, nothing
 outside the die), kept hold at +0.4 ps, and left setup at -27.6 ps (74 endpoints, 1.108 ns in all)

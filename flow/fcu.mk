@@ -4,15 +4,15 @@ FCU_SETUP := flow/fcu/setup.tcl
 FCU_SHIFT_SDC := constraints/fcu.shift.sdc
 FCU_TT_VOLTAGE := 0.70
 
-.PHONY: fcu fcu-floorplan fcu-place fcu-cts fcu-route fcu-final fcu-gds fcu-views fcu-clock-report fcu-routed-image fcu-bumps fcu-ir fcu-tracks fcu-image clean-fcu
-fcu: fcu-place fcu-bumps fcu-ir fcu-tracks fcu-cts fcu-route fcu-final fcu-gds fcu-views
+.PHONY: fcu fcu-floorplan fcu-place fcu-cts fcu-route fcu-final fcu-gds fcu-views fcu-clock-report fcu-routed-image fcu-bumps fcu-tracks fcu-image clean-fcu
+# IR maps come from ir-maps, on the workload activity and the routed tile
+fcu: fcu-place fcu-bumps fcu-tracks fcu-cts fcu-route fcu-final fcu-gds fcu-views
 fcu-floorplan: $(U)/2_floorplan.odb
 fcu-place: $(U)/5_place.odb
 fcu-cts: $(U)/6_cts.odb
 fcu-route: $(U)/8_detail_route.odb
 fcu-final: $(U)/10_final.odb
 fcu-bumps: $(U)/bumps/fcu_bumps.csv
-fcu-ir: $(U)/reports/ir_summary.txt
 fcu-tracks: $(U)/reports/m7_tracks.txt
 fcu-image: doc/images/fcu_placed.png
 
@@ -57,10 +57,6 @@ $(1): $(1:%=%.sig)
 endef
 $(eval $(call fcu_report,$(U)/bumps/fcu_bumps.csv,$(U)/3_pdn.odb,bump_map,SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE)))
 $(eval $(call fcu_report,$(U)/reports/m7_tracks.txt,$(U)/3_pdn.odb,tracks,))
-$(eval $(call fcu_report,$(U)/reports/tile_power_mw.txt,$(T)/5_place.odb $(TILE_SDC),tile_power,\
-  TILE_PLACED=$(T)/5_place.odb TILE_SDC_FILE=$(TILE_SDC)))
-$(eval $(call fcu_report,$(U)/reports/ir_summary.txt,$(U)/5_place.odb $(U)/bumps/fcu_bumps.csv $(TILE_LIB_TT) \
-  $(U)/reports/tile_power_mw.txt,ir,CORNER=TT TILE_LIB=$(TILE_LIB_TT) SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE)))
 
 # Placed picture for the documents, from the DEF, since the viewer reads no database of the router
 doc/images/fcu_placed.png: $(U)/5_place.odb flow/fcu/image.tcl
@@ -123,7 +119,7 @@ doc/images/fcu_routed.png: $(U)/10_final.odb flow/fcu/image_routed.tcl
 	  || { tail -20 $(U)/logs/image_routed.log; exit 1; }
 
 clean-fcu:
-	rm -rf $(U)/2_* $(U)/3_* $(U)/4_* $(U)/5_* $(U)/bumps $(U)/reports/5_* $(U)/reports/ir_* \
+	rm -rf $(U)/2_* $(U)/3_* $(U)/4_* $(U)/5_* $(U)/bumps $(U)/reports/5_* \
 	  $(U)/reports/m7_tracks.txt $(U)/logs/[2-5]_*.log
 
 # Floorplan and scan targets of the placed unit

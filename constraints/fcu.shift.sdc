@@ -33,10 +33,21 @@ set core [at_mean_arrival clk]
 set register_side [at_mean_arrival reg_clk]
 
 # Scan chains, north edge
-set_input_delay {*}$core -max 4000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 0 to 38 shift on clk and chain 39 on reg_clk, so each end is timed against its own clock.
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_chain_in "scan_in\[$chain\]"
+    lappend core_chain_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 4000 [get_ports $core_chain_in]
+set_input_delay {*}$core -min 0 [get_ports $core_chain_in]
+set_output_delay {*}$core -max 4000 [get_ports $core_chain_out]
+set_output_delay {*}$core -min 0 [get_ports $core_chain_out]
+set_input_delay {*}$register_side -max 4000 [get_ports {scan_in[39]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$register_side -max 4000 [get_ports {scan_out[39]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[39]}]
 
 # Functional ports
 # The other ports hold still during a shift and get the same 4 ns as the chain ends.
@@ -56,9 +67,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register port crossing
-# The tester runs the two shift clocks apart, and no chain holds registers of both, so the
-# functional crossing keeps its bound and drops its hold check as in functional mode. The
-# bound into the core counts the pins' 4 ns budget, as the inputs reach the core from the pins.
+# Every chain holds registers of one clock alone (chains 0 to 38 on clk, 39 on reg_clk, as the
+# floorplan check confirms), so no shift path crosses between the clocks. The paths that do cross
+# are functional ones into data pins, which scan_en holds unused while the chains shift. They keep
+# their functional bound and drop hold, as in functional mode. The bound into the core counts the
+# pins' 4 ns budget, as the inputs reach the core from the pins.
 set_max_delay 14000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]

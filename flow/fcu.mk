@@ -135,11 +135,11 @@ check-floorplan-fcu: $(U)/5_place.odb
 
 # The same check on a copy of the placed unit with an SRAM turned by 90 degrees, a tile moved, a
 # north pin on the west edge, a tile chain fed from its neighbour, a synchronizer's first stage at
-# a chain end, a flop without scan and M8 allowed for signals, which it must fail on exactly the
-# items listed
+# a chain end, a register clock flop on a core clock chain, a flop without scan and M8 allowed for
+# signals, which it must fail on exactly the items listed
 FCU_FAULT_ITEMS := "SRAM turns" "orientation u_group_3.*" "SRAM columns" "keep-out u_group_*" "tile stack" "tile channels" \
   "keep-out u_tile_*" "register and test pins" "pins level with tiles" "full scan" "scan chains" \
-  "tile chains" "routing layers"
+  "tile chains" "scan domains" "routing layers"
 check-floorplan-fcu-faults: $(U)/5_place.odb
 	@mkdir -p $(U)/faults $(U)/logs && rm -f $(U)/faults/5_place.odb $(U)/logs/check_floorplan_faults.log
 	@echo "fcu: floorplan faults"

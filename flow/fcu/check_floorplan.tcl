@@ -271,6 +271,41 @@ for {set chain 0} {$chain < 40} {incr chain} {
 check_result "tile chains" [expr {[llength $faults] == 0}] \
   "chains 0 to 31 each pass one tile chain in order, 32 to 39 none [lrange $faults 0 4]"
 
+# Check that chains 32 to 38 hold core clock flops alone and chain 39 register clock flops alone
+# The shift mode drops hold between clk and reg_clk, which holds only while no chain crosses.
+source $flow_dir/clock_domain.tcl
+set faults {}
+set counts {}
+for {set chain 32} {$chain < 40} {incr chain} {
+  set expected [expr {$chain == 39 ? "reg_clk" : "clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous ""
+  set switches 0
+  set others 0
+  set flops 0
+  while {1} {
+    set loads [check_chain_loads $net]
+    if {[llength $loads] != 1} { break }
+    lassign [lindex $loads 0] kind object
+    if {$kind ne "flop"} { break }
+    set domain [clock_domain $object]
+    if {$previous ne "" && $domain ne $previous} { incr switches }
+    if {$domain ne $expected} { incr others }
+    set previous $domain
+    incr flops
+    set net [[$object findITerm $::check_scan_output] getNet]
+    if {$net eq "NULL"} { break }
+  }
+  lappend counts $flops
+  if {$flops == 0} {
+    lappend faults "chain $chain holds no flop"
+  } elseif {$switches > 0 || $others > 0} {
+    lappend faults "chain $chain switches clocks $switches times, $others flops not on $expected"
+  }
+}
+check_result "scan domains" [expr {[llength $faults] == 0}] \
+  "chains 32 to 38 on clk and 39 on reg_clk, of $counts flops [lrange $faults 0 4]"
+
 # Check routing layers against the specification's top layers
 set limits [open $flow_dir/../../signoff/fcu.limits.toml]
 set text [read $limits]

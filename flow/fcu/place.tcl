@@ -10,62 +10,70 @@ set dbu [$block getDbUnitsPerMicron]
 # Place once to learn where the scan flops sit
 global_placement -density 0.65
 
-# Stitch the unit's own chains 32 to 39 by location, north to south in strips
-set flops {}
+# Sort the scan flops by clock, north to south
+source [file dirname [info script]]/clock_domain.tcl
+set domains [dict create clk {} reg_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set domain [clock_domain $inst]
+  if {![dict exists $domains $domain]} { error "fcu: [$inst getName] is clocked from '$domain', not clk or reg_clk" }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  dict lappend domains $domain [list $inst $x $y]
 }
-set flops [lsort -real -decreasing -index 2 $flops]
-set chains 8
-set chain_length [expr {int(ceil([llength $flops] / double($chains)))}]
+
+# Stitch chains 32 to 38 through the core clock's flops and 39 through the register clock's
+# A chain never mixes the two clocks, because the shift mode drops hold between them.
 set strip [expr {round(4.32 * $dbu)}]
-for {set c 0} {$c < $chains} {incr c} {
-  set band [lrange $flops [expr {$c * $chain_length}] [expr {($c + 1) * $chain_length - 1}]]
-  set ordered {}
-  set strips [dict create]
-  foreach flop $band {
-    dict lappend strips [expr {[lindex $flop 2] / $strip}] $flop
-  }
-  set forward 1
-  foreach key [lsort -integer -decreasing [dict keys $strips]] {
-    if {$forward} {
-      set row [lsort -integer -increasing -index 1 [dict get $strips $key]]
-    } else {
-      set row [lsort -integer -decreasing -index 1 [dict get $strips $key]]
+foreach {domain ports} {clk {32 33 34 35 36 37 38} reg_clk {39}} {
+  set flops [lsort -real -decreasing -index 2 [dict get $domains $domain]]
+  set chains [llength $ports]
+  set chain_length [expr {int(ceil([llength $flops] / double($chains)))}]
+  for {set c 0} {$c < $chains} {incr c} {
+    set band [lrange $flops [expr {$c * $chain_length}] [expr {($c + 1) * $chain_length - 1}]]
+    set ordered {}
+    set strips [dict create]
+    foreach flop $band {
+      dict lappend strips [expr {[lindex $flop 2] / $strip}] $flop
     }
-    foreach flop $row {
-      lappend ordered [lindex $flop 0]
+    set forward 1
+    foreach key [lsort -integer -decreasing [dict keys $strips]] {
+      if {$forward} {
+        set row [lsort -integer -increasing -index 1 [dict get $strips $key]]
+      } else {
+        set row [lsort -integer -decreasing -index 1 [dict get $strips $key]]
+      }
+      foreach flop $row {
+        lappend ordered [lindex $flop 0]
+      }
+      set forward [expr {!$forward}]
     }
-    set forward [expr {!$forward}]
-  }
 
-  # Keep a synchronizer's first stage off the chain's end, where the crossing would show
-  if {[string match *stage1* [[lindex $ordered end] getName]]} {
-    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
-  }
-
-  set port [expr {32 + $c}]
-  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
-  foreach inst $ordered {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block scan_chain_${port}_[$inst getName]]
-      [$inst findITerm QN] connect $previous
+    # Keep a synchronizer's first stage off the chain's end, where the crossing would show
+    if {[string match *stage1* [[lindex $ordered end] getName]]} {
+      set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
     }
-  }
 
-  # Take the chain end off its tie cell and drive the port through a buffer
-  set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm disconnect }
+    set port [lindex $ports $c]
+    set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_chain_${port}_[$inst getName]]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # Take the chain end off its tie cell and drive the port through a buffer
+    set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm disconnect }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$port]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    puts "fcu: chain $port holds [llength $ordered] $domain flops"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$port]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  puts "fcu: chain $port holds [llength $ordered] flops"
 }
 
 # Remove tie cells that drive nothing now

@@ -1,6 +1,7 @@
 # Scan flops for the unit's own registers
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_domain.tcl
 read_db $results_dir/3_pdn.odb
 
 set block [ord::get_db_block]
@@ -38,6 +39,16 @@ foreach inst [$block getInsts] {
 }
 puts "fcu: $swapped flops swapped to scan flops"
 if {$plain > 0} { error "fcu: $plain registers left without scan" }
+
+# Count the scan flops of each clock, since each clock gets chains of its own
+set domains [dict create clk 0 reg_clk 0]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set domain [clock_domain $inst]
+  if {![dict exists $domains $domain]} { error "fcu: [$inst getName] is clocked from '$domain', not clk or reg_clk" }
+  dict incr domains $domain
+}
+puts "fcu: scan flops by clock: $domains"
 
 write_db $results_dir/4_scan.odb
 write_def $results_dir/4_scan.def

@@ -69,6 +69,30 @@ $load disconnect
 $load connect $after
 puts "faults: [$stage getName] moved to the end of chain 32"
 
+# Move the second flop of the register clock's chain 39 behind the first flop of chain 33
+proc chain_flop {net} {
+  while {1} {
+    set load [chain_load $net]
+    if {$load eq ""} { return "" }
+    if {[[$load getMTerm] getName] eq "SI"} { return [$load getInst] }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+}
+set first [chain_flop [[$block findBTerm "scan_in\[39\]"] getNet]]
+set before [[$first findITerm QN] getNet]
+set moved [chain_flop $before]
+set after [[$moved findITerm QN] getNet]
+set next [chain_load $after]
+$next disconnect
+$next connect $before
+set host [[[chain_flop [[$block findBTerm "scan_in\[33\]"] getNet]] findITerm QN] getNet]
+set load [chain_load $host]
+$load disconnect
+[$moved findITerm SI] disconnect
+[$moved findITerm SI] connect $host
+$load connect $after
+puts "faults: [$moved getName] moved from chain 39 into chain 33"
+
 # Add a flop without scan
 odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop
 puts "faults: plain_flop added without scan"

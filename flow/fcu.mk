@@ -6,7 +6,7 @@ FCU_TT_VOLTAGE := 0.70
 
 .PHONY: fcu fcu-floorplan fcu-place fcu-cts fcu-route fcu-final fcu-gds fcu-views fcu-clock-report fcu-routed-image fcu-bumps fcu-tracks fcu-image clean-fcu
 # IR maps come from ir-maps, on the workload activity and the routed tile
-fcu: fcu-place fcu-bumps fcu-tracks fcu-cts fcu-route fcu-final fcu-gds fcu-views
+fcu: fcu-place check-fcu-bumps fcu-tracks fcu-cts fcu-route fcu-final fcu-gds fcu-views
 fcu-floorplan: $(U)/2_floorplan.odb
 fcu-place: $(U)/5_place.odb
 fcu-cts: $(U)/6_cts.odb
@@ -57,6 +57,21 @@ $(1): $(1:%=%.sig)
 endef
 $(eval $(call fcu_report,$(U)/bumps/fcu_bumps.csv,$(U)/3_pdn.odb,bump_map,SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE)))
 $(eval $(call fcu_report,$(U)/reports/m7_tracks.txt,$(U)/3_pdn.odb,tracks,))
+
+# Sign-off feed points at the bumps, committed as signoff/fcu.bumps.toml
+# The grid is fixed at floorplan, so the committed copy stays valid until the outline or the grid
+# changes, and check-fcu-bumps fails from then until fcu-bumps-toml is run again.
+FCU_BUMPS_TOML ?= signoff/fcu.bumps.toml
+.PHONY: fcu-bumps-toml check-fcu-bumps
+fcu-bumps-toml: $(U)/bumps/fcu_bumps.csv
+	cp $(U)/bumps/power_sources.toml $(FCU_BUMPS_TOML)
+	@echo "fcu: $(FCU_BUMPS_TOML) written from the bump map"
+check-fcu-bumps: $(U)/bumps/fcu_bumps.csv
+	@echo "fcu: feed points of $(FCU_BUMPS_TOML) against the bump map"
+	@test -s $(U)/bumps/power_sources.toml || { echo "fcu: no feed points from the bump map"; exit 1; }
+	@cmp -s $(U)/bumps/power_sources.toml $(FCU_BUMPS_TOML) \
+	  || { diff $(U)/bumps/power_sources.toml $(FCU_BUMPS_TOML) | cut -c1-120 | head -6; \
+	  echo "fcu: $(FCU_BUMPS_TOML) differs from the bump map, run make fcu-bumps-toml"; exit 1; }
 
 # Placed picture for the documents, from the DEF, since the viewer reads no database of the router
 doc/images/fcu_placed.png: $(U)/5_place.odb flow/fcu/image.tcl

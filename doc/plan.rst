@@ -519,17 +519,19 @@ Power grid
 ----------
 
 VDD bumps lie on a 50 um square grid over the whole outline, and VSS bumps on the same grid
-offset by 25 um in both axes, at the centres of the VDD squares. Each rail thus has one bump per
-2,500 um2, about 40 over the unit, and neighbouring bumps are 35.4 um apart. The bumps are the only
-feed points of the IR analysis of the top, each modelled as points over its pad.
+offset by 25 um in both axes, at the centres of the VDD squares. The bump map centres a 25 um
+lattice of 9 by 26 points on the 222.9 by 663.1 um outline, with VDD on the even rows and columns
+and VSS on the odd ones, which gives 65 VDD and 52 VSS bumps of 16 um. Neighbouring bumps are
+35.4 um apart. The bumps are the only feed points of the IR analysis of the top. Each is modelled
+as three points, 5.3 um apart, on every M9 strap of its rail that lies under its pad, and the
+sign-off configuration includes these points as generated from the grid by the flow.
 
 ======= ============ ========================================== ======================================
 Layer   Direction    Straps                                     Serves
 ======= ============ ========================================== ======================================
 M1, M2  horizontal   0.018 um rails on all rows                 Cells
-M5      vertical     0.12 um, VDD and VSS pair every 2.16 um    Tile (its supply pins) and spine cells
-M5      vertical     0.12 um on the SRAM supply stripes, a      SRAM rows
-                     VDD and VSS pair every 3.072 um
+M5      vertical     0.12 um, VDD and VSS pair every 2.16 um    Tiles (their supply pins), spine cells
+                                                                and SRAMs
 M6      horizontal   0.288 um, pair every 4.32 um               Tiles and spine
 M7      vertical     0.544 um, pair every 10.8 um               Tiles and spine
 M8      horizontal   1.6 um, pair every 6.4 um                  Whole unit, half the layer
@@ -537,10 +539,12 @@ M9      vertical     1.6 um, pair every 6.4 um                  Whole unit, half
 ======= ============ ========================================== ======================================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 one of 0.114 um, as the
-spacing rules need. The SRAMs are turned R90, which makes their M4 supply stripes run vertically,
-parallel to M5, at a 0.384 um pitch. A strap at the M5 pitch of the cell areas would miss most of
-them, so the SRAM rows get their own M5 straps, laid on the stripes themselves (one stripe pair in
-four), and the M6 straps cross these. The grid is set at floorplan and is not thinned later.
+spacing rules need. The SRAMs are placed in R0 and MY, so their M4 supply stripes run horizontally
+across the full 8.3 um width of each macro, one stripe per rail every 0.768 um. The M5 straps of
+the unit's grid run over the SRAM columns at their normal pitch and cross every stripe, so three
+or four straps of each rail land on every stripe of an SRAM through M4 to M5 vias, and the SRAMs
+need no straps of their own. Each tile is fed by the M6 straps dropped onto its M5 supply pins.
+The grid is set at floorplan and is not thinned later.
 
 The drop limit is 3% per rail at 1.25 times the power of the workload. Sign-off computes the drop
 at the power of the workload, and static drop scales with current. The share of each level at the
@@ -571,7 +575,7 @@ each layer at about 0.4 Ω/sq (sign-off's 0.01 kΩ/um at the 0.04 um minimum wid
 gives these layers no resistance). Each rail then spreads through about 1.6 Ω/sq, or 1.3 Ω/sq with
 M6 and M7. Spreading from a feed of about 5 um radius to the edge of its cell drops about 2.8 mV.
 The segments down to the cells (M7 between M8 straps, M6 between M7 straps, M5 between M6 straps,
-and the rails) add about 0.7 mV, and over an SRAM the strap on a supply stripe adds about 0.3 mV.
+and the rails) add about 0.7 mV, and over an SRAM the M5 straps between M6 straps add about 0.2 mV.
 The drop in the spine is then about 3.5 mV, 0.5% of 0.7 V, against the 2.0% of the unit. Taken as
 a single point per bump, the spreading term grows to about 8.1 mV and the drop to about 1.3%,
 which still fits. Over the tiles the drop of the top is about 2.1 mV (0.3%).

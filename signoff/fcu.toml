@@ -1,6 +1,6 @@
 # Sign-off of the unit
 
-include = "signoff/fcu.limits.toml"
+include = ["signoff/fcu.limits.toml", "signoff/fcu.bumps.toml"]
 design = "designs/fcu.json"
 patience = 4
 
@@ -63,3 +63,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; functional mode holds scan_en and test_mode at 0"
+
+# Write data above the widest register field
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable field is HASH_SEED, bits 17:0; the interface leaves bits 31:18 of every register unused, so writes to them have no effect and they read 0"
+
+# Register port, request side
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_reg_port.u_request_sync.stage1"]
+reason = "the host holds reg_req as a four-phase level until reg_ack; two flops on clk in u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_write_data"]
+reason = "the host holds the command, address and write data stable while reg_req is up; clk captures them once, enabled by the synchronized request (u_request_sync) two edges after it rises"
+
+# Register port, acknowledge side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_flag", "u_reg_port.ack_out"]
+reason = "ack_flag is a clk level that stays up until the acknowledge returns, brought into reg_clk by u_ack_sync; ack_out is a reg_clk level brought back into clk by u_ack_return_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read_hold is loaded with the access and then holds until the handshake ends; reg_rdata takes it only while the synchronized acknowledge (u_ack_sync) is up, at least two reg_clk edges after read_hold settled"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_in_reg_sync.stage1"]
+reason = "the core reset is asserted asynchronously and released through two-flop synchronizers, on clk in u_core_sync and on reg_clk in u_core_in_reg_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.core_rst_n_center"]
+reason = "rst_n reaches core_rst_n_center only through the test_mode branch of the reset select, which bypasses u_core_sync for scan; functional mode holds test_mode at 0 and the register then takes the synchronized reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_sync.stage1", "u_reset.u_handshake_sync.stage1"]
+reason = "the register-port reset is released through two-flop synchronizers, on reg_clk in u_reg_sync and on clk in u_handshake_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_in_reg_sync.stage2"]
+to = ["u_reset.u_file_sync.stage1"]
+reason = "the core reset as reg_clk saw it is brought back into clk by the two-flop u_file_sync, so the register file leaves reset only after reg_ack can no longer rise"
+
+# IR drop at the bumps, each SRAM counted at the specification's figure
+[power]
+macro_mw.fakeregfile_128x64 = 2.0

@@ -161,7 +161,7 @@ commit rewrites exactly the next states of these registers. It says nothing abou
    fail drop/VSS: 0.51629 % (at most 0.4), 3.61 mV at clkbuf_leaf_1__07297_ (1.026, 41.58)
 
 Both runs find the worst drop at a clock buffer 1 um from the west edge. The grid's first M5
-strap is VDD at 1.08 um and the first VSS strap is at 3.24 um, so cells at the west edge reach
+strap is VDD at 1.62 um and the first VSS strap is at 3.78 um, so cells at the west edge reach
 VSS only along the M2 rails. The tree's leaf buffers draw much current and sit there in both
 layouts. A VSS strap at the west edge, or keeping clock buffers off the first strap pitch, is the
 next change to the grid. The clock and constraint checks had not ended when this record was
@@ -199,10 +199,155 @@ The SLVT share at 36cb1d2 is close to the specification's 35%, because repair on
 routes swaps thresholds to close setup. The floorplan check, the clock report and the equivalence
 of the final netlist (26 s) pass at 36cb1d2. Sign-off has not read this build.
 
+Grid, setup and tool settings at tile RTL 36cb1d2
+------------------------------------------------
+
+The tile was built again from synthesis at the RTL of HEAD (tile sources as at 36cb1d2), four
+threads, first with the new grid alone (run "grid", ``/var/cache/cero-fcu/tile-close``, flow of
+fab46d2) and then with the repair settings below (run "repair", ``/var/cache/cero-fcu/tile-close/b2``,
+flow of e5cc998). Each took about 7 minutes from synthesis to the views.
+
+The drop
+~~~~~~~~
+
+In the grid of dd60138 each rail had one M5 strap every 4.32 um, VDD centred at 1.62 um and VSS at
+3.78 um from the west die edge. Cells west of the first VSS strap and east of the last VDD strap
+(208.98 um, 3.0 um from the core edge of the 212.5 um tile) reach their rail only from one side
+along the 18 nm M1 and M2 rails, and the worst drop sat there at a leaf clock buffer. The project's
+map also found VDD over its share in the middle of the tile (0.535% at (185.3, 53.2)), so the
+strap pitch was too coarse as well.
+
+``flow/fcu_tile/pdn.tcl`` keeps the first set of straps where it was, since the unit's M6 straps
+land on them, and adds a second set 0.54 um west of each strap of the first set, of the other rail
+(VSS at 1.08 um and VDD at 3.24 um, then every 4.32 um). Each rail then alternates spans of 1.62
+and 2.70 um. Where a rail's last strap is more than 1.08 um from a core edge, the script adds one
+edge strap of that rail, at least 0.3 um from the other straps, and stops if a rail is still
+further than that from either edge. On the 213.4 um tile that is one VDD strap at 212.42 um on the
+east side. Each rail has 99 M5 straps and pins, against 49 and 50 before. The detailed route stayed
+clean (no violations after 119 s in run "grid", 134 s in run "repair").
+
+.. code-block:: text
+
+   PASS  ir   drop/VDD: 0.14786 % (at most 0.4), 1.04 mV at clkbuf_5_0__f_clk (47.358, 35.91)
+   PASS  ir   drop/VSS: 0.21729 % (at most 0.4), 1.52 mV at clkbuf_0__07298_ (2.808, 24.3)
+   ir: fcu_tile VDD 1.931 mV 0.276% at rebuffer5256 at (160.7, 18.1)
+   ir: fcu_tile VSS 2.433 mV 0.348% at clkbuf_0__07298_ at (2.8, 24.3)
+
+============================== ========================= ===================== ==========
+Drop                           Route at dd60138          Run "grid"            Limit
+============================== ========================= ===================== ==========
+Sign-off, VDD, 1.0 times       passed, not recorded      0.148%                0.4%
+Sign-off, VSS, 1.0 times       0.516% at (1.026, 41.58)  0.217%                0.4%
+Project's map, VDD, 1.25 times 0.535%                    0.276%                0.5%
+Project's map, VSS, 1.25 times 0.883% at (1.0, 52.4)     0.348%                0.5%
+============================== ========================= ===================== ==========
+
+The sign-off figures are from ``signoff run signoff/fcu_tile.toml --only ir,grid`` on run "grid"
+(``/var/cache/cero-fcu/tile-close/signoff-ir1``, 26 minutes, grid 7 of 7 items passed). The
+project's map is the ``ir_fcu_tile.txt`` target on the same database with the workload SAIF of the
+targets run, whose tiles draw 31.9 mW at TT (``/var/cache/cero-fcu/tile-close/tir1``). The unit's
+map and ``target-ir`` were not run, because the unit has not been built on this tile.
+
+Setup
+~~~~~
+
+Run "grid" ended at -26.9 ps at SS after the ECO, on 372 paths of three kinds: the slot registers
+into the issue state (``held_bank``, ``picked_last``, ``bank_select``), that state into the request
+registers (``req_row``, ``req_bit``, ``req_bank``, ``req_tag``), and ``retire_following`` and
+``out_ready`` into ``head_data``. In run "repair" the slots launch only about 8 ps after the
+issue registers, so the late slot clock of the route at dd60138 is no longer the cause. Two causes remain.
+
+The clock tree is balanced on estimated wires (skew 11.5 ps at the clock tree stage), and on the
+global routes its long branches come out later than the short ones padded with small buffers
+(estimated skew 63.1 ps), and the worst slack falls from +2.3 ps to -110.8 ps between the two
+stages. The 5% derate on an insertion delay of about 340 ps costs about 28 ps on every path
+between branches, because they part right after the root buffer, and the pessimism removal gives
+back only 8.5 ps of it.
+
+The second cause is depth. The failing paths form a chain of two stages, slots to issue state and
+issue state to request registers, both with 20 or more levels, so skew can only move slack from
+one stage to the other. The request registers themselves keep only 14.7 ps on their port paths
+(run "grid").
+
+The fix taken is high repair effort (the layout tool's own setting, through the settings hook) on
+the global routes and in the ECO, which rebuilds the logic of the late paths on the routed wires.
+
+.. code-block:: text
+
+   fcu_tile: before ECO at SS, WNS -44.9 ps, TNS -4.59 ns, hold WNS 16.2 ps
+   fcu_tile: eco at SS, WNS -18.4 ps, TNS -2.61 ns, hold WNS 16.3 ps
+   fcu_tile: eco at FF, WNS 128.7 ps, TNS 0.00 ns, hold WNS 8.7 ps
+
+====================== ============= ============= =============
+Figure                 Route at      Run "grid"    Run "repair"
+                       36cb1d2
+====================== ============= ============= =============
+WNS at SS, global route                -35.1 ps      -32.3 ps
+WNS at SS, route                       -39.1 ps      -44.9 ps
+WNS at SS, final       -11.8 ps        -26.9 ps      -18.4 ps
+TNS at SS, final       -0.12 ns        -2.00 ns      -2.39 ns
+Hold WNS, final        9.4 ps (FF)     9.1 ps (FF)   8.7 ps (FF)
+SLVT share of cells    33.6%           27.6%         27.5%
+Final fill             64.5%           63.8%         63.8%
+Skew at SS, final      33.8 ps         37.7 ps       36.4 ps
+====================== ============= ============= =============
+
+Two useful-skew steps were tried and left out. Evening out the tree on the global routes
+(``repair_clock_tree`` through the hook) made a round with 99.6 ps of skew, which the tool took back,
+and the small changes it left moved the detailed route to -48.4 ps and the ECO to -27.4 ps (SLVT
+31.3%). The same tool's useful-skew repair on the routed ECO database, 25 ps allowed, made a round
+at -41.9 ps of setup and -10.8 ps of hold, which it also took back. A second ECO round at high
+effort on the first round's extracted wires ended at -19.4 ps against -18.4 ps after the first
+(``/var/cache/cero-fcu/tile-close/b3``), so the ECO keeps one round. Note that runs that differ in a
+few cells end up to 9 ps apart, so a gain of that size is not shown by one run.
+
+The build at 36cb1d2 with the old grid reached -11.8 ps with 33.6% SLVT, and run "grid" ends
+15 ps worse with 27.6%. The added straps take M5 tracks and M3 and M4 via pads, but no build of
+the old grid at HEAD was made, so how much of that comes with the grid is not known. Setup at SS
+is still missed.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/fcu_tile.toml --only timing`` read run "repair"
+(``/var/cache/cero-fcu/tile-close/signoff-timing2``). Setup at SS in functional mode is still
+missed, by far less than in the route at dd60138:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.007961 ns (at least 0), u_issue.bank_select[1]$_SDFF_PP1_/QN to
+   u_issue.req_row[40]$_DFF_P_/D; 71 of 14523 endpoints miss, by 0.1695 ns in all
+
+============================= ======================== ==========================
+Sign-off timing               Route at dd60138         Run "repair"
+============================= ======================== ==========================
+Setup WNS, func, SS           -37.3 ps                 -8.0 ps
+Endpoints that miss setup     372 of 14521             71 of 14523
+Setup TNS, func, SS           -6.593 ns                -0.170 ns
+Hold WNS                      met, not recorded        8.4 ps (func, FF)
+============================= ======================== ==========================
+
+The worst path is the same kind as in the flow's report: the issue state into a request register,
+21 cells deep, launched by a clock that arrives at 369.6 ps and captured by one at 313.9 ps, with 8.5 ps
+of pessimism given back. Sign-off again reads about 10 ps less pessimistically than the flow
+(-18.4 ps). The slack group's other 29 items, hold at every mode and corner among them, and the
+electrical, parasitics and corners groups passed.
+The clocks, sdc, constrained and exceptions checks had not ended when this record was written.
+
+Tool settings
+~~~~~~~~~~~~~
+
+Three settings of the layout tool's own stood in the tile scripts: ``set_effort`` in the placement
+repair, the tree builder's ``-max_skew`` and the detailed router's ``-droute_time_limit``. They
+now come from ``tools/pnr_settings.tcl`` through neutral procs (``set_repair_effort``,
+``clock_skew_options``, ``route_time_options``), which the tile setup sources from
+``PNR_SETTINGS`` in ``tools/tools.mk``. No other command of the layout tool's own is named under
+``flow/`` or ``tests/``. The floorplan check passes on run "repair" (13 items).
+
 Not done
 --------
 
-The build at 36cb1d2 has had no sign-off run, and the drop limit is missed at the west edge. The unit
-has not been rebuilt on the larger tile. The timing views are written from the routed tile with
+Setup at SS is missed in run "repair". The unit has not been rebuilt on the larger tile, nor
+on the tile with the new grid and pins. The timing views are written from the routed tile with
 extracted parasitics, but no flat timing across both levels has been run. The kit has one set of
 extraction rules, so the SPEF files of the three corners hold the same wires.

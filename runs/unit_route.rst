@@ -132,16 +132,70 @@ and repair made it a chain of about 30 buffers along the column (-299 ps). A sma
 took the unit's own worst path to -82 ps. The RTL at 36cb1d2 registers the enable in each bank,
 and the flow no longer builds that tree.
 
+Sign-off configuration, scan domains and CI
+-------------------------------------------
+
+The failures of the first sign-off run that were configuration rather than layout were taken up
+next. The 68 unlisted crossings fall into nine groups, and each now has a ``[[crossing]]`` entry
+with the scheme that the RTL builds. The request and both acknowledge levels are two-flop
+synchronizers. The held command, address and write data are qualified by the synchronized request,
+and the read data by the synchronized acknowledge. Both raw resets and the core reset's return
+into clk reach only synchronizer chains. One entry is ``other``: ``rst_n`` reaches
+``u_reset.core_rst_n_center`` only through the test-mode branch of the reset select, which the
+search still saw in functional mode although the constraints hold ``test_mode`` at 0. The write
+data bits 31:18 are allowed as unread inputs, because no register field of the interface reaches
+above bit 17 (HASH_SEED).
+
+The scan check of the netlist had found a top chain that switched between clk and reg_clk 20
+times, while the shift constraints dropped hold between the two clocks. The placement stage now
+sorts the scan flops by the clock port behind their clock pin, stitches the 15,390 clk flops into
+chains 32 to 38 and the 39 reg_clk flops into chain 39, and the shift constraints time chain 39's
+ends against reg_clk. The floorplan check fails any chain that mixes the clocks, and its planted
+case (a reg_clk flop moved into chain 33) was seen to fail it.
+
+============================== =============================== ===============================
+Item                           Before                          After
+============================== =============================== ===============================
+structure                      FAIL, 14 unread inputs          PASS, 7 of 7 (signoff-logic)
+crossings                      FAIL, 68 with no entry          PASS, 10 of 10 (signoff-logic)
+Clock switches in top chains   20, all in chain 32             0 (floorplan check)
+Longest top chain              1,929 flops                     2,199 flops
+============================== =============================== ===============================
+
+The logic run (``--only crossings,structure``, folder signoff-logic) read the routed unit of the
+second sign-off run with the configuration at eba059b. Its notes:
+
+::
+
+    PASS  structure    7 of 7 items passed, 58 s
+            note: unread inputs that are listed: 14
+    PASS  crossings    10 of 10 items passed, 125 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: listed with a reason, and not verified: other/rst_n
+
+The IR check now takes the bumps as its only feed points, three points on each M9 strap under a
+pad (65 VDD and 52 VSS bumps), and counts 2.0 mW for each SRAM. The points are generated from the
+grid into the configuration's included file by ``make fcu-bumps-toml``, and ``make fcu`` fails
+through ``check-fcu-bumps`` when the committed copy differs from the bump map. That check passed
+on the CI build below and failed, as it must, on a copy with one point moved by 1 nm.
+
+``make fcu`` no longer runs the IR estimate, whose rules needed the workload's activity and built
+the tile's placement in any build folder. The IR maps come from ``make ir-maps``. From an empty
+build folder at 4 threads, ``make ci-flow ci-early ci-floorplan ci-route`` (scripts at bed58a8,
+tile scripts as committed then) passed in 1,729 s. The tile's ECO ended at -19.4 ps setup and
++9.0 ps hold at SS, the unit's at -7.1 ps and +8.1 ps, both with no router violation and both
+setup misses listed as open items. Both early sign-off runs passed (the unit's sdc check 21 of 21 in both
+modes, chain 39 timed against reg_clk), and so did both floorplan checks and their planted cases.
+
 What is open
 ------------
 
 - Setup at SS misses by 33 ps on the tile ports, and the tile's minimum period by 55 ps.
 - The ECO gains little: on the extracted wires its repair left WNS at -37 ps and TNS slightly
   worse.
-- The IR drop is judged over the unit's M8 pin shapes, not the bumps, and the SRAMs count their
-  Liberty power; neither is set in the sign-off configuration yet.
-- Crossings and unread register-port inputs need entries in the sign-off configuration or RTL
-  changes.
+- The IR drop at the bumps has not yet been judged on a routed unit (see the IR run below).
+- The crossing of ``rst_n`` into ``u_reset.core_rst_n_center`` rests on its written reason.
+- The longest top chain grew from 1,929 to 2,199 flops, so a full load takes about 22 us.
 - The second run checked only parasitics, slack, electrical and routing. The logic, grid, IR and
   constraint checks rest on the first run, one layout earlier.
 - The trunk is balanced on the mean of SS and FF, and the tile pins spread by 15 to 17 ps.

@@ -8,37 +8,54 @@ compacted in lane order with a 32-bit append offset. The unit is built in ASAP7 
 SS, 0.63 V and 100 C, as two levels: `fcu_tile`, hardened once and placed eight times, and `fcu`,
 which holds the banks, queues, crossbar, clear sequencer and register port.
 
-<img src="doc/images/fcu_placed.png" alt="Placed unit" height="360">
+<img src="doc/images/fcu_routed.png" alt="Routed unit" height="360">
 
-The design is **not signed off**. Both levels are synthesized and placed at full size on the
-designed floorplan. Clock trees, routing, GDS and the full sign-off run have not been done yet.
+The design is **not signed off**. Both levels are laid out at full size to routed GDS on the
+designed floorplan, with clock trees, an ECO stage, fill, the GDS merge and hand-off views, and
+each level has had a sign-off run at full size. Setup at SS still misses at both levels, and two
+back-to-back batches in one bank group exceed the latency bound (see below and
+`signoff/pending`).
 
 ## Targets
 
-The figures come from the CI run at commit e32b304 ("CI at e32b304" in
-[runs/runs.rst](runs/runs.rst)) unless the row names another run.
+Each figure names the run that made it. The runs and their records are in
+[runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Culled stream throughput | at least 63.5 IDs per cycle | 63.98 | CI at e32b304, bench `culled` |
-| Latency without bank contention | at most 18 cycles | 16 | CI at e32b304, bench `latency` |
-| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | CI at e32b304, bench `workload` |
-| Setup at SS, tile | 0 ps | -69.4 ps WNS, placed, ideal clocks | CI at e32b304 |
-| Setup at SS, unit | 0 ps | -83.2 ps WNS, placed, ideal clocks | CI at e32b304 |
-| Hold at SS and FF | 0 ps | not measured: no clock tree yet | |
-| SLVT share, tile | at most 35% | 15.4% of placed cells | CI at e32b304 |
-| Tile utilization at RTL freeze | 66% | 66.2% with scan flops, 69.3% after repair (RTL not frozen) | CI at e32b304 |
-| Channels between tiles | at most 10 um | 4.99 um | CI at e32b304 |
-| Unit outline | tall, about 1:3 | 203.0 by 594.0 um, 1:2.93 | CI at e32b304 |
-| Static IR drop, unit share at 1.25 times power | at most 2.0% | 3.37% VDD, 3.98% VSS (estimate, assumed activity) | unit placement on the 205.2 um tile, 42f28c7 |
-| Tile cells | planned 29,000 (limit 58,000) | 37,272 at window depth 8 | CI at e32b304 |
-| Top's own cells | planned 38,000 (limit 76,000) | 40,096 | CI at e32b304 |
+| Culled stream throughput | at least 63.5 IDs per cycle | 63.92 | bench at 9ad60e5 |
+| Latency without bank contention, one batch | at most 18 cycles | 16 | bench at 9ad60e5, `latency` |
+| Latency, batches back to back in one group | at most 18 cycles | 19 (two), 22 (three): **missed** | bench at 9ad60e5, `back_to_back` |
+| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | bench at 9ad60e5, `workload` |
+| Setup at SS, tile | 0 ps | -8.0 ps on 71 endpoints: **missed** | tile sign-off timing, tile built at e5cc998 |
+| Hold at SS and FF, tile | 0 ps | met | tile sign-off timing, e5cc998 |
+| Setup at SS, unit | 0 ps | -27.6 ps on 74 endpoints: **missed** | unit sign-off, unit built at 64eac66 |
+| Hold at SS and FF, unit | 0 ps | met (+0.4 ps) | unit sign-off, 64eac66 |
+| SLVT share | at most 35% | tile 27.5%, top 15.6% | tile route e5cc998, unit route 64eac66 |
+| Tile utilization at RTL freeze | 66% | 51.2% of the scan netlist: **missed** (64% routed) | tile route e5cc998 |
+| Outline that 66% gives | | 165.1 by 58.3 um (the routable tile is 213.4 by 58.3 um) | tile route e5cc998 |
+| Channels between tiles | at most 10 um | 4.99 um | unit route 64eac66 |
+| Unit outline | tall, about 1:3 | 223.8 by 663.1 um, 1:2.96 | tile route e5cc998 |
+| Static IR drop, tile share at 1.25 times power | at most 0.5% | VDD 0.276%, VSS 0.348% | tile IR map, e5cc998 grid |
+| Static IR drop, unit share at 1.25 times power | at most 2.5% | VDD 1.055%, VSS 1.090% | unit IR map, 64eac66 (old tile grid) |
+| Static IR drop, both levels at 1.25 times power | at most 3% | VDD 1.59%, VSS 1.97% (old tile grid) | IR maps, 64eac66 |
+| Unit power at the workload, TT | | 364.9 mW (SRAMs counted at 2.0 mW each) | power at 64eac66 |
+| Tile cells | planned 29,000 (limit 58,000) | 37,714 synthesized, 53,931 routed | tile route e5cc998 |
+| Top's own cells | planned 38,000 (limit 76,000) | 41,298 synthesized, 94,041 routed | unit route 64eac66 |
 
-The window depth is set to 8, the accepted depth that comes nearest the planned tile size. At
-the planned 32 entries the tile synthesized to 45,732 cells. The IR figure is an estimate on an
-older placement with an assumed switching activity of 0.5, not the workload's, and it is over the
-limit. Open items are listed in `signoff/pending`, and the next work is the clock trees, routing,
-the hand-off views and a whole sign-off run at both levels.
+The IR figures of the unit come from the project's own maps (`make ir-maps`) at 1.25 times the
+workload's power, fed only at the bumps. The SRAM model is an abstract, so the SRAM's power and
+paths through it are estimates. The window depth is 8, the accepted depth that comes nearest the
+planned tile size.
+
+## RTL freeze
+
+The RTL is frozen at commit 9ad60e5. Later RTL changes need a reason from a report, a review or
+a failing test. The bench run `back_to_back` is such a test: it fails, and the change that it
+calls for (a tile reaching more than one bank of a group in a cycle, with more credits) is not
+made. At the freeze the tile's scan netlist fills 51.2% of its core, in an outline of 213.4 by
+58.3 um. An outline sized for 66% would be 165.1 by 58.3 um, and at 62% and above the tile's
+routing ran out of M4 tracks.
 
 ## Building and testing
 
@@ -50,13 +67,18 @@ The test command is
 
     make ci
 
-It runs the bench and mutants of both levels through the sign-off command, synthesizes and places
-both levels at full size, runs the early sign-off on each placed layout, checks the floorplan and
-scan targets (and that the check fails on planted faults), holds negative placed slack to the open
-items, and proves each level's placed netlist equal to its RTL.
+It runs the bench, mutants and coverage of both levels through the sign-off command, takes both
+levels through the flow at full size to routed GDS and views, runs the early sign-off on each
+placed layout, checks the floorplan and scan targets (and that the check fails on planted
+faults), holds negative routed slack and router violations to the open items, and proves the
+tile's final netlist equal to its RTL.
 
-Other targets: `make tile` and `make fcu` (the flow of each level), `make model` (the protocol
-models, outside CI), and `signoff run signoff/NAME.toml` for a whole sign-off run of a level.
+`make signoff` builds every level and runs the whole sign-off of the tile and then of the unit,
+and the project's own scripts: the target checks (`make targets`, tile utilization, channels,
+SLVT share, IR at the margin load), the scan shift and four-state reset simulations and the flat
+timing of the unit with its eight tiles (`make netlist-checks`), each with its planted faults. It
+runs outside CI. Other targets: `make tile` and `make fcu` (the flow of each level), `make model`
+(the protocol models, outside CI).
 
 ## Contents
 

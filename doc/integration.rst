@@ -9,8 +9,8 @@ state of each view is given at the end, since the unit is not yet signed off.
 Outline and pins
 ----------------
 
-The unit is a tall rectangle of about 1:3 (203.0 by 594.0 um in the last placement, with a tile
-of 192.7 by 49.7 um). Pins are on three edges.
+The unit is a tall rectangle of about 1:3 (223.8 by 663.1 um on the tile of 213.4 by 58.3 um that
+the frozen RTL gives). Pins are on three edges.
 
 ============ ================================================= ==============================
 Edge         Pins                                              Layer
@@ -48,14 +48,15 @@ Ports                Budget outside (max)  Notes
 The core clock is 740.7 ps (1.35 GHz) at SS, 0.63 V and 100 C. `reg_clk` is 5 ns and has no
 phase relation to `clk`. In scan shift every clock runs at 10 ns, `scan_en` and `test_mode` are
 1, and the 40 chains run from `scan_in[i]` to `scan_out[i]`. Chains 0 to 31 pass through the
-tiles (chain 4t+i through tile t), and chains 32 to 39 hold the top's own flops. Hold `scan_en`
+tiles (chain 4t+i through tile t), chains 32 to 38 hold the top's own flops on `clk`, and chain
+39 holds those on `reg_clk`. Hold `scan_en`
 and `test_mode` at 0 in functional use.
 
 Resets
 ------
 
 Both resets are active low and may be asserted and released at any time. Hold `rst_n` low for
-at least 16 `clk` cycles and `reg_rst_n` for at least 4 `reg_clk` cycles and 16 `clk` cycles.
+at least 16 `clk` cycles and 2 `reg_clk` cycles, and `reg_rst_n` for at least 4 `reg_clk` cycles and 16 `clk` cycles.
 After a core reset the unit clears its bitmap before it opens the lanes, so wait for
 `lane_ready` (or STATUS.LANES_OPEN) rather than a fixed time. The Cero-FCU interface gives what
 each reset does to traffic and to a register access in flight.
@@ -67,12 +68,15 @@ VDD and VSS come only from the bumps over the unit, each rail on a 50 um square 
 offset 25 um from VDD in both axes. `make fcu-bumps` writes the bump map
 (`build/fcu/bumps/fcu_bumps.csv`, bump centres and nets) from the built grid. M8 and M9 carry
 power only, so the chip's signal routing may not cross the unit above M7. The unit's share of the
-static drop limit is 2.0% at 1.25 times its worst-case power, and the tile's 0.4%.
+static drop limit is 2.5% at 1.25 times its worst-case power (2.0% at that power), and the tile's
+0.5% (0.4%).
 
 Views and their state
 ---------------------
 
-`make tile` builds the tile's LEF and its timing views at SS, TT and FF from the placed tile.
-They have ideal clocks and are estimates until the tile is routed. The unit's own LEF, Liberty,
-GDS, netlist and SPEF are not built yet, because the clock trees, routing and sign-off of both
-levels are still open. The README lists the open items.
+`make tile` builds the tile's GDS, netlist and SPEF, its LEF, and its timing views at SS, TT and
+FF, each written in a session of its own from the routed tile. `make fcu` builds the unit's GDS,
+with the tiles' GDS merged in, and its netlist, SPEF, LEF and Liberty at each corner from the
+routed unit (`make fcu-views`). The SRAM is an abstract with a typical-only timing view, so paths
+through it are estimates. Neither level is signed off yet: setup at SS misses at both levels, and
+the README and `signoff/pending` list the open items.

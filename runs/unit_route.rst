@@ -179,6 +179,24 @@ grid into the configuration's included file by ``make fcu-bumps-toml``, and ``ma
 through ``check-fcu-bumps`` when the committed copy differs from the bump map. That check passed
 on the CI build below and failed, as it must, on a copy with one point moved by 1 nm.
 
+The power and IR run (``--only power,ir``, folder signoff-ir, configuration at eba059b) read the
+same routed unit. The drop fell from 15.3% to about 2.5%, but still misses the unit's 2.0% on
+both rails, and the worst points are SRAMs in the middle of the spine:
+
+::
+
+    PASS  power        4 of 4 items passed, 1196 s
+    FAIL  ir           0 of 2 items passed, 1672 s
+            fail drop/VDD: 2.4577 % (at most 2), 17.2 mV at u_group_2.gen_bank[1].u_bank.u_ram.u_ram (78.916, 346.032)
+            fail drop/VSS: 2.616 % (at most 2), 18.3 mV at u_group_6.gen_bank[2].u_bank.u_ram.u_ram (152.356, 312.048)
+            note: static, with ideal supplies: VDD at the 468 points of power.sources; VSS at the 390 points of power.sources
+    figures: power_mw=350.38
+
+The power rose from 286.6 mW to 350.4 mW, mostly the 64 mW of the SRAMs at 2.0 mW each. The plan
+estimated 0.5% in the spine, so the current into an SRAM through the few M5 straps that cross its
+M4 stripes, or the spine's own current, is larger than estimated there. The per-segment currents
+(ir/VDD.current.csv in the run folder) have not been read yet, and no grid change was tried.
+
 ``make fcu`` no longer runs the IR estimate, whose rules needed the workload's activity and built
 the tile's placement in any build folder. The IR maps come from ``make ir-maps``. From an empty
 build folder at 4 threads, ``make ci-flow ci-early ci-floorplan ci-route`` (scripts at bed58a8,
@@ -193,7 +211,7 @@ What is open
 - Setup at SS misses by 33 ps on the tile ports, and the tile's minimum period by 55 ps.
 - The ECO gains little: on the extracted wires its repair left WNS at -37 ps and TNS slightly
   worse.
-- The IR drop at the bumps has not yet been judged on a routed unit (see the IR run below).
+- The drop at the bumps is 2.46% on VDD and 2.62% on VSS against 2.0%, worst at spine SRAMs.
 - The crossing of ``rst_n`` into ``u_reset.core_rst_n_center`` rests on its written reason.
 - The longest top chain grew from 1,929 to 2,199 flops, so a full load takes about 22 us.
 - The second run checked only parasitics, slack, electrical and routing. The logic, grid, IR and

@@ -317,13 +317,13 @@ by location after the first global placement. Each tile has four chains, and the
 its own flops, which makes 40 chain pairs, all on the north edge. Tile t uses chains 4t to 4t+3,
 and the top uses chains 32 to 39.
 
-With about 8,300 flops per tile and 15,200 in the top (derived under Floorplan), a tile chain holds
-about 2,075 flops and a top chain about 1,900. A full load at 10 ns takes about 21 us. The ASAP7
-scan flop has only an inverted output, the value inverts at each stage of a chain, and the shift
-simulation expects that. In shift mode the tester drives `clk` and `reg_clk` in phase at 10 ns, and
-the constraints time them as one group. A chain may then pass between flops of the two clocks, and
-hold on that step is repaired like any other shift path. No chain ends on the first stage of a
-synchronizer. `scan_en` opens all clock gates and is buffered as a tree.
+The tile at the frozen RTL has 7,233 flops, so a tile chain holds about 1,808. The top stitches
+its `clk` flops into chains 32 to 38 and its `reg_clk` flops into chain 39, so that no chain
+passes between the two clocks, and the longest top chain holds about 2,200 flops. A full load at
+10 ns takes about 22 us. The ASAP7 scan flop has only an inverted output, and the shift
+simulation reads each chain's inversion from the netlist rather than assuming it. In shift mode
+the tester drives `clk` and `reg_clk` at 10 ns, and chain 39's ends are timed against `reg_clk`.
+No chain ends on the first stage of a synchronizer. `scan_en` opens all clock gates and is buffered as a tree.
 
 Memories
 --------

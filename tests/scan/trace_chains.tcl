@@ -21,8 +21,9 @@ proc pin_net {pins pin} {
 
 # Read the netlists
 # Only what a chain or a clock can pass is kept: buffers, inverters, clock gates, scan flops and
-# instances of other netlist modules. Flops without scan are counted.
-set path_cells {^(BUF|INV|HB)[0-9x]}
+# instances of other netlist modules. Flops without scan are counted. Repair also puts the clock
+# inverters (CKINVDC) on data paths.
+set path_cells {^(BUF|INV|HB|CKINVDC)[0-9x]}
 set scan_cells {^SDF[HL]x}
 set gate_cells {^ICGx}
 set plain_flops_cells {^(DFF|DHL|DLL)}
@@ -95,7 +96,7 @@ foreach netlist $netlists {
     } elseif {[regexp $gate_cells $cell]} {
       dict set drivers($module) [pin_net $pins GCLK] [pin_net $pins CLK]
     } else {
-      set inverting [string match INV* $cell]
+      set inverting [expr {[string match INV* $cell] || [string match CKINV* $cell]}]
       dict lappend sinks($module) [pin_net $pins A] [list buffer [pin_net $pins Y] $inverting]
       dict set drivers($module) [pin_net $pins Y] [pin_net $pins A]
     }

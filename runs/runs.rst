@@ -19,6 +19,11 @@ CI at e32b304                 fcu_tile placement -69.4      -21.9      -12.9    
                                                                                           run
 CI at e32b304                 fcu      placement -83.2      -5.0       25.2      not run  not   not
                                                                                           run   recorded
+Tile route, dd60138           fcu_tile routed    -55.2      -12.0      6.1       0        0     7,751
+Tile route, e5cc998           fcu_tile routed    -18.4      -2.39      8.7       0        0     7,756
+Unit route, 64eac66           fcu      routed    -37.3      -13.0      3.9       48       0     13,595
+Unit route, bed58a8           fcu      routed    -7.1       not        8.1       not      0     not
+                                                            recorded             recorded       recorded
 ============================= ======== ========= ========== ========== ========= ======== ===== ===========
 
 CI at e32b304 is the whole CI (``.ci/run``) on a fresh clone at that commit, with the window depth
@@ -38,6 +43,48 @@ The bench on the RTL, through the sign-off command (``--only lock,design,bench``
 commit 2335e10: every run passed, with ``culled_ids_per_cycle`` 63.98, ``latency_cycles`` 16,
 ``workload_ids_per_cycle`` 64 and ``bank_busy_pct`` 100, in 764 s, most of it the simulator's
 build. The record is ``unit_placement``.
+
+The routed runs give the flow's own timing after the ECO at SS and FF with extracted wires.
+Overflow is that of the global route (tracks over the router's adjusted capacity), and DRC the
+detailed router's count after the ECO. Tile route, e5cc998 is the tile at the frozen RTL with the
+grid that meets its drop share; its sign-off timing read setup -8.0 ps on 71 endpoints and hold
+met. Unit route, 64eac66 was built on tile views of dd60138; its sign-off read setup -27.6 ps on
+tile ports and hold +0.4 ps. Unit route, bed58a8 is the flow from an empty build folder on the
+tile of e5cc998 (about 29 minutes at four threads for both levels). The records are
+``tile_route`` and ``unit_route``.
+
+Whole sign-off runs
+^^^^^^^^^^^^^^^^^^^
+
+Tile at fb9fbb5, routed by the flow of dd60138: SIGNOFF FAIL in 70 minutes, 23 checks passed,
+including drc, lvs, equiv, rtl, bench, coverage, mutants, crossings, routing and electrical.
+Setup was open at -37.3 ps, and three checks failed: gatesim (the banks' assertions fired from a
+random start before the first reset, fixed in 44f4537), ir (0.52% on VSS against 0.4%, fixed by
+the grid of fab46d2, 0.217% at sign-off) and record (no row in runs/signoff.csv yet)::
+
+    FAIL  ir       drop/VSS: 0.51957 % (at most 0.4), 3.64 mV at clkbuf_leaf_1__07297_ (1.026, 41.58)
+    OPEN  slack    setup/func/SS: -0.037252 ns, u_issue.bank_select[3] to u_issue.req_row[16]; 372 of 14521 endpoints miss
+    PASS  drc      3 of 3 items passed, 2657 s
+    SIGNOFF FAIL fcu_tile (not signed off): 23 passed; failed: gatesim, ir, record; open: slack
+
+Unit at 64eac66, routed by the flow of that commit on tile views of dd60138, with the unit's
+sign-off configuration of that commit: the run had passed lock, placement, design, size, grid,
+lvs, rtl, equiv, parasitics, electrical, corners, power (with the SRAMs at 0 mW then) and macros
+after 65 minutes, with setup open. These failed::
+
+    FAIL  structure    14 unread inputs not listed: reg_wdata[18] ... reg_wdata[31]
+    FAIL  crossings    68 crossings with no [[crossing]] entry
+    FAIL  bench        run/test=reset_write: reg_ack fell while reg_req was held, 4 reg_clk edges after rst_n fell
+                       run/test=back_to_back: group 0, batch 2 of 2 took 19 cycles, limit 18
+    FAIL  ir           drop/VDD 15.277 % (at most 2), fed over the 104 M8 pin shapes
+    ERROR coverage     run test=back_to_back of fcu_tb does not pass
+    OPEN  slack        setup/func/SS -0.02763 ns, lane_valid[26] to u_tile_3/lane_valid[2]; min_period -0.0553 ns
+
+Since then the unread write bits are allowed with their reason and the crossings listed
+(eba059b, both checks pass in a run of their own), the drop is fed at the bumps with the SRAMs
+at 2.0 mW (2.46% and 2.62%, open), and reset_write passes at 9ad60e5. back_to_back is open.
+Mutants, gatesim, routing, drc and the clock and constraint audits had not ended when this was
+written.
 
 Records
 -------

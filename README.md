@@ -38,10 +38,16 @@ Each figure names the run that made it. The runs and their records are in
 | Unit outline | tall, about 1:3 | 223.8 by 663.1 um, 1:2.96 | tile route e5cc998 |
 | Static IR drop, tile share at 1.25 times power | at most 0.5% | VDD 0.276%, VSS 0.348% | tile IR map, e5cc998 grid |
 | Static IR drop, unit share at 1.25 times power | at most 2.5% | VDD 1.055%, VSS 1.090% | unit IR map, 64eac66 (old tile grid) |
+| Static IR drop, unit, sign-off at the workload power | at most 2.0% | VDD 2.46%, VSS 2.62%: **missed** | unit sign-off ir, configuration of eba059b |
 | Static IR drop, both levels at 1.25 times power | at most 3% | VDD 1.59%, VSS 1.97% (old tile grid) | IR maps, 64eac66 |
 | Unit power at the workload, TT | | 364.9 mW (SRAMs counted at 2.0 mW each) | power at 64eac66 |
 | Tile cells | planned 29,000 (limit 58,000) | 37,714 synthesized, 53,931 routed | tile route e5cc998 |
 | Top's own cells | planned 38,000 (limit 76,000) | 41,298 synthesized, 94,041 routed | unit route 64eac66 |
+
+On the final netlists of the CI build at fd44e5c the scan shift simulation passes on all 40
+chains (1,809 flops in a tile chain, 2,199 in the longest top chain, 39 in the `reg_clk` chain),
+the four-state reset simulation finds no unknown control output, and flat timing of the unit with
+its eight tiles reads -18.4 ps of setup at SS with hold met at both corners.
 
 The IR figures of the unit come from the project's own maps (`make ir-maps`) at 1.25 times the
 workload's power, fed only at the bumps. The SRAM model is an abstract, so the SRAM's power and

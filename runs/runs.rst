@@ -60,7 +60,9 @@ Tile at fb9fbb5, routed by the flow of dd60138: SIGNOFF FAIL in 70 minutes, 23 c
 including drc, lvs, equiv, rtl, bench, coverage, mutants, crossings, routing and electrical.
 Setup was open at -37.3 ps, and three checks failed: gatesim (the banks' assertions fired from a
 random start before the first reset, fixed in 44f4537), ir (0.52% on VSS against 0.4%, fixed by
-the grid of fab46d2, 0.217% at sign-off) and record (no row in runs/signoff.csv yet)::
+the grid of fab46d2, 0.217% at sign-off) and record (no row in runs/signoff.csv yet). A gate-level
+run of its own on the CI build at fd44e5c then passed 22 of 24 items, with only back_to_back
+failing on both netlists, as on the RTL::
 
     FAIL  ir       drop/VSS: 0.51957 % (at most 0.4), 3.64 mV at clkbuf_leaf_1__07297_ (1.026, 41.58)
     OPEN  slack    setup/func/SS: -0.037252 ns, u_issue.bank_select[3] to u_issue.req_row[16]; 372 of 14521 endpoints miss

@@ -85,8 +85,10 @@ after 65 minutes, with setup open. These failed::
 Since then the unread write bits are allowed with their reason and the crossings listed
 (eba059b, both checks pass in a run of their own), the drop is fed at the bumps with the SRAMs
 at 2.0 mW (2.46% and 2.62%, open), and reset_write passes at 9ad60e5. back_to_back is open.
-Mutants, gatesim, routing, drc and the clock and constraint audits had not ended when this was
-written.
+Later in the same run clocks, sdc, constrained, exceptions and routing passed, gatesim passed 20
+of 24 items (back_to_back, and reset_write before its fix, on both netlists), and mutants ended
+in an error because back_to_back fails. The drc check had not ended after 130 minutes, when this
+was written.
 
 Records
 -------

@@ -22,3 +22,9 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.7407             # core clock, 1.35 GHz
 uncertainty_ns = [0.010, 0.022]
+
+# Outline at the specification's 66% tile utilization, from the scan netlist of the RTL frozen
+# at 9ad60e5 (165.1 by 58.3 um); it follows the RTL when a later freeze changes the tile's area
+[[goal]]
+figure = "die_area_um2"
+max = 9626

@@ -1,0 +1,13 @@
+#!/bin/bash
+# Installed tool check
+
+missing=""
+for tool in make python3 verilator yosys openroad signoff gatesyn laypnr poppy eqcheck; do
+  command -v "$tool" > /dev/null || missing="$missing $tool"
+done
+
+if [ -n "$missing" ]; then
+  echo "missing tools:$missing"
+  exit 1
+fi
+echo "installed tools: all found"

@@ -30,6 +30,17 @@ package fcu_pkg;
   localparam int TAG_WIDTH = 8;
   localparam int CREDITS_PER_BANK = 2;
 
+  // Request channels, spine queues and answer queues
+  // The spine registers each request at its entry before the bank select, because the link from
+  // the tile's request register already takes the whole period. That stage adds one cycle to the
+  // credit loop of five, so the queues and credits are six deep.
+  localparam int BANK_WIDTH = 5;
+  localparam int REQUEST_WIDTH = ROW_WIDTH + BIT_WIDTH;
+  localparam int LINK_STAGES = 1;
+  localparam int QUEUE_DEPTH = 5 + LINK_STAGES;
+  localparam int REQUEST_CREDITS = QUEUE_DEPTH;
+  localparam int ANSWER_DEPTH = 16;
+
   // Event counts sent by each tile every cycle
   localparam int COUNT_WIDTH = 4;
 

@@ -119,7 +119,7 @@ $(eval $(call tile_stage,5_place,$(T)/5_2_stitch.odb,detail_place,$(TILE_STAGE_R
 # A detailed route that has not converged after the time limit stops with its violations.
 TILE_ROUTE_CORNERS := CORNERS="SS FF"
 TILE_ROUTE_TIME_LIMIT := 900
-$(eval $(call tile_stage,6_cts,$(T)/5_place.odb,cts,$(TILE_STAGE_REPORT),$(TILE_ROUTE_CORNERS)))
+$(eval $(call tile_stage,6_cts,$(T)/5_place.odb,cts,$(TILE_STAGE_REPORT) flow/common/scan_reorder.tcl,$(TILE_ROUTE_CORNERS)))
 $(eval $(call tile_stage,7_grt,$(T)/6_cts.odb,global_route,$(TILE_STAGE_REPORT),$(TILE_ROUTE_CORNERS)))
 $(eval $(call tile_stage,8_route,$(T)/7_grt.odb,detail_route,$(TILE_STAGE_REPORT),\
   $(TILE_ROUTE_CORNERS) ROUTE_TIME_LIMIT=$(TILE_ROUTE_TIME_LIMIT)))

@@ -317,6 +317,10 @@ foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|spine)_} [$inst getName]]} { set_dont_touch [$inst getName] }
 }
 
+# Chain the scan flops leaf by leaf, so that few shift hops see the tree's skew
+source [file dirname [info script]]/../common/scan_reorder.tcl
+reorder_scan_chains $block {32 33 34 35 36 37 38 39}
+
 write_db $results_dir/6_cts_tree.odb
 
 # Time the ports against the tree, as the constraints do once it stands

@@ -16,6 +16,10 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}[clock_skew_options 25]
 set_propagated_clock [all_clocks]
 
+# Chain the scan flops leaf by leaf, so that few shift hops see the tree's skew
+source [file dirname [info script]]/../common/scan_reorder.tcl
+reorder_scan_chains [ord::get_db_block] {0 1 2 3}
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

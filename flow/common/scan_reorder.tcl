@@ -1,0 +1,192 @@
+# Scan chain order by clock leaf
+
+# Cells that a chain link may pass through between two scan flops
+proc scan_link_cell {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc scan_clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [$net getName]
+}
+
+# Find the scan flop, or the end of the chain, that a net feeds through link cells
+# Returns {flop INST} or {end ITERM}, where ITERM is the first link cell's input on the way to
+# the scan output port, or {end PORT} when the net itself is the port's.
+proc scan_next {block net out_port} {
+  set queue [list [list $net ""]]
+  set visited {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] current first
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $visited [$current getId]] >= 0} {
+      continue
+    }
+    lappend visited [$current getId]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] eq $out_port} {
+        return [list end $first]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[scan_link_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$first eq "" ? $iterm : $first}]]
+          }
+        }
+      }
+    }
+  }
+  error "scan reorder: chain to $out_port is broken at net [$net getName]"
+}
+
+# Reorder each chain so that flops on one clock leaf follow each other
+# A hop between two leaves sees the skew of the tree and most such hops need hold cells, while
+# a hop inside one leaf meets hold unaided. Each chain keeps its flops, its ports and its length,
+# and the flops of one leaf run as a serpentine in rows, leaf after leaf by their centres.
+proc reorder_scan_chains {block chains} {
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round(4.32 * $dbu)}]
+  set total_before 0
+  set total_after 0
+  foreach chain $chains {
+    set in_port "scan_in\[$chain\]"
+    set out_port "scan_out\[$chain\]"
+    set net [[$block findBTerm $in_port] getNet]
+
+    # Trace the chain as it stands
+    set flops {}
+    while {1} {
+      lassign [scan_next $block $net $out_port] kind found
+      if {$kind eq "end"} {
+        set tail $found
+        break
+      }
+      lappend flops $found
+      set net [[$found findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        error "scan reorder: [$found getName] drives no net"
+      }
+    }
+    if {[llength $flops] < 2} {
+      continue
+    }
+
+    # Group the flops by leaf, and find each leaf's centre
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [scan_clock_net $inst] $inst
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $members]
+      lappend groups [list $members [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+
+    # Order the leaves as a serpentine over bands, then each leaf's flops the same way
+    set keyed {}
+    foreach group $groups {
+      lassign $group members x y
+      set row [expr {$y / $band}]
+      lappend keyed [list $members $row [expr {$row % 2 == 0 ? $x : -$x}]]
+    }
+    set ordered {}
+    foreach group [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      set flop_keys {}
+      foreach inst [lindex $group 0] {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / round(1.08 * $dbu)}]
+        lappend flop_keys [list $inst $row [expr {$row % 2 == 0 ? $x : -$x}]]
+      }
+      foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $flop_keys]] {
+        lappend ordered [lindex $entry 0]
+      }
+    }
+
+    # Keep a synchronizer's first stage away from the chain's end
+    if {[string match *stage1* [[lindex $ordered end] getName]]} {
+      set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+    }
+
+    # Count the hops between leaves before and after
+    set before 0
+    set after 0
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+      if {[scan_clock_net [lindex $flops $i]] ne [scan_clock_net [lindex $flops [expr {$i - 1}]]]} {
+        incr before
+      }
+      if {[scan_clock_net [lindex $ordered $i]] ne [scan_clock_net [lindex $ordered [expr {$i - 1}]]]} {
+        incr after
+      }
+    }
+    incr total_before $before
+    incr total_after $after
+
+    # Join the flops in the new order, and the last one to the chain's end
+    set source [[$block findBTerm $in_port] getNet]
+    foreach inst $ordered {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $source
+      set source [[$inst findITerm QN] getNet]
+    }
+    if {$tail ne ""} {
+      $tail disconnect
+      $tail connect $source
+    } else {
+      error "scan reorder: $out_port is driven straight from a flop"
+    }
+    puts [format "scan reorder: chain %d, %d flops, %d hops between leaves before and %d after" \
+      $chain [llength $ordered] $before $after]
+  }
+
+  # Remove link cells that drive nothing now
+  set removed 1
+  set total_removed 0
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![scan_link_cell $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set loads 0
+      set output_net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output_net [$iterm getNet]
+        }
+      }
+      if {$output_net ne "NULL"} {
+        set loads [expr {[llength [$output_net getITerms]] - 1 + [llength [$output_net getBTerms]]}]
+      }
+      if {$loads == 0 && ![$inst isDoNotTouch]} {
+        odb::dbInst_destroy $inst
+        if {$output_net ne "NULL"} {
+          odb::dbNet_destroy $output_net
+        }
+        incr removed
+      }
+    }
+    incr total_removed $removed
+  }
+  puts [format "scan reorder: %d hops between leaves before, %d after, %d idle link cells removed" \
+    $total_before $total_after $total_removed]
+}

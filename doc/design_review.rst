@@ -3,7 +3,10 @@ Design review
 
 The architecture was reviewed against the requirements before design work began. Each finding
 below was shown with a worked case, and the fix is part of the Cero-FCU specification. The last
-column names the bench run or flow stage that covers it.
+column names the bench run or flow stage that covers it. After the first full pass the request and
+response path was revised (lane channels that reach every bank, queues per tile and bank, a grant
+per bank and answer queues in the tile), and the revision was reviewed the same way against the
+requirements and the specification before its RTL was written. R15 to R18 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -144,10 +147,65 @@ column names the bench run or flow stage that covers it.
        group 0, which carries one request a cycle. The second batch leaves after 19 cycles and a
        third after 22, against the bound of 18 without bank contention.
      - Serious
-     - Open. Channels that reach any bank still meet the joint grant of one request per tile and
-       group a cycle. A channel for each bank grows the issue stage from about 14,200 to 34,700
-       cells and needs about 3,300 M7 tracks over the innermost tile, where about 2,800 are
-       free. With two credits per tile and bank over a four-cycle loop, a longer stream of such
-       batches misses the bound even with unlimited channels. Meeting it needs a larger
-       architecture change that has not been made.
-     - Bench run `back_to_back` (one, two and three such batches, every group), a listed miss.
+     - The revised request path replaces the group channels. Lane l goes out on its own channel
+       with the full bank, each tile has a queue for each bank behind one link register, each bank
+       grants on its own, and each bank answers each tile on its own wire pair into an in-order
+       answer queue. Six credits per tile and bank cover the six-cycle credit loop (R16). The
+       latency without bank contention is 14 cycles for every batch of a stream. A channel for
+       each bank, which needed about 3,300 M7 tracks over the innermost tile, is not needed.
+     - Bench run `back_to_back` (one, two and three such batches, every group), and its extension
+       to 40 batches under R16. A listed miss until the revised RTL passes it.
+   * - R15
+     - A tile that issues from its oldest slot only spends a whole cycle more on each slot with two
+       survivors in one bank, and the next slot waits. With new IDs spread at random over 32
+       banks a slot of the culled stream takes 1.054 issue cycles on average (1.072 for a
+       repeating pattern of 3, 3 and 2 survivors). The 32 slots fill after about 590 cycles, and
+       the tile then accepts 64 / 1.054 = 60.7 IDs per cycle, under the limit of 63.5.
+     - Serious
+     - The tile issues from the two oldest slots that hold unissued survivors. Lane l of the
+       younger slot uses channel l only when the older slot's lane l does not, and only if its
+       bank is not among the older slot's unissued banks, which keeps each bank's order and one
+       request per bank and cycle.
+     - Bench run `culled` (at least 63.5 IDs per cycle).
+   * - R16
+     - The credit loop counts five cycles without the link register (issue, queue write, grant,
+       spine credit register, tile entry register), not three. Tile 0 alone sends back-to-back
+       batches with new IDs in banks 0, 8, 16 and 24. With three credits per tile and bank only
+       three requests per bank leave in each loop, and batch 9 takes 19 cycles.
+     - Serious
+     - Credits and queue depth equal the counted loop, which the link register makes six
+       (`REQUEST_CREDITS` = `QUEUE_DEPTH` = 6), plus one for each stage later added on the
+       request or credit path.
+     - Bench run `back_to_back` extended to 40 batches, and `one_bank` (one tile sends one request
+       to one bank in every cycle, every batch within 18 cycles).
+   * - R17
+     - The request link from the tile's request register to the queue write already takes the
+       whole period (320 ps in the tile and 400 ps in the spine, against 718.7 ps). A same-cycle
+       bypass into an idle bank adds the one-hot select, the empty check with an eight-way
+       round-robin and the crossbar, about 14 levels or 490 ps at SS. A bypassed request also
+       frees no entry, so it returns no credit.
+     - Serious
+     - No bypass. The spine registers each request at its entry (one link stage, one cycle more
+       of latency and credit loop), and the queues are six deep. They need 19,968 flops against
+       10,752, so the spine channels widen from 20 to about 27 um, taken from the rows beside the
+       SRAM columns.
+     - Placement of the unit (fill of the spine channels and timing of the request link, from the
+       tile's request register to the link register and from there to the queue), and the
+       floorplan check of the unit.
+   * - R18
+     - The local indices 0x000, 0x420, 0x840, 0xC60, 0x1080, 0x14A0, 0x18C0 and 0x1CE0 fold to
+       bank 0 with seed 0. With the bound on issued but unretired requests per bank equal to a
+       seven-cycle loop, lanes 0 to 6 issue and lane 7 waits for a place that frees only when the
+       slot retires, which needs lane 7's answer. The tile stops, `tile_idle` never rises, and
+       every later clear waits forever.
+     - Serious
+     - The answer bound is at least eight, the lanes of one batch, and at least its own loop from
+       issue to retire (ten cycles). It is 16 (`ANSWER_DEPTH`).
+     - Bench run `same_bank` (all eight survivors of one batch in one bank, then a clear that must
+       end).
+
+Review of the revised sections
+------------------------------
+
+The revised sections of the Cero-FCU specification and interface have not yet had a further
+review, and its findings will be added to the table above.

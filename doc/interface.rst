@@ -33,9 +33,8 @@ The bitmap is held in 32 banks of 128 rows of 64 bits. A local index `L` and the
     bit[5:0]    = L[10:5]
 
 The map from `L` to (bank, row, bit) is one-to-one for every seed, since row and bit keep L[17:5]
-and bank then gives back L[4:0]. The bank group is bank[2:0] and the bank within the group is
-bank[4:3]. Eight consecutive local indices that start at a multiple of eight fall in eight
-different groups.
+and bank then gives back L[4:0]. Eight consecutive local indices that start at a multiple of eight
+fall in eight different banks.
 
 Lane input
 ----------
@@ -94,6 +93,12 @@ Case                                                Outcome
 =================================================== ===============================================
 Two tiles send the same vertex in one cycle         Exactly one of them gets new and emits it.
                                                     Which tile is free.
+Two tiles send the same vertex in different cycles  Exactly one of them gets new and emits it, the
+                                                    one whose request its bank tests first. Without
+                                                    bank contention and with `out_ready` held at 1
+                                                    on both tiles, that is the tile that accepted
+                                                    its batch first. Otherwise the bank's
+                                                    round-robin decides, and which tile is free.
 One tile, two batches hold the same vertex          The earlier accepted batch gets new, unless it
 (after the window has lost it or is disabled)       lost it to another tile first. The later one
                                                     is a bitmap hit.
@@ -125,16 +130,43 @@ order in which the tile accepted the batches.
 output. It counts modulo 2^32. The queue writer stores output lane k at offset + k.
 
 An output is taken at a rising edge where `out_ready[t]` is 1 and `out_valid[8t+7:8t]` is not zero.
-While it waits, `out_valid`, `out_id` and `out_offset` hold. `out_id` and `out_offset` are
-undefined on lanes and in cycles where `out_valid` is 0. `out_valid` is 0 during reset.
+Each such edge takes exactly one output, and the tile can offer its next output from that edge
+on, so `out_valid` can stay nonzero from one output to the next. While `out_valid[8t+7:8t]` is
+not zero and `out_ready[t]` is 0, the next edge changes none of tile t's `out_valid`, `out_id`
+and `out_offset`. No output is dropped, replaced or added while one waits. The only exception is
+a core reset, which clears `out_valid` (section Resets).
+
+`out_id` and `out_offset` change only at an edge that loads a new output, and during a core reset.
+A lane whose `out_valid` bit is 0 therefore reads as follows.
+
+================================================ ==================================================
+Cycle                                            `out_id` of that lane, and `out_offset`
+================================================ ==================================================
+Some other lane of the tile is valid             {working PARTITION, 18'h00000}. `out_offset` is
+                                                 that of the output offered.
+No lane of the tile is valid, and the tile has   The values of the last output that the tile
+offered an output since the core reset           offered, on every lane, valid or not. A clear
+                                                 changes neither.
+No lane of the tile is valid, and the tile has   0 on every lane, and `out_offset` 0
+offered no output since the core reset ended
+During a core reset                              No meaning
+================================================ ==================================================
+
+`out_valid` is 0 during reset.
 
 Latency
 -------
 
 The latency of a batch is the number of rising edges from the edge at which it is accepted to the
-first edge at which its output is offered (`out_valid` not zero). Without bank contention (no two
-requests, from any tiles, waiting for one bank at the same time) and with `out_ready` held at 1,
-every batch's latency is at most 18. This includes batches with four survivors in one bank group.
+first edge at which its output is offered (`out_valid` not zero).
+
+Bank contention is either of two cases: two survivors of one batch in one bank, or two requests
+for one bank, from any tiles, that could be granted in the same cycle. A request can be granted
+from the second cycle after it is on the tile's port (section Visited port), and a bank grants one
+request a cycle. Without bank contention and with `out_ready` held at 1, every batch's latency is
+at most 18. This holds for every batch of an unbounded stream, including back-to-back batches of
+one tile whose survivors fall in the same banks, and a tile that sends one request to the same
+bank in every cycle.
 
 Throughput
 ----------
@@ -212,14 +244,23 @@ Addr  Name               Access Reset       Fields
                                             and lane_ready 0
 ===== ================== ====== =========== =================================================
 
-Unused bits read 0. The counters are 32 bits wide and wrap. A counter counts an ID when the ID's
-class is decided, so after all traffic has drained ACCEPTED_IDS equals the sum of the five class
-counters. The counters and STATUS.FOREIGN_SEEN are read as they stand when the access is
+Unused bits read 0. The counters are 32 bits wide and wrap. Each tile reports the accepted,
+foreign, batch-duplicate and window-duplicate lanes of a batch once they are classified, and its
+hits and new vertices when the batch retires, on its count outputs (section Tile port). The
+counters add what the tiles report, so after all traffic has drained ACCEPTED_IDS equals the sum
+of the five class counters, counted from a core reset or from a COUNTER_RESET that no batch
+straddles (below). The counters and STATUS.FOREIGN_SEEN are read as they stand when the access is
 performed in the core domain.
 
-COUNTER_RESET zeroes the counters together with the counts still on their way to them. The
-counters then count exactly the IDs whose class is decided after the cycle in which the write is
-performed, and no ID decided in that cycle or before it. STATUS.FOREIGN_SEEN is not affected.
+COUNTER_RESET zeroes every counter together with the counts still in the adder stages. Let W be
+the `clk` cycle in which the core performs the write. Counts that the tiles present on their count
+outputs in cycle W + 1 or earlier are lost, wherever they are by then. Every count presented in
+cycle W + 2 or later is kept. This holds for all seven counters, STALL_CYCLES included. A batch
+whose filter counts are presented by cycle W + 1 and whose hit and new counts come later is
+counted in part. No batch straddles the cut if the lanes offer nothing from the moment the host
+starts a read of STATUS that returns BUSY at 0 until `reg_ack` rises for the COUNTER_RESET write.
+The counters then count exactly the batches accepted after that. STATUS.FOREIGN_SEEN is not
+affected.
 
 Resets
 ------
@@ -230,10 +271,11 @@ and release alike. The clocks run during reset.
 =========== ===================================== ============================================
 Reset       Minimum length                        What it clears
 =========== ===================================== ============================================
-rst_n       16 `clk` cycles and 2 `reg_clk`      Every register of the core domain: tiles,
-            cycles (16 `clk` cycles cover both    queues, bank pipelines, sequencer, register
-            at the clocks of this page)           file and counters. Not the SRAM contents,
-                                                  which the clear that follows zeroes.
+rst_n       16 `clk` cycles and 2 `reg_clk`       Every register of the core domain: tiles,
+            cycles (16 `clk` cycles cover both    link registers, queues, bank pipelines,
+            at the clocks of this page)           sequencer, register file and counters. Not
+                                                  the SRAM contents, which the clear that
+                                                  follows zeroes.
 reg_rst_n   4 `reg_clk` cycles and 16 `clk`       The register port's `reg_clk` side and the
             cycles                                core side of its handshake.
 =========== ===================================== ============================================
@@ -262,9 +304,21 @@ The core leaves reset, for the register port, at most three `reg_clk` cycles aft
 high, and the access then takes the usual time.
 
 A register-port reset alone stops the handshake. `reg_ack` is 0 from the second `reg_clk` edge after
-`reg_rst_n` is low until the first access after its release. An access in flight is abandoned. A
-write that the core had already performed stands, and one it had not performed is not performed.
-Traffic on the lanes continues.
+`reg_rst_n` is low until it rises for the first access after the release. A write that the core
+had performed before the reset stands. Traffic on the lanes continues. What follows depends on
+`reg_req` at the release:
+
+- If `reg_req` is 0 when `reg_rst_n` rises and stays 0, the access in flight is abandoned, and one
+  that the core had not performed is never performed.
+- If `reg_req` is 1 when `reg_rst_n` rises and the host holds it until `reg_ack` rises, whether it
+  was held through the reset or raised during it, the unit takes it as a new access. It performs
+  the access once, with `reg_we`, `reg_addr` and `reg_wdata` as they are then, and raises
+  `reg_ack` within 12 `reg_clk` cycles of the first `reg_clk` edge at which `reg_rst_n` is high. A
+  write that the core had performed before the reset is then performed a second time. For
+  CONTROL.CLEAR that is a second clear (merged into the first if it still runs), for
+  COUNTER_RESET a second zeroing, and for STATUS a second clear of FOREIGN_SEEN.
+- A host that drops `reg_req` after the release and before `reg_ack` rises breaks the handshake,
+  and the access may or may not be performed.
 
 With both resets together each behaves as above. After either reset ends, the host can start an
 access in the first `reg_clk` cycle after `reg_rst_n` is seen high, and the lanes take a batch in
@@ -300,32 +354,94 @@ scan_en           1     in   Shift enable
 test_mode         1     in   Test mode
 scan_in           4     in   Chain inputs
 scan_out          4     out  Chain outputs
-req_valid         8     out  Group channel g carries a request
-req_bank          16    out  [2g+1:2g], bank within the group (bank[4:3])
-req_row           56    out  [7g+6:7g], row
-req_bit           48    out  [6g+5:6g], bit within the row
-req_tag           64    out  [8g+7:8g], {slot[4:0], lane[2:0]}
-credit_return     32    in   [b], one credit back for bank b (bank index bank[4:0])
-rsp_valid         8     in   Group channel g carries a response
-rsp_tag           64    in   [8g+7:8g], the request's tag
-rsp_new           8     in   [g], 1 if the bit was clear before the test
+req_valid         8     out  [l], request channel l carries a request
+req_bank          40    out  [5l+4:5l], bank of channel l's request
+req_row           56    out  [7l+6:7l], row
+req_bit           48    out  [6l+5:6l], bit within the row
+credit_return     32    in   [b], one entry of this tile's queue for bank b was freed
+rsp_valid         32    in   [b], bank b answers one request of this tile
+rsp_new           32    in   [b], with `rsp_valid[b]`, 1 if the bit was clear before
+                             the test
 cfg_window_enable 1     in   Working copy of CONTROL.WINDOW_ENABLE
 cfg_partition     14    in   Working copy of PARTITION
 cfg_hash_seed     18    in   Working copy of HASH_SEED
 lane_stop         1     in   Holds `lane_ready` at 0 from the next cycle on
 tile_clear        1     in   One-cycle pulse, empties the window and zeroes the offset
-tile_idle         1     out  No accepted batch is still in the tile
-count_accepted    4     out  Event counts of this cycle, one field per counter
-count_foreign     4     out
+tile_idle         1     out  No accepted batch is still in the tile, and every count of
+                             its batches has been presented
+count_accepted    4     out  Lanes of each class in the batch just classified, one
+count_foreign     4     out  field per counter
 count_batch_dup   4     out
 count_window_dup  4     out
-count_hit         4     out
+count_hit         4     out  Hits and new vertices of the batch just retired
 count_new         4     out
-count_stall       1     out
+count_stall       1     out  1 for a cycle with `lane_valid` not zero and `lane_ready` 0
 ================= ===== ==== ==========================================================
 
-The tile holds two credits for each of the 32 banks, sends a request for a bank only when it holds
-a credit for it, and gets the credit back on `credit_return` when the request leaves the spine's
-queue for that tile and bank. Each group channel carries at most one request and at most one
-response per cycle. Responses come back in any order. The `cfg_*` inputs change only during a
-clear, while the tile is idle, and are stable otherwise.
+The `cfg_*` inputs change only during a clear, while the tile is idle, and are stable otherwise.
+
+Visited port
+^^^^^^^^^^^^
+
+The tile sends one test-and-set request for each survivor to the bank of its vertex, and the top
+answers each request exactly once. The `req_*` outputs come straight from registers in the tile,
+and the tile registers `credit_return`, `rsp_valid` and `rsp_new` at its entry. A request is on
+the port in each cycle in which its `req_valid[l]` is 1. `req_bank`, `req_row` and `req_bit` of a
+channel whose valid bit is 0, and `rsp_new[b]` while `rsp_valid[b]` is 0, have no meaning. The
+port has no other flow control than the credits. The top takes every request that the credits
+allow, and the tile takes every response and credit pulse in the cycle in which it arrives. The
+constants below are those of the package `fcu_pkg`.
+
+Requests follow three rules.
+
+- Channel l carries only survivors of input lane l, from any batch.
+- In one cycle the valid channels of a tile name distinct banks, so a tile sends at most one
+  request to a bank in a cycle.
+- The requests of a tile to one bank leave in the order in which the tile accepted their batches,
+  and in ascending lane order within a batch.
+
+Credits. After its reset the tile holds `REQUEST_CREDITS` = 6 credits for each bank, spends one
+with each request to that bank and gets one back with each pulse on `credit_return[b]`. It never
+sends to a bank for which it holds no credit. Counted at the ports, for every bank b and every
+cycle c, the requests to bank b in cycles up to c number at most 6 plus the pulses on
+`credit_return[b]` in cycles up to c − 2, because a pulse passes the tile's entry register before
+it can be spent. The top sends exactly one pulse for each request, after the request's entry has
+left its queue, and at the earliest four cycles after the request was on the port. Six credits
+therefore cover the loop, and a tile can send one request to one bank in every cycle.
+
+Responses. For each request that the tile sent to bank b, the top returns exactly one pulse on
+`rsp_valid[b]`, with `rsp_new[b]` at 1 when the bit was clear before the test (the vertex is new)
+and at 0 when it was set. The k-th pulse on `rsp_valid[b]` after a core reset answers the k-th
+request to bank b. A bank answers a tile at most once in a cycle. Different banks can answer in
+the same cycle, up to 32 at once, and the order between banks is free. A request on the port in
+cycle R is answered in cycle R + 6 at the earliest, and exactly then without bank contention
+(section Latency). Under contention each bank serves the tiles' queues for it round-robin, one
+request a cycle, so every request is answered.
+
+The bank tests the requests for it in the order of its answers. Of two requests for one vertex,
+from any tiles, the one answered first is new and the other is a hit (section Bitmap test).
+
+Each reset and a clear act on the state of this path as follows.
+
+============================== ======================== ============ ============================
+State                          Core reset               Register-    Clear
+                                                        port reset
+============================== ======================== ============ ============================
+Request registers              Cleared (`req_valid` 0)  Not touched  Not touched, idle
+Link registers at the spine    Emptied                  Not touched  Not touched, empty when the
+                                                                     zeroing starts
+Spine queues                   Emptied                  Not touched  Not touched, empty
+Credit and response registers  Emptied, no pulse sent   Not touched  Not touched, empty
+of the spine
+Credit counters of the tile    6 for every bank         Not touched  Not touched, 6 for every
+                                                                     bank
+Answer queues of the tile      Emptied                  Not touched  Not touched, empty
+============================== ======================== ============ ============================
+
+The core reset acts on the tile's side and the spine's side of this path at the same edge, and
+holds both for at least ten cycles (the 16 of section Resets less the six that it takes to
+arrive). From that edge until the reset ends, `req_valid`, `credit_return` and `rsp_valid` are 0,
+and whatever the port carried in the cycle before is dropped with the batches in flight. A clear
+starts its zeroing only when every tile is idle. A tile is idle only after the answer to its last
+request, which arrives two cycles after the credit pulse for it, so every entry of the table is
+then in its reset state, and the clear leaves it so.

@@ -15,17 +15,18 @@ of each reset are given in the Cero-FCU interface. This page tells you how the u
 meet it, and derives the sizes and margins that the floorplan and the power grid rest on.
 
 A tile filters each batch of eight IDs, writes the survivors into a batch slot, and sends one
-test-and-set request per survivor over eight group channels to the spine, which lies between the
-upper and the lower tiles. There the bank of the vertex sets its bit and answers whether the bit
-was clear. Once all survivors of the oldest batch in a tile have their answers, the tile compacts
-the new vertices and emits them.
+test-and-set request per survivor to the spine, which lies between the upper and the lower tiles.
+Each of the tile's eight request channels carries one input lane and can reach every bank. The
+bank of the vertex sets its bit and answers, on a wire pair of its own to each tile, whether the
+bit was clear. Once all survivors of the oldest batch in a tile have their answers, the tile
+compacts the new vertices and emits them.
 
 Tile pipeline
 -------------
 
 Each stage loads its register at the edge given, counted from the edge at which the batch is
-accepted. The request stages follow the last of four survivors in one bank group, which is the
-slowest case without bank contention.
+accepted. The table follows a survivor without bank contention. All survivors of such a batch
+issue together at edge 4, so the last of them takes no longer than the first.
 
 ===== =================================================================================
 Edge  Register loaded
@@ -34,22 +35,29 @@ Edge  Register loaded
 1     Partition check, batch compare, first window compare
 2     Second window compare with the bypass, class of each lane decided
 3     Bank hash, batch slot written
-4     First request of a group channel
-7     Fourth request of the same group channel
-8     Spine queue for the tile and bank
-9     Bank register after the grant and crossbar
-10    SRAM read address
-11    Bit select and forward into the response register, masked write of the row
-12    Response at the tile's entry register
-13    Slot flags (answered, new)
-14    Compaction register
-15    Output register with the append offset
+4     Request register of the lane's channel
+5     Link register at the entry of the spine
+6     Spine queue for the tile and bank, through the one-hot select
+7     Grant register of the bank
+8     SRAM read address, through the crossbar from the granted queue head
+9     Bit select and forward into the bank's response register, masked write of the row
+10    Response register at the output of the bank group
+11    Response and credit at the tile's entry register
+12    Answer queue of the bank, and the head slot's completion and new flags
+13    Output register with the append offset, compacted from the head slot
 ===== =================================================================================
 
-The output is first offered at edge 16, and the latency without bank contention is therefore 16
-cycles against the limit of 18. At most two register stages may be added for timing, on the
-request or response link or in the crossbar, and only for all tiles alike, to keep the round trip
-fixed.
+The output is first offered at edge 14, and the latency without bank contention is therefore 14
+cycles against the limit of 18. Against the group channels that the design first had, the three
+cycles that a fourth survivor in one group waited on its channel are gone, and the link register
+adds one. The link register is needed because the request link already takes the whole period.
+The tile spends about 320 ps from its request register to the pin and the top about 400 ps on the
+wire to the spine, together the 718.7 ps that remain after uncertainty, which leaves no room for
+the bank decode and the one-hot select in front of each queue (review R17). Up to two more
+register stages may be added for timing, on the request or response link or in the crossbar, and
+only for all tiles alike, to keep the round trip fixed. They would give 16 cycles. A stage on the
+request or credit path also lengthens the credit loop by one cycle, and it then needs one more
+credit and queue entry per tile and bank (see Flow control).
 
 Lane register
    A batch is captured when `lane_ready` is high and any `lane_valid` bit is set. `lane_ready`
@@ -70,24 +78,53 @@ Filter
    entries and 37,272 at 8.
 
 Hash and slot write
-   Bank, row and bit follow the map in the Cero-FCU interface, section Vertex numbering. The bank
-   group is bank bits 2 to 0, which spreads an aligned run of eight consecutive indices over all
-   eight group channels. The batch is written into the next of 32 slots with eight local indices
-   and five flags per lane (valid, survivor, issued, answered, new). A batch without survivors
-   still takes a slot to keep the outputs in order.
+   Bank, row and bit follow the map in the Cero-FCU interface, section Vertex numbering. The batch
+   is written into the next of 32 slots with, for each lane, its local index (kept as row, bit and
+   bank, 18 bits) and its flags. Each survivor also gets its place among the lower survivors of the
+   slot that have the same bank (three bits), which later finds its answer. A batch without
+   survivors still takes a slot to keep the outputs in order.
 
 Request issue
-   A group channel sends at most one request per cycle. It takes the oldest unissued survivor of
-   its group from the eight oldest slots that still hold one, and only if the tile holds a credit
-   for the bank of that survivor. The tile holds two credits for each of the 32 banks. A request
-   carries the bank within the group, row, bit and a tag of slot and lane (24 bits with its valid).
+   Lane l of every slot goes out on request channel l, which carries the full bank (5 bits), row
+   (7) and bit (6) with its valid, 19 wires a channel and 152 for the tile. No select across lanes
+   is needed. In each cycle the tile issues from the two oldest slots that still hold unissued
+   survivors. A survivor issues when its bank has a credit and a place in its answer queue (see
+   Flow control), and when no lower unissued lane of its slot has the same bank. Lane l of the
+   younger slot also needs channel l to be free of the older slot's lane l, and its bank must not
+   be among the unissued banks of the older slot. Requests for one bank therefore leave in
+   (slot, lane) order, at most one a cycle, which keeps each bank's answers in that order and
+   lets the top select its queues one-hot. Two survivors of one slot in one bank are bank
+   contention, and the second waits a cycle. With issue from the oldest slot alone, a slot of the
+   culled stream takes about 1.054 issue cycles, and the tile would accept only about 60.7 IDs per
+   cycle once its slots fill (review R15).
 
 Response
-   A group channel returns at most one response per cycle, with its tag and the `new` flag, which
-   is written into the slot.
+   Bank b answers the tile on its own wire pair (`rsp_valid[b]`, `rsp_new[b]`), without a tag.
+   The answers of one bank come back in the order in which the tile sent the requests, so the
+   tile keeps an in-order answer queue of `ANSWER_DEPTH` = 16 new flags for each bank, written
+   from its entry register. Up to 32 answers, one from each bank, can arrive in one cycle.
+
+Flow control
+   The tile holds `REQUEST_CREDITS` = 6 credits for each bank, one for each entry of its queue at
+   the spine. It spends one with each request and gets one back with each pulse on
+   `credit_return`. The credit loop runs from an issue at edge E through the link register (E+1),
+   the queue write (E+2), the grant register (E+3), the credit register of the spine (E+4) and the
+   tile's entry register (E+5) to the next issue on that credit at E+6, six cycles. Six credits
+   therefore let one tile send one request to one bank in every cycle (review R16). Each stage
+   later added on the request or credit path adds one credit and one queue entry.
+
+   A second bound limits each bank to 16 requests that are issued and not yet retired, because
+   each of them holds a place in the bank's answer queue until its slot retires. It must be at
+   least eight, so that a batch with all eight survivors in one bank can issue all of them before
+   it retires (review R18). It must also cover the loop from issue to retire, so that one request
+   per cycle to one bank goes on. That loop runs from an issue at edge E to the answer at the
+   entry register (E+7), the answer queue (E+8), the retire that pops it (E+9) and the next issue
+   on the freed place (E+10), ten cycles. Sixteen covers both, and it is a power of two.
 
 Compaction and append
-   When all survivors of the oldest slot are answered, its new vertices are compacted in lane
+   The oldest slot is complete when, for each survivor, the answer queue of its bank holds the
+   survivor's place. The new flags are read there, the slot retires, and each answer queue pops
+   as many answers as the slot has survivors in its bank. The new vertices are compacted in lane
    order onto output lanes 0 upward and loaded into the output register with the append offset.
    The offset adds the count of each output taken and is zeroed by a clear. This add and select is
    one of the two one-cycle loops. The output register holds while `out_ready` is low. A slot with
@@ -98,22 +135,34 @@ Compaction and append
    the east edge, away from the flag at the spine-facing edge.
 
 Event counts
-   In each cycle the tile sends the number of accepted, foreign, batch-duplicate,
-   window-duplicate, hit and new lanes (four bits each) and a stall bit, all from registers.
+   In each cycle the tile sends the number of accepted, foreign, batch-duplicate and
+   window-duplicate lanes of the batch just classified, the number of hit and new lanes of the
+   slot that retires (four bits each) and a stall bit, all from registers. Hits and new vertices
+   are counted at retire, at most eight a cycle, because up to 32 answers can reach a tile in one
+   cycle and four bits could not count them.
 
 Top
 ---
 
-Request queues
-   At the spine each tile has a two-entry queue for each bank, 256 queues in all. A queue is
-   written from the group channel of its tile and returns one credit to the tile when an entry
-   leaves. With two credits per tile and bank a queue cannot overflow.
+Link register and request queues
+   The spine registers the eight request channels of each tile at its entry (the link register,
+   152 flops a tile). In the next cycle the bank of each channel is decoded, and each queue takes
+   the one channel of its tile that names its bank. The select is one-hot, because a tile sends at
+   most one request to a bank in a cycle. Each tile has a queue for each bank, 256 in all, of
+   `QUEUE_DEPTH` = 6 entries of row and bit (13 bits). With six credits per tile and bank a queue
+   cannot overflow.
 
-Joint grant per group
-   The four banks of a group choose together in each cycle. Each bank grants, round-robin, one of
-   the tiles whose queue for it is not empty, and no tile gets two grants in one group in the same
-   cycle. A group channel of a tile therefore gets at most one grant per cycle, and a queue head
-   that waits for a busy bank does not keep the other banks of its group idle.
+   A request never bypasses an empty queue into an idle bank. That path would add the one-hot
+   select, the empty check with an eight-way round-robin and the crossbar, about 14 levels or
+   490 ps at SS, behind a link that already takes the whole period. A bypassed request would also
+   free no entry and so return no credit (review R17).
+
+Grant per bank
+   In each cycle each bank grants, round-robin, one of the tiles whose queue for it is not empty,
+   and the grant is registered. Banks grant independently of each other. In the next cycle the
+   crossbar takes the granted head to the SRAM address, and the entry leaves its queue at the end
+   of that cycle. The banks keep their grouping of four (group g holds banks g, g + 8, g + 16 and
+   g + 24) only for the floorplan, where each group is one column of SRAMs.
 
 Bank test-and-set
    A granted request is loaded into the bank register, and its row is read at the next edge. In
@@ -127,11 +176,12 @@ Bank test-and-set
    other collision behaviour.
 
 Response and credit return
-   The response goes back on the group channel of its tile. Its latency from the grant is the same
-   for all banks and tiles. A channel that received at most one grant per cycle then also receives
-   at most one response per cycle. A credit goes back through a register in the spine and the entry
-   register of the tile, and the credit loop takes about five cycles from one issue to the next
-   issue on that credit.
+   The response register of the bank feeds a register at the output of its group, which drives
+   bit b of `rsp_valid` and `rsp_new` of the granted tile. The latency from the grant is the same
+   for all banks and tiles, so the answers of one bank reach a tile in grant order, which is the
+   order of its queue. When an entry leaves its queue, a register in the spine sends one pulse on
+   bit b of the tile's `credit_return`, which the tile registers at its entry. A pulse therefore
+   never reaches the issue logic before its entry has left the queue.
 
 Sequencer and clear
    After a core reset, and when CONTROL.CLEAR is written with 1, the sequencer raises `lane_stop`
@@ -148,6 +198,11 @@ Sequencer and clear
    and the lanes reopen two cycles after the sequencer loads them, the stages are never seen. The
    zero enable of the sweep is registered in each bank, because it drives the data and mask pins
    and the row select of that bank's SRAM.
+
+   A tile is idle only after the answer to its last request, and the credit for that request came
+   back two cycles earlier (the pulse is on the port four cycles after the request, the answer
+   six). When the zeroing starts, every link register and queue is therefore empty, every credit
+   counter is full and every answer queue is empty. The clear leaves them so.
 
    The idle flags that the sequencer holds in the first cycles after it raises `lane_stop` can be
    older than the last batch. `lane_stop` reaches the tiles in the cycle after it rises, and a tile
@@ -191,24 +246,32 @@ Counters
 Latency and throughput
 ----------------------
 
-The latency table above gives 16 cycles. Four survivors in one group take three cycles more on
-their channel than a batch spread over the groups, and the table counts them. Bank contention
-adds queueing beyond this and is outside the bound.
+The latency table above gives 14 cycles. It holds for every batch of a stream, not only for one
+batch alone. Back-to-back batches of one tile whose survivors fall in the same banks share no
+channel, and six credits over the six-cycle loop let each of those banks take one request from
+the tile in every cycle. Two survivors of one batch in one bank are bank contention, and bank
+contention adds queueing beyond the table that is outside the bound.
 
 The unit takes 64 IDs per cycle. On a stream that the tiles cull by two thirds, about 21.3
-survivors per cycle remain. Each of the 32 banks is then loaded to about 0.67, and each group
-channel to about 0.33. Three other limits stay clear of this load.
+survivors per cycle remain. Each of the 32 banks is then loaded to about 0.67, and each request
+channel to about 0.33. Four other limits stay clear of this load.
 
 - A tile that accepts one batch per cycle holds as many batches as its mean latency in cycles. The
-  32 slots cover a mean latency of up to 32 cycles, twice the contention-free 16.
-- Two credits per tile and bank over a five-cycle loop allow 0.4 requests per cycle, against a
+  32 slots cover a mean latency of up to 32 cycles, more than twice the contention-free 14.
+- Six credits per tile and bank over the six-cycle loop allow one request per cycle, against a
   mean of 0.083 per tile and bank on the culled stream.
-- With one queue per tile and group, a head waiting for a busy bank idles the others, and the
-  banks saturate near 76% (3 − √5). Queues per bank with the joint grant remove that limit.
+- The answer bound of 16 per bank over the ten-cycle loop from issue to retire allows 1.6
+  requests per cycle, more than the credits.
+- Issue from the oldest slot alone would cap a tile at about 60.7 IDs per cycle, because about
+  one slot in 19 needs a second issue cycle for two survivors in one bank. The younger slot issues
+  in that cycle on the channels and banks that the older one leaves free, so a tile that falls
+  behind catches up.
 
-A queueing estimate of this arrangement gives about 63.9 IDs per cycle on the culled stream, and
-about 29 IDs per cycle with the banks 92% busy on distinct random IDs. The bench measures the real
-figures.
+Queues per tile and bank with a grant per bank leave no head blocking between banks, which had
+held the banks near 76% busy (3 − √5) with one queue per tile and group. A queueing estimate of
+the group channels gave about 63.9 IDs per cycle on the culled stream, and the bench measured
+63.92 on them (run so-fcu-bench1 at 9ad60e5). No such estimate has been made for the revised
+path, and the `culled` run measures it.
 
 ======================== =================================================================== =======
 Figure                   Run and what it measures                                            Limit
@@ -217,14 +280,18 @@ culled_ids_per_cycle     `culled`: IDs accepted per cycle over 2,000 cycles afte
                          500-cycle warm-up, all 64 lanes offering in each cycle, two of
                          every three IDs repeating the batch or recent survivors of the tile
 latency_cycles           `latency`: largest accept-to-output latency without bank             ≤ 18
-                         contention, with four survivors in one group and aligned runs
+                         contention, over single batches and aligned runs
 workload_ids_per_cycle   `workload`: 32 new IDs per cycle placed one per bank (four per       aim 64
                          tile in four groups, rotated over the tiles), the other 32 lanes
                          repeating recent survivors or lanes of the batch
 bank_busy_pct            `workload`: share of bank cycles with a test-and-set                 aim 100
 ======================== =================================================================== =======
 
-The workload run gives the activity for power and IR drop.
+The workload run gives the activity for power and IR drop. Two runs hold every batch of a stream
+to the same 18 cycles: `back_to_back` (40 batches in consecutive cycles on one tile, each with
+four survivors in the banks of one group) and `one_bank` (one tile sends one request to one bank
+in every cycle). `same_bank` sends a batch with all eight survivors in one bank, which must
+retire, and then a clear, which must end.
 
 Clocks, modes and constraints
 -----------------------------
@@ -254,9 +321,12 @@ The top spends at most 40 ps between a unit pin and the tile pin, in a port buff
 10 um of wire. The lane ports of the tile are therefore constrained at 340 ps and its output ports
 at 370 ps. All spine-facing tile ports are registered inside the tile, and its SDC gives them
 400 ps outside, which leaves the tile about 320 ps from its register to the pin or back. The top
-spends the 400 ps on the repeated M7 link from an outer tile to the farthest spine channel, about
-315 um, and on the queue write or the launch of a response at the spine. The flat timing run
-across both levels checks the split.
+spends the 400 ps on the repeated M7 link. A request runs from an outer tile to its link register
+at the entry of the spine, about 190 um (three tiles, four 5 um gaps and half the row above the
+SRAM columns). A response or credit runs from the far end of a spine channel back to an outer
+tile, about 315 um. The cycle after the link register carries the request to all four spine
+channels, decodes its bank and writes it through the one-hot select into its queue. The flat
+timing run across both levels checks the split.
 
 The two one-cycle loops have these budgets at SS:
 
@@ -356,7 +426,7 @@ Unit                              215.6 by 628.6        Eight tiles and the spin
 Tile                              205.2 by 54.0         200 rows of 0.27 um
 Channel between tiles             5.0                   Top routing and buffers
 Channel between tile and spine    5.0                   Turn of the visited ports onto M6 and M7
-Spine                             215.6 by 150.1        32 SRAMs in eight columns, four 20 um channels
+Spine                             215.6 by 150.1        32 SRAMs in eight columns, four 27 um channels
 West, east and north margins      5.0                   Port buffers
 ================================= ===================== ============================================
 
@@ -380,25 +450,30 @@ ASAP7 fixes the direction of fins and gates over the die, so a macro may be mirr
 180 degrees, but never by 90. The spine therefore holds the SRAMs upright, in eight columns of
 four, and each column is one bank group. The SRAM has all its pins on its west edge, in M4. In
 each pair of columns the right one is placed R0 and the left one MY, which turns its pins east, so
-both face a common 20 um channel. The four SRAMs of a column are stacked without gaps, and the
-pairs stand back to back.
+both face a common channel of 27 um. The four SRAMs of a column are stacked without gaps, and the
+pairs stand back to back. The channels were 20 um wide for queues of two entries. They widen by
+7 um each to hold the six-deep queues (see Spine size), and the 28 um come from the rows beside the
+columns, 14 um on each side.
 
 ================================= ========================================================
 Figure                            Value
 ================================= ========================================================
-Width of the columns              8 × 8.36 + 4 × 20 = 146.9 um
+Width of the columns              8 × 8.36 + 4 × 27 = 174.9 um
 Height of the columns             4 × 33.6 = 134.4 um
 Rows above and below the columns  (150.1 + 2 × 5 − 134.4) / 2 = 12.9 um on each side
-Rows beside the columns           (215.6 − 146.9) / 2 = 34.4 um on each side
+Rows beside the columns           (215.6 − 174.9) / 2 = 20.4 um on each side
 ================================= ========================================================
 
 The columns sit at the centre of the spine. Each channel holds the queues, arbiters and bank
 registers of its two groups and the hold buffers of their SRAM inputs, and it runs straight from
-the upper to the lower tiles, so the requests of every tile enter it from its ends. The logic of
-the top that serves all groups (sequencer, register file, counters) takes the rows above, below
-and beside the columns. Every macro is shifted so that the pins of all its layers lie on their
-routing tracks at once, which for the tile means a shift that suits both its M3 pins and its M5
-clock pin. Rows narrower than 14 um beside a macro get no tap cells.
+the upper to the lower tiles, so the requests of every tile enter it from its ends. The link
+registers of the upper tiles sit in the row above the columns and those of the lower tiles in the
+row below. In each channel the queues of the upper tiles take the upper half and those of the
+lower tiles the lower half, so that no request wire runs the whole height. The logic of the top
+that serves all groups (sequencer, register file, counters) takes the rest of the rows above,
+below and beside the columns. Every macro is shifted so that the pins of all its layers lie on
+their routing tracks at once, which for the tile means a shift that suits both its M3 pins and its
+M5 clock pin. Rows narrower than 14 um beside a macro get no tap cells.
 
 The SRAMs' M4 supply stripes run across each macro at a 0.384 um pitch, and the unit's M5 straps
 cross them. Each SRAM lies under four pairs of straps, and the grid places an M4 to M5 via at each
@@ -407,6 +482,14 @@ placed unit fails on any SRAM that is turned by 90 degrees, and on a column that
 or whose pins do not face its channel.
 
 Tiles route on M1 to M5, and the top on M1 to M7. M8 and M9 carry power only.
+
+Every request channel reaches every bank, so each of the 152 request wires of a tile must reach
+all four channels, which span 174.9 um. Above the spine the 608 request wires of the upper tiles
+and their 256 response and 128 credit wires, about 990 in all, run east and west. They have the
+5 um gap and the 12.9 um row above the columns on M4 and M6, about 600 tracks after the M6 straps,
+and M6 over tile 3, about 690 tracks after the straps, about 1,290 in all (77%). The same holds
+below the spine. The group channels had sent each request wire to one channel only. The global
+route of the first placement of the revised unit checks this figure.
 
 Tile size
 ^^^^^^^^^
@@ -417,22 +500,25 @@ Tile registers                                            Flops
 Lane register (8 IDs of 32 bits, 8 valid)                 264
 Filter stages (indices, flags, window match vectors)      about 600
 Window (32 entries of 18 bits, 32 valid)                  608
-Batch slots (32 × 8 lanes × (18 + 5))                     5,888
+Batch slots (32 × 8 lanes × (18 + 3 flags + 3 place))     6,144
 Slot pointers and batch counts                            about 30
-Request registers (8 channels × 24)                       192
-Credit counters (32 banks × 2)                            64
-Response registers (8 channels × 10)                      80
+Request registers (8 channels × 19)                       152
+Credit counters (32 banks × 3)                            96
+Credit and response entry registers (32 banks × 3)        96
+Answer queues (32 × 16 flags, pointers)                   about 800
+Answer bounds (32 banks × 5)                              160
 Compaction, output register and append offset             480
 Configuration, reset entry, event counts                  about 90
-Total                                                     about 8,300
+Total                                                     about 9,500
 ========================================================= =========
 
-As scan flops (SDFHx1, 1.35 by 0.27 um, 0.3645 um2) these take about 3,020 um2. The other 20,700
+As scan flops (SDFHx1, 1.35 by 0.27 um, 0.3645 um2) these take about 3,460 um2. The other 19,500
 of the 29,000 planned cells, at about 0.09 um2 each (a NAND2 takes 0.058 to 0.087 um2, an XOR2
-0.131 um2), add about 1,860 um2, and clock gates and taps about 40 um2. A tile then needs about
-4,930 um2 of cells, and 7,470 um2 at 66%, which a tile of 172.8 by 43.2 um (7,465 um2) gives. The
-earlier estimate of 162 by 43 um would sit at about 71%, because it counted about 7,500 flops and
-left out the filter stages and the output side.
+0.131 um2), add about 1,760 um2, and clock gates and taps about 40 um2. A tile then needs about
+5,260 um2 of cells, and 7,970 um2 at 66%. Against the group channels, the registers grow by about
+1,200 flops (answer queues and bounds, the place of each survivor, wider credit counters). The
+64-way issue select of about 14,000 cells goes, and the read selects of the answer queues add
+about 4,000 cells. Synthesis of the revised tile replaces these figures.
 
 The tile's floorplan script replaces this estimate with the synthesized netlist. It counts every
 flop at the area of its scan twin, takes the core at 66% of that area, and solves for the tile
@@ -452,18 +538,27 @@ still fit their 49.7 um edges, in 25.4 um and 28.5 um.
 Spine size
 ^^^^^^^^^^
 
-The queues hold 256 × 2 entries of 21 bits (row, bit and tag), 10,752 flops, and their valid bits
-and pointers add 768. Bank registers, forward and response stages add about 60 flops per bank, the
-response and credit returns about 900, and the register file, counters, crossings and sequencer
-about 800. The top then has about 15,200 flops (5,520 um2) and, with the other 23,000 of its
-38,000 planned cells, about 7,580 um2 of cells.
+The queues hold 256 × 6 entries of 13 bits (row and bit), 19,968 flops, and their pointers and
+full bits add 1,792 (seven a queue). The link registers add 8 × 152 = 1,216 flops. Bank registers,
+forward and response stages add about 40 flops per bank now that no tag is carried (1,280), the
+response registers at the group outputs 8 × 64 = 512, the credit registers 256, and the register
+file, counters, crossings and sequencer about 800. The top then has about 25,800 flops
+(9,400 um2). Its other cells are the 23,000 of the first estimate, about 16,600 for the one-hot
+selects (256 queues × 13 bits × about five cells) and about 4,100 for the bank decodes (8 tiles ×
+8 channels × 32 banks, two cells each), about 43,700 cells or 3,930 um2. The own logic of the top
+is then about 69,500 cells against the 38,000 planned, on about 13,300 um2. These are estimates,
+and synthesis of the revised top replaces them. The planned size is corrected from synthesis, not
+trimmed to fit.
 
-Each 20 um channel leaves about 18 by 134.4 um for cells between the SRAM halos, 2,420 um2. The
-four channels give about 9,700 um2, and the rows above, below and beside the columns, the two 5 um
-gaps included, about 14,800 um2 more, so the cells of the top fill about 30% of the spine. The two
-groups of one channel need 2,880 queue flops, about 1,050 um2, which is 43% of the channel. The
-floorplan check holds each channel between 10% and 70% full, and the first placement in columns
-filled them to between 44% and 50%.
+Each 27 um channel leaves about 25 by 134.4 um for cells between the SRAM halos, 3,360 um2. The
+four channels give about 13,400 um2, and the rows above, below and beside the columns, the two 5 um
+gaps included, about 11,000 um2 more, so the cells of the top fill about 54% of the spine. The two
+groups of one channel need a quarter of the queues and pointers, 5,440 flops or about 1,980 um2,
+which is 59% of the channel. Their one-hot selects add about 370 um2 (11%) and the bank registers,
+arbiters and crossbar about 5%, so the channel is about 75% full. The floorplan check holds each
+channel between 10% and 70% full, and the first placement of the group channels filled them to
+between 44% and 50%. If the first placement of the revised spine confirms the estimate, the
+channels widen to 30 um (about 68%), which leaves rows of 14.4 um beside the columns.
 
 Pins
 ^^^^
@@ -473,7 +568,7 @@ Edge                       Signals   Layer and pitch                   Length   
 ========================== ========= ================================= ========== ==========
 Tile west (lanes)          265       M4, 0.096 um (two tracks)         25.4 um    54.0 um
 Tile east (outputs)        297       M4, 0.096 um                      28.5 um    54.0 um
-Tile spine-facing          377       M3, 0.072 um (two tracks)         27.1 um    205.2 um
+Tile spine-facing          321       M3, 0.072 um (two tracks)         23.1 um    205.2 um
 Unit west, per tile        265       M4, 0.096 um, level with tile     25.4 um    54.0 um
 Unit west, `clk`, `rst_n`  2         M4, at the centre of the spine
 Unit east, per tile        297       M4, 0.096 um, level with tile     28.5 um    54.0 um
@@ -482,7 +577,7 @@ Unit north                 159       M5, 0.096 um                      15.3 um  
 
 The unit has 4,657 pins, with 2,122 on the west edge, 2,376 on the east edge and 159 on the north
 edge (77 for the register port and 82 for test). The spine-facing edge of a tile carries its
-visited port (192 request, 32 credit and 80 response signals), 33 configuration bits,
+visited port (152 request, 32 credit and 64 response signals), 33 configuration bits,
 `lane_stop`, `tile_clear`, `tile_idle`, 25 event-count bits, the clock, reset and test inputs, and
 its four chain pairs.
 
@@ -495,11 +590,16 @@ pitch. A 205.2 um tile lies under 3,206 M7 tracks. The grid has an M7 strap of 0
 over the tile take 380 tracks, and the vias between M6, M7 and M8 lie inside them. Three clock
 trunks with a double-width rule take about 15 more, which leaves about 2,810 tracks.
 
-Tile 3, the innermost upper tile, is crossed by the spine-facing signals of tiles 0 to 2 (368 each
-without the clock and the chains, 1,104 in all) and by the signals from the north edge to the
-spine, namely 77 for the register port, `scan_en` and `test_mode`, the 16 chain wires of the top
-and the 32 of the lower tiles. That is about 1,230 signals, 44% of the free tracks. Tile 4 carries
-about 1,130. Any grid added later goes on M8 and M9, not on M6 or M7.
+Tile 3, the innermost upper tile, is crossed by the visited ports of tiles 0 to 2, each of 152
+request, 64 response and 32 credit wires, 744 in all. Their other spine-facing signals add 64 a
+tile without the clock and the chains (33 configuration bits, `lane_stop`, `tile_clear`,
+`tile_idle`, 25 event-count bits, reset, `scan_en` and `test_mode`), which makes 312 a tile and
+936 in all. The signals from the north edge to the spine add 77 for the register port, `scan_en`
+and `test_mode`, the 16 chain wires of the top and the 32 of the lower tiles. That is about 1,060
+signals, 38% of the free tracks, of which the visited ports take about 750 (27%). Tile 4 carries
+about 960, the 936 of tiles 5 to 7 with `scan_en`, `test_mode` and their 24 chain wires. The group
+channels needed 304 visited wires a tile and about 1,230 signals over tile 3. Any grid added later
+goes on M8 and M9, not on M6 or M7.
 
 Clock tree
 ----------
@@ -588,18 +688,21 @@ pins, and the margin covers it.
 Estimates and the runs that replace them
 -----------------------------------------
 
-Nothing on this page is measured yet. Each figure below is a first estimate from the architecture
-and the ASAP7 views, and the run named replaces it.
+Each figure below is an estimate for the revised request and response path, from the
+architecture and the ASAP7 views. None has been measured on the revised RTL, and the run named
+replaces it.
 
 ========================================= ========================= ====================================
 Figure                                    First estimate            Replaced by
 ========================================= ========================= ====================================
-Tile flops and cell area                  8,300, 4,930 um2          Synthesis of `fcu_tile`
-Tile utilization                          66% at 172.8 by 43.2 um   Floorplan of `fcu_tile`
-Top flops and cell area                   15,200, 7,580 um2         Synthesis of `fcu`
-M7 demand over tile 3                     about 1,230 signals       Floorplan track count, global route
+Tile flops and cell area                  9,500, 5,260 um2          Synthesis of `fcu_tile`
+Tile utilization                          66% at about 7,970 um2    Floorplan of `fcu_tile`
+Top flops and cell area                   25,800, 13,300 um2        Synthesis of `fcu`
+Spine channel width and fill              27 um, about 75%          Placement of `fcu`, floorplan check
+M7 demand over tile 3                     about 1,060 signals       Floorplan track count, global route
+East-west request wires above the spine   about 990, 77% of tracks  Global route of `fcu`
 Unit power                                about 196 mW              Sign-off power on the workload run
 Drop in the spine at workload power       0.5% (1.3% point-fed)     IR run on the placed unit
-Culled throughput                         63.9 IDs per cycle        `culled` run
-Latency without contention                16 cycles                 `latency` run
+Culled throughput                         not estimated (≥ 63.5)    `culled` run
+Latency without contention                14 cycles                 `latency`, `back_to_back`, `one_bank`
 ========================================= ========================= ====================================

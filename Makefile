@@ -302,6 +302,7 @@ clean-fcu-synth:
 # Unit layout and protocol models
 
 -include flow/fcu.mk
+-include flow/handoff.mk
 -include protocol/model.mk
 -include flow/targets.mk
 -include tests/netlist.mk

@@ -207,5 +207,100 @@ requirements and the specification before its RTL was written. R15 to R18 are it
 Review of the revised sections
 ------------------------------
 
-The revised sections of the Cero-FCU specification and interface have not yet had a further
-review, and its findings will be added to the table above.
+The revised sections of the Cero-FCU specification and interface were reviewed once more against
+the requirements and those two documents only, by working cases through them by hand. No run was
+made for this review. R19 to R23 are its findings. Their fixes are proposals and are not yet part
+of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Tile 0 sends one request to bank 5, and no other request for the bank is queued. The grant
+       is registered at edge 7, but the entry leaves its queue only at edge 8, so in the cycle that
+       decides the grant of edge 8 the queue still holds it and counts as not empty. The bank
+       grants tile 0 a second time, reads whatever the empty queue's next entry holds at edge 9,
+       and sends a second answer and a second credit pulse. The next request of tile 0 to bank 5
+       then takes the answer of that phantom test, and the tile holds seven credits for a queue of
+       six entries.
+     - Serious
+     - A queue takes part in the grant only if it holds an entry besides the one granted at the
+       previous edge, that is, its count less the registered grant is not zero. The specification
+       states this under Grant per bank.
+     - A port check in the bench that every request gets exactly one answer and one credit pulse
+       and that no tile holds more than six credits for a bank, on isolated single requests to one
+       bank two or more cycles apart and on `one_bank`.
+   * - R20
+     - One tile sends one survivor to bank 9 in each of two consecutive batches A and B, A new and
+       B a hit. A's answer is written into the answer queue at edge 12, A's completion flags are
+       loaded at the same edge, and A pops its answer at edge 13. For one retire a cycle, B's flags
+       must be loaded at edge 13, so they are formed while A's answer is still at the head. Read
+       as the specification states it (the queue holds B's place 0), B takes A's answer and its
+       vertex, a hit, is emitted as new. If B waits for the pop instead, every slot that shares a
+       bank with the slot before it retires a cycle late. That is about one slot in five on the
+       culled stream, which then runs near 53 IDs per cycle, and every slot of `one_bank`, whose
+       latency then grows past 18.
+     - Serious
+     - Each answer queue keeps a read point that advances by the head slot's survivors in its bank
+       at the edge that loads the head's completion flags. The slot behind the head is looked up
+       from that point, with the entry register bypassed as the latency table already needs for
+       the head. The places of the answer bound still free at the pop.
+     - Bench run `one_bank` with answers that alternate between new and hit, every output checked
+       against the reference model, and `culled` (at least 63.5 IDs per cycle).
+   * - R21
+     - At 27 um the specification's own estimate fills each spine channel to about 75%, and the
+       floorplan check stops at 70%, so the first placement fails it. The estimate also leaves
+       out the bank decodes that the count of the top includes (92 um2 a channel), the growth of
+       each queue's head select and entry clock gates from two entries to six (about 215 um2).
+       It gives 168 um2 to the bank registers, arbiters and crossbar, but the bank, group-output
+       and credit flops of a channel alone take 187 um2, and the arbiters and crossbar about
+       75 um2 more. A channel then needs about 2,920 um2, which is 87% at 27 um and 78% at the
+       fallback width of 30 um.
+     - Serious
+     - Size the channels from a full count before the floorplan is fixed, about 33 um for 70%,
+       which leaves rows of about 8 um beside the columns, and check the count against the cells
+       of one channel in the first synthesis of the top.
+     - Synthesis of `fcu` (queue, select and decode cells), placement of the unit and the
+       floorplan check of the channel fill.
+   * - R22
+     - Bank contention is defined for one batch, but a contended batch delays the later batches
+       of its tile. Tile 0 takes batch S1 with all eight survivors in bank 0 and, one cycle later,
+       S2 with one survivor in bank 1. S2 has no two survivors in one bank and meets no other
+       request, yet it retires after S1, whose last request leaves at edge 11, and its latency is
+       21. In the same way two earlier batches of tile 0 with four survivors in bank 3 and three
+       in bank 5 hold both issue places for two cycles, so the next batch, accepted at edge 0,
+       sends its request for vertex V at edge 6. Tile 1 accepts a batch with V at edge 1, sends V
+       at edge 5 and gets it as new, although no two requests for V's bank could be granted in
+       one cycle.
+     - Minor
+     - State the latency bound and the order of the race between tiles for a stream without bank
+       contention, in which no batch of the tiles concerned that is still in flight met
+       contention. The `latency` run then classifies runs, not single batches.
+     - Bench run `latency` with S1 and S2 above classified as contended, and a race case in which
+       the earlier tile is held back by contention in its own earlier batches.
+   * - R23
+     - The paragraph on the bank test-and-set still loads the granted request into a bank register
+       and reads its row at the next edge, as in the group channels. Built that way, the SRAM
+       reads at edge 9, the answer is on the port in cycle R + 7 instead of the R + 6 that the
+       interface states, and the latency is 15. The latency table reads the SRAM at edge 8,
+       straight from the crossbar.
+     - Minor
+     - Load the crossbar output into the SRAM address and the bank register at the same edge, say
+       so in that paragraph, and give the budget of the path from the grant register through the
+       head select and the crossbar to the SRAM pins, which no longer has a stage of its own.
+     - A port check in the bench that, without contention, every answer arrives exactly six cycles
+       after its request (run `latency`).
+
+The following were also worked through and gave no further failing case: the credit loop and
+queue depth (no overflow, and one request per cycle from one tile to one bank), the answer bound
+and the issue from two slots (no hang, and never two requests for one bank in a cycle), the order
+of answers per bank and of retires, a core reset, a register-port reset and a clear with requests
+in the link, the queues and the answer queues, the latency count of 14, the M7 demand over tile 3
+(about 1,070 signals, 38% of the free tracks), the sizes of the spine's columns and rows, and the
+culled stream's throughput.

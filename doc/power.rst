@@ -1,0 +1,133 @@
+Cero-FCU power grid and bumps
+=============================
+
+The unit takes VDD and VSS only from bumps over its own outline. Each bump lands on the M9 straps
+of its rail, and the grid carries the current down through M8, M7 and M6 to the tiles' M5 supply
+pins, through M5 to the SRAMs' M4 stripes, and through M5 and the M2 and M1 rails to the cells of
+the spine. The grid is built by the power grid stage right after the floorplan
+(`flow/fcu/pdn.tcl` for the unit, `flow/fcu_tile/pdn.tcl` for the tile). No later stage adds or
+removes a strap, and the grid is never thinned to gain routing tracks.
+
+The widths, pitches, offsets and via rules on this page are those of the two scripts. The counts
+of straps and vias come from `make handoff` in run handoff_r2, whose grid reports
+(`fcu/grid_report.txt` and `fcu_tile/grid_report.txt` in the hand-off folder) read the routed
+databases of the CI build at commit bed58a8. In that run every strap width, pitch and first centre
+of the routed unit equals the script's figure.
+
+Bumps
+-----
+
+Each rail has its bumps on a 50 um square pitch, and the VSS bumps are offset by 25 um in both
+axes from the VDD bumps, so every VSS bump sits at the centre of a square of four VDD bumps and
+neighbouring bumps of opposite rails are 35.4 um apart. `flow/fcu/bump_map.tcl` places a 25 um
+lattice centred on the outline, as many points as fit with a whole 16 um pad inside it, and puts
+VDD on the even rows and columns and VSS on the odd ones. On the 223.776 by 663.12 um unit of run
+handoff_r2 that is a lattice of 9 columns and 26 rows from (11.888, 19.060) um, with 65 VDD and
+52 VSS bumps.
+
+The table below gives the bump centres in um from the unit's lower left corner, as placed in R0.
+It is generated from the bump file that `flow/fcu/bump_map.tcl` writes (`fcu_bumps.csv`), by
+`flow/handoff/bump_table.tcl` (`make bump-table`), and `make handoff` fails while the committed
+table differs from the bump file of the build.
+
+.. include:: power_bumps.rst
+
+In the unit's abstract (`fcu.lef` of the hand-off) each bump is one port of VDD or VSS. The port
+holds the parts of the M9 straps of that rail that lie under the 16 um pad, two or three straps a
+bump (156 shapes for VDD and 130 for VSS in run handoff_r2). The same straps carry the feed points
+of the sign-off IR check, three points on each strap under a pad (`signoff/fcu.bumps.toml`).
+
+Unit grid
+---------
+
+Every layer carries straps of both rails in pairs. The pitch is that of a pair, and the VSS strap
+of a pair lies one width plus the spacing beyond its VDD strap. Offsets are strap centres from the
+core's lower left corner, which is the die's.
+
+======= ============ ======== ======== ========== ========== ========= ====================================
+Layer   Direction    Width    Spacing  Pair pitch First VDD, Share of  Feeds
+                     (um)     (um)     (um)       VSS (um)   the layer
+======= ============ ======== ======== ========== ========== ========= ====================================
+M1, M2  horizontal   0.018             0.54       0.27, 0    6.7% each Cell rails on every row boundary
+M5      vertical     0.12     0.96     2.16       0.5, 1.58  11.1%     Spine cells through M2 to M5 stacks,
+                                                                       SRAM M4 stripes
+M6      horizontal   0.288    1.872    4.32       0.6, 2.76  13.3%     Tile M5 pins, unit M5 straps
+M7      vertical     0.544    4.856    10.8       2.0, 7.4   10.1%     M6 straps
+M8      horizontal   1.6      1.6      6.4        1.0, 4.2   50%       M7 straps
+M9      vertical     1.6      1.6      6.4        1.0, 4.2   50%       M8 straps, fed by the bumps
+======= ============ ======== ======== ========== ========== ========= ====================================
+
+The share is the part of the layer's width that the straps of both rails take (two widths over
+the pair pitch, or one rail width over the 0.27 um row for M1 and M2). M3 and M4 carry only the
+pads of the via stacks from M2 to M5.
+
+The reasons for each layer are these.
+
+- M5 straps a pair every 2.16 um, so that every spine cell is within about 1.1 um of a strap of
+  each rail, and three or four straps of each rail cross every 8.36 um wide SRAM.
+- M6 is the lowest layer that crosses the tiles, since the tile's abstract blocks M1 to M5. Its
+  straps run across the tiles' vertical M5 pins and land on each of them.
+- M7 takes a tenth of the layer only. The outer tiles' spine-facing signals cross the inner tiles
+  on M7, and the specification's floorplan counts the free M7 tracks over the innermost tile with
+  this strap pitch.
+- M8 and M9 carry power only, as the specification requires, and take half of each layer. They
+  spread the current of each bump over its 50 um square before it descends through the sparser
+  layers below.
+
+The vias between the layers follow the script's connections. A via array fills each crossing of
+two straps of the same rail, and the table counts arrays.
+
+=================== ============================================== ================ ================
+Connection          Rule in the script                             VDD arrays       VSS arrays
+=================== ============================================== ================ ================
+M1 to M2            one array along each rail segment              3,385            3,382
+M2 to M5            stacks through M3 and M4 pads                  30,163           28,856
+M4 to M5            SRAM stripes, macro grid with a 0.5 um halo    5,632            4,928
+M5 to M6            unit straps and tile pins, macro grid for the  15,710           15,561
+                    tiles with a 0.5 um halo
+M6 to M7            cut pitch 0.078 um                             3,254            3,060
+M7 to M8            default arrays                                 2,184            2,060
+M8 to M9            cut pitch 0.114 um                             3,640            3,605
+=================== ============================================== ================ ================
+
+The cut pitches on M6 to M7 and M8 to M9 keep the cuts of each array far enough apart for the
+kit's via spacing rules, which the default arrays break on those layers.
+
+Tile supply pins
+^^^^^^^^^^^^^^^^
+
+A tile has cell rails on M1 and M2 and vertical M5 straps of 0.12 um, 11.1% of M5, which are its
+supply pins. Each 4.32 um of its width holds two straps of each rail, at 0.54 (VSS), 1.08 (VDD),
+2.70 (VDD) and 3.24 um (VSS) from the core's west edge. The pair at 1.08 and 3.24 um is where the
+unit's M6 straps land on both rails. The pair 0.54 um west of it brings every cell within 1.35 um
+of a strap of either rail. Where the last strap of a rail ends more than 1.08 um from a core edge,
+the script adds an edge strap. In run handoff_r2 the tile has 99 straps of each rail, fed by
+10,494 (VDD) and 10,593 (VSS) stacks from M2 to M5, and nothing of the grid above M5.
+
+The unit's M6 straps cross all of a tile's M5 straps, and the macro grid of the tile in
+`flow/fcu/pdn.tcl` places an M5 to M6 via at each crossing of two straps of one rail. Each tile
+copy takes 1,287 or 1,386 via arrays of each rail in run handoff_r2.
+
+SRAM supply pins
+^^^^^^^^^^^^^^^^
+
+An SRAM brings VDD and VSS as horizontal M4 stripes across its full width, one stripe of each rail
+every 0.768 um, 44 stripes of each rail over its height. It has no straps of its own. The unit's
+M5 straps run over the SRAM columns at their normal pitch, and the macro grid of the SRAMs places
+an M4 to M5 via at each crossing of a strap with a stripe of its rail. In run handoff_r2 every
+SRAM has 176 VDD via arrays, four straps of 44. The SRAMs placed in R0 (odd bank groups) have 176
+VSS via arrays as well, and those mirrored to MY (even bank groups) have 132, because only three
+VSS straps cross them.
+
+Fixed grid
+----------
+
+The grid, the bump lattice and the feed points follow from the outline alone. They are set when
+the floorplan is, and they stay valid until the outline changes. Placement, the clock tree,
+routing and the ECO add no supply shape and remove none. The routed unit's grid report shows the
+script's straps unchanged. `make fcu` fails when the committed feed points of sign-off differ from
+the bump map, and `make handoff` fails when the bump table above differs from it.
+
+The IR drop limit and its share between the levels are given in the specification, section Power
+grid. No IR map was produced for this hand-off: `make ir-maps` needs the activity of the
+testbench's workload run, and was not run on the databases of run handoff_r2.

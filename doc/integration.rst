@@ -1,82 +1,235 @@
 Cero-FCU integration notes
 ==========================
 
-The unit is delivered as one hard block, `fcu`, that holds eight copies of the hardened tile
-`fcu_tile`. You place it as a macro, connect its ports as the Cero-FCU interface describes, and
-feed its supply from the bumps above it. These notes give what you need at the chip level. The
-state of each view is given at the end, since the unit is not yet signed off.
+The unit is delivered as one hard block, `fcu`, which holds eight copies of the hardened tile
+`fcu_tile` and 32 SRAMs. You place it as a macro with its lanes facing the expansion lanes, feed
+it from the bumps above it, and connect its ports as the Cero-FCU interface describes. The unit is
+not signed off yet (the README and `signoff/pending` list what is open), so the figures below are
+those of one build and will change when the layout is rebuilt.
 
-Outline and pins
-----------------
+Every figure on this page comes from run handoff_r2 unless it names another: `make handoff` and
+the clock and floorplan reports on the routed databases of the CI build at commit bed58a8 (the
+RTL of the freeze, 9ad60e5), with the hand-off scripts at commit 14e78ba. Figures marked as
+estimates rest on the tile's timing view or on the SRAM's typical-only model.
 
-The unit is a tall rectangle of about 1:3 (223.8 by 663.1 um on the tile of 213.4 by 58.3 um that
-the frozen RTL gives). Pins are on three edges.
+Outline and placement
+---------------------
 
-============ ================================================= ==============================
-Edge         Pins                                              Layer
-============ ================================================= ==============================
-West         `lane_valid`, `lane_id`, `lane_ready`, each       M4
-             tile's slice level with its tile. `clk` and
-             `rst_n` at the height of the spine's centre
-East         `out_valid`, `out_id`, `out_offset`,              M4
-             `out_ready`, level with their tile
-North        `reg_*`, `reg_clk`, `reg_rst_n`, `scan_en`,       M3
-             `test_mode`, `scan_in`, `scan_out`
+The unit measures 223.776 by 663.12 um (1:2.96). Tiles 0 to 3 stack down from the north edge in
+R0 and tiles 4 to 7 up from the south edge mirrored (MX), each 213.408 by 58.32 um, with the 32
+SRAMs in a spine between them (x from 38.45 to 185.33 um, y from 261.89 to 396.29 um).
+
+Place the unit in R0, so that its lanes face west, its outputs east, and its register and test
+pins north. MX serves too if your floorplan needs those pins on the south edge. Never turn the
+unit by 90 degrees, because ASAP7 fixes the direction of fins and gates over the die. Its outline
+is a whole number of 0.432 um steps wide and 2.16 um steps high. Put its origin on the same
+steps, which keeps its pins on the platform's M3 and M4 tracks and its rows on the row grid.
+
+The unit is fed only from its bumps, so its bump lattice must coincide with the chip's, VDD on
+VDD. Placed in R0, its first VDD bump is at (11.888, 19.060) um from its lower left corner and the
+lattice steps by 25 um. Placed in MX, its lowest row holds VSS bumps at y 19.060 um from x
+36.888 um. The bump table and the grid are given in `Cero-FCU power grid and bumps
+<power.rst>`_.
+
+Keep-outs and halos
+^^^^^^^^^^^^^^^^^^^
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so you route around the
+unit and never across it. M8 and M9 inside it carry power only. The unit needs no halo of its own,
+but every pin sits on an edge, and your cells and wires must leave each pin's track free up to
+it. Inside the unit, no cell comes within 1.0 um of a tile or an SRAM, the supply macro grids keep
+a 0.5 um halo around them, the channels between tiles are 4.992 um, and the core stops 0.54 um
+short of the east edge.
+
+Ports
+-----
+
+All 4,657 signal pins lie on the west, east and north edges. Each tile's lanes and outputs are
+level with it, so a lane group of the expansion lanes meets its tile directly across the edge.
+
+====== ===== ====== ===========================================================================
+Edge   Layer Pins   Ports
+====== ===== ====== ===========================================================================
+West   M4    2,122  `lane_valid`, `lane_id`, `lane_ready`; `clk` at y 329.05 um and `rst_n` at
+                    y 327.08 um, at the centre of the spine
+East   M4    2,376  `out_valid`, `out_id`, `out_offset`, `out_ready`
+North  M3    159    `reg_*` with `reg_clk` and `reg_rst_n` (77 pins, x from 50.5 to 222.8 um,
+                    `reg_clk` at 53.83 um), `scan_en`, `test_mode`, `scan_in`, `scan_out`
 South        none
-============ ================================================= ==============================
+====== ===== ====== ===========================================================================
 
-The expansion lanes should abut the west edge, and the queue writer sits across a channel on
-the east edge. Every port has a buffer inside the unit.
+========== ================== ==================== ====================================
+Tile       Lanes, west (um)   Outputs, east (um)   Tile outline, y (um)
+========== ================== ==================== ====================================
+0          600.73 to 640.28   600.73 to 652.19     599.81 to 658.13
+1          537.37 to 576.92   537.37 to 588.83     536.50 to 594.82
+2          474.11 to 513.66   474.11 to 525.56     473.18 to 531.50
+3          410.75 to 450.30   410.75 to 462.20     409.87 to 468.19
+4          207.80 to 247.36   195.90 to 247.36     189.96 to 248.28
+5          144.44 to 184.00   132.54 to 184.00     126.65 to 184.97
+6          81.18 to 120.73    69.28 to 120.73      63.34 to 121.66
+7          17.82 to 57.37     5.92 to 57.37        0.02 to 58.34
+========== ================== ==================== ====================================
 
-Timing
-------
+Tile t takes `lane_valid[8t+7:8t]`, `lane_id[256t+255:256t]` and `lane_ready[t]`, and drives
+`out_valid[8t+7:8t]`, `out_id[256t+255:256t]`, `out_offset[32t+31:32t]` with `out_ready[t]`.
+Every port has a buffer inside the unit.
 
-Port budgets are given against the mean arrival of `clk` (or `reg_clk`) at the unit's own
-registers. The unit's constraints are in `constraints/fcu.func.sdc` and
-`constraints/fcu.shift.sdc`.
+Budgets and clocks
+^^^^^^^^^^^^^^^^^^
 
-==================== ===================== =========================================
-Ports                Budget outside (max)  Notes
-==================== ===================== =========================================
-`lane_*`             300 ps                Inputs and `lane_ready`
-`out_*`              330 ps                Outputs and `out_ready`
-`reg_*`              2.5 ns on `reg_clk`   Half the register-port period
-`scan_*`             4 ns in shift mode    Not timed in functional mode
-`rst_n`, `reg_rst_n` asynchronous          Synchronized inside, 740 ps bound
-==================== ===================== =========================================
+The budgets are those of the unit's constraints (`constraints/fcu.func.sdc` and
+`constraints/fcu.shift.sdc`), given outside the unit and counted from the mean arrival of the
+port's clock at the unit's registers. The constraints take a BUFx4 driver at each input and 4 fF
+at each output. The timing views are written without the drivers, so you time your own.
 
-The core clock is 740.7 ps (1.35 GHz) at SS, 0.63 V and 100 C. `reg_clk` is 5 ns and has no
-phase relation to `clk`. In scan shift every clock runs at 10 ns, `scan_en` and `test_mode` are
-1, and the 40 chains run from `scan_in[i]` to `scan_out[i]`. Chains 0 to 31 pass through the
-tiles (chain 4t+i through tile t), chains 32 to 38 hold the top's own flops on `clk`, and chain
-39 holds those on `reg_clk`. Hold `scan_en`
-and `test_mode` at 0 in functional use.
+==================== ========= ================================ ==================================
+Ports                Clock     Outside the unit (max)           Notes
+==================== ========= ================================ ==================================
+`lane_valid`,        clk       300 ps                           The expansion lanes abut the west
+`lane_id` in,                                                   edge
+`lane_ready` out
+`out_*` out,         clk       330 ps                           The queue writer sits across a
+`out_ready` in                                                  channel
+`reg_*`              reg_clk   2.5 ns                           Half the register-port period
+`scan_in`,           clk,      4 ns in shift mode               Chain 39 on reg_clk, the others
+`scan_out`           reg_clk                                    on clk. In func mode `scan_in`
+                                                                is held still (10 ps) and
+                                                                `scan_out` is not timed
+`rst_n`, `reg_rst_n` none      asynchronous, 740.7 ps bound     Synchronized inside
+==================== ========= ================================ ==================================
+
+======= ======================= ====================== =========================================
+Mode    `clk`                   `reg_clk`              Test pins
+======= ======================= ====================== =========================================
+func    740.7 ps (1.35 GHz)     5 ns (200 MHz), no     `scan_en` = 0, `test_mode` = 0
+                                phase relation to clk
+shift   10 ns (100 MHz)         10 ns                  `scan_en` = 1, `test_mode` = 1
+======= ======================= ====================== =========================================
+
+Clock entry and insertion delay
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+`clk` enters on the west edge at the centre of the spine and drives a balanced trunk to the eight
+tiles and the tree of the spine. `reg_clk` enters on the north edge. The timing views give the
+insertion delay from each clock pin as their clock tree paths, read here at a sharp rising edge.
+The paths of `clk` reach the tiles' registers through the tile's timing view, so they are
+estimates.
+
+================== =================== =================== ===================
+Clock              SS (ps), min to max TT (ps), min to max FF (ps), min to max
+================== =================== =================== ===================
+clk (estimate)     427.3 to 512.5      316.9 to 376.6      248.2 to 301.8
+reg_clk            174.7 to 184.4      135.2 to 143.8      112.5 to 120.1
+================== =================== =================== ===================
+
+On the extracted wires (`make fcu-clock-report`, latency from the `clk` pin with early and late
+arrivals averaged) the unit's own registers see these arrivals. Tile registers count the tile's
+insertion delay from its timing view, so their figures are estimates.
+
+================================== ================= =================
+Figure                             SS (ps)           FF (ps)
+================================== ================= =================
+Spine registers, latency           482.5 to 533.2    276.6 to 313.8
+Spine registers, mean and skew     495.0, 50.7       286.5, 37.2
+SRAM clock pins, mean              525.1             307.1
+Tile clock pins, spread            177.6 to 198.3    101.5 to 120.0
+Tile registers, mean (estimate)    517.5             292.8
+================================== ================= =================
+
+The port budgets count from the mean arrival at the registers, about half a nanosecond after the
+`clk` pin at SS. You meet them by clocking the registers that drive and receive the unit's ports
+at about the unit's own mean arrival, or you time the ports directly against the unit's timing
+views, whose setup, hold and clock-to-output arcs count from the edge at its clock pin. `make
+check-fcu-lib` compares the views with the unit's own timing at eight arcs a corner, and they
+agree within 1 ps (3 ps allowed) at SS, TT and FF.
+
+========================================== ========= ========= =========
+Arc of the timing view (estimate)          SS (ps)   TT (ps)   FF (ps)
+========================================== ========= ========= =========
+`lane_valid[0]` setup                      -84.2     -68.6     -53.7
+`lane_valid[0]` hold                       350.0     273.4     227.7
+`out_valid[0]` clock to output, late       663.7     486.6     385.6
+`out_valid[0]` clock to output, early      570.5     418.8     331.9
+`reg_ack` clock to output, late            825.7     575.6     434.6
+`clk` minimum period                       747.8     590.7     522.9
+========================================== ========= ========= =========
+
+The arcs are taken at a sharp input edge and a 4 fF load, under the constraints' 5% derates, with
+no uncertainty. The `reg_ack` arc passes no tile and no SRAM and is not an estimate. The slow
+view's minimum period of `clk` is 747.8 ps, above the 740.7 ps period, which is the unit's open
+setup miss at SS.
 
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time. Hold `rst_n` low for
-at least 16 `clk` cycles and 2 `reg_clk` cycles, and `reg_rst_n` for at least 4 `reg_clk` cycles and 16 `clk` cycles.
-After a core reset the unit clears its bitmap before it opens the lanes, so wait for
-`lane_ready` (or STATUS.LANES_OPEN) rather than a fixed time. The Cero-FCU interface gives what
-each reset does to traffic and to a register access in flight.
+Both resets are active low, may be asserted and released at any time, and are synchronized inside
+the unit to their own clocks. The Cero-FCU interface, section Resets, gives what each one clears
+and its minimum length in cycles of both clocks. The clocks must run during reset.
 
-Power
+============ ======================== =========================== ===========================
+Reset        Minimum length           At the func clocks          At the shift clocks
+============ ======================== =========================== ===========================
+`rst_n`      16 `clk` and 2 `reg_clk` 11.85 ns: 16 `clk` cycles,  160 ns: 16 cycles of each
+             cycles                   2.4 `reg_clk` cycles        clock
+`reg_rst_n`  4 `reg_clk` and 16 `clk` 20 ns: 4 `reg_clk` cycles,  160 ns: 16 cycles of each
+             cycles                   27 `clk` cycles             clock
+============ ======================== =========================== ===========================
+
+After a core reset the unit clears its bitmap before it opens the lanes. Wait for `lane_ready`
+(or STATUS.LANES_OPEN) rather than a fixed time.
+
+Scan
+----
+
+The unit has 40 chains, each from `scan_in[i]` to `scan_out[i]` on the north edge, and every flop
+is on one. In shift mode both clocks run at 10 ns (100 MHz), and `scan_en` and `test_mode` are 1.
+Hold both at 0 in functional use. The lengths are those of the placed databases of the build
+(`make check-floorplan-tile` and `make check-floorplan-fcu`).
+
+=========== =================================== =========== ===================================
+Chains      Contents                            Clock       Flops a chain
+=========== =================================== =========== ===================================
+0 to 31     Chain 4t+i passes chain i of tile t clk         1,809 (i = 0 to 2), 1,806 (i = 3)
+32 to 38    The top's own flops on `clk`        clk         2,199, and 2,196 in chain 38
+39          The top's own flops on `reg_clk`    reg_clk     39
+=========== =================================== =========== ===================================
+
+The longest chain holds 2,199 flops, so a full load takes 2,199 shift cycles, 22.0 us at 10 ns.
+Chain 39 shifts on `reg_clk` and is timed against it, so you must drive `reg_clk` as well as `clk`
+while you shift. The ASAP7 scan flop has only an inverted output, and the inversion of each chain
+follows from the netlist.
+
+Views
 -----
 
-VDD and VSS come only from the bumps over the unit, each rail on a 50 um square pitch with VSS
-offset 25 um from VDD in both axes. `make fcu-bumps` writes the bump map
-(`build/fcu/bumps/fcu_bumps.csv`, bump centres and nets) from the built grid. M8 and M9 carry
-power only, so the chip's signal routing may not cross the unit above M7. The unit's share of the
-static drop limit is 2.5% at 1.25 times its worst-case power (2.0% at that power), and the tile's
-0.5% (0.4%).
+`make handoff` builds the hand-off folder (`BUILD/handoff`) from the routed databases of both
+levels, through the flow's own view targets.
 
-Views and their state
----------------------
+============================== =================================================================
+File                           Contents
+============================== =================================================================
+`fcu_tile.gds`, `fcu.gds`      Layout, the unit with the tiles' layout merged in. The SRAMs stay
+                               empty cells, because the kit ships no layout for them, and DRC
+                               and LVS take them as black boxes
+`fcu_tile.lef`                 Tile abstract: pins, every layer from M1 to M5 blocked, supply
+                               pins on its M5 straps
+`fcu.lef`                      Unit abstract: pins on the edges, every layer blocked, and one
+                               VDD or VSS port a bump on the M9 straps under its pad
+`*_SS.lib`, `_TT`, `_FF`       Timing views, each written in a session with one corner loaded
+                               and without the port drivers
+`fcu_tile.v`, `fcu.v`          Final netlists without fill and taps
+`*_physical.v`                 Final netlists with fill, taps and supply pins
+`*_SS.spef`, `_TT`, `_FF`      Extracted parasitics. The kit has one set of extraction rules, so
+                               the tile's three files hold the same wires
+`*.func.sdc`, `*.shift.sdc`    Constraints of each mode, as committed
+`fcu_bumps.csv`                Bump map: net, centre and pad of each bump
+`grid_report.txt`              Each level's grid as built, strap by strap and via by via
+`MANIFEST.tsv`                 Each file's size, checksum, run, commit and the check that
+                               reads it
+============================== =================================================================
 
-`make tile` builds the tile's GDS, netlist and SPEF, its LEF, and its timing views at SS, TT and
-FF, each written in a session of its own from the routed tile. `make fcu` builds the unit's GDS,
-with the tiles' GDS merged in, and its netlist, SPEF, LEF and Liberty at each corner from the
-routed unit (`make fcu-views`). The SRAM is an abstract with a typical-only timing view, so paths
-through it are estimates. Neither level is signed off yet: setup at SS misses at both levels, and
-the README and `signoff/pending` list the open items.
+The timing views of the unit count the tiles through the tile's timing view and the SRAMs through
+their typical-only model, derated by 10%, so every unit arc through a tile or an SRAM is an
+estimate. The unit's IR check counts each SRAM at the specification's 2.0 mW in place of the
+model's own power.

@@ -66,7 +66,7 @@ for port in ${EQUIV_REMOVE_PORTS:-}; do
 done
 
 # Copy the synthesis stages, which guide the search
-cp -r "$EQUIV_STAGES" "$work/in/stages"
+cp -r "$EQUIV_STAGES" "$work/in/stages" || exit 4
 
 # Write the job
 quoted() { local out=""; for item in "$@"; do out="$out${out:+, }'$item'"; done; echo "[$out]"; }
@@ -96,12 +96,29 @@ clocks=($EQUIV_CLOCKS)
 } > "$work/job.yaml"
 
 # Run the check
-# Only exit 0 is a proof. Exit 2 is no answer within the budget, which can hide a real fault.
 cd "$work"
 start=$(date +%s)
 eqcheck --config job.yaml > run.log 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-grep "Verdict" run.log | sed 's/^.*\] //; s/^/equiv: /'
+grep "Verdict\|Found difference\|registers without partner\|registers have no partner" run.log | sed "s/^\(\[[^]]*\] \)*//; s/^/equiv: /"
+
+# Take a pass only where the report confirms it
+# Only exit 0 is a proof, and exit 2 is no answer within the budget, which can hide a real fault.
+# The report must also say EQUIVALENT and count every compare point as compared.
+python3 - report.json <<'END' || { [ $status -eq 0 ] && status=1; }
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+comparison = report["comparison"]
+compared = comparison["compare_points_compared"]
+comparable = comparison["compare_points_comparable"]
+for assumption in report.get("assumes", []):
+    print(f"equiv: assumes {assumption}")
+print(f"equiv: {compared} of {comparable} compare points compared, verdict {report['verdict']}")
+if report["verdict"] != "EQUIVALENT" or compared != comparable or compared == 0:
+    sys.exit(1)
+END
 echo "equiv: $EQUIV_TOP exit $status after $seconds s"
 exit $status

@@ -308,20 +308,16 @@ clean-fcu-synth:
 -include tests/netlist.mk
 -include ci.mk
 
-# Unit's placed netlist, and its equivalence with the RTL with the tile as a black box
-# Two clocks leave glitches and crossings unchecked here, and the crossings are checked at
-# sign-off.
-FCU_PLACED_NETLIST := $(U)/5_place.v
-$(FCU_PLACED_NETLIST): $(U)/5_place.odb flow/common/netlist.tcl
-	@mkdir -p $(U)/logs
-	@echo "fcu: placed netlist"
-	@PLACED_DB=$(U)/5_place.odb NETLIST=$@ $(PNR_RUN) -log $(U)/logs/5_place_netlist.log flow/common/netlist.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(U)/logs/5_place_netlist.log; exit 1; }
-FCU_EQUIV_ENV = EQUIV_TOP=fcu EQUIV_NETLIST=$(FCU_PLACED_NETLIST) EQUIV_SOURCES="$(FCU_RTL)" \
+# Unit's final netlist against its RTL, with the tile as a black box
+# The test inputs are held at their functional values, and both resets for the specification's
+# minimum length in clk cycles. Two clocks leave glitches and crossings unchecked here, and the
+# crossings are checked at sign-off.
+FCU_FINAL_NETLIST := $(U)/final.v
+FCU_EQUIV_ENV = EQUIV_TOP=fcu EQUIV_NETLIST=$(FCU_FINAL_NETLIST) EQUIV_SOURCES="$(FCU_RTL)" \
   EQUIV_LIBS="$(LIBS_SS) $(SRAM_LIB)" EQUIV_BLACKBOXES=fcu_tile EQUIV_STAGES=$(U)/reports/synth/stages \
-  EQUIV_DIR=$(U)/equiv EQUIV_CLOCKS="clk reg_clk" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
-  EQUIV_RESETS="rst_n=0 reg_rst_n=0" EQUIV_RESET_CYCLES=16 \
+  EQUIV_DIR=$(U)/equiv EQUIV_CLOCKS="clk reg_clk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
+  EQUIV_REMOVE_PORTS=scan_out EQUIV_RESETS="rst_n=0 reg_rst_n=0" EQUIV_RESET_CYCLES=16 \
   EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=1800
 .PHONY: equiv-fcu
-equiv-fcu: $(FCU_PLACED_NETLIST)
+equiv-fcu: $(U)/10_final.odb
 	@$(FCU_EQUIV_ENV) $(EQUIV_RUN)

@@ -47,9 +47,8 @@ ci-route-faults:
 	@if flow/common/route_gate.sh fcu_tile tests/cases/route_gate_violations.log tests/cases/route_gate_pending; then \
 	  echo "ci: the routed gate passed a planted miss"; exit 1; fi
 
-# The tile's last netlist against its RTL. The unit's check ends without an answer today and is
-# an open item (equiv_fcu in signoff/pending), so it runs outside CI as make equiv-fcu.
-ci-equiv: equiv-tile
+# The final netlist of each level against its RTL, after the flow
+ci-equiv: equiv-tile equiv-fcu
 
 # Whole sign-off of every level and the project's own scripts, outside CI
 # Each level is built to GDS first. The tile is judged before the unit, one run at a time, and

@@ -105,7 +105,7 @@ $(U)/views/fcu.lef: $(U)/10_final.odb flow/fcu/views.tcl
 	@echo "fcu: abstract and netlist"
 	@$(FCU_PNR_ENV) VIEW=lef $(PNR_RUN) -log $(U)/logs/views_lef.log flow/fcu/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(U)/logs/views_lef.log; exit 1; }
-$(U)/views/fcu_%.lib: $(U)/10_final.odb flow/fcu/views.tcl $(FCU_SDC)
+$(U)/views/fcu_%.lib: $(U)/10_final.odb flow/fcu/views.tcl $(FCU_SDC) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 	@mkdir -p $(@D)
 	@echo "fcu: parasitics and timing view $*"
 	@$(FCU_PNR_ENV) VIEW=lib CORNER=$* $(PNR_RUN) -log $(U)/logs/views_$*.log flow/fcu/views.tcl > /dev/null 2>&1 \

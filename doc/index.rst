@@ -14,3 +14,5 @@ new ones in order with an append offset. It is built in ASAP7 for 1.35 GHz.
 - `Protocol model <protocol.rst>`_ gives the model checks of the bank and clear protocol and what
   they leave out.
 - `Integration notes <integration.rst>`_ tell you how to place the unit and connect it.
+- `Power grid and bumps <power.rst>`_ gives the bump map, the grid layer by layer and how the
+  tiles and SRAMs are fed.

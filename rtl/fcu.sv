@@ -36,25 +36,22 @@ module fcu
   logic                                          core_reset_reg_side;
   logic                                          file_reset;
 
-  logic [TILES-1:0][GROUPS-1:0]                  tile_req_valid;
-  logic [TILES-1:0][2*GROUPS-1:0]                tile_req_bank;
-  logic [TILES-1:0][ROW_WIDTH*GROUPS-1:0]        tile_req_row;
-  logic [TILES-1:0][BIT_WIDTH*GROUPS-1:0]        tile_req_bit;
-  logic [TILES-1:0][TAG_WIDTH*GROUPS-1:0]        tile_req_tag;
+  logic [TILES-1:0][LANES-1:0]                   tile_req_valid;
+  logic [TILES-1:0][LANES*BANK_WIDTH-1:0]        tile_req_bank;
+  logic [TILES-1:0][LANES*ROW_WIDTH-1:0]         tile_req_row;
+  logic [TILES-1:0][LANES*BIT_WIDTH-1:0]         tile_req_bit;
   logic [TILES-1:0][BANKS-1:0]                   tile_credit_return;
-  logic [TILES-1:0][GROUPS-1:0]                  tile_rsp_valid;
-  logic [TILES-1:0][TAG_WIDTH*GROUPS-1:0]        tile_rsp_tag;
-  logic [TILES-1:0][GROUPS-1:0]                  tile_rsp_new;
+  logic [TILES-1:0][BANKS-1:0]                   tile_rsp_valid;
+  logic [TILES-1:0][BANKS-1:0]                   tile_rsp_new;
 
-  logic [GROUPS-1:0][TILES-1:0]                  group_req_valid;
-  logic [GROUPS-1:0][TILES-1:0][1:0]             group_req_bank;
-  logic [GROUPS-1:0][TILES-1:0][ROW_WIDTH-1:0]   group_req_row;
-  logic [GROUPS-1:0][TILES-1:0][BIT_WIDTH-1:0]   group_req_bit;
-  logic [GROUPS-1:0][TILES-1:0][TAG_WIDTH-1:0]   group_req_tag;
+  logic [TILES-1:0][LANES-1:0]                   link_valid;
+  logic [TILES-1:0][LANES-1:0][BANK_WIDTH-1:0]   link_bank;
+  logic [TILES-1:0][LANES-1:0][ROW_WIDTH-1:0]    link_row;
+  logic [TILES-1:0][LANES-1:0][BIT_WIDTH-1:0]    link_bit;
+
   logic [GROUPS-1:0][TILES-1:0][BANKS_PER_GROUP-1:0] group_credit;
-  logic [GROUPS-1:0][TILES-1:0]                  group_rsp_valid;
-  logic [GROUPS-1:0][TILES-1:0][TAG_WIDTH-1:0]   group_rsp_tag;
-  logic [GROUPS-1:0][TILES-1:0]                  group_rsp_new;
+  logic [GROUPS-1:0][TILES-1:0][BANKS_PER_GROUP-1:0] group_rsp_valid;
+  logic [GROUPS-1:0][TILES-1:0][BANKS_PER_GROUP-1:0] group_rsp_new;
   logic [GROUPS-1:0]                             group_idle;
 
   logic                                          lane_stop;
@@ -143,10 +140,8 @@ module fcu
     .req_bank          (tile_req_bank[0]),
     .req_row           (tile_req_row[0]),
     .req_bit           (tile_req_bit[0]),
-    .req_tag           (tile_req_tag[0]),
     .credit_return     (tile_credit_return[0]),
     .rsp_valid         (tile_rsp_valid[0]),
-    .rsp_tag           (tile_rsp_tag[0]),
     .rsp_new           (tile_rsp_new[0]),
     .cfg_window_enable (half_window_enable[0]),
     .cfg_partition     (half_partition[0]),
@@ -181,10 +176,8 @@ module fcu
     .req_bank          (tile_req_bank[1]),
     .req_row           (tile_req_row[1]),
     .req_bit           (tile_req_bit[1]),
-    .req_tag           (tile_req_tag[1]),
     .credit_return     (tile_credit_return[1]),
     .rsp_valid         (tile_rsp_valid[1]),
-    .rsp_tag           (tile_rsp_tag[1]),
     .rsp_new           (tile_rsp_new[1]),
     .cfg_window_enable (half_window_enable[0]),
     .cfg_partition     (half_partition[0]),
@@ -219,10 +212,8 @@ module fcu
     .req_bank          (tile_req_bank[2]),
     .req_row           (tile_req_row[2]),
     .req_bit           (tile_req_bit[2]),
-    .req_tag           (tile_req_tag[2]),
     .credit_return     (tile_credit_return[2]),
     .rsp_valid         (tile_rsp_valid[2]),
-    .rsp_tag           (tile_rsp_tag[2]),
     .rsp_new           (tile_rsp_new[2]),
     .cfg_window_enable (half_window_enable[0]),
     .cfg_partition     (half_partition[0]),
@@ -257,10 +248,8 @@ module fcu
     .req_bank          (tile_req_bank[3]),
     .req_row           (tile_req_row[3]),
     .req_bit           (tile_req_bit[3]),
-    .req_tag           (tile_req_tag[3]),
     .credit_return     (tile_credit_return[3]),
     .rsp_valid         (tile_rsp_valid[3]),
-    .rsp_tag           (tile_rsp_tag[3]),
     .rsp_new           (tile_rsp_new[3]),
     .cfg_window_enable (half_window_enable[0]),
     .cfg_partition     (half_partition[0]),
@@ -295,10 +284,8 @@ module fcu
     .req_bank          (tile_req_bank[4]),
     .req_row           (tile_req_row[4]),
     .req_bit           (tile_req_bit[4]),
-    .req_tag           (tile_req_tag[4]),
     .credit_return     (tile_credit_return[4]),
     .rsp_valid         (tile_rsp_valid[4]),
-    .rsp_tag           (tile_rsp_tag[4]),
     .rsp_new           (tile_rsp_new[4]),
     .cfg_window_enable (half_window_enable[1]),
     .cfg_partition     (half_partition[1]),
@@ -333,10 +320,8 @@ module fcu
     .req_bank          (tile_req_bank[5]),
     .req_row           (tile_req_row[5]),
     .req_bit           (tile_req_bit[5]),
-    .req_tag           (tile_req_tag[5]),
     .credit_return     (tile_credit_return[5]),
     .rsp_valid         (tile_rsp_valid[5]),
-    .rsp_tag           (tile_rsp_tag[5]),
     .rsp_new           (tile_rsp_new[5]),
     .cfg_window_enable (half_window_enable[1]),
     .cfg_partition     (half_partition[1]),
@@ -371,10 +356,8 @@ module fcu
     .req_bank          (tile_req_bank[6]),
     .req_row           (tile_req_row[6]),
     .req_bit           (tile_req_bit[6]),
-    .req_tag           (tile_req_tag[6]),
     .credit_return     (tile_credit_return[6]),
     .rsp_valid         (tile_rsp_valid[6]),
-    .rsp_tag           (tile_rsp_tag[6]),
     .rsp_new           (tile_rsp_new[6]),
     .cfg_window_enable (half_window_enable[1]),
     .cfg_partition     (half_partition[1]),
@@ -409,10 +392,8 @@ module fcu
     .req_bank          (tile_req_bank[7]),
     .req_row           (tile_req_row[7]),
     .req_bit           (tile_req_bit[7]),
-    .req_tag           (tile_req_tag[7]),
     .credit_return     (tile_credit_return[7]),
     .rsp_valid         (tile_rsp_valid[7]),
-    .rsp_tag           (tile_rsp_tag[7]),
     .rsp_new           (tile_rsp_new[7]),
     .cfg_window_enable (half_window_enable[1]),
     .cfg_partition     (half_partition[1]),
@@ -432,164 +413,262 @@ module fcu
   // Own scan chains are stitched by the flow
   assign scan_out[39:32] = '0;
 
-  // Regroup the visited channels from tile order to group order
-  // Bank b of the unit is {bank within group, group}, so tile credit bit
-  // 8k+g comes from group g, bank k.
+  // Register each tile's requests at the spine entry
+  fcu_request_link u_link_0 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_north),
+    .req_valid  (tile_req_valid[0]),
+    .req_bank   (tile_req_bank[0]),
+    .req_row    (tile_req_row[0]),
+    .req_bit    (tile_req_bit[0]),
+    .link_valid (link_valid[0]),
+    .link_bank  (link_bank[0]),
+    .link_row   (link_row[0]),
+    .link_bit   (link_bit[0])
+  );
+
+  fcu_request_link u_link_1 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_north),
+    .req_valid  (tile_req_valid[1]),
+    .req_bank   (tile_req_bank[1]),
+    .req_row    (tile_req_row[1]),
+    .req_bit    (tile_req_bit[1]),
+    .link_valid (link_valid[1]),
+    .link_bank  (link_bank[1]),
+    .link_row   (link_row[1]),
+    .link_bit   (link_bit[1])
+  );
+
+  fcu_request_link u_link_2 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_north),
+    .req_valid  (tile_req_valid[2]),
+    .req_bank   (tile_req_bank[2]),
+    .req_row    (tile_req_row[2]),
+    .req_bit    (tile_req_bit[2]),
+    .link_valid (link_valid[2]),
+    .link_bank  (link_bank[2]),
+    .link_row   (link_row[2]),
+    .link_bit   (link_bit[2])
+  );
+
+  fcu_request_link u_link_3 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_north),
+    .req_valid  (tile_req_valid[3]),
+    .req_bank   (tile_req_bank[3]),
+    .req_row    (tile_req_row[3]),
+    .req_bit    (tile_req_bit[3]),
+    .link_valid (link_valid[3]),
+    .link_bank  (link_bank[3]),
+    .link_row   (link_row[3]),
+    .link_bit   (link_bit[3])
+  );
+
+  fcu_request_link u_link_4 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_south),
+    .req_valid  (tile_req_valid[4]),
+    .req_bank   (tile_req_bank[4]),
+    .req_row    (tile_req_row[4]),
+    .req_bit    (tile_req_bit[4]),
+    .link_valid (link_valid[4]),
+    .link_bank  (link_bank[4]),
+    .link_row   (link_row[4]),
+    .link_bit   (link_bit[4])
+  );
+
+  fcu_request_link u_link_5 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_south),
+    .req_valid  (tile_req_valid[5]),
+    .req_bank   (tile_req_bank[5]),
+    .req_row    (tile_req_row[5]),
+    .req_bit    (tile_req_bit[5]),
+    .link_valid (link_valid[5]),
+    .link_bank  (link_bank[5]),
+    .link_row   (link_row[5]),
+    .link_bit   (link_bit[5])
+  );
+
+  fcu_request_link u_link_6 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_south),
+    .req_valid  (tile_req_valid[6]),
+    .req_bank   (tile_req_bank[6]),
+    .req_row    (tile_req_row[6]),
+    .req_bit    (tile_req_bit[6]),
+    .link_valid (link_valid[6]),
+    .link_bank  (link_bank[6]),
+    .link_row   (link_row[6]),
+    .link_bit   (link_bit[6])
+  );
+
+  fcu_request_link u_link_7 (
+    .clk        (clk),
+    .reset_n_in (core_rst_n_south),
+    .req_valid  (tile_req_valid[7]),
+    .req_bank   (tile_req_bank[7]),
+    .req_row    (tile_req_row[7]),
+    .req_bit    (tile_req_bit[7]),
+    .link_valid (link_valid[7]),
+    .link_bank  (link_bank[7]),
+    .link_row   (link_row[7]),
+    .link_bit   (link_bit[7])
+  );
+
+  // Return credits and responses in tile order
+  // Bank b of the unit is {bank within group, group}, so tile bit 8k+g comes from group g, bank k.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_channel
     for (genvar t = 0; t < TILES; t++) begin : gen_tile
-      assign group_req_valid[g][t] = tile_req_valid[t][g];
-      assign group_req_bank[g][t] = tile_req_bank[t][2*g +: 2];
-      assign group_req_row[g][t] = tile_req_row[t][ROW_WIDTH*g +: ROW_WIDTH];
-      assign group_req_bit[g][t] = tile_req_bit[t][BIT_WIDTH*g +: BIT_WIDTH];
-      assign group_req_tag[g][t] = tile_req_tag[t][TAG_WIDTH*g +: TAG_WIDTH];
-      assign tile_rsp_valid[t][g] = group_rsp_valid[g][t];
-      assign tile_rsp_tag[t][TAG_WIDTH*g +: TAG_WIDTH] = group_rsp_tag[g][t];
-      assign tile_rsp_new[t][g] = group_rsp_new[g][t];
-      for (genvar k = 0; k < BANKS_PER_GROUP; k++) begin : gen_credit
+      for (genvar k = 0; k < BANKS_PER_GROUP; k++) begin : gen_bank
         assign tile_credit_return[t][GROUPS*k + g] = group_credit[g][t][k];
+        assign tile_rsp_valid[t][GROUPS*k + g] = group_rsp_valid[g][t][k];
+        assign tile_rsp_new[t][GROUPS*k + g] = group_rsp_new[g][t][k];
       end
     end
   end
 
   // Bank groups of the spine
-  fcu_bank_group u_group_0 (
+  fcu_bank_group #(
+    .GROUP (0)
+  ) u_group_0 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_north),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[0]),
-    .request_bank   (group_req_bank[0]),
-    .request_row    (group_req_row[0]),
-    .request_bit    (group_req_bit[0]),
-    .request_tag    (group_req_tag[0]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[0]),
     .response_valid (group_rsp_valid[0]),
-    .response_tag   (group_rsp_tag[0]),
     .response_new   (group_rsp_new[0]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),
     .idle           (group_idle[0])
   );
 
-  fcu_bank_group u_group_1 (
+  fcu_bank_group #(
+    .GROUP (1)
+  ) u_group_1 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_north),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[1]),
-    .request_bank   (group_req_bank[1]),
-    .request_row    (group_req_row[1]),
-    .request_bit    (group_req_bit[1]),
-    .request_tag    (group_req_tag[1]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[1]),
     .response_valid (group_rsp_valid[1]),
-    .response_tag   (group_rsp_tag[1]),
     .response_new   (group_rsp_new[1]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),
     .idle           (group_idle[1])
   );
 
-  fcu_bank_group u_group_2 (
+  fcu_bank_group #(
+    .GROUP (2)
+  ) u_group_2 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_north),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[2]),
-    .request_bank   (group_req_bank[2]),
-    .request_row    (group_req_row[2]),
-    .request_bit    (group_req_bit[2]),
-    .request_tag    (group_req_tag[2]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[2]),
     .response_valid (group_rsp_valid[2]),
-    .response_tag   (group_rsp_tag[2]),
     .response_new   (group_rsp_new[2]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),
     .idle           (group_idle[2])
   );
 
-  fcu_bank_group u_group_3 (
+  fcu_bank_group #(
+    .GROUP (3)
+  ) u_group_3 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_north),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[3]),
-    .request_bank   (group_req_bank[3]),
-    .request_row    (group_req_row[3]),
-    .request_bit    (group_req_bit[3]),
-    .request_tag    (group_req_tag[3]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[3]),
     .response_valid (group_rsp_valid[3]),
-    .response_tag   (group_rsp_tag[3]),
     .response_new   (group_rsp_new[3]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),
     .idle           (group_idle[3])
   );
 
-  fcu_bank_group u_group_4 (
+  fcu_bank_group #(
+    .GROUP (4)
+  ) u_group_4 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_south),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[4]),
-    .request_bank   (group_req_bank[4]),
-    .request_row    (group_req_row[4]),
-    .request_bit    (group_req_bit[4]),
-    .request_tag    (group_req_tag[4]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[4]),
     .response_valid (group_rsp_valid[4]),
-    .response_tag   (group_rsp_tag[4]),
     .response_new   (group_rsp_new[4]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),
     .idle           (group_idle[4])
   );
 
-  fcu_bank_group u_group_5 (
+  fcu_bank_group #(
+    .GROUP (5)
+  ) u_group_5 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_south),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[5]),
-    .request_bank   (group_req_bank[5]),
-    .request_row    (group_req_row[5]),
-    .request_bit    (group_req_bit[5]),
-    .request_tag    (group_req_tag[5]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[5]),
     .response_valid (group_rsp_valid[5]),
-    .response_tag   (group_rsp_tag[5]),
     .response_new   (group_rsp_new[5]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),
     .idle           (group_idle[5])
   );
 
-  fcu_bank_group u_group_6 (
+  fcu_bank_group #(
+    .GROUP (6)
+  ) u_group_6 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_south),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[6]),
-    .request_bank   (group_req_bank[6]),
-    .request_row    (group_req_row[6]),
-    .request_bit    (group_req_bit[6]),
-    .request_tag    (group_req_tag[6]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[6]),
     .response_valid (group_rsp_valid[6]),
-    .response_tag   (group_rsp_tag[6]),
     .response_new   (group_rsp_new[6]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),
     .idle           (group_idle[6])
   );
 
-  fcu_bank_group u_group_7 (
+  fcu_bank_group #(
+    .GROUP (7)
+  ) u_group_7 (
     .clk            (clk),
     .reset_n_in     (core_rst_n_south),
     .scan_en        (scan_en),
-    .request_valid  (group_req_valid[7]),
-    .request_bank   (group_req_bank[7]),
-    .request_row    (group_req_row[7]),
-    .request_bit    (group_req_bit[7]),
-    .request_tag    (group_req_tag[7]),
+    .request_valid  (link_valid),
+    .request_bank   (link_bank),
+    .request_row    (link_row),
+    .request_bit    (link_bit),
     .credit         (group_credit[7]),
     .response_valid (group_rsp_valid[7]),
-    .response_tag   (group_rsp_tag[7]),
     .response_new   (group_rsp_new[7]),
     .zero_enable_in (zero_enable),
     .zero_row_in    (zero_row),

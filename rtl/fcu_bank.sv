@@ -3,7 +3,7 @@
 module fcu_bank
   import fcu_pkg::*;
 #(
-  parameter int ENTRY_WIDTH = ROW_WIDTH + BIT_WIDTH + TAG_WIDTH
+  parameter int ENTRY_WIDTH = REQUEST_WIDTH
 ) (
   input  logic                                clk,
   input  logic                                reset,
@@ -16,7 +16,6 @@ module fcu_bank
   input  logic [ROW_WIDTH-1:0]                zero_row,
   output logic                                response_valid,
   output logic [2:0]                          response_tile,
-  output logic [TAG_WIDTH-1:0]                response_tag,
   output logic                                response_new,
   output logic                                busy
 );
@@ -25,14 +24,12 @@ module fcu_bank
   logic [ENTRY_WIDTH-1:0] selected_entry;
   logic [ROW_WIDTH-1:0]   request_row;
   logic [BIT_WIDTH-1:0]   request_bit;
-  logic [TAG_WIDTH-1:0]   request_tag;
   logic [2:0]             request_tile;
 
   logic                   read_clk;
   logic                   read_valid;
   logic [ROW_WIDTH-1:0]   read_row;
   logic [BIT_WIDTH-1:0]   read_bit;
-  logic [TAG_WIDTH-1:0]   read_tag;
   logic [2:0]             read_tile;
   logic                   read_forward;
   logic [WORD_WIDTH-1:0]  read_word;
@@ -72,8 +69,7 @@ module fcu_bank
   end
 
   assign request_row = selected_entry[ENTRY_WIDTH-1 -: ROW_WIDTH];
-  assign request_bit = selected_entry[TAG_WIDTH +: BIT_WIDTH];
-  assign request_tag = selected_entry[TAG_WIDTH-1:0];
+  assign request_bit = selected_entry[BIT_WIDTH-1:0];
 
   // Advance to bit select and compare with the write in flight
   // The request in the read stage writes its row at the edge where this
@@ -88,7 +84,6 @@ module fcu_bank
   always_ff @(posedge read_clk) begin
     read_row <= request_row;
     read_bit <= request_bit;
-    read_tag <= request_tag;
     read_tile <= request_tile;
     read_forward <= read_valid & (read_row == request_row) & (read_bit == request_bit);
   end
@@ -140,7 +135,6 @@ module fcu_bank
 
   always_ff @(posedge response_clk) begin
     response_tile <= read_tile;
-    response_tag <= read_tag;
     response_new <= ~bit_was_set;
   end
 
@@ -155,12 +149,20 @@ module fcu_bank
   assign busy = request_valid | read_valid | response_valid;
 
 `ifndef SYNTHESIS
-  // Arm the checks at the first reset
-  // A random start state can break them in the cycles before the reset arrives.
-  logic checks_armed = 1'b0;
+  // Arm the checks at the first full reset
+  // A random start state can break them in the cycles before the reset arrives. The reset
+  // pipeline starts random too and can give a pulse of up to four cycles ahead of the real reset,
+  // so the checks wait for eight reset cycles in a row.
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end

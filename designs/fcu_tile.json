@@ -27,18 +27,19 @@
   "bench": {
     "top": "fcu_tb",
     "files": [
-      "rtl/fcu_sync.sv",
       "rtl/fcu.sv",
       "rtl/fcu_bank.sv",
+      "rtl/fcu_bank_arbiter.sv",
       "rtl/fcu_bank_group.sv",
       "rtl/fcu_bank_queue.sv",
       "rtl/fcu_bank_ram.sv",
       "rtl/fcu_event_counters.sv",
-      "rtl/fcu_group_arbiter.sv",
       "rtl/fcu_reg_file.sv",
       "rtl/fcu_reg_port.sv",
+      "rtl/fcu_request_link.sv",
       "rtl/fcu_reset.sv",
       "rtl/fcu_sequencer.sv",
+      "rtl/fcu_sync.sv",
       "sim/fakeregfile_128x64.sv",
       "tb/fcu_ref_model.sv",
       "tb/fcu_tb.sv"
@@ -49,14 +50,14 @@
     "plusargs": [
       "+test=smoke,filter",
       "+test=culled",
-      "+test=latency",
+      "+test=latency,back_to_back,one_bank",
       "+test=workload",
       "+test=collisions",
       "+test=clear",
       "+test=resets",
       "+test=registers",
       "+test=backpressure",
-      "+test=back_to_back",
+      "+test=same_bank",
       "+test=clear_race",
       "+test=reset_write"
     ]

@@ -122,6 +122,10 @@ package fcu_ref_model;
     fcu_counters count;
     bit foreign_seen = 0;
 
+    // Survivors accepted since the counters were last zeroed. A tile counts hits and new vertices when
+    // a batch retires, so during traffic these counters trail the filter counts by the batches in flight.
+    bit [31:0] survivors = 0;
+
     // Bitmap state of the running traversal, indexed by local index: the emitting tile plus one, and the
     // bitmap tests in order of acceptance
     byte emitter [262144] = '{default: 0};
@@ -192,6 +196,7 @@ package fcu_ref_model;
         end
         batch.survivor.push_back(value);
         batch.survivor_lane.push_back(lane[2:0]);
+        survivors++;
       end
 
       // Push survivors, highest lane newest
@@ -441,7 +446,13 @@ package fcu_ref_model;
         tiles[t].pending.delete();
       end
       count.clear();
+      survivors = 0;
       foreign_seen = 0;
+    endfunction
+
+    function void clear_counts();
+      count.clear();
+      survivors = 0;
     endfunction
 
     function bit is_visited(local_t value);

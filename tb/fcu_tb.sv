@@ -127,6 +127,7 @@ module fcu_tb;
   longint window_picks = 0;
   bit log_batches = 0;
   fcu_batch batch_log [$];
+  longint stall_log [$];
 
   // Output side
   int ready_percent [TILES] = '{default: 100};
@@ -135,9 +136,15 @@ module fcu_tb;
   bit [255:0] held_id [TILES] = '{default: 0};
   bit [31:0] held_offset [TILES] = '{default: 0};
   bit out_reset_seen [TILES] = '{default: 0};
+  bit out_seen [TILES] = '{default: 0};
+  bit [255:0] last_id [TILES] = '{default: 0};
+  bit [31:0] last_offset [TILES] = '{default: 0};
+  longint waiting_cycles = 0;
   longint last_output_edge = 0;
   int latency_max = 0;
   int latency_count = 0;
+  int latency_runs = 0;
+  int phase_latency_max = 0;
   bit latency_enabled = 0;
 
   // Reset and clear tracking
@@ -418,6 +425,7 @@ module fcu_tb;
       foreach (out_waiting[t]) begin
         out_waiting[t] = 0;
         out_reset_seen[t] = 0;
+        out_seen[t] = 0;
       end
       clear_expected = 1;
       clear_from_reset = 1;
@@ -484,22 +492,56 @@ module fcu_tb;
   endfunction
 
   // Compare offered outputs with the model
+  // out_id and out_offset have a meaning outside the reset, from a few cycles after its release at the pin
+  function automatic bit outputs_defined(longint upcoming);
+    return core_state == 0 || (core_state == 2 && rst_n && upcoming > core_release_edge + RESET_REACH + 2);
+  endfunction
+
+  function automatic void check_idle_lanes(int t, bit [7:0] valid_now, bit [255:0] id_now, bit [31:0] offset_now);
+    if (valid_now != 0) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!valid_now[lane] && id_now[32*lane+:32] != {model.partition, 18'd0}) begin
+          fail($sformatf("tile %0d out_id[%0d] 0x%08h on an idle lane beside valid ones, expected 0x%08h", t, lane,
+                         id_now[32*lane+:32], {model.partition, 18'd0}));
+          break;
+        end
+      end
+    end else if (out_seen[t]) begin
+      if (id_now != last_id[t] || offset_now != last_offset[t]) begin
+        fail($sformatf("tile %0d out_id or out_offset changed with out_valid 0: offset %0d, last output's %0d", t,
+                       offset_now, last_offset[t]));
+        last_id[t] = id_now;
+        last_offset[t] = offset_now;
+      end
+    end else if (id_now != 0 || offset_now != 0) begin
+      fail($sformatf("tile %0d out_id or out_offset not 0 before its first output after reset (offset %0d)", t,
+                     offset_now));
+      out_seen[t] = 1;
+      last_id[t] = id_now;
+      last_offset[t] = offset_now;
+    end
+  endfunction
+
   function automatic void check_outputs(longint upcoming);
     for (int t = 0; t < TILES; t++) begin
       bit [7:0] valid_now = out_valid[8*t+:8];
       bit [255:0] id_now = out_id[256*t+:256];
       bit [31:0] offset_now = out_offset[32*t+:32];
+      bit defined = outputs_defined(upcoming);
       if (^{out_valid[8*t+:8]} === 1'bx) begin
         fail($sformatf("tile %0d out_valid unknown", t));
         continue;
       end
+      if (defined && ($isunknown(out_id[256*t+:256]) || $isunknown(out_offset[32*t+:32]))) begin
+        fail($sformatf("tile %0d out_id or out_offset unknown", t));
+        continue;
+      end
+      if (defined) begin
+        check_idle_lanes(t, valid_now, id_now, offset_now);
+      end
       if (out_waiting[t]) begin
-        bit changed = (valid_now != held_valid[t]) || (offset_now != held_offset[t]);
-        for (int lane = 0; lane < 8; lane++) begin
-          if (held_valid[t][lane] && id_now[32*lane+:32] != held_id[t][32*lane+:32]) begin
-            changed = 1;
-          end
-        end
+        bit changed = (valid_now != held_valid[t]) || (offset_now != held_offset[t]) || (id_now != held_id[t]);
+        waiting_cycles++;
         if (changed) begin
           if (core_state == 1 && valid_now == 0) begin
             out_reset_seen[t] = 1;
@@ -516,6 +558,9 @@ module fcu_tb;
         if (out_reset_seen[t]) begin
           fail($sformatf("tile %0d offered an output after its reset had acted", t));
         end
+        out_seen[t] = 1;
+        last_id[t] = id_now;
+        last_offset[t] = offset_now;
         for (int lane = 0; lane < 8; lane++) begin
           ids[lane] = id_now[32*lane+:32];
         end
@@ -530,6 +575,9 @@ module fcu_tb;
           latency_count++;
           if (latency_enabled && latency > latency_max) begin
             latency_max = latency;
+          end
+          if (latency_enabled && latency > phase_latency_max) begin
+            phase_latency_max = latency;
           end
         end
       end
@@ -598,6 +646,9 @@ module fcu_tb;
       end
       if (drive && !ready_now && core_state != 1) begin
         model.count.stall_cycles++;
+        if (log_batches) begin
+          stall_log.push_back(upcoming);
+        end
         if (core_state == 2) begin
           stall_exact = 0;
         end
@@ -628,8 +679,40 @@ module fcu_tb;
   endfunction
 
   // Register host: one four-phase access, started at a reg_clk falling edge
+  // A single process performs every access, so the handshake is built once and not at every call.
+  bit host_start = 0;
+  bit host_finished = 0;
+  bit host_write = 0;
+  bit [7:0] host_address = 0;
+  bit [31:0] host_data = 0;
+  int host_hold = 0;
+  bit [31:0] host_read_data = 0;
+  bit host_done = 0;
+
   task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, output bit done, input int hold = 0);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_hold = hold;
+    host_finished = 0;
+    host_start = 1;
+    wait (host_finished);
+    read_data = host_read_data;
+    done = host_done;
+  endtask
+
+  initial begin
+    forever begin
+      wait (host_start);
+      host_start = 0;
+      perform_access(host_write, host_address, host_data, host_read_data, host_done, host_hold);
+      host_finished = 1;
+    end
+  end
+
+  task automatic perform_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                                output bit [31:0] read_data, output bit done, input int hold);
     int waited = 0;
     int counted = 0;
     done = 0;
@@ -722,7 +805,7 @@ module fcu_tb;
       ADDR_CONTROL: begin
         reg_window_enable = data[0];
         if (data[2]) begin
-          model.count.clear();
+          model.clear_counts();
         end
       end
       ADDR_STATUS: begin
@@ -893,7 +976,20 @@ module fcu_tb;
     clear_traversal("configuration");
   endtask
 
+  // Zero the counters with no batch across the cut: lanes quiet from a STATUS read with BUSY 0 to reg_ack
   task automatic reset_counters();
+    bit [31:0] status;
+    int tries = 0;
+    if (!lanes_idle()) begin
+      fail("counter reset asked for with batches still queued on the lanes");
+    end
+    do begin
+      reg_read(ADDR_STATUS, status);
+      tries++;
+    end while ((status & STATUS_BUSY) != 0 && tries < 20);
+    if ((status & STATUS_BUSY) != 0) begin
+      fail($sformatf("STATUS 0x%08h still BUSY after %0d reads with the lanes quiet", status, tries));
+    end
     reg_write(ADDR_CONTROL, {29'd0, 1'b1, 1'b0, reg_window_enable});
     stall_exact = 1;
     counters_exact = 1;
@@ -1131,7 +1227,7 @@ module fcu_tb;
   // test-and-set, so survivors per cycle over 32 banks is the busy fraction.
   // Read the counters while the workload runs
   // A counter counts an ID later than the model, which counts at acceptance, so the model's value at the
-  // acknowledge bounds it from above. Bitmap hits and new vertices are bounded by the accepted IDs.
+  // acknowledge bounds it from above. Bitmap hits and new vertices are bounded by the survivors.
   task automatic counters_in_traffic(input int rounds);
     bit [7:0] addresses [6] = '{ADDR_ACCEPTED_IDS, ADDR_FOREIGN_IDS, ADDR_BATCH_DUPLICATES,
                                 ADDR_WINDOW_DUPLICATES, ADDR_BITMAP_HITS, ADDR_NEW_VERTICES};
@@ -1152,7 +1248,7 @@ module fcu_tb;
           ADDR_FOREIGN_IDS: bound = model.count.foreign;
           ADDR_BATCH_DUPLICATES: bound = model.count.batch_duplicates;
           ADDR_WINDOW_DUPLICATES: bound = model.count.window_duplicates;
-          default: bound = model.count.accepted;
+          default: bound = model.survivors;
         endcase
         if (seen < previous[i]) begin
           fail($sformatf("counter 0x%02h went back from %0d to %0d during traffic", addresses[i], previous[i], seen));
@@ -1212,10 +1308,25 @@ module fcu_tb;
     return 0;
   endfunction
 
+  // Latency of contention-free batches, over the phase and over the run
+  function automatic void start_latency();
+    latency_enabled = 1;
+    phase_latency_max = 0;
+    latency_runs++;
+  endfunction
+
+  function automatic void end_latency(string where);
+    latency_enabled = 0;
+    $display("[%0t] %s: largest latency %0d cycles", $realtime, where, phase_latency_max);
+    if (phase_latency_max > 18) begin
+      fail($sformatf("%s: largest latency %0d cycles, limit 18", where, phase_latency_max));
+    end
+  endfunction
+
   task automatic test_latency();
     set_blind(0);
     set_ready(100);
-    latency_enabled = 1;
+    start_latency();
 
     // One batch at a time
     for (int n = 0; n < 64; n++) begin
@@ -1290,11 +1401,7 @@ module fcu_tb;
       cycles(40);
     end
     drain("latency");
-    latency_enabled = 0;
-    $display("FIGURE latency_cycles %0d", latency_max);
-    if (latency_max > 18) begin
-      fail($sformatf("largest latency %0d cycles, limit 18", latency_max));
-    end
+    end_latency("latency");
     check_counters("latency");
   endtask
 
@@ -1326,6 +1433,61 @@ module fcu_tb;
       end
     end
     same_edge_collisions++;
+  endtask
+
+  // One vertex sent by two tiles in different cycles, without bank contention
+  // Each batch holds the shared vertex and up to three fresh ones, all in distinct banks, so its own
+  // requests never meet. The second tile takes its batch one to six cycles after the first, so no two
+  // requests for one bank can be granted in the same cycle, and the first tile must win the vertex.
+  task automatic raced_in_different_cycles(input int rounds);
+    int delays [5] = '{1, 2, 3, 4, 6};
+    int wins = 0;
+    set_blind(0);
+    set_ready(100);
+    for (int n = 0; n < rounds; n++) begin
+      local_t shared_value = fresh_local();
+      int first = $urandom_range(7);
+      int second = (first + 1 + $urandom_range(6)) % 8;
+      int delay = delays[n % 5];
+      longint first_edge;
+      longint second_edge;
+      wait_queues_empty();
+      wait_tile_settled(first, 400);
+      wait_tile_settled(second, 400);
+      cycles(4);
+      for (int side = 0; side < 2; side++) begin
+        local_t values [$];
+        bit [31:0] banks_used = 0;
+        int extra = $urandom_range(3);
+        banks_used[bank_of(shared_value, model.seed)] = 1;
+        for (int i = 0; i < extra; i++) begin
+          bit [4:0] bank;
+          do begin
+            bank = 5'($urandom);
+          end while (banks_used[bank]);
+          banks_used[bank] = 1;
+          values.push_back(fresh_local_in_bank(bank));
+        end
+        values.insert($urandom_range(values.size()), shared_value);
+        offer_locals(side == 0 ? first : second, values, side == 0 ? 0 : delay);
+      end
+      wait_queues_empty();
+      first_edge = last_accept_edge[first];
+      second_edge = last_accept_edge[second];
+      wait_tile_settled(first, 400);
+      wait_tile_settled(second, 400);
+      if (second_edge - first_edge != delay) begin
+        fail($sformatf("race in different cycles: tiles %0d and %0d took their batches at edges %0d and %0d, not %0d apart",
+                       first, second, first_edge, second_edge, delay));
+      end else if (model.emitter[shared_value] != first + 1) begin
+        fail($sformatf("race in different cycles: local 0x%05h accepted by tile %0d at edge %0d and by tile %0d at edge %0d was emitted by %s",
+                       shared_value, first, first_edge, second, second_edge,
+                       model.emitter[shared_value] == 0 ? "no tile" : $sformatf("tile %0d", model.emitter[shared_value] - 1)));
+      end else begin
+        wins++;
+      end
+    end
+    $display("[%0t] race in different cycles: the earlier tile won %0d of %0d vertices", $realtime, wins, rounds);
   endtask
 
   // Two local indices in one row of one bank
@@ -1431,6 +1593,7 @@ module fcu_tb;
     if (same_edge_collisions < 15) begin
       fail($sformatf("only %0d of 21 shared vertices reached their tiles at one edge", same_edge_collisions));
     end
+    raced_in_different_cycles(20);
     row_sequences(1);
     repeat_after_eviction();
     pool_stress(300, 48);
@@ -1442,6 +1605,7 @@ module fcu_tb;
     for (int count = 2; count <= 8; count += 3) begin
       same_vertex_on_tiles(count);
     end
+    raced_in_different_cycles(10);
     row_sequences(0);
     for (int n = 0; n < 8; n++) begin
       local_t shared_value = fresh_local();
@@ -1632,6 +1796,207 @@ module fcu_tb;
     end
   endtask
 
+  // Register-port reset with reg_req held at its release
+  // A request that is 1 when reg_rst_n rises, and is held until reg_ack, is a new access with the command
+  // as it stands then, acknowledged within 12 reg_clk cycles of the first edge with reg_rst_n high. A
+  // write that was performed before the reset is performed a second time.
+  // Kinds: 0 HASH_SEED write, 1 ID read, 2 HASH_SEED write raised in the reset, 3 FOREIGN_SEEN cleared
+  // again, 4 COUNTER_RESET again, 5 CLEAR again.
+  task automatic wait_held_ack(input string what, output bit seen);
+    int edge_index = 0;
+    seen = 0;
+    @(posedge reg_clk);
+    while (edge_index <= ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        seen = 1;
+        break;
+      end
+      edge_index++;
+    end
+    if (!seen) begin
+      fail($sformatf("%s: no reg_ack within %0d reg_clk cycles of the release of reg_rst_n", what, ACCESS_LIMIT));
+    end
+  endtask
+
+  task automatic end_held_access(input string what);
+    int waited = 0;
+    reg_req = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 40);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack stuck at 1", what));
+    end
+    @(negedge reg_clk);
+  endtask
+
+  task automatic wait_first_ack(input string what);
+    int waited = 0;
+    while (reg_ack !== 1'b1 && waited < 3 * ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s: first access never acknowledged", what));
+    end
+  endtask
+
+  task automatic pulse_register_reset(input bit raise_write, input bit [31:0] data_in_reset);
+    step_off_edges();
+    reg_rst_n = 0;
+    #(reg_period * 1.5);
+    if (raise_write) begin
+      reg_we = 1;
+      reg_addr = ADDR_HASH_SEED;
+      reg_req = 1;
+    end
+    reg_wdata = data_in_reset;
+    #(reg_period * (REG_RESET_CYCLES - 1.5));
+    step_off_edges();
+    reg_rst_n = 1;
+    ack_must_be_low = 0;
+  endtask
+
+  task automatic request_through_register_reset(input int kind, input realtime delay);
+    bit [17:0] first_seed = 18'($urandom);
+    bit [17:0] final_seed = (kind == 0 && delay > reg_period) ? 18'($urandom) : first_seed;
+    string what = $sformatf("reg_req held through a register-port reset, kind %0d, %0.1f ns", kind, delay);
+    bit seen;
+    wait_lanes_open(what);
+    @(negedge reg_clk);
+    access_count++;
+    ack_must_be_low = 0;
+    clear_in_flight = (kind == 5);
+    reg_req = 0;
+    case (kind)
+      0, 2: begin
+        reg_we = 1;
+        reg_addr = ADDR_HASH_SEED;
+        reg_wdata = {14'd0, first_seed};
+      end
+      1: begin
+        reg_we = 0;
+        reg_addr = ADDR_ID;
+        reg_wdata = $urandom;
+      end
+      3: begin
+        reg_we = 1;
+        reg_addr = ADDR_STATUS;
+        reg_wdata = STATUS_FOREIGN_SEEN;
+      end
+      4: begin
+        reg_we = 1;
+        reg_addr = ADDR_CONTROL;
+        reg_wdata = {29'd0, 1'b1, 1'b0, reg_window_enable};
+      end
+      default: begin
+        reg_we = 1;
+        reg_addr = ADDR_CONTROL;
+        reg_wdata = {30'd0, 1'b1, reg_window_enable};
+      end
+    endcase
+
+    // Reset during or after the first access, with the request kept up
+    if (kind <= 2) begin
+      reg_req = (kind != 2);
+      #(delay);
+      pulse_register_reset(kind == 2, {14'd0, final_seed});
+    end else begin
+      reg_req = 1;
+      wait_first_ack(what);
+      case (kind)
+        3: begin
+          bit [31:0] id [8];
+          local_t value = fresh_local();
+          model.foreign_seen = 0;
+          foreach (id[lane]) begin
+            id[lane] = vertex(value);
+          end
+          id[3] = {model.partition ^ 14'h0421, fresh_local()};
+          offer(4, 8'hFF, id);
+          drain(what);
+          if (!model.foreign_seen) begin
+            fail($sformatf("%s: the foreign ID was not taken", what));
+          end
+        end
+        4: begin
+          local_t values [$];
+          model.clear_counts();
+          stall_exact = 1;
+          counters_exact = 1;
+          for (int i = 0; i < 8; i++) begin
+            values.push_back(fresh_local());
+          end
+          offer_locals(6, values);
+          drain(what);
+        end
+        default: begin
+          next_partition = reg_partition;
+          next_seed = reg_seed;
+          next_window_enable = reg_window_enable;
+          clear_request_edge = edge_count + 1;
+          clear_expected = 1;
+          wait_lanes_open(what);
+        end
+      endcase
+      #(reg_period * 0.3);
+      pulse_register_reset(0, reg_wdata);
+    end
+
+    // The request counts as a new access from the release
+    if (kind == 5) begin
+      next_partition = reg_partition;
+      next_seed = reg_seed;
+      next_window_enable = reg_window_enable;
+    end
+    wait_held_ack(what, seen);
+    if (seen) begin
+      case (kind)
+        0, 2: reg_seed = final_seed;
+        1: begin
+          if (reg_rdata !== UNIT_ID) begin
+            fail($sformatf("%s: ID read 0x%08h", what, reg_rdata));
+          end
+        end
+        3: model.foreign_seen = 0;
+        4: model.clear_counts();
+        5: begin
+          clear_request_edge = edge_count + 1;
+          clear_expected = 1;
+        end
+        default: begin
+        end
+      endcase
+    end
+    end_held_access(what);
+    if (kind == 0 || kind == 2) begin
+      check_register(ADDR_HASH_SEED, what);
+    end else if (kind == 3) begin
+      check_register(ADDR_STATUS, what);
+    end else if (kind == 4) begin
+      check_counters(what);
+    end else if (kind == 5) begin
+      wait_lanes_open(what);
+    end
+  endtask
+
+  task automatic held_through_register_resets();
+    stop_streams();
+    drain("before held requests");
+    for (int step = 0; step < 12; step++) begin
+      request_through_register_reset(0, reg_period * (0.3 + 1.3 * step));
+    end
+    request_through_register_reset(1, reg_period * 0.3);
+    request_through_register_reset(1, reg_period * 6.3);
+    request_through_register_reset(2, 0);
+    request_through_register_reset(3, 0);
+    request_through_register_reset(4, 0);
+    request_through_register_reset(5, 0);
+    $display("[%0t] requests held through register-port resets checked", $realtime);
+  endtask
+
   // Resets with test_mode at 1, which takes them past the synchronizers
   task automatic resets_in_test_mode();
     local_t values [$];
@@ -1703,6 +2068,9 @@ module fcu_tb;
     register_reset(REG_RESET_CYCLES);
     repeat (24) @(negedge reg_clk);
     check_register(ADDR_HASH_SEED, "HASH_SEED after a register-port reset with an idle bus");
+    held_through_register_resets();
+    set_blind(1);
+    set_ready(80);
 
     // Core reset while outputs wait on out_ready, on every tile and then on every other tile
     for (int n = 0; n < 2; n++) begin
@@ -1796,21 +2164,26 @@ module fcu_tb;
   endtask
 
   // COUNTER_RESET written during traffic
-  // The counters then hold exactly the IDs decided after the write. An ID accepted after reg_ack rose
-  // was decided after it. A tile decides its batches in order, so an ID of a batch accepted no later
-  // than one whose output was offered before reg_req rose was decided before the write. These bound
-  // each counter from both sides.
+  // The core performs the write in some cycle W between the rise of reg_req and that of reg_ack, and
+  // keeps exactly the counts that the tiles present from W + 2 on. An ID accepted after reg_ack rose is
+  // presented after that. A tile classifies and retires its batches in order, so every count of a batch
+  // accepted no later than one whose output was offered before reg_req rose was presented before W.
+  // A batch between the two may be counted in part. These bound each counter from both sides. A stall
+  // cycle is presented by the tile a few cycles after it happens, which the bounds allow for.
   task automatic counter_reset_in_traffic();
     longint request_edge;
     longint ack_edge;
-    bit [31:0] low [6] = '{default: 0};
-    bit [31:0] high [6] = '{default: 0};
+    bit [31:0] low [7] = '{default: 0};
+    bit [31:0] high [7] = '{default: 0};
     longint decided [TILES] = '{default: 0};
-    bit [7:0] addresses [6] = '{ADDR_ACCEPTED_IDS, ADDR_FOREIGN_IDS, ADDR_BATCH_DUPLICATES,
-                                ADDR_WINDOW_DUPLICATES, ADDR_BITMAP_HITS, ADDR_NEW_VERTICES};
+    bit [7:0] addresses [7] = '{ADDR_ACCEPTED_IDS, ADDR_FOREIGN_IDS, ADDR_BATCH_DUPLICATES,
+                                ADDR_WINDOW_DUPLICATES, ADDR_BITMAP_HITS, ADDR_NEW_VERTICES, ADDR_STALL_CYCLES};
     set_blind(1);
-    set_ready(100);
+    foreach (ready_percent[t]) begin
+      ready_percent[t] = (t % 2 == 0) ? 100 : 40;
+    end
     batch_log.delete();
+    stall_log.delete();
     log_batches = 1;
     foreach (stream_kind[t]) begin
       stream_kind[t] = STREAM_RANDOM;
@@ -1855,6 +2228,13 @@ module fcu_tb;
         low[index] += must;
         high[index] += may;
       end
+    end
+    foreach (stall_log[i]) begin
+      low[6] += (stall_log[i] > ack_edge + 1);
+      high[6] += (stall_log[i] > request_edge - 6);
+    end
+    if (stall_log.size() == 0) begin
+      fail("counter reset in traffic: no lane stalled, so STALL_CYCLES was not tested");
     end
     foreach (addresses[i]) begin
       bit [31:0] seen;
@@ -2031,7 +2411,41 @@ module fcu_tb;
     set_config(1, 0, 0);
   endtask
 
+  // Outputs held by out_ready in long stretches and in single cycles
+  // Every tile keeps batches coming while out_ready stays low for up to 60 cycles, then rises for one
+  // cycle at a time or for runs, so outputs wait at every stage and follow each other without a gap.
+  task automatic output_hold();
+    longint waiting_start = waiting_cycles;
+    set_blind(1);
+    foreach (stream_kind[t]) begin
+      stream_kind[t] = STREAM_RANDOM;
+    end
+    for (int round = 0; round < 6; round++) begin
+      set_ready(0);
+      cycles(20 + 8 * round);
+      for (int n = 0; n < 24; n++) begin
+        foreach (ready_percent[t]) begin
+          case (round % 3)
+            0: ready_percent[t] = (n % 2 == 0) ? 100 : 0;
+            1: ready_percent[t] = ((n + t) % 3 == 0) ? 100 : 0;
+            default: ready_percent[t] = (n < 4 + t) ? 100 : 0;
+          endcase
+        end
+        cycles(1);
+      end
+    end
+    set_ready(100);
+    stop_streams();
+    drain("outputs held by out_ready");
+    $display("[%0t] outputs held by out_ready: %0d tile cycles with an output waiting", $realtime,
+             waiting_cycles - waiting_start);
+    if (waiting_cycles == waiting_start) begin
+      fail("no output waited on out_ready, so the hold rule was not tested");
+    end
+  endtask
+
   task automatic test_backpressure();
+    output_hold();
     foreach (blind[t]) begin
       blind[t] = (t % 2 == 0);
       ready_percent[t] = 10 + 12 * t;
@@ -2090,39 +2504,56 @@ module fcu_tb;
     end
   endfunction
 
-  task automatic back_to_back(input bit [2:0] group, input int count, input int layout, inout int worst,
-                              inout int over);
+  // Wait until a tile has emitted or dropped every batch it took
+  task automatic wait_tile_settled(input int tile, input int limit);
     int waited = 0;
-    wait_queues_empty();
-    cycles(40);
-    batch_log.delete();
-    log_batches = 1;
-    for (int n = 0; n < count; n++) begin
-      bit [7:0] valid;
-      bit [31:0] id [8];
-      group_batch(group, layout, valid, id);
-      offer(0, valid, id);
+    while (model.tiles[tile].pending.size() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
     end
-    while (batch_log.size() < count && waited < 200) begin
+  endtask
+
+  // Log the next batches of one tile until it has taken and emitted them
+  task automatic collect_batches(input int tile, input int count, input int limit, input string where);
+    int waited = 0;
+    while (batch_log.size() < count && waited < limit) begin
       @(negedge clk);
       waited++;
     end
     log_batches = 0;
-    cycles(40);
     if (batch_log.size() != count) begin
-      fail($sformatf("back to back: tile 0 took %0d of %0d batches", batch_log.size(), count));
-      return;
+      fail($sformatf("%s: tile %0d took %0d of %0d batches in %0d cycles", where, tile, batch_log.size(), count,
+                     waited));
     end
+    waited = 0;
+    while (model.tiles[tile].pending.size() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Check that the logged batches were taken at a fixed spacing, each with an output in the bound
+  // A batch whose survivors were all hits has no output, and only a stream with hits may hold one.
+  function automatic void check_stream(input string where, input int survivors, input int spacing, input bit hits,
+                                        inout int worst, inout int over);
+    int gaps = 0;
     foreach (batch_log[i]) begin
       fcu_batch batch = batch_log[i];
       int latency = int'(batch.output_edge - batch.accept_edge);
-      if (batch.accept_edge != batch_log[0].accept_edge + i) begin
-        fail($sformatf("back to back: batch %0d of %0d accepted at edge %0d, not in the cycle after the one before",
-                       i + 1, count, batch.accept_edge));
+      if (batch.accept_edge != batch_log[0].accept_edge + i * spacing) begin
+        gaps++;
+        if (gaps == 1) begin
+          fail($sformatf("%s: batch %0d of %0d accepted at edge %0d, %0d cycles after the first, expected %0d", where,
+                         i + 1, batch_log.size(), batch.accept_edge, batch.accept_edge - batch_log[0].accept_edge,
+                         i * spacing));
+        end
       end
-      if (batch.survivor.size() != 4 || !batch.has_output) begin
-        fail($sformatf("back to back: batch %0d of %0d has %0d survivors and %s output", i + 1, count,
+      if (batch.survivor.size() != survivors || (!batch.has_output && !hits)) begin
+        fail($sformatf("%s: batch %0d of %0d has %0d survivors and %s output", where, i + 1, batch_log.size(),
                        batch.survivor.size(), batch.has_output ? "an" : "no"));
+        continue;
+      end
+      if (!batch.has_output) begin
         continue;
       end
       if (latency > worst) begin
@@ -2131,39 +2562,229 @@ module fcu_tb;
       if (latency > 18) begin
         over++;
         if (over <= 6) begin
-          fail($sformatf("back to back: group %0d, batch %0d of %0d took %0d cycles, limit 18", group, i + 1,
-                         count, latency));
+          fail($sformatf("%s: batch %0d of %0d, accepted at edge %0d, offered its output at edge %0d, %0d cycles, limit 18",
+                         where, i + 1, batch_log.size(), batch.accept_edge, batch.output_edge, latency));
         end
       end
     end
+  endfunction
+
+  task automatic back_to_back(input bit [2:0] group, input int count, input int layout, inout int worst,
+                              inout int over);
+    wait_queues_empty();
+    wait_tile_settled(0, 400);
+    cycles(4);
+    batch_log.delete();
+    log_batches = 1;
+    for (int n = 0; n < count; n++) begin
+      bit [7:0] valid;
+      bit [31:0] id [8];
+      group_batch(group, layout, valid, id);
+      offer(0, valid, id);
+    end
+    collect_batches(0, count, 10 * count + 400, "back to back");
+    check_stream($sformatf("back to back, group %0d, %0d batches", group, count), 4, 1, 0, worst, over);
   endtask
 
   task automatic test_back_to_back();
+    int counts [4] = '{1, 2, 3, 40};
     int worst [4] = '{default: 0};
     int over = 0;
     set_blind(0);
     set_ready(100);
+    start_latency();
     for (int pass = 0; pass < 2; pass++) begin
       for (int group = 0; group < 8; group++) begin
-        for (int count = 1; count <= 3; count++) begin
+        foreach (counts[i]) begin
           for (int layout = 0; layout < 2; layout++) begin
-            back_to_back(3'(group), count, layout, worst[count], over);
+            back_to_back(3'(group), counts[i], layout, worst[i], over);
           end
         end
-        $display("[%0t] back to back in group %0d, seed 0x%05h: worst latency so far %0d, %0d and %0d cycles for 1, 2 and 3 batches",
-                 $realtime, group, model.seed, worst[1], worst[2], worst[3]);
+        $display("[%0t] back to back in group %0d, seed 0x%05h: worst latency so far %0d, %0d, %0d and %0d cycles for 1, 2, 3 and 40 batches",
+                 $realtime, group, model.seed, worst[0], worst[1], worst[2], worst[3]);
       end
 
       // Repeat with another working seed
       if (pass == 0) begin
+        latency_enabled = 0;
         set_config(1, 0, 18'h2_B1C5);
         set_blind(0);
+        latency_enabled = 1;
       end
     end
     $display("[%0t] back to back: %0d batches over 18 cycles", $realtime, over);
-    $display("FIGURE back_to_back_latency_cycles %0d", worst[3] > worst[2] ? worst[3] : worst[2]);
+    $display("FIGURE back_to_back_latency_cycles %0d", phase_latency_max);
     drain("back to back");
+    end_latency("back to back");
     check_counters("back to back");
+  endtask
+
+  // One survivor a batch from one tile, all in one bank
+  // With hits, every other batch repeats a vertex of this stream that has left the window, so the
+  // bank's answers alternate between new and hit. gap idle cycles separate the batches.
+  task automatic one_bank_stream(input int tile, input bit [4:0] bank, input int count, input int gap,
+                                 input bit hits, inout int worst, inout int over);
+    local_t history [$];
+    int repeats = 0;
+    string answers = hits ? "new and hit in turn" : "all new";
+    wait_queues_empty();
+    wait_tile_settled(tile, 400);
+    cycles(4);
+    $display("[%0t] one bank: tile %0d sends %0d batches to bank %0d, one every %0d cycles, %s", $realtime, tile,
+             count, bank, gap + 1, answers);
+    batch_log.delete();
+    log_batches = 1;
+    for (int n = 0; n < count; n++) begin
+      bit [31:0] id [8];
+      bit [7:0] valid = 0;
+      int lane = $urandom_range(7);
+      local_t value;
+      bit repeated = 0;
+
+      // Repeat a vertex sent more than a window ago and not since
+      if (hits && n % 2 == 1 && n > window_depth + 4) begin
+        int back = window_depth + 1 + $urandom_range(3);
+        value = history[n - back];
+        repeated = 1;
+        for (int recent = n - window_depth; recent < n; recent++) begin
+          if (history[recent] == value) begin
+            repeated = 0;
+          end
+        end
+      end
+      if (!repeated) begin
+        value = fresh_local_in_bank(bank);
+      end
+      repeats += repeated;
+      history.push_back(value);
+      foreach (id[k]) begin
+        id[k] = {$urandom};
+      end
+      id[lane] = vertex(value);
+      valid[lane] = 1;
+
+      // Copy it into higher lanes now and then, as batch duplicates
+      if (n % 4 == 3) begin
+        for (int copy = lane + 1; copy < 8; copy++) begin
+          if ($urandom_range(1) == 0) begin
+            id[copy] = id[lane];
+            valid[copy] = 1;
+          end
+        end
+      end
+      offer(tile, valid, id, gap);
+    end
+    collect_batches(tile, count, (gap + 10) * count + 400, "one bank");
+    check_stream($sformatf("one bank, tile %0d, bank %0d", tile, bank), 1, gap + 1, hits, worst, over);
+    if (hits && repeats < count / 3) begin
+      fail($sformatf("one bank: only %0d of %0d batches repeated a vertex", repeats, count));
+    end
+  endtask
+
+  task automatic test_one_bank();
+    int worst = 0;
+    int over = 0;
+    bit [4:0] bank = 5'($urandom);
+    set_blind(0);
+    set_ready(100);
+    start_latency();
+    one_bank_stream(0, bank, 200, 0, 0, worst, over);
+    one_bank_stream(5, bank ^ 5'h13, 200, 0, 1, worst, over);
+
+    // Single requests to one bank two to six cycles apart, new and hit in turn
+    for (int gap = 1; gap <= 5; gap++) begin
+      one_bank_stream(0, bank ^ 5'h0A, 40, gap, 1, worst, over);
+    end
+    $display("[%0t] one bank: %0d batches over 18 cycles", $realtime, over);
+    $display("FIGURE one_bank_latency_cycles %0d", worst);
+    drain("one bank");
+    end_latency("one bank");
+    check_counters("one bank");
+  endtask
+
+  // Eight survivors of one batch in one bank, then a clear
+  // The batch must leave with its eight new vertices, and the clear must finish, which needs every tile
+  // idle. Eight requests to one bank from one slot are bank contention, so no latency bound applies.
+  function automatic void check_batch_emitted(fcu_batch batch, int survivors, string where);
+    if (batch == null) begin
+      fail($sformatf("%s: batch not taken", where));
+    end else if (batch.survivor.size() != survivors || !batch.has_output) begin
+      fail($sformatf("%s: tile %0d batch accepted at edge %0d has %0d survivors and %s output", where, batch.tile,
+                     batch.accept_edge, batch.survivor.size(), batch.has_output ? "an" : "no"));
+    end
+  endfunction
+
+  task automatic test_same_bank();
+    local_t listed [8] = '{18'h00000, 18'h00420, 18'h00840, 18'h00C60, 18'h01080, 18'h014A0, 18'h018C0, 18'h01CE0};
+    local_t values [$];
+    bit [4:0] bank;
+    set_blind(0);
+    set_ready(100);
+
+    // The listed indices with seed 0, all in bank 0
+    if (model.seed != 0 || reg_seed != 0) begin
+      set_config(reg_window_enable, reg_partition, 0);
+    end
+    foreach (listed[i]) begin
+      if (bank_of(listed[i], 0) != 0) begin
+        fail($sformatf("same bank: local 0x%05h is in bank %0d with seed 0, not 0", listed[i], bank_of(listed[i], 0)));
+      end
+      used_local[listed[i]] = 1;
+      values.push_back(listed[i]);
+    end
+    batch_log.delete();
+    log_batches = 1;
+    offer_locals(0, values);
+    wait_queues_empty();
+    log_batches = 0;
+    clear_traversal("same bank, listed batch");
+    check_batch_emitted(batch_log.size() > 0 ? batch_log[0] : null, 8, "same bank, listed batch");
+
+    // Every tile at once, each with eight survivors in one shared bank, at another seed
+    set_config(reg_window_enable, reg_partition, 18'h1_6C93);
+    set_blind(0);
+    bank = 5'($urandom);
+    batch_log.delete();
+    log_batches = 1;
+    for (int t = 0; t < TILES; t++) begin
+      values.delete();
+      for (int i = 0; i < 8; i++) begin
+        values.push_back(fresh_local_in_bank(bank));
+      end
+      offer_locals(t, values);
+    end
+    wait_queues_empty();
+    log_batches = 0;
+    clear_traversal("same bank, every tile");
+    foreach (batch_log[i]) begin
+      check_batch_emitted(batch_log[i], 8, "same bank, every tile");
+    end
+    if (batch_log.size() != TILES) begin
+      fail($sformatf("same bank, every tile: %0d batches taken, expected %0d", batch_log.size(), TILES));
+    end
+
+    // Four such batches back to back on tile 0, thirty-two requests to one bank
+    set_blind(0);
+    bank = 5'($urandom);
+    batch_log.delete();
+    log_batches = 1;
+    for (int n = 0; n < 4; n++) begin
+      values.delete();
+      for (int i = 0; i < 8; i++) begin
+        values.push_back(fresh_local_in_bank(bank));
+      end
+      offer_locals(0, values);
+    end
+    wait_queues_empty();
+    log_batches = 0;
+    clear_traversal("same bank, back to back");
+    foreach (batch_log[i]) begin
+      check_batch_emitted(batch_log[i], 8, "same bank, back to back");
+    end
+    if (batch_log.size() != 4) begin
+      fail($sformatf("same bank, back to back: %0d batches taken, expected 4", batch_log.size()));
+    end
+    set_config(1, 0, 0);
   endtask
 
   // Clear command meeting batches on every tile
@@ -2449,6 +3070,8 @@ module fcu_tb;
       "filter": test_filter();
       "backpressure": test_backpressure();
       "back_to_back": test_back_to_back();
+      "one_bank": test_one_bank();
+      "same_bank": test_same_bank();
       "clear_race": test_clear_race();
       "reset_write": test_reset_write();
       default: fail($sformatf("unknown test %s", name));
@@ -2491,6 +3114,9 @@ module fcu_tb;
              $realtime, accepted_batches_total, accepted_ids_total, latency_count, model.races, traversals);
     $display("[%0t] %0d register accesses, longest %0d reg_clk cycles to reg_ack", $realtime, access_count,
              access_wait_max);
+    if (latency_runs > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
     if (model.errors == 0) begin
       $display("[%0t] %s done after %0d cycles", $realtime, test_name, edge_count);
       $display("BENCH PASS");

@@ -17,15 +17,13 @@ module fcu_tile
   output logic [ID_WIDTH-1:0]                 out_offset,
   input  logic                                out_ready,
 
-  output logic [GROUPS-1:0]                   req_valid,
-  output logic [GROUPS*2-1:0]                 req_bank,
-  output logic [GROUPS*ROW_WIDTH-1:0]         req_row,
-  output logic [GROUPS*BIT_WIDTH-1:0]         req_bit,
-  output logic [GROUPS*TAG_WIDTH-1:0]         req_tag,
+  output logic [LANES-1:0]                    req_valid,
+  output logic [LANES*BANK_WIDTH-1:0]         req_bank,
+  output logic [LANES*ROW_WIDTH-1:0]          req_row,
+  output logic [LANES*BIT_WIDTH-1:0]          req_bit,
   input  logic [BANKS-1:0]                    credit_return,
-  input  logic [GROUPS-1:0]                   rsp_valid,
-  input  logic [GROUPS*TAG_WIDTH-1:0]         rsp_tag,
-  input  logic [GROUPS-1:0]                   rsp_new,
+  input  logic [BANKS-1:0]                    rsp_valid,
+  input  logic [BANKS-1:0]                    rsp_new,
 
   input  logic                                cfg_window_enable,
   input  logic [PARTITION_WIDTH-1:0]          cfg_partition,
@@ -49,6 +47,7 @@ module fcu_tile
 
   // Window storage rounds the depth up to whole columns of eight
   localparam int WINDOW_ENTRIES = ((WINDOW_DEPTH + LANES - 1) / LANES) * LANES;
+  localparam int ANSWER_FILL_WIDTH = $clog2(ANSWER_DEPTH + 1);
 
   logic                                         reset;
   logic                                         reset_next;
@@ -77,25 +76,25 @@ module fcu_tile
   logic [LANES-1:0][LOCAL_WIDTH-1:0]            stage_local;
   logic [3:0]                                   stage_count;
   logic [LANES-1:0][2:0]                        stage_rank;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]            stage_word;
+  logic [LANES-1:0][BANK_WIDTH-1:0]             stage_bank;
   logic [LOCAL_WIDTH-1:0][LANES-1:0]            stage_planes;
 
   logic [SLOT_WIDTH:0]                          write_pointer;
   logic [SLOT_WIDTH:0]                          write_pointer_next;
 
   logic [SLOTS-1:0][LOCAL_WIDTH-1:0][LANES-1:0] slot_planes;
-  logic [SLOTS-1:0][LANES-1:0]                  slot_open;
-  logic [SLOTS-1:0][LANES-1:0]                  slot_mark;
-  logic [SLOTS-1:0][LANES-1:0]                  issue_set;
-  logic [SLOTS-1:0][LANES-1:0]                  answer_set;
-  logic [SLOTS-1:0][LANES-1:0]                  answer_new;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_survivor;
 
-  logic [GROUPS-1:0][1:0]                       request_bank;
-  logic [GROUPS-1:0][ROW_WIDTH-1:0]             request_row;
-  logic [GROUPS-1:0][BIT_WIDTH-1:0]             request_bit;
-  logic [GROUPS-1:0][TAG_WIDTH-1:0]             request_tag;
+  logic [LANES-1:0][BANK_WIDTH-1:0]             request_bank;
+  logic [LANES-1:0][ROW_WIDTH-1:0]              request_row;
+  logic [LANES-1:0][BIT_WIDTH-1:0]              request_bit;
+
+  logic [BANKS-1:0][LANES-1:0]                  queue_front;
+  logic [BANKS-1:0][ANSWER_FILL_WIDTH-1:0]      fill_hold;
 
   logic                                         retire;
-  logic [SLOT_WIDTH:0]                          retire_pointer;
+  logic [BANKS-1:0][3:0]                        retire_count;
   logic [LANES-1:0]                             output_valid;
   logic [LANES-1:0][ID_WIDTH-1:0]               output_id;
 
@@ -237,15 +236,15 @@ module fcu_tile
   // Hash survivors to their banks and write the slot by bit planes
   // Bits 0 to 15 turn into planes as two 8-by-8 transposes.
   always_comb begin
-    logic [LANES-1:0][LOCAL_WIDTH-1:0] data;
-    logic [LANES-1:0][7:0]             low;
-    logic [LANES-1:0][7:0]             high;
+    logic [LANES-1:0][7:0] low;
+    logic [LANES-1:0][7:0] high;
     for (int k = 0; k < LANES; k++) begin
-      data[k] = {stage_local[k][LOCAL_WIDTH-1:5], bank_of(stage_local[k], hash_seed)};
-      low[k] = data[k][7:0];
-      high[k] = data[k][15:8];
-      stage_planes[16][k] = data[k][16];
-      stage_planes[17][k] = data[k][17];
+      stage_bank[k] = bank_of(stage_local[k], hash_seed);
+      stage_word[k] = {stage_local[k][LOCAL_WIDTH-1:5], stage_bank[k]};
+      low[k] = stage_word[k][7:0];
+      high[k] = stage_word[k][15:8];
+      stage_planes[16][k] = stage_word[k][16];
+      stage_planes[17][k] = stage_word[k][17];
     end
     stage_planes[7:0] = transpose(low);
     stage_planes[15:8] = transpose(high);
@@ -269,51 +268,48 @@ module fcu_tile
     .write_slot     (write_pointer[SLOT_WIDTH-1:0]),
     .write_survivor (stage_survivor),
     .write_planes   (stage_planes),
-    .issue_set      (issue_set),
-    .answer_set     (answer_set),
-    .answer_new     (answer_new),
-    .retire         (retire),
-    .retire_slot    (retire_pointer[SLOT_WIDTH-1:0]),
     .slot_planes    (slot_planes),
-    .slot_open      (slot_open),
-    .slot_mark      (slot_mark)
+    .slot_survivor  (slot_survivor)
   );
 
-  // Issue requests and take responses
+  // Issue requests from the two oldest slots with waiting survivors
   fcu_tile_issue u_issue (
-    .clk           (clk),
-    .reset         (reset),
-    .slot_planes   (slot_planes),
-    .slot_open     (slot_open),
-    .slot_mark     (slot_mark),
-    .write_pointer (write_pointer),
-    .credit_return (credit_return),
-    .issue_set     (issue_set),
-    .req_valid     (req_valid),
-    .req_bank      (request_bank),
-    .req_row       (request_row),
-    .req_bit       (request_bit),
-    .req_tag       (request_tag)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .slot_planes    (slot_planes),
+    .slot_survivor  (slot_survivor),
+    .write_valid    (stage_valid),
+    .write_pointer  (write_pointer),
+    .write_survivor (stage_survivor),
+    .write_word     (stage_word),
+    .credit_return  (credit_return),
+    .retire         (retire),
+    .retire_count   (retire_count),
+    .req_valid      (req_valid),
+    .req_bank       (request_bank),
+    .req_row        (request_row),
+    .req_bit        (request_bit)
   );
 
   assign req_bank = request_bank;
   assign req_row = request_row;
   assign req_bit = request_bit;
-  assign req_tag = request_tag;
 
+  // Queue the answers of each bank in issue order
   fcu_tile_response u_response (
-    .clk        (clk),
-    .reset      (reset),
-    .rsp_valid  (rsp_valid),
-    .rsp_tag    (rsp_tag),
-    .rsp_new    (rsp_new),
-    .answer_set (answer_set),
-    .answer_new (answer_new),
-    .count_hit  (count_hit),
-    .count_new  (count_new)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .rsp_valid    (rsp_valid),
+    .rsp_new      (rsp_new),
+    .retire       (retire),
+    .retire_count (retire_count),
+    .queue_front  (queue_front),
+    .fill_hold    (fill_hold)
   );
 
-  // Compact and emit in acceptance order
+  // Retire, compact and emit in acceptance order
   fcu_tile_output u_output (
     .clk                (clk),
     .reset              (reset),
@@ -323,21 +319,23 @@ module fcu_tile
     .partition          (partition),
     .hash_seed          (hash_seed),
     .slot_planes        (slot_planes),
-    .slot_open          (slot_open),
-    .slot_mark          (slot_mark),
-    .answer_set         (answer_set),
-    .answer_new         (answer_new),
+    .slot_survivor      (slot_survivor),
+    .queue_front        (queue_front),
+    .fill_hold          (fill_hold),
     .write_valid        (stage_valid),
     .write_slot         (write_pointer[SLOT_WIDTH-1:0]),
     .write_survivor     (stage_survivor),
+    .write_word         (stage_word),
     .write_local        (stage_local),
     .write_pointer_next (write_pointer_next),
     .out_ready          (out_ready),
     .retire             (retire),
-    .retire_pointer     (retire_pointer),
+    .retire_count       (retire_count),
     .output_valid       (output_valid),
     .out_id             (output_id),
-    .out_offset         (out_offset)
+    .out_offset         (out_offset),
+    .count_hit          (count_hit),
+    .count_new          (count_new)
   );
 
   assign out_valid = output_valid;

@@ -5,304 +5,379 @@ module fcu_tile_issue
 (
   input  logic                                          clk,
   input  logic                                          reset,
+  input  logic                                          scan_en,
   input  logic [SLOTS-1:0][LOCAL_WIDTH-1:0][LANES-1:0]  slot_planes,
-  input  logic [SLOTS-1:0][LANES-1:0]                   slot_open,
-  input  logic [SLOTS-1:0][LANES-1:0]                   slot_mark,
+  input  logic [SLOTS-1:0][LANES-1:0]                   slot_survivor,
+  input  logic                                          write_valid,
   input  logic [SLOT_WIDTH:0]                           write_pointer,
+  input  logic [LANES-1:0]                              write_survivor,
+  input  logic [LANES-1:0][LOCAL_WIDTH-1:0]             write_word,
   input  logic [BANKS-1:0]                              credit_return,
-  output logic [SLOTS-1:0][LANES-1:0]                   issue_set,
-  output logic [GROUPS-1:0]                             req_valid,
-  output logic [GROUPS-1:0][1:0]                        req_bank,
-  output logic [GROUPS-1:0][ROW_WIDTH-1:0]              req_row,
-  output logic [GROUPS-1:0][BIT_WIDTH-1:0]              req_bit,
-  output logic [GROUPS-1:0][TAG_WIDTH-1:0]              req_tag
+  input  logic                                          retire,
+  input  logic [BANKS-1:0][3:0]                         retire_count,
+  output logic [LANES-1:0]                              req_valid,
+  output logic [LANES-1:0][BANK_WIDTH-1:0]              req_bank,
+  output logic [LANES-1:0][ROW_WIDTH-1:0]               req_row,
+  output logic [LANES-1:0][BIT_WIDTH-1:0]               req_bit
 );
 
-  // Slot data holds {local[17:5], bank[4:0]}, and a request carries bits 17 to 3
-  localparam int PAYLOAD_WIDTH = LOCAL_WIDTH - 3;
-  localparam int ROWS_OF_SLOTS = SLOTS / LANES;
-  localparam int WINDOW_LANES = LANES * LANES;
+  // A slot word holds {row, bit, bank}, the local index with its low bits replaced by the bank
+  localparam int POINTER_WIDTH = SLOT_WIDTH + 1;
+  localparam int OUTSTANDING_WIDTH = $clog2(ANSWER_DEPTH + 1);
 
-  // Window vectors hold one bit per window lane, lane k of column c at bit 8k + c.
-  // Slot vectors hold lane k of slot s at bit 8s + k, so a row of slots reads as column-major.
+  // The first slot is the oldest with unissued survivors and the second is the next one. Every
+  // slot between them, and every slot older than the first, has issued all its survivors. Each
+  // holds its lanes in registers of its own, loaded when it moves up.
+  logic [POINTER_WIDTH-1:0]                   first_pointer;
+  logic [POINTER_WIDTH-1:0]                   second_pointer;
+  logic [POINTER_WIDTH-1:0]                   third_pointer;
+  logic [POINTER_WIDTH-1:0]                   fourth_pointer;
+  logic [SLOTS/2-1:0]                         even_select;
+  logic [SLOTS/2-1:0]                         odd_select;
+  logic                                       first_loaded;
+  logic                                       second_loaded;
+  logic [LANES-1:0]                           first_pending;
+  logic [LANES-1:0]                           second_pending;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]          first_word;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]          second_word;
 
-  // Issue window of eight slots from the oldest one that may hold an unissued survivor
-  logic [SLOT_WIDTH:0]                                  head;
-  logic [2:0]                                           start;
-  logic [1:0][LANES-1:0]                                row_bits;
-  logic [ROWS_OF_SLOTS-1:0][LANES-1:0]                  row_select;
-  logic [ROWS_OF_SLOTS-1:0][LANES-1:0]                  bank_select;
-  logic [LANES-1:0][1:0]                                row_next;
-  logic [ROWS_OF_SLOTS-1:0][LANES-1:0]                  select_next;
-  logic [LANES-1:0]                                     older_next;
-  logic [LANES-1:0]                                     older_column;
-  logic [WINDOW_LANES-1:0]                              row_mask [ROWS_OF_SLOTS];
-  logic [WINDOW_LANES-1:0]                              bank_mask [ROWS_OF_SLOTS];
-  logic [LOCAL_WIDTH-1:0][LANES-1:0]                   column_data [LANES];
-  logic [WINDOW_LANES-1:0]                              window_bits [LOCAL_WIDTH];
-  logic [WINDOW_LANES-1:0]                              window_open;
-  logic [WINDOW_LANES-1:0]                              window_mark;
-  logic [WINDOW_LANES-1:0]                              window_pending;
-  logic [WINDOW_LANES-1:0]                              picked_last;
+  logic                                       first_hit;
+  logic                                       second_hit;
+  logic                                       third_ready;
+  logic                                       fourth_ready;
+  logic [LANES-1:0]                           third_survivor;
+  logic [LANES-1:0]                           fourth_survivor;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]          third_word;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]          fourth_word;
 
-  logic [BANKS-1:0]                                     credit_low;
-  logic [BANKS-1:0]                                     credit_high;
-  logic [GROUPS-1:0]                                    held_valid;
-  logic [1:0][GROUPS-1:0]                               held_bank;
-  logic [BANKS-1:0]                                     credit_held;
-  logic [BANKS-1:0]                                     credit_free;
+  logic [BANKS-1:0][REQUEST_CREDITS-1:0]      credit;
+  logic [BANKS-1:0]                           credit_in;
+  logic [BANKS-1:0][OUTSTANDING_WIDTH-1:0]    outstanding;
+  logic [BANKS-1:0][OUTSTANDING_WIDTH-1:0]    outstanding_next;
+  logic [BANKS-1:0]                           room;
+  logic [BANKS-1:0]                           room_next;
+  logic [BANKS-1:0]                           available;
 
-  logic [WINDOW_LANES-1:0]                              candidate [GROUPS];
-  logic [WINDOW_LANES-1:0]                              lane_pick [GROUPS];
-  logic [LANES-1:0]                                     column_any [GROUPS];
-  logic [LANES-1:0]                                     column_pick [GROUPS];
-  logic [WINDOW_LANES-1:0]                              picked;
-  logic [PAYLOAD_WIDTH-1:0]                             pick_payload [GROUPS];
-  logic [TAG_WIDTH-1:0]                                 pick_tag [GROUPS];
+  logic [LANES-1:0][BANK_WIDTH-1:0]           first_bank;
+  logic [LANES-1:0][BANK_WIDTH-1:0]           second_bank;
+  logic [LANES-1:0][BANKS-1:0]                first_hot;
+  logic [LANES-1:0][BANKS-1:0]                second_hot;
+  logic [LANES-1:0]                           first_free;
+  logic [LANES-1:0]                           second_free;
+  logic [LANES-1:0]                           first_blocked;
+  logic [LANES-1:0]                           second_blocked;
+  logic [LANES-1:0]                           first_issue;
+  logic [LANES-1:0]                           second_issue;
+  logic [LANES-1:0]                           first_left;
+  logic [LANES-1:0]                           second_left;
+  logic [BANKS-1:0]                           bank_issue;
+  logic                                       first_done;
+  logic                                       second_done;
 
-  logic [LANES-1:0]                                     column_pending;
-  logic [SLOT_WIDTH:0]                                  head_next;
+  logic [POINTER_WIDTH-1:0]                   first_pointer_next;
+  logic                                       first_loaded_next;
+  logic [LANES-1:0]                           first_pending_next;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]          first_word_next;
+  logic [POINTER_WIDTH-1:0]                   second_pointer_next;
+  logic                                       second_loaded_next;
+  logic [LANES-1:0]                           second_pending_next;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]          second_word_next;
+  logic [LANES-1:0]                           request_clk;
+  logic [LANES-1:0][LOCAL_WIDTH-1:0]          request_word;
 
-  // Lowest set bit of a column vector
-  function automatic logic [LANES-1:0] first_one(input logic [LANES-1:0] bits);
-    return bits & (~bits + LANES'(1));
+  // A slot at or after the write pointer holds no batch of this round yet
+  function automatic logic written(input logic [POINTER_WIDTH-1:0] pointer,
+                                   input logic [POINTER_WIDTH-1:0] write);
+    logic [POINTER_WIDTH-1:0] distance;
+    distance = write - pointer;
+    return (distance != '0) && (distance <= POINTER_WIDTH'(SLOTS));
   endfunction
 
-  // Binary position of a one-hot vector of eight
-  function automatic logic [2:0] encode(input logic [LANES-1:0] one_hot);
-    return {|(one_hot & 8'hF0), |(one_hot & 8'hCC), |(one_hot & 8'hAA)};
-  endfunction
+  // Match the write port with the issue slots
+  assign first_hit = write_valid && (write_pointer == first_pointer);
+  assign second_hit = write_valid && (write_pointer == second_pointer);
 
-  // Any lane of each column
-  function automatic logic [LANES-1:0] columns(input logic [WINDOW_LANES-1:0] lanes);
-    return lanes[7:0] | lanes[15:8] | lanes[23:16] | lanes[31:24]
-           | lanes[39:32] | lanes[47:40] | lanes[55:48] | lanes[63:56];
-  endfunction
-
-  // Spread a column vector over all lanes of each column, column-major
-  function automatic logic [WINDOW_LANES-1:0] spread(input logic [LANES-1:0] column);
-    return {{8{column[7]}}, {8{column[6]}}, {8{column[5]}}, {8{column[4]}},
-            {8{column[3]}}, {8{column[2]}}, {8{column[1]}}, {8{column[0]}}};
-  endfunction
-
-  // Swap bit 8i + j with bit 8j + i, which turns column-major vectors to lane-major ones and back
-  function automatic logic [WINDOW_LANES-1:0] transpose(input logic [WINDOW_LANES-1:0] bits);
-    logic [WINDOW_LANES-1:0] step;
-    step = (bits & 64'hAA55_AA55_AA55_AA55) | ((bits & 64'h00AA_00AA_00AA_00AA) << 7)
-           | ((bits >> 7) & 64'h00AA_00AA_00AA_00AA);
-    step = (step & 64'hCCCC_3333_CCCC_3333) | ((step & 64'h0000_CCCC_0000_CCCC) << 14)
-           | ((step >> 14) & 64'h0000_CCCC_0000_CCCC);
-    step = (step & 64'hF0F0_F0F0_0F0F_0F0F) | ((step & 64'h0000_0000_F0F0_F0F0) << 28)
-           | ((step >> 28) & 64'h0000_0000_F0F0_F0F0);
-    return step;
-  endfunction
-
-  assign start = head[2:0];
-
-  // Read the window out of the slots
-  // Lanes picked in the last cycle are masked until their issued marks are written.
+  // Read the two slots after the second, or take one from the write port as it is written
+  // The two are consecutive, so one is an even slot and the other an odd one, and each half of
+  // the slot array has a read select of its own.
   always_comb begin
-    logic [WINDOW_LANES-1:0] open;
-    logic [WINDOW_LANES-1:0] mark;
-    for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
-      row_mask[r] = spread(row_select[r]);
-      bank_mask[r] = spread(bank_select[r]);
+    logic [LOCAL_WIDTH-1:0][LANES-1:0] even_planes;
+    logic [LOCAL_WIDTH-1:0][LANES-1:0] odd_planes;
+    logic [LANES-1:0]                  even_stored;
+    logic [LANES-1:0]                  odd_stored;
+    logic [LOCAL_WIDTH-1:0][LANES-1:0] third_planes;
+    logic [LOCAL_WIDTH-1:0][LANES-1:0] fourth_planes;
+    logic [LANES-1:0]                  third_stored;
+    logic [LANES-1:0]                  fourth_stored;
+    logic                              third_hit;
+    logic                              fourth_hit;
+    even_planes = '0;
+    odd_planes = '0;
+    even_stored = '0;
+    odd_stored = '0;
+    for (int i = 0; i < SLOTS / 2; i++) begin
+      even_planes = even_planes | ({LOCAL_WIDTH * LANES{even_select[i]}} & slot_planes[2 * i]);
+      odd_planes = odd_planes | ({LOCAL_WIDTH * LANES{odd_select[i]}} & slot_planes[2 * i + 1]);
+      even_stored = even_stored | ({LANES{even_select[i]}} & slot_survivor[2 * i]);
+      odd_stored = odd_stored | ({LANES{odd_select[i]}} & slot_survivor[2 * i + 1]);
     end
-    open = '0;
-    mark = '0;
-    for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
-      open = open | (bank_mask[r] & slot_open[r * LANES +: LANES]);
-      mark = mark | (bank_mask[r] & slot_mark[r * LANES +: LANES]);
-    end
-    window_open = transpose(open);
-    window_mark = transpose(mark);
-    window_pending = window_open & ~window_mark & ~picked_last;
-  end
-
-  always_comb begin
-    for (int c = 0; c < LANES; c++) begin
-      logic [4:0][LANES-1:0]             bank;
-      logic [LOCAL_WIDTH-6:0][LANES-1:0] rest;
-      bank = '0;
-      rest = '0;
-      for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
-        bank = bank | ({5 * LANES{bank_select[r][c]}} & slot_planes[r * LANES + c][4:0]);
-        rest = rest | ({(LOCAL_WIDTH - 5) * LANES{row_select[r][c]}} & slot_planes[r * LANES + c][LOCAL_WIDTH-1:5]);
+    third_planes = third_pointer[0] ? odd_planes : even_planes;
+    fourth_planes = third_pointer[0] ? even_planes : odd_planes;
+    third_stored = third_pointer[0] ? odd_stored : even_stored;
+    fourth_stored = third_pointer[0] ? even_stored : odd_stored;
+    third_hit = write_valid && (write_pointer == third_pointer);
+    fourth_hit = write_valid && (write_pointer == fourth_pointer);
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < LOCAL_WIDTH; p++) begin
+        third_word[l][p] = third_hit ? write_word[l][p] : third_planes[p][l];
+        fourth_word[l][p] = fourth_hit ? write_word[l][p] : fourth_planes[p][l];
       end
-      column_data[c] = {rest, bank};
     end
-    for (int p = 0; p < LOCAL_WIDTH; p++) begin
-      window_bits[p] = transpose({column_data[7][p], column_data[6][p], column_data[5][p], column_data[4][p],
-                                  column_data[3][p], column_data[2][p], column_data[1][p], column_data[0][p]});
+    third_survivor = third_hit ? write_survivor : third_stored;
+    fourth_survivor = fourth_hit ? write_survivor : fourth_stored;
+    third_ready = third_hit || written(third_pointer, write_pointer);
+    fourth_ready = fourth_hit || written(fourth_pointer, write_pointer);
+  end
+
+  // Find the banks that can take a request
+  // A bank needs a credit for the top's queue and room in its answer queue. A credit is used in the
+  // cycle that its pulse leaves the entry register, which closes the credit loop in six cycles.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      available[b] = (credit[b][0] || credit_in[b]) && room[b];
     end
   end
 
-  // Hold back a credit for the request still in the output register
-  // The credit logic reads its own copy of the request register, so the port register drives the port alone.
   always_comb begin
-    for (int i = 0; i < BANKS / GROUPS; i++) begin
-      credit_held[i * GROUPS +: GROUPS] = held_valid & (i[0] ? held_bank[0] : ~held_bank[0])
-                                          & (i[1] ? held_bank[1] : ~held_bank[1]);
-    end
-    credit_free = (credit_high & ~credit_low) | (~credit_high & credit_low & ~credit_held);
-  end
-
-  // Find each group's candidates
-  // The bank's low bits pick the group and its high bits the credit, so no lane needs a 32-way select.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [WINDOW_LANES-1:0] in_group;
-      logic [WINDOW_LANES-1:0] has_credit;
-      in_group = (g[0] ? window_bits[0] : ~window_bits[0]) & (g[1] ? window_bits[1] : ~window_bits[1])
-                 & (g[2] ? window_bits[2] : ~window_bits[2]);
-      has_credit = ({WINDOW_LANES{credit_free[g]}} & ~window_bits[4] & ~window_bits[3])
-                   | ({WINDOW_LANES{credit_free[GROUPS + g]}} & ~window_bits[4] & window_bits[3])
-                   | ({WINDOW_LANES{credit_free[2 * GROUPS + g]}} & window_bits[4] & ~window_bits[3])
-                   | ({WINDOW_LANES{credit_free[3 * GROUPS + g]}} & window_bits[4] & window_bits[3]);
-      candidate[g] = window_pending & in_group & has_credit;
+    for (int l = 0; l < LANES; l++) begin
+      first_bank[l] = first_word[l][BANK_WIDTH-1:0];
+      second_bank[l] = second_word[l][BANK_WIDTH-1:0];
+      first_hot[l] = BANKS'(1) << first_bank[l];
+      second_hot[l] = BANKS'(1) << second_bank[l];
+      first_free[l] = |(first_hot[l] & available);
+      second_free[l] = |(second_hot[l] & available);
     end
   end
 
-  // Take the lowest candidate lane of every column
+  // Hold back each lane behind an older waiting lane of its bank
+  // The second slot also waits for every bank that the first slot has still to send, which keeps
+  // each bank's requests in slot and lane order and one request a bank in each cycle.
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [WINDOW_LANES-1:0] below;
-      below = candidate[g] | (candidate[g] << 8);
-      below = below | (below << 16);
-      below = below | (below << 32);
-      lane_pick[g] = candidate[g] & ~(below << 8);
-      column_any[g] = below[63:56];
-    end
-  end
-
-  // Take the oldest column with a candidate, going round from the window start
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [LANES-1:0] older;
-      older = column_any[g] & older_column;
-      column_pick[g] = (older != '0) ? first_one(older) : first_one(column_any[g] & ~older_column);
-    end
-  end
-
-  // Form each group's request from its one picked lane
-  always_comb begin
-    picked = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [WINDOW_LANES-1:0] lane;
-      logic [2:0]              code;
-      lane = lane_pick[g] & {LANES{column_pick[g]}};
-      for (int b = 0; b < PAYLOAD_WIDTH; b++) begin
-        pick_payload[g][b] = |(lane & window_bits[b + 3]);
+    for (int l = 0; l < LANES; l++) begin
+      first_blocked[l] = 1'b0;
+      second_blocked[l] = 1'b0;
+      for (int k = 0; k < l; k++) begin
+        first_blocked[l] = first_blocked[l] | (first_pending[k] && (first_bank[k] == first_bank[l]));
+        second_blocked[l] = second_blocked[l] | (second_pending[k] && (second_bank[k] == second_bank[l]));
       end
-      code = {|(lane & 64'hFFFF_FFFF_0000_0000), |(lane & 64'hFFFF_0000_FFFF_0000), |(lane & 64'hFF00_FF00_FF00_FF00)};
-      pick_tag[g] = {|(column_pick[g] & row_bits[1]), |(column_pick[g] & row_bits[0]), encode(column_pick[g]), code};
-      picked = picked | lane;
+      for (int k = 0; k < LANES; k++) begin
+        second_blocked[l] = second_blocked[l] | (first_pending[k] && (first_bank[k] == second_bank[l]));
+      end
     end
+  end
+
+  // Issue on each lane's own channel, the first slot ahead of the second
+  always_comb begin
+    first_issue = first_pending & first_free & ~first_blocked;
+    second_issue = second_pending & second_free & ~second_blocked & ~first_issue;
+    first_left = first_pending & ~first_issue;
+    second_left = second_pending & ~second_issue;
+    first_done = first_loaded && (first_left == '0);
+    second_done = second_loaded && (second_left == '0);
+    bank_issue = '0;
+    for (int l = 0; l < LANES; l++) begin
+      bank_issue = bank_issue | ({BANKS{first_issue[l]}} & first_hot[l]) | ({BANKS{second_issue[l]}} & second_hot[l]);
+    end
+  end
+
+  // Load each channel's request register
+  for (genvar l = 0; l < LANES; l++) begin : g_channel
+    fcu_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (first_issue[l] | second_issue[l] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk[l])
+    );
+
+    logic [LOCAL_WIDTH-1:0] word;
+
+    always_ff @(posedge request_clk[l]) begin
+      word <= first_issue[l] ? first_word[l] : second_word[l];
+    end
+
+    assign request_word[l] = word;
+
+    assign req_bank[l] = request_word[l][BANK_WIDTH-1:0];
+    assign req_bit[l] = request_word[l][BANK_WIDTH +: BIT_WIDTH];
+    assign req_row[l] = request_word[l][LOCAL_WIDTH-1 -: ROW_WIDTH];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       req_valid <= '0;
-      held_valid <= '0;
-      picked_last <= '0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        req_valid[g] <= |column_any[g];
-        held_valid[g] <= |column_any[g];
-      end
-      picked_last <= picked;
+      req_valid <= first_issue | second_issue;
+    end
+  end
+
+  // Move the issue slots up
+  // A slot that sends its last survivor leaves at once. A slot that the write port has not reached
+  // yet waits unloaded and takes the batch from the write port.
+  always_comb begin
+    if (!first_done) begin
+      first_pointer_next = first_pointer;
+      first_loaded_next = first_loaded || first_hit;
+      first_pending_next = first_loaded ? first_left : (first_hit ? write_survivor : '0);
+      first_word_next = first_loaded ? first_word : write_word;
+    end else if (!second_done) begin
+      first_pointer_next = second_pointer;
+      first_loaded_next = second_loaded || second_hit;
+      first_pending_next = second_loaded ? second_left : (second_hit ? write_survivor : '0);
+      first_word_next = second_loaded ? second_word : write_word;
+    end else begin
+      first_pointer_next = third_pointer;
+      first_loaded_next = third_ready;
+      first_pending_next = third_ready ? third_survivor : '0;
+      first_word_next = third_word;
+    end
+  end
+
+  always_comb begin
+    if (first_done && second_done) begin
+      second_pointer_next = fourth_pointer;
+      second_loaded_next = fourth_ready;
+      second_pending_next = fourth_ready ? fourth_survivor : '0;
+      second_word_next = fourth_word;
+    end else if (first_done || second_done) begin
+      second_pointer_next = third_pointer;
+      second_loaded_next = third_ready;
+      second_pending_next = third_ready ? third_survivor : '0;
+      second_word_next = third_word;
+    end else begin
+      second_pointer_next = second_pointer;
+      second_loaded_next = second_loaded || second_hit;
+      second_pending_next = second_loaded ? second_left : (second_hit ? write_survivor : '0);
+      second_word_next = second_loaded ? second_word : write_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      req_row[g] <= pick_payload[g][PAYLOAD_WIDTH-1:PAYLOAD_WIDTH-ROW_WIDTH];
-      req_bit[g] <= pick_payload[g][BIT_WIDTH+1:2];
-      req_bank[g] <= pick_payload[g][1:0];
-      held_bank[0][g] <= pick_payload[g][0];
-      held_bank[1][g] <= pick_payload[g][1];
-      req_tag[g] <= pick_tag[g];
+    if (reset) begin
+      first_pointer <= POINTER_WIDTH'(0);
+      second_pointer <= POINTER_WIDTH'(1);
+      third_pointer <= POINTER_WIDTH'(2);
+      fourth_pointer <= POINTER_WIDTH'(3);
+      even_select <= (SLOTS / 2)'(2);
+      odd_select <= (SLOTS / 2)'(2);
+      first_loaded <= 1'b0;
+      second_loaded <= 1'b0;
+      first_pending <= '0;
+      second_pending <= '0;
+    end else begin
+      first_pointer <= first_pointer_next;
+      second_pointer <= second_pointer_next;
+      first_loaded <= first_loaded_next;
+      second_loaded <= second_loaded_next;
+      first_pending <= first_pending_next;
+      second_pending <= second_pending_next;
+      if (first_done && second_done) begin
+        third_pointer <= fourth_pointer + POINTER_WIDTH'(1);
+        fourth_pointer <= fourth_pointer + POINTER_WIDTH'(2);
+        even_select <= {even_select[SLOTS/2-2:0], even_select[SLOTS/2-1]};
+        odd_select <= {odd_select[SLOTS/2-2:0], odd_select[SLOTS/2-1]};
+      end else if (first_done || second_done) begin
+        third_pointer <= fourth_pointer;
+        fourth_pointer <= fourth_pointer + POINTER_WIDTH'(1);
+        if (third_pointer[0]) begin
+          odd_select <= {odd_select[SLOTS/2-2:0], odd_select[SLOTS/2-1]};
+        end else begin
+          even_select <= {even_select[SLOTS/2-2:0], even_select[SLOTS/2-1]};
+        end
+      end
     end
   end
 
-  // Mark the lanes picked in the last cycle as issued
-  // A picked slot stays in the window for the next cycle, so its column still maps to it.
-  always_comb begin
-    logic [WINDOW_LANES-1:0] picked_columns;
-    picked_columns = transpose(picked_last);
-    for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
-      issue_set[r * LANES +: LANES] = row_mask[r] & picked_columns;
-    end
+  // Load the issue slots' lanes without a clock gate, because the moves are known too late in
+  // the cycle for a gate's enable
+  always_ff @(posedge clk) begin
+    first_word <= first_word_next;
+    second_word <= second_word_next;
   end
 
   // Count credits per bank
-  // The counts are held as bit planes and step by one up or down, as a two-bit add would.
+  // The count is a thermometer, so a bank's first bit tells at once whether it has a credit.
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_low <= {BANKS{CREDITS_PER_BANK[0]}};
-      credit_high <= {BANKS{CREDITS_PER_BANK[1]}};
+      credit_in <= '0;
+      credit <= '1;
     end else begin
-      credit_low <= credit_low ^ credit_held ^ credit_return;
-      credit_high <= credit_high ^ (credit_return & ~credit_held & credit_low)
-                     ^ (credit_held & ~credit_return & ~credit_low);
-    end
-  end
-
-  // Move the window start to the oldest slot with a pending lane, but not past the write pointer
-  // The step uses this cycle's flags, so a slot that empties now leaves the window one cycle later.
-  // Which steps stay behind the write pointer is found from registers, by column, so the late flags
-  // only pick the column and the row carry.
-  always_comb begin
-    logic [LANES-1:0]    older;
-    logic [LANES-1:0]    oldest;
-    logic [LANES-1:0]    reach;
-    logic [SLOT_WIDTH:0] distance;
-    logic                past;
-    distance = write_pointer - head;
-    for (int c = 0; c < LANES; c++) begin
-      reach[c] = ((SLOT_WIDTH + 1)'(3'(3'(c) - start)) <= distance);
-    end
-    column_pending = columns(window_pending);
-    older = column_pending & older_column;
-    oldest = (older != '0) ? first_one(older) : first_one(column_pending & ~older_column);
-    past = (column_pending == '0) ? (distance < (SLOT_WIDTH + 1)'(LANES)) : ((oldest & reach) == '0);
-    if (past) begin
-      head_next = write_pointer;
-    end else begin
-      head_next = {head[SLOT_WIDTH:3] + 3'(older == '0), (column_pending == '0) ? start : encode(oldest)};
-    end
-  end
-
-  // Map each column of the next window to its slot row
-  // The map is registered, which keeps the pointer decode out of the issue loop. The flags and bank
-  // bits, which the loop reads first, take their own copy of the row selects, which cuts its load.
-  always_comb begin
-    for (int c = 0; c < LANES; c++) begin
-      older_next[c] = (3'(c) >= head_next[2:0]);
-      row_next[c] = head_next[SLOT_WIDTH-1:3] + 2'(!older_next[c]);
-      for (int r = 0; r < ROWS_OF_SLOTS; r++) begin
-        select_next[r][c] = (row_next[c] == 2'(r));
+      credit_in <= credit_return;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_issue[b] && !credit_in[b]) begin
+          credit[b] <= {1'b0, credit[b][REQUEST_CREDITS-1:1]};
+        end else if (credit_in[b] && !bank_issue[b]) begin
+          credit[b] <= {credit[b][REQUEST_CREDITS-2:0], 1'b1};
+        end
       end
+    end
+  end
+
+  // Count issued requests per bank until their slot retires
+  // The limits are compared for each outcome before the retire and the issue are known, so these
+  // only pick one of them.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [OUTSTANDING_WIDTH-1:0] kept;
+      logic [OUTSTANDING_WIDTH-1:0] freed;
+      logic [1:0]                   kept_room;
+      logic [1:0]                   freed_room;
+      kept = outstanding[b];
+      freed = outstanding[b] - OUTSTANDING_WIDTH'(retire_count[b]);
+      kept_room = {kept < OUTSTANDING_WIDTH'(ANSWER_DEPTH - 1), kept < OUTSTANDING_WIDTH'(ANSWER_DEPTH)};
+      freed_room = {freed < OUTSTANDING_WIDTH'(ANSWER_DEPTH - 1), freed < OUTSTANDING_WIDTH'(ANSWER_DEPTH)};
+      outstanding_next[b] = (retire ? freed : kept) + OUTSTANDING_WIDTH'(bank_issue[b]);
+      room_next[b] = retire ? (bank_issue[b] ? freed_room[1] : freed_room[0])
+                            : (bank_issue[b] ? kept_room[1] : kept_room[0]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= '0;
-      older_column <= '1;
-      row_bits <= '0;
-      row_select <= {{(ROWS_OF_SLOTS - 1) * LANES{1'b0}}, {LANES{1'b1}}};
-      bank_select <= {{(ROWS_OF_SLOTS - 1) * LANES{1'b0}}, {LANES{1'b1}}};
+      outstanding <= '0;
+      room <= '1;
     end else begin
-      head <= head_next;
-      older_column <= older_next;
-      for (int c = 0; c < LANES; c++) begin
-        row_bits[0][c] <= row_next[c][0];
-        row_bits[1][c] <= row_next[c][1];
-      end
-      row_select <= select_next;
-      bank_select <= select_next;
+      outstanding <= outstanding_next;
+      room <= room_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // A random start state can break them in the cycles before the reset arrives.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check credits, the answer bound and one request a bank
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
+      for (int b = 0; b < BANKS; b++) begin
+        issue_without_credit: assert (!(bank_issue[b] && !credit[b][0] && !credit_in[b]));
+        issue_without_room: assert (!(bank_issue[b] && !room[b]));
+        credit_overflow: assert (!(credit_in[b] && !bank_issue[b] && credit[b][REQUEST_CREDITS-1]));
+        outstanding_underflow: assert (!(retire && (OUTSTANDING_WIDTH'(retire_count[b]) > outstanding[b])));
+      end
+      for (int l = 0; l < LANES; l++) begin
+        for (int m = l + 1; m < LANES; m++) begin
+          channels_share_bank: assert (!(req_valid[l] && req_valid[m] && (req_bank[l] == req_bank[m])));
+        end
+      end
+    end
+  end
+`endif
 
 endmodule

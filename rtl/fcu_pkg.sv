@@ -19,16 +19,15 @@ package fcu_pkg;
   localparam int ROWS = 128;
   localparam int WORD_WIDTH = 64;
 
-  // Window depth of every tile. The first synthesis gave 45,700 cells a tile at 32 entries and
-  // 37,300 at 8, against a planned 29,000, so the tile takes the smallest accepted depth.
+  // Window depth of every tile. With the lane channels the tile synthesizes to 37,500 cells at 8
+  // entries, 39,100 at 16 and 43,400 at 32, against a planned 29,000, so it takes the smallest
+  // accepted depth.
   localparam int TILE_WINDOW_DEPTH = 8;
 
-  // Tile batch slots and request tags
+  // Tile batch slots
   localparam int SLOTS = 32;
   localparam int SLOT_WIDTH = 5;
   localparam int LANE_WIDTH = 3;
-  localparam int TAG_WIDTH = 8;
-  localparam int CREDITS_PER_BANK = 2;
 
   // Request channels, spine queues and answer queues
   // The spine registers each request at its entry before the bank select, because the link from
@@ -39,7 +38,9 @@ package fcu_pkg;
   localparam int LINK_STAGES = 1;
   localparam int QUEUE_DEPTH = 5 + LINK_STAGES;
   localparam int REQUEST_CREDITS = QUEUE_DEPTH;
-  localparam int ANSWER_DEPTH = 16;
+  // An answer queue holds at least a batch's eight survivors and the ten-cycle loop from issue to
+  // retire, so one tile sustains one request a cycle to one bank.
+  localparam int ANSWER_DEPTH = 12;
 
   // Event counts sent by each tile every cycle
   localparam int COUNT_WIDTH = 4;

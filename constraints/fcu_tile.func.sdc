@@ -42,12 +42,12 @@ set_input_delay {*}$outside -max 370 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # Visited port, south edge
-# The spine takes 400 ps: the repeated link from the outermost tile (about 300 um) and the
-# queue write or response launch at the spine.
-set_output_delay {*}$outside -max 400 [get_ports {req_valid* req_bank* req_row* req_bit* req_tag*}]
-set_output_delay {*}$outside -min 0 [get_ports {req_valid* req_bank* req_row* req_bit* req_tag*}]
-set_input_delay {*}$outside -max 400 [get_ports {credit_return* rsp_valid* rsp_tag* rsp_new*}]
-set_input_delay {*}$outside -min 0 [get_ports {credit_return* rsp_valid* rsp_tag* rsp_new*}]
+# The spine takes 400 ps: the repeated link from the outermost tile (about 300 um) into the
+# spine's link register, and the credit and response registers' launch back.
+set_output_delay {*}$outside -max 400 [get_ports {req_valid* req_bank* req_row* req_bit*}]
+set_output_delay {*}$outside -min 0 [get_ports {req_valid* req_bank* req_row* req_bit*}]
+set_input_delay {*}$outside -max 400 [get_ports {credit_return* rsp_valid* rsp_new*}]
+set_input_delay {*}$outside -min 0 [get_ports {credit_return* rsp_valid* rsp_new*}]
 
 # Control port, south edge
 # Sequencer, configuration and reset registers sit in the spine, so they take the same 400 ps.

@@ -39,14 +39,12 @@ module reset_tb;
 
 `ifdef TILE
   wire  [7:0]           req_valid;
-  wire  [15:0]          req_bank;
+  wire  [39:0]          req_bank;
   wire  [55:0]          req_row;
   wire  [47:0]          req_bit;
-  wire  [63:0]          req_tag;
   logic [31:0]          credit_return;
-  logic [7:0]           rsp_valid;
-  logic [63:0]          rsp_tag;
-  logic [7:0]           rsp_new;
+  logic [31:0]          rsp_valid;
+  logic [31:0]          rsp_new;
   logic                 cfg_window_enable;
   logic [13:0]          cfg_partition;
   logic [17:0]          cfg_hash_seed;
@@ -159,30 +157,26 @@ module reset_tb;
 
 `ifdef TILE
   // Answer requests as the spine does: every vertex is new, with the credit back two cycles after
-  // the request and the response four cycles after it
-  logic [7:0]  answer_valid [4];
-  logic [63:0] answer_tag [4];
+  // the request and the response four cycles after it, on the wire pair of the request's bank
+  logic [31:0] answer_valid [4];
   logic [31:0] credit_pipe [2];
 
   always @(negedge clk) begin
-    logic [31:0] credits;
-    credits = '0;
+    logic [31:0] banks;
+    banks = '0;
     if (core_release_edge >= 0) begin
-      for (int g = 0; g < 8; g++) begin
-        if (req_valid[g] === 1'b1) credits[{req_bank[2*g+:2], 3'(g)}] = 1'b1;
+      for (int channel = 0; channel < 8; channel++) begin
+        if (req_valid[channel] === 1'b1) banks[req_bank[5*channel+:5]] = 1'b1;
       end
     end
     rsp_valid <= answer_valid[3];
-    rsp_tag <= answer_tag[3];
     credit_return <= credit_pipe[1];
     for (int stage = 3; stage > 0; stage--) begin
       answer_valid[stage] = answer_valid[stage - 1];
-      answer_tag[stage] = answer_tag[stage - 1];
     end
-    answer_valid[0] = core_release_edge >= 0 ? req_valid : '0;
-    answer_tag[0] = req_tag;
+    answer_valid[0] = banks;
     credit_pipe[1] = credit_pipe[0];
-    credit_pipe[0] = credits;
+    credit_pipe[0] = banks;
   end
 `endif
 
@@ -208,7 +202,6 @@ module reset_tb;
 `ifdef TILE
     credit_return = '0;
     rsp_valid = '0;
-    rsp_tag = '0;
     rsp_new = '1;
     cfg_window_enable = 1'b1;
     cfg_partition = '0;

@@ -2,7 +2,7 @@
 
 include = ["signoff/fcu.limits.toml", "signoff/fcu.bumps.toml"]
 design = "designs/fcu.json"
-patience = 4
+patience = 8
 
 # Build folder and the tile views that the unit was laid out with; a run names others by
 # -D build=FOLDER -D tile_views=FOLDER -D tile_gds=FILE

@@ -1,12 +1,20 @@
 # Unit stacking figures
 
 # Margins, channels and spine
-# The spine holds four facing pairs of SRAM rows, 2 x 8.36 + 20 + 1.08 um a pair, less the
-# last back gap.
+# The spine holds four facing pairs of SRAM columns, each column four SRAMs of 8.36 by 33.6 um,
+# and each pair faces a channel that holds its two groups' queues and bank controllers. The
+# spine's own logic (about 14,800 um2 synthesized, about 18,000 um2 once placed and repaired)
+# needs about 27,700 um2 of rows at 65% fill: the four 27 um channels give about 14,500 um2 and
+# rows of 36.72 um above and below the columns give the rest, next to the tiles' link registers.
 set unit_edge_margin 5.0
 set unit_tile_channel 5.0
 set unit_spine_gap 5.0
-set unit_spine_height 150.12
+set unit_sram_width 8.36
+set unit_sram_height 33.6
+set unit_spine_channel 27.0
+set unit_spine_rows 36.72
+set unit_spine_width [expr {4 * (2 * $unit_sram_width + $unit_spine_channel)}]
+set unit_spine_height [expr {4 * $unit_sram_height + 2 * $unit_spine_rows}]
 set unit_aspect 3.0
 
 # Height and width that the unit adds to eight tiles

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/../common/floorplan_checks.tcl
+source $flow_dir/../common/unit_stack.tcl
 source $flow_dir/spine.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(PLACED_DB)

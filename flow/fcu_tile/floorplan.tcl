@@ -8,19 +8,18 @@ read_sdc $::env(SDC_FILE)
 
 # Outline from the scan netlist's area
 # The tile is sized so that the netlist, with every flop counted at the area of its scan twin,
-# fills the fill budget's share of the core, and so that the unit it builds is about 1:3. The
-# budget holds the scan netlist below the specification's 66%, because the cells that placement,
-# the clock tree and repair add would otherwise leave a fill that does not route on M2 to M5.
-# The unit stacks eight tiles with three 5 um channels in each half, a 5 um gap on each side of
-# the 150.12 um spine and a 5 um north margin, and adds 5 um on the west and east. For a tile of
+# fills the specification's 66% of the core, and so that the unit it builds is about 1:3. The
+# unit stacks eight tiles with three channels in each half, a gap on each side of the spine and
+# a north margin, and adds the west and east margins (figures in unit_stack.tcl). For a tile of
 # w by h um:
-#   unit height = 8h + 6 x 5 + 2 x 5 + 150.12 + 5 = 8h + 195.12
-#   unit width  = w + 10
-# and an aspect of 3 gives 8h + 165.12 = 3w. With the core 0.54 um inside the die on each side,
-# (w - 1.08)(h - 1.08) is the core area, which is solved for h as a quadratic.
-# The height is then taken as a whole number of 2.16 um (eight rows) on either side of the
-# root, whichever gives the unit aspect closer to 3, and the width is the least multiple of
-# 0.432 um that holds the budget's fill at that height, so rows, sites and the M4 to M7 tracks
+#   unit height = 8h + fixed height
+#   unit width  = w + fixed width
+# and an aspect of 3 gives h as a function of w. With the core 0.54 um inside the die on each
+# side, (w - 1.08)(h - 1.08) is the core area, which is solved for h as a quadratic. The tile is
+# never narrower than the spine's SRAM columns and channels, which span the same width, so a
+# smaller tile keeps that width and takes its height from the area.
+# The height is then taken as a whole number of 2.16 um (eight rows), and the width is the least
+# multiple of 0.432 um that holds the fill at that height, so rows, sites and the M4 to M7 tracks
 # line up at every copy.
 source [file dirname [info script]]/fill_budget.tcl
 source [file dirname [info script]]/../common/unit_stack.tcl
@@ -45,14 +44,23 @@ set b [expr {-$offset - 2 * $margin - 2 * $margin * $slope}]
 set c [expr {($offset + 2 * $margin) * 2 * $margin - $core_area}]
 set ideal_height [expr {(-$b + sqrt($b * $b - 4 * $slope * $c)) / (2 * $slope)}]
 set ideal_width [expr {$slope * $ideal_height - $offset}]
-puts [format "fcu_tile: scan netlist %.1f um2, core %.1f um2 at %.1f%% (specified %.0f%%), ideal outline %.2f x %.2f um" \
-  $scan_area $core_area [expr {100 * $utilization}] [expr {100 * $tile_specified_fill}] $ideal_width $ideal_height]
+puts [format "fcu_tile: scan netlist %.1f um2, core %.1f um2 at %.1f%%, outline for a 1:3 unit %.2f x %.2f um" \
+  $scan_area $core_area [expr {100 * $utilization}] $ideal_width $ideal_height]
+if {$ideal_width < $unit_spine_width} {
+  set ideal_width $unit_spine_width
+  set ideal_height [expr {$core_area / ($ideal_width - 2 * $margin) + 2 * $margin}]
+  puts [format "fcu_tile: the spine takes %.2f um, so the tile is %.2f x %.2f um" \
+    $unit_spine_width $ideal_width $ideal_height]
+}
 
 # Snap to the row and site grid
+# Of the row counts on either side, the one that keeps the width at or above the spine's and
+# the unit nearest 1:3 is taken.
 set best ""
 foreach rows [list [expr {floor($ideal_height / 2.16)}] [expr {ceil($ideal_height / 2.16)}]] {
   set candidate_height [expr {$rows * 2.16}]
   set candidate_width [expr {ceil(($core_area / ($candidate_height - 2 * $margin) + 2 * $margin) / 0.432 - 1e-6) * 0.432}]
+  if {$candidate_width < $unit_spine_width - 1e-6} { continue }
   lassign [unit_outline $candidate_width $candidate_height] unit_width unit_height
   set aspect [expr {$unit_height / $unit_width}]
   if {$best eq "" || abs($aspect - $unit_aspect) < abs([lindex $best 2] - $unit_aspect)} {

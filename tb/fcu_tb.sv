@@ -2643,12 +2643,13 @@ module fcu_tb;
 
       // Repeat a vertex sent more than a window ago and not since
       if (hits && n % 2 == 1 && n > window_depth + 4) begin
-        int back = window_depth + 1 + $urandom_range(3);
-        value = history[n - back];
-        repeated = 1;
-        for (int recent = n - window_depth; recent < n; recent++) begin
-          if (history[recent] == value) begin
-            repeated = 0;
+        for (int back = window_depth + 1 + $urandom_range(3); back <= n && !repeated; back++) begin
+          value = history[n - back];
+          repeated = 1;
+          for (int recent = n - window_depth; recent < n; recent++) begin
+            if (history[recent] == value) begin
+              repeated = 0;
+            end
           end
         end
       end
@@ -2676,7 +2677,7 @@ module fcu_tb;
     end
     collect_batches(tile, count, (gap + 10) * count + 400, "one bank");
     check_stream($sformatf("one bank, tile %0d, bank %0d", tile, bank), 1, gap + 1, hits, worst, over);
-    if (hits && repeats < count / 3) begin
+    if (hits && repeats < (count - window_depth - 5) / 2) begin
       fail($sformatf("one bank: only %0d of %0d batches repeated a vertex", repeats, count));
     end
   endtask

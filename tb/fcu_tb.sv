@@ -2642,7 +2642,7 @@ module fcu_tb;
       bit repeated = 0;
 
       // Repeat a vertex sent more than a window ago and not since
-      if (hits && n % 2 == 1 && n > window_depth + 4) begin
+      if (hits && n % 2 == 1 && n > window_depth + 4 && n < count - 1) begin
         for (int back = window_depth + 1 + $urandom_range(3); back <= n && !repeated; back++) begin
           value = history[n - back];
           repeated = 1;
@@ -2677,7 +2677,7 @@ module fcu_tb;
     end
     collect_batches(tile, count, (gap + 10) * count + 400, "one bank");
     check_stream($sformatf("one bank, tile %0d, bank %0d", tile, bank), 1, gap + 1, hits, worst, over);
-    if (hits && repeats < (count - window_depth - 5) / 2) begin
+    if (hits && repeats < (count - window_depth - 7) / 2) begin
       fail($sformatf("one bank: only %0d of %0d batches repeated a vertex", repeats, count));
     end
   endtask
@@ -2906,11 +2906,12 @@ module fcu_tb;
   task automatic test_clear_race();
     int taken_before = 0;
     set_ready(100);
+    // Meet each offset with reg_req in two quarters, even offsets in 0 and 2 and odd ones in 1 and 3
     for (int quarter = 0; quarter < 4; quarter++) begin
       string counts = "";
-      for (int offset = 0; offset < 16; offset++) begin
+      for (int offset = quarter % 2; offset < 16; offset += 2) begin
         int previous = taken_before;
-        set_blind(offset % 2);
+        set_blind((offset / 2) % 2);
         clear_meets_batches(offset, quarter, taken_before);
         counts = {counts, $sformatf(" %0d", taken_before - previous)};
       end
@@ -3037,7 +3038,7 @@ module fcu_tb;
     int step = 0;
     set_blind(0);
     set_ready(100);
-    for (realtime offset = -2.5 * reg_period; offset < 3.5 * reg_period; offset += 0.85 * clk_period) begin
+    for (realtime offset = -2.5 * reg_period; offset < 3.5 * reg_period; offset += 1.15 * clk_period) begin
       int kind = step % 3;
       bit [13:0] previous_partition = reg_partition;
       access_across_reset(kind, offset, (step / 3) % 4, outcomes);

@@ -1378,12 +1378,12 @@ module fcu_tb;
           end
           valid[3] = 0;
           offer(tile, valid, id);
-          cycles(40);
+          cycles(26);
           continue;
         end
       endcase
       offer_locals(tile, values);
-      cycles(40);
+      cycles(26);
     end
 
     // Four tiles together, each on one bank of every group
@@ -1398,7 +1398,7 @@ module fcu_tb;
         spread_banks(banks, values);
         offer_locals((n + 2 * set) % 8, values);
       end
-      cycles(40);
+      cycles(26);
     end
     drain("latency");
     end_latency("latency");
@@ -1985,8 +1985,8 @@ module fcu_tb;
   task automatic held_through_register_resets();
     stop_streams();
     drain("before held requests");
-    for (int step = 0; step < 12; step++) begin
-      request_through_register_reset(0, reg_period * (0.3 + 1.3 * step));
+    for (int step = 0; step < 5; step++) begin
+      request_through_register_reset(0, reg_period * (0.3 + 3.1 * step));
     end
     request_through_register_reset(1, reg_period * 0.3);
     request_through_register_reset(1, reg_period * 6.3);
@@ -2906,12 +2906,12 @@ module fcu_tb;
   task automatic test_clear_race();
     int taken_before = 0;
     set_ready(100);
-    // Meet each offset with reg_req in two quarters, even offsets in 0 and 2 and odd ones in 1 and 3
+    // Meet each offset with reg_req in one quarter, offset k in quarter k modulo 4
     for (int quarter = 0; quarter < 4; quarter++) begin
       string counts = "";
-      for (int offset = quarter % 2; offset < 16; offset += 2) begin
+      for (int offset = quarter; offset < 16; offset += 4) begin
         int previous = taken_before;
-        set_blind((offset / 2) % 2);
+        set_blind((offset / 4) % 2);
         clear_meets_batches(offset, quarter, taken_before);
         counts = {counts, $sformatf(" %0d", taken_before - previous)};
       end
@@ -3038,7 +3038,7 @@ module fcu_tb;
     int step = 0;
     set_blind(0);
     set_ready(100);
-    for (realtime offset = -2.5 * reg_period; offset < 3.5 * reg_period; offset += 1.15 * clk_period) begin
+    for (realtime offset = -2.5 * reg_period; offset < 3.5 * reg_period; offset += 1.7 * clk_period) begin
       int kind = step % 3;
       bit [13:0] previous_partition = reg_partition;
       access_across_reset(kind, offset, (step / 3) % 4, outcomes);

@@ -1,4 +1,4 @@
--- Visited bitmap request, response and credit messages
+-- Visited bitmap requests, answers and credits
 
 const
   TILES: 2;
@@ -6,12 +6,14 @@ const
   ROWS: 2;
   VERTICES: 3;
   SLOTS: 2;
-  LANES: 1;
-  CREDITS: 2;
+  SECOND_TILE_SLOTS: 1;
+  LANES: 2;
   QUEUE_DEPTH: 2;
+  CREDITS: 2;
+  ANSWER_DEPTH: 3;
 
 type
-  Tile: scalarset(TILES);
+  Tile: 0..TILES-1;
   Bank: 0..BANKS-1;
   Row: 0..ROWS-1;
   Vertex: 0..VERTICES-1;
@@ -19,16 +21,15 @@ type
   Lane: 0..LANES-1;
   Credit: 0..CREDITS;
   Fill: 0..QUEUE_DEPTH;
+  AnswerFill: 0..ANSWER_DEPTH;
   Occupancy: 0..SLOTS;
 
-  -- Waiting: survivor not yet sent. Issued: on the channel or in a spine queue.
-  -- Tested: the bank has answered and the response is on its way back.
-  LaneState: enum { Empty, Waiting, Issued, Tested, Answered };
+  -- Issued: in the spine queue. Answered: its answer waits in the tile's answer queue.
+  LaneState: enum { Empty, Waiting, Issued, Answered };
 
   LaneEntry: record
     state: LaneState;
     vertex: Vertex;
-    new: boolean;
   end;
 
   Batch: record
@@ -36,11 +37,12 @@ type
     stale: boolean;
   end;
 
+  -- Slot and lane travel with a request and its answer for the checks only. The hardware
+  -- carries no tag.
   Request: record
-    valid: boolean;
+    vertex: Vertex;
     slot: Slot;
     lane: Lane;
-    vertex: Vertex;
   end;
 
   Queue: record
@@ -48,23 +50,24 @@ type
     entry: array [0..QUEUE_DEPTH-1] of Request;
   end;
 
-  Response: record
-    valid: boolean;
+  Answer: record
+    new: boolean;
     slot: Slot;
     lane: Lane;
-    new: boolean;
+  end;
+
+  AnswerQueue: record
+    fill: AnswerFill;
+    entry: array [0..ANSWER_DEPTH-1] of Answer;
   end;
 
   TileState: record
-    open: boolean;
-    entering: Batch;
-    entering_valid: boolean;
     head: Slot;
     occupancy: Occupancy;
     slots: array [Slot] of Batch;
     credits: array [Bank] of Credit;
-    channel: Request;
-    response: Response;
+    outstanding: array [Bank] of AnswerFill;
+    answers: array [Bank] of AnswerQueue;
   end;
 
   Phase: enum { Open, Stopping, Zeroing };
@@ -76,6 +79,7 @@ var
   phase: Phase;
   zero_row: Row;
   emitted: array [Vertex] of boolean;
+  after_reset: boolean;
 
 -- Vertex 0 and 1 share bank 0 in two rows, vertex 2 is alone in bank 1
 function BankOf(v: Vertex): Bank;
@@ -96,16 +100,30 @@ begin
   end;
 end;
 
-procedure ClearRequest(var request: Request);
+procedure ClearQueue(var queue: Queue);
 begin
-  undefine request;
-  request.valid := false;
+  undefine queue;
+  queue.fill := 0;
 end;
 
-procedure ClearResponse(var response: Response);
+procedure ClearAnswers(var answers: AnswerQueue);
 begin
-  undefine response;
-  response.valid := false;
+  undefine answers;
+  answers.fill := 0;
+end;
+
+procedure ClearTile(var tile: TileState);
+begin
+  tile.head := 0;
+  tile.occupancy := 0;
+  for s: Slot do
+    ClearBatch(tile.slots[s]);
+  end;
+  for b: Bank do
+    tile.credits[b] := CREDITS;
+    tile.outstanding[b] := 0;
+    ClearAnswers(tile.answers[b]);
+  end;
 end;
 
 function SlotAt(t: Tile; offset: Slot): Slot;
@@ -115,42 +133,46 @@ end;
 
 function TileIdle(t: Tile): boolean;
 begin
-  return !tiles[t].entering_valid & tiles[t].occupancy = 0;
+  return tiles[t].occupancy = 0;
 end;
 
 function SpineEmpty(): boolean;
 begin
-  for t: Tile do
-    if tiles[t].channel.valid | tiles[t].response.valid then
-      return false;
-    end;
-    for b: Bank do
-      if queues[t][b].fill != 0 then
-        return false;
-      end;
-    end;
-  end;
-  return true;
+  return forall t: Tile do forall b: Bank do queues[t][b].fill = 0 end end;
 end;
 
--- Check that every older survivor of the tile for this bank was tested first
-function OlderUntested(t: Tile; slot: Slot; lane: Lane; b: Bank): boolean;
+function Unretired(state: LaneState): boolean;
+begin
+  return state = Issued | state = Answered;
+end;
+
+-- Position of a slot from the head of the ring
+function PositionOf(t: Tile; slot: Slot): Slot;
 var
-  s: Slot;
   position: Slot;
 begin
   for offset: Slot do
-    if offset < tiles[t].occupancy & SlotAt(t, offset) = slot then
+    if SlotAt(t, offset) = slot then
       position := offset;
     end;
   end;
+  return position;
+end;
+
+-- Check whether an older survivor of the tile for this bank is in the state given
+function OlderIn(t: Tile; position: Slot; lane: Lane; b: Bank; waiting_only: boolean): boolean;
+var
+  s: Slot;
+  state: LaneState;
+begin
   for offset: Slot do
-    if offset <= position then
+    if offset <= position & offset < tiles[t].occupancy then
       s := SlotAt(t, offset);
       for l: Lane do
-        if (offset < position | l < lane) & tiles[t].slots[s].lanes[l].state != Empty then
+        state := tiles[t].slots[s].lanes[l].state;
+        if (offset < position | l < lane) & state != Empty then
           if BankOf(tiles[t].slots[s].lanes[l].vertex) = b
-             & (tiles[t].slots[s].lanes[l].state = Waiting | tiles[t].slots[s].lanes[l].state = Issued) then
+             & (state = Waiting | (!waiting_only & state = Issued)) then
             return true;
           end;
         end;
@@ -160,38 +182,63 @@ begin
   return false;
 end;
 
--- Check whether an older survivor of the tile for this bank is still unsent
-function OlderWaiting(t: Tile; position: Slot; lane: Lane; b: Bank): boolean;
+-- Index in the answer queue of a survivor: its earlier survivors of the slot with its bank
+function AnswerIndex(t: Tile; s: Slot; lane: Lane): AnswerFill;
 var
-  s: Slot;
+  count: AnswerFill;
+  b: Bank;
 begin
-  for offset: Slot do
-    if offset <= position then
-      s := SlotAt(t, offset);
-      for l: Lane do
-        if (offset < position | l < lane) & tiles[t].slots[s].lanes[l].state = Waiting then
-          if BankOf(tiles[t].slots[s].lanes[l].vertex) = b then
-            return true;
-          end;
+  count := 0;
+  b := BankOf(tiles[t].slots[s].lanes[lane].vertex);
+  for l: Lane do
+    if l < lane & tiles[t].slots[s].lanes[l].state != Empty then
+      if BankOf(tiles[t].slots[s].lanes[l].vertex) = b then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function AnswerArrived(t: Tile; s: Slot; lane: Lane): boolean;
+begin
+  if tiles[t].slots[s].lanes[lane].state = Empty then
+    return true;
+  end;
+  return AnswerIndex(t, s, lane) < tiles[t].answers[BankOf(tiles[t].slots[s].lanes[lane].vertex)].fill;
+end;
+
+function UnretiredFor(t: Tile; b: Bank): AnswerFill;
+var
+  count: 0..SLOTS*LANES;
+begin
+  count := 0;
+  for s: Slot do
+    for l: Lane do
+      if Unretired(tiles[t].slots[s].lanes[l].state) then
+        if BankOf(tiles[t].slots[s].lanes[l].vertex) = b then
+          count := count + 1;
         end;
       end;
     end;
   end;
-  return false;
+  return count;
 end;
 
 -- Check whether a vertex was answered new in this traversal
 function Owned(v: Vertex): boolean;
+var
+  answer: Answer;
 begin
   if emitted[v] then
     return true;
   end;
   for t: Tile do
-    for s: Slot do
-      for l: Lane do
-        if (tiles[t].slots[s].lanes[l].state = Tested | tiles[t].slots[s].lanes[l].state = Answered)
-           & tiles[t].slots[s].lanes[l].vertex = v then
-          if tiles[t].slots[s].lanes[l].new then
+    for b: Bank do
+      for i: 0..ANSWER_DEPTH-1 do
+        if i < tiles[t].answers[b].fill then
+          answer := tiles[t].answers[b].entry[i];
+          if answer.new & tiles[t].slots[answer.slot].lanes[answer.lane].vertex = v then
             return true;
           end;
         end;
@@ -201,57 +248,41 @@ begin
   return false;
 end;
 
--- Accept a batch of survivors on the lanes
--- A lane value of VERTICES leaves that lane empty. Lane 0 always holds a survivor.
+-- Accept a batch of survivors into the next slot
+-- A lane value of VERTICES leaves that lane empty. Lane 0 always holds a survivor. Tile 1 uses
+-- one slot only, which keeps the state count in reach.
 ruleset t: Tile; first: Vertex; second: 0..VERTICES do
   rule "accept batch"
-    tiles[t].open & !tiles[t].entering_valid & tiles[t].occupancy < SLOTS
-    & first != second & (LANES > 1 | second = VERTICES)
-  ==>
-  var
-    value: 0..VERTICES;
-  begin
-    ClearBatch(tiles[t].entering);
-    for l: Lane do
-      value := (l = 0 ? first : second);
-      if value < VERTICES then
-        tiles[t].entering.lanes[l].state := Waiting;
-        tiles[t].entering.lanes[l].vertex := value;
-      end;
-    end;
-    assert phase != Zeroing "batch accepted while the bitmap is zeroed";
-    tiles[t].entering.stale := false;
-    tiles[t].entering_valid := true;
-  end;
-end;
-
--- Write the batch into the next slot
-ruleset t: Tile do
-  rule "write slot"
-    tiles[t].entering_valid
+    phase = Open & first != second
+    & tiles[t].occupancy < (t = 0 ? SLOTS : SECOND_TILE_SLOTS)
   ==>
   var
     s: Slot;
+    value: 0..VERTICES;
   begin
-    assert tiles[t].occupancy < SLOTS "batch arrives with every slot full";
     s := SlotAt(t, tiles[t].occupancy);
-    tiles[t].slots[s] := tiles[t].entering;
+    ClearBatch(tiles[t].slots[s]);
+    for l: Lane do
+      value := (l = 0 ? first : second);
+      if value < VERTICES then
+        tiles[t].slots[s].lanes[l].state := Waiting;
+        tiles[t].slots[s].lanes[l].vertex := value;
+      end;
+    end;
+    tiles[t].slots[s].stale := false;
     tiles[t].occupancy := tiles[t].occupancy + 1;
-    ClearBatch(tiles[t].entering);
-    tiles[t].entering_valid := false;
   end;
 end;
 
--- Send one survivor on the group channel
--- Any survivor may go whose bank has a credit and that has no older unsent survivor for the
--- same bank, which covers the oldest-first choice.
+-- Send one survivor on its lane channel into the spine queue of its tile and bank
+-- The link delay is fixed, so requests of one tile reach a queue in the order they were sent.
 ruleset t: Tile; position: Slot; l: Lane do
   rule "issue request"
     position < tiles[t].occupancy
-    & !tiles[t].channel.valid
     & tiles[t].slots[SlotAt(t, position)].lanes[l].state = Waiting
     & tiles[t].credits[BankOf(tiles[t].slots[SlotAt(t, position)].lanes[l].vertex)] > 0
-    & !OlderWaiting(t, position, l, BankOf(tiles[t].slots[SlotAt(t, position)].lanes[l].vertex))
+    & tiles[t].outstanding[BankOf(tiles[t].slots[SlotAt(t, position)].lanes[l].vertex)] < ANSWER_DEPTH
+    & !OlderIn(t, position, l, BankOf(tiles[t].slots[SlotAt(t, position)].lanes[l].vertex), true)
   ==>
   var
     s: Slot;
@@ -260,131 +291,112 @@ ruleset t: Tile; position: Slot; l: Lane do
     s := SlotAt(t, position);
     b := BankOf(tiles[t].slots[s].lanes[l].vertex);
     tiles[t].credits[b] := tiles[t].credits[b] - 1;
+    tiles[t].outstanding[b] := tiles[t].outstanding[b] + 1;
     tiles[t].slots[s].lanes[l].state := Issued;
-    tiles[t].channel.valid := true;
-    tiles[t].channel.slot := s;
-    tiles[t].channel.lane := l;
-    tiles[t].channel.vertex := tiles[t].slots[s].lanes[l].vertex;
-  end;
-end;
 
--- Write the request into the spine queue of its tile and bank
-ruleset t: Tile do
-  rule "enqueue request"
-    tiles[t].channel.valid
-  ==>
-  var
-    b: Bank;
-  begin
-    b := BankOf(tiles[t].channel.vertex);
+    -- Write the queue
     assert queues[t][b].fill < QUEUE_DEPTH "request written to a full queue";
-    queues[t][b].entry[queues[t][b].fill] := tiles[t].channel;
+    queues[t][b].entry[queues[t][b].fill].vertex := tiles[t].slots[s].lanes[l].vertex;
+    queues[t][b].entry[queues[t][b].fill].slot := s;
+    queues[t][b].entry[queues[t][b].fill].lane := l;
     queues[t][b].fill := queues[t][b].fill + 1;
-    ClearRequest(tiles[t].channel);
   end;
 end;
 
--- Pop a granted request, test-and-set its bit and send the response
-procedure Grant(t: Tile; b: Bank);
-var
-  request: Request;
-  new: boolean;
-begin
-  assert queues[t][b].fill > 0 "grant to an empty queue";
-  request := queues[t][b].entry[0];
-  queues[t][b].entry[0] := queues[t][b].entry[1];
-  undefine queues[t][b].entry[QUEUE_DEPTH-1];
-  queues[t][b].fill := queues[t][b].fill - 1;
-
-  -- Return the credit
-  assert tiles[t].credits[b] < CREDITS "credit returned beyond two";
-  tiles[t].credits[b] := tiles[t].credits[b] + 1;
-
-  -- Test and set
-  assert phase != Zeroing "bank test meets the clear";
-  assert tiles[t].slots[request.slot].lanes[request.lane].state = Issued "bank answers a lane not issued";
-  assert !OlderUntested(t, request.slot, request.lane, b) "bank tests a request ahead of an older one";
-  new := !bitmap[b][RowOf(request.vertex)];
-  bitmap[b][RowOf(request.vertex)] := true;
-  tiles[t].slots[request.slot].lanes[request.lane].state := Tested;
-  tiles[t].slots[request.slot].lanes[request.lane].new := new;
-
-  -- Answer on the tile's group channel
-  assert !tiles[t].response.valid "two responses on one group channel in one cycle";
-  tiles[t].response.valid := true;
-  tiles[t].response.slot := request.slot;
-  tiles[t].response.lane := request.lane;
-  tiles[t].response.new := new;
-end;
-
--- Check that no response of an earlier grant is still on its way
--- Responses return with fixed latency, so each grant cycle's responses are taken before the next.
-function ChannelsFree(): boolean;
-begin
-  return forall t: Tile do !tiles[t].response.valid end;
-end;
-
--- Grant one bank of the group
+-- Grant the head of one queue, test-and-set its bit and answer the tile
+-- Any non-empty queue may win, which covers every round-robin order.
 ruleset t: Tile; b: Bank do
-  rule "grant one bank"
-    ChannelsFree() & queues[t][b].fill > 0
-  ==>
-  begin
-    Grant(t, b);
-  end;
-end;
-
--- Grant both banks of the group in one cycle, to different tiles
-ruleset first: Tile; second: Tile do
-  rule "grant both banks"
-    ChannelsFree() & first != second & queues[first][0].fill > 0 & queues[second][1].fill > 0
-  ==>
-  begin
-    Grant(first, 0);
-    Grant(second, 1);
-  end;
-end;
-
--- Take a response from the group channel
-ruleset t: Tile do
-  rule "take response"
-    tiles[t].response.valid
+  rule "grant"
+    queues[t][b].fill > 0
   ==>
   var
-    s: Slot;
-    l: Lane;
+    request: Request;
+    new: boolean;
+    position: Slot;
+    fill: AnswerFill;
   begin
-    s := tiles[t].response.slot;
-    l := tiles[t].response.lane;
-    assert tiles[t].slots[s].lanes[l].state = Tested "response for a lane not issued";
-    assert tiles[t].slots[s].lanes[l].new = tiles[t].response.new "response flag differs from the test";
-    tiles[t].slots[s].lanes[l].state := Answered;
-    ClearResponse(tiles[t].response);
-  end;
-end;
-
--- Emit the oldest batch once every survivor is answered
-ruleset t: Tile do
-  rule "emit batch"
-    tiles[t].occupancy > 0
-    & forall l: Lane do
-        tiles[t].slots[tiles[t].head].lanes[l].state = Empty
-        | tiles[t].slots[tiles[t].head].lanes[l].state = Answered
-      end
-  ==>
-  var
-    s: Slot;
-  begin
-    s := tiles[t].head;
-    assert !tiles[t].slots[s].stale "batch emitted after the zeroing that followed its acceptance";
-    for l: Lane do
-      if tiles[t].slots[s].lanes[l].state = Answered then
-        if tiles[t].slots[s].lanes[l].new then
-          assert !emitted[tiles[t].slots[s].lanes[l].vertex] "vertex emitted twice in one traversal";
-          emitted[tiles[t].slots[s].lanes[l].vertex] := true;
-        end;
+    request := queues[t][b].entry[0];
+    for i: 0..QUEUE_DEPTH-1 do
+      if i + 1 < queues[t][b].fill then
+        queues[t][b].entry[i] := queues[t][b].entry[i+1];
+      else
+        undefine queues[t][b].entry[i];
       end;
     end;
+    queues[t][b].fill := queues[t][b].fill - 1;
+
+    -- Return the credit
+    assert tiles[t].credits[b] < CREDITS "credit returned to a full counter";
+    tiles[t].credits[b] := tiles[t].credits[b] + 1;
+
+    -- Test and set
+    assert phase != Zeroing "bank test meets the clear";
+    new := !bitmap[b][RowOf(request.vertex)];
+    bitmap[b][RowOf(request.vertex)] := true;
+
+    -- Answer on the tile's wire pair for this bank
+    assert tiles[t].slots[request.slot].lanes[request.lane].state = Issued "answer for a survivor not waiting for one";
+    position := PositionOf(t, request.slot);
+    assert !OlderIn(t, position, request.lane, b, false) "answer ahead of an older survivor of the bank";
+    fill := tiles[t].answers[b].fill;
+    assert fill < ANSWER_DEPTH "answer written to a full answer queue";
+    tiles[t].answers[b].entry[fill].new := new;
+    tiles[t].answers[b].entry[fill].slot := request.slot;
+    tiles[t].answers[b].entry[fill].lane := request.lane;
+    tiles[t].answers[b].fill := fill + 1;
+    tiles[t].slots[request.slot].lanes[request.lane].state := Answered;
+  end;
+end;
+
+-- Retire the oldest batch once each survivor's answer is in its bank's answer queue
+ruleset t: Tile do
+  rule "retire batch"
+    tiles[t].occupancy > 0
+    & forall l: Lane do AnswerArrived(t, tiles[t].head, l) end
+  ==>
+  var
+    s: Slot;
+    b: Bank;
+    index: AnswerFill;
+    answer: Answer;
+    popped: array [Bank] of AnswerFill;
+    v: Vertex;
+  begin
+    s := tiles[t].head;
+    assert !tiles[t].slots[s].stale "batch retired after the zeroing that followed its acceptance";
+
+    -- Read the new flags
+    for c: Bank do
+      popped[c] := 0;
+    end;
+    for l: Lane do
+      if tiles[t].slots[s].lanes[l].state != Empty then
+        v := tiles[t].slots[s].lanes[l].vertex;
+        b := BankOf(v);
+        index := AnswerIndex(t, s, l);
+        answer := tiles[t].answers[b].entry[index];
+        assert answer.slot = s & answer.lane = l "answer read for another survivor";
+        if answer.new then
+          assert !emitted[v] "vertex emitted twice in one traversal";
+          emitted[v] := true;
+        end;
+        popped[b] := popped[b] + 1;
+      end;
+    end;
+
+    -- Pop the answer queues and free the bound
+    for c: Bank do
+      for i: 0..ANSWER_DEPTH-1 do
+        if i + popped[c] < tiles[t].answers[c].fill then
+          tiles[t].answers[c].entry[i] := tiles[t].answers[c].entry[i + popped[c]];
+        else
+          undefine tiles[t].answers[c].entry[i];
+        end;
+      end;
+      tiles[t].answers[c].fill := tiles[t].answers[c].fill - popped[c];
+      tiles[t].outstanding[c] := tiles[t].outstanding[c] - popped[c];
+    end;
+
     ClearBatch(tiles[t].slots[s]);
     tiles[t].head := (s + 1) % SLOTS;
     tiles[t].occupancy := tiles[t].occupancy - 1;
@@ -396,7 +408,7 @@ ruleset t: Tile do
   end;
 end;
 
--- Raise lane_stop on a clear command
+-- Close the lanes of every tile on a clear command
 rule "clear command"
   phase = Open
 ==>
@@ -404,31 +416,19 @@ begin
   phase := Stopping;
 end;
 
--- Drop lane_ready on a tile after lane_stop
-ruleset t: Tile do
-  rule "close lanes"
-    phase = Stopping & tiles[t].open
-  ==>
-  begin
-    tiles[t].open := false;
-  end;
-end;
-
 -- Take the write ports once the unit has drained
 rule "start zeroing"
   phase = Stopping
-  & forall t: Tile do !tiles[t].open & TileIdle(t) end
+  & forall t: Tile do TileIdle(t) end
   & SpineEmpty()
 ==>
 begin
   for v: Vertex do
-    assert bitmap[BankOf(v)][RowOf(v)] = emitted[v] "bitmap differs from the emitted vertices at the clear";
+    assert after_reset | bitmap[BankOf(v)][RowOf(v)] = emitted[v] "bitmap differs from the emitted vertices at the clear";
     emitted[v] := false;
   end;
+  after_reset := false;
   for t: Tile do
-    if tiles[t].entering_valid then
-      tiles[t].entering.stale := true;
-    end;
     for s: Slot do
       if s < tiles[t].occupancy then
         tiles[t].slots[SlotAt(t, s)].stale := true;
@@ -450,32 +450,37 @@ begin
   if zero_row = ROWS-1 then
     undefine zero_row;
     phase := Open;
-    for t: Tile do
-      tiles[t].open := true;
-    end;
   else
     zero_row := zero_row + 1;
   end;
 end;
 
+-- Reset the core in traffic, which empties every queue and starts a clear
+-- A reset from another phase leads to the same states, because it keeps only the bitmap.
+rule "core reset"
+  phase = Open
+==>
+begin
+  for t: Tile do
+    ClearTile(tiles[t]);
+    for b: Bank do
+      ClearQueue(queues[t][b]);
+    end;
+  end;
+  for v: Vertex do
+    emitted[v] := false;
+  end;
+  after_reset := true;
+  phase := Stopping;
+end;
+
 startstate "reset"
 begin
   for t: Tile do
-    tiles[t].open := true;
-    ClearBatch(tiles[t].entering);
-    tiles[t].entering_valid := false;
-    tiles[t].head := 0;
-    tiles[t].occupancy := 0;
-    for s: Slot do
-      ClearBatch(tiles[t].slots[s]);
-    end;
+    ClearTile(tiles[t]);
     for b: Bank do
-      tiles[t].credits[b] := CREDITS;
-      undefine queues[t][b];
-      queues[t][b].fill := 0;
+      ClearQueue(queues[t][b]);
     end;
-    ClearRequest(tiles[t].channel);
-    ClearResponse(tiles[t].response);
   end;
   for b: Bank do
     for r: Row do
@@ -487,20 +492,29 @@ begin
   for v: Vertex do
     emitted[v] := false;
   end;
+  after_reset := false;
 end;
 
 -- Check that the bitmap holds exactly the vertices answered new in this traversal
 invariant "bitmap equals the answered vertices"
-  forall v: Vertex do
-    (phase = Zeroing & RowOf(v) >= zero_row)
-    | bitmap[BankOf(v)][RowOf(v)] = Owned(v)
-  end;
+  after_reset
+  | forall v: Vertex do
+      (phase = Zeroing & RowOf(v) >= zero_row)
+      | bitmap[BankOf(v)][RowOf(v)] = Owned(v)
+    end;
 
--- Check that a tile's credits, queue entries and requests in flight add up to two per bank
+-- Check that a tile's credits and queue entries add up to the credit count
 invariant "credits are conserved"
   forall t: Tile do
     forall b: Bank do
-      tiles[t].credits[b] + queues[t][b].fill
-      + (tiles[t].channel.valid & BankOf(tiles[t].channel.vertex) = b ? 1 : 0) = CREDITS
+      tiles[t].credits[b] + queues[t][b].fill = CREDITS
+    end
+  end;
+
+-- Check that the bound counts every request sent and not yet retired
+invariant "bound counts the unretired requests"
+  forall t: Tile do
+    forall b: Bank do
+      tiles[t].outstanding[b] = UnretiredFor(t, b)
     end
   end;

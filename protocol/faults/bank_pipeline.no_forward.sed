@@ -1,2 +1,2 @@
 # expect: response new flag differs from the bit before the request
-s/forward := select\.row = request\.row & select\.bit = request\.bit;/forward := false;/
+s/unit\.spine\.select\.forward := before\.spine\.select\.vertex = before\.spine\.grant\.vertex;/unit.spine.select.forward := false;/

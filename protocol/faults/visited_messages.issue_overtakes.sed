@@ -1,2 +1,2 @@
-# expect: bank tests a request ahead of an older one
-/^    & !OlderWaiting/d
+# expect: answer ahead of an older survivor of the bank
+/^    & !OlderIn(t, position, l, /d

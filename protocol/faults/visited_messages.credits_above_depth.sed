@@ -1,0 +1,2 @@
+# expect: request written to a full queue
+s/^  CREDITS: 2;/  CREDITS: 3;/

@@ -1,2 +1,0 @@
-# expect: batch accepted while the bitmap is zeroed
-s/!tiles\[t\]\.open & TileIdle(t)/TileIdle(t)/

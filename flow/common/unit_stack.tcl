@@ -11,7 +11,10 @@ set unit_tile_channel 5.0
 set unit_spine_gap 5.0
 set unit_sram_width 8.36
 set unit_sram_height 33.6
-set unit_spine_channel 27.0
+# The channel is 27.056 um, not 27, so that each pair spans 43.776 um, a whole multiple of 0.144 um
+# (the common period of the M3 and M5 tracks). Every column's pins then meet the vertical tracks
+# at the same offset; at 27 um one column in four had no pin access and left 1,051 violations.
+set unit_spine_channel 27.056
 set unit_spine_rows 36.72
 set unit_spine_width [expr {4 * (2 * $unit_sram_width + $unit_spine_channel)}]
 set unit_spine_height [expr {4 * $unit_sram_height + 2 * $unit_spine_rows}]

@@ -145,7 +145,9 @@ proc group_and_way {name} {
 # The SRAM has its pins on its west edge. The left column of a pair is mirrored (MY) so that its
 # pins face east across the channel, and the right column stays R0. Neither is turned by 90
 # degrees, because the kit fixes the direction of fins and gates over the die.
-set block_left [expr {($die_width - $block_width) / 2}]
+# Start the columns on a multiple of 0.144 um, the period of the M3 and M5 tracks, where the
+# SRAMs' M4 pins have access from both.
+set block_left [expr {floor(($die_width - $block_width) / 2 / 0.144) * 0.144}]
 set block_bottom [expr {$spine_bottom + $spine_gap}]
 set placed 0
 foreach inst [$block getInsts] {

@@ -94,10 +94,10 @@ Case                                                Outcome
 Two tiles send the same vertex in one cycle         Exactly one of them gets new and emits it.
                                                     Which tile is free.
 Two tiles send the same vertex in different cycles  Exactly one of them gets new and emits it, the
-                                                    one whose request its bank tests first. Without
-                                                    bank contention and with `out_ready` held at 1
-                                                    on both tiles, that is the tile that accepted
-                                                    its batch first. Otherwise the bank's
+                                                    one whose request its bank tests first. When
+                                                    the latency bound holds for both batches
+                                                    (section Latency), that is the tile that
+                                                    accepted its batch first. Otherwise the bank's
                                                     round-robin decides, and which tile is free.
 One tile, two batches hold the same vertex          The earlier accepted batch gets new, unless it
 (after the window has lost it or is disabled)       lost it to another tile first. The later one
@@ -160,13 +160,19 @@ Latency
 The latency of a batch is the number of rising edges from the edge at which it is accepted to the
 first edge at which its output is offered (`out_valid` not zero).
 
-Bank contention is either of two cases: two survivors of one batch in one bank, or two requests
-for one bank, from any tiles, that could be granted in the same cycle. A request can be granted
-from the second cycle after it is on the tile's port (section Visited port), and a bank grants one
-request a cycle. Without bank contention and with `out_ready` held at 1, every batch's latency is
-at most 18. This holds for every batch of an unbounded stream, including back-to-back batches of
-one tile whose survivors fall in the same banks, and a tile that sends one request to the same
-bank in every cycle.
+A batch meets bank contention when two of its survivors are in one bank, or when one of its
+requests and a request for the same bank from any tile could be granted in the same cycle. A
+request can be granted from the second cycle after it is on the tile's port (section Visited
+port), and a bank grants one request a cycle. A tile is idle in a cycle in which every batch that
+it accepted has been emitted or has left without an output.
+
+The latency of a batch is at most 18 when no batch that its tile accepted since the tile was last
+idle met bank contention, the batch itself included, and `out_ready` of the tile was held at 1
+over that time. The condition covers the earlier batches because a tile sends its requests and
+emits its outputs in order, so a contended batch can delay every batch behind it. The bound holds
+for every batch of an unbounded stream that meets it, including back-to-back batches of one tile
+whose survivors fall in the same banks, and a tile that sends one request to the same bank in
+every cycle.
 
 Throughput
 ----------
@@ -271,11 +277,15 @@ and release alike. The clocks run during reset.
 =========== ===================================== ============================================
 Reset       Minimum length                        What it clears
 =========== ===================================== ============================================
-rst_n       16 `clk` cycles and 2 `reg_clk`       Every register of the core domain: tiles,
-            cycles (16 `clk` cycles cover both    link registers, queues, bank pipelines,
-            at the clocks of this page)           sequencer, register file and counters. Not
-                                                  the SRAM contents, which the clear that
-                                                  follows zeroes.
+rst_n       16 `clk` cycles and 2 `reg_clk`       Every register of the core domain. This
+            cycles (16 `clk` cycles cover both    includes the tiles with their credit and
+            at the clocks of this page)           answer entry registers, the link registers,
+                                                  queues and bank pipelines, the spine's
+                                                  credit registers, the response registers of
+                                                  the banks and the group outputs, the
+                                                  sequencer, the register file and the
+                                                  counters. Not the SRAM contents, which the
+                                                  clear that follows zeroes.
 reg_rst_n   4 `reg_clk` cycles and 16 `clk`       The register port's `reg_clk` side and the
             cycles                                core side of its handshake.
 =========== ===================================== ============================================
@@ -431,12 +441,20 @@ Request registers              Cleared (`req_valid` 0)  Not touched  Not touched
 Link registers at the spine    Emptied                  Not touched  Not touched, empty when the
                                                                      zeroing starts
 Spine queues                   Emptied                  Not touched  Not touched, empty
-Credit and response registers  Emptied, no pulse sent   Not touched  Not touched, empty
-of the spine
+Credit registers of the spine  Emptied, no pulse sent   Not touched  Not touched, empty
+Response registers of the      Emptied, no answer sent  Not touched  Not touched, empty
+banks and group outputs
+Credit and answer entry        Emptied                  Not touched  Not touched, empty
+registers of the tile
 Credit counters of the tile    6 for every bank         Not touched  Not touched, 6 for every
                                                                      bank
-Answer queues of the tile      Emptied                  Not touched  Not touched, empty
+Answer queues and answer       Emptied, 12 places free  Not touched  Not touched, empty
+bounds of the tile
 ============================== ======================== ============ ============================
+
+A credit pulse kept across a core reset would give the tile one credit more than its queue at the
+spine holds, and an answer kept across it would reach a tile that sent no request. Every register
+in the table is therefore reset.
 
 The core reset acts on the tile's side and the spine's side of this path at the same edge, and
 holds both for at least ten cycles (the 16 of section Resets less the six that it takes to

@@ -48,7 +48,8 @@ Edge  Register loaded
 ===== =================================================================================
 
 The output is first offered at edge 14, and the latency without bank contention is therefore 14
-cycles against the limit of 18. Against the group channels that the design first had, the three
+cycles against the limit of 18. The bench at 006b5fa measured exactly 14 over the `latency`,
+`back_to_back` and `one_bank` runs. Against the group channels that the design first had, the three
 cycles that a fourth survivor in one group waited on its channel are gone, and the link register
 adds one. The link register is needed because the request link already takes the whole period.
 The tile spends about 320 ps from its request register to the pin and the top about 400 ps on the
@@ -73,16 +74,17 @@ Filter
    batch is compared with all window entries as they stand. In the second, its matches on the
    entries that the previous batch pushes out are masked, and a bypass compares it with the
    survivors of that batch. The result equals the single-cycle rule in all cases, counters
-   included. The window holds `WINDOW_DEPTH` entries (32 planned, 8 to 48 accepted). The build sets 8, the
-   accepted depth nearest the planned 29,000 cells a tile: the first synthesis gave 45,732 cells at 32
-   entries and 37,272 at 8.
+   included. The window holds `WINDOW_DEPTH` entries (32 planned, 8 to 48 accepted). The build
+   sets 8, the accepted depth nearest the planned 29,000 cells a tile. With answer queues of 16,
+   synthesis of the tile gave 37,506, 39,074, 41,755 and 43,404 cells at 8, 16, 24 and 32 entries.
 
 Hash and slot write
    Bank, row and bit follow the map in the Cero-FCU interface, section Vertex numbering. The batch
    is written into the next of 32 slots with, for each lane, its local index (kept as row, bit and
-   bank, 18 bits) and its flags. Each survivor also gets its place among the lower survivors of the
-   slot that have the same bank (three bits), which later finds its answer. A batch without
-   survivors still takes a slot to keep the outputs in order.
+   bank, 18 bits) and a survivor flag. A survivor's place among the lower survivors of the slot
+   that have the same bank (three bits) later finds its answer. It is formed from the stored banks
+   when the slot moves up to the head. A batch without survivors still takes a slot to keep the
+   outputs in order.
 
 Request issue
    Lane l of every slot goes out on request channel l, which carries the full bank (5 bits), row
@@ -101,7 +103,7 @@ Request issue
 Response
    Bank b answers the tile on its own wire pair (`rsp_valid[b]`, `rsp_new[b]`), without a tag.
    The answers of one bank come back in the order in which the tile sent the requests, so the
-   tile keeps an in-order answer queue of `ANSWER_DEPTH` = 16 new flags for each bank, written
+   tile keeps an in-order answer queue of `ANSWER_DEPTH` = 12 new flags for each bank, written
    from its entry register. Up to 32 answers, one from each bank, can arrive in one cycle.
 
 Flow control
@@ -113,18 +115,20 @@ Flow control
    therefore let one tile send one request to one bank in every cycle (review R16). Each stage
    later added on the request or credit path adds one credit and one queue entry.
 
-   A second bound limits each bank to 16 requests that are issued and not yet retired, because
+   A second bound limits each bank to 12 requests that are issued and not yet retired, because
    each of them holds a place in the bank's answer queue until its slot retires. It must be at
    least eight, so that a batch with all eight survivors in one bank can issue all of them before
    it retires (review R18). It must also cover the loop from issue to retire, so that one request
    per cycle to one bank goes on. That loop runs from an issue at edge E to the answer at the
    entry register (E+7), the answer queue (E+8), the retire that pops it (E+9) and the next issue
-   on the freed place (E+10), ten cycles. Sixteen covers both, and it is a power of two.
+   on the freed place (E+10), ten cycles. Twelve covers both, and also the two register stages
+   that may still be added. Sixteen would cost about 1,700 more cells a tile (37,506 against
+   35,819 at a window of eight).
 
 Compaction and append
    The oldest slot is complete when, for each survivor, the answer queue of its bank holds the
-   survivor's place. The new flags are read there, the slot retires, and each answer queue pops
-   as many answers as the slot has survivors in its bank. The new vertices are compacted in lane
+   survivor's place. The new flags are read there, the slot retires, and each answer queue pops as
+   many answers as the slot has survivors in its bank. The new vertices are compacted in lane
    order onto output lanes 0 upward and loaded into the output register with the append offset.
    The offset adds the count of each output taken and is zeroed by a clear. This add and select is
    one of the two one-cycle loops. The output register holds while `out_ready` is low. A slot with
@@ -133,6 +137,12 @@ Compaction and append
    registers and the accept of the current cycle. It falls at the edge that captures a batch and
    rises one or two cycles after the last batch has left, which keeps `out_ready`, which enters on
    the east edge, away from the flag at the spine-facing edge.
+
+   One slot can retire in every cycle, because the slot behind the head is checked a cycle ahead.
+   Its check counts the head's survivors in each bank before its own, and it counts the answer in
+   the entry register. Its completion flag is loaded at the edge at which the head retires, and
+   the answer queues drop the head's answers at that same edge, so the slot then reads its flags
+   from the front of each queue (review R20).
 
 Event counts
    In each cycle the tile sends the number of accepted, foreign, batch-duplicate and
@@ -158,22 +168,29 @@ Link register and request queues
    free no entry and so return no credit (review R17).
 
 Grant per bank
-   In each cycle each bank grants, round-robin, one of the tiles whose queue for it is not empty,
+   In each cycle each bank grants, round-robin, one of the tiles whose queue for it is waiting,
    and the grant is registered. Banks grant independently of each other. In the next cycle the
    crossbar takes the granted head to the SRAM address, and the entry leaves its queue at the end
-   of that cycle. The banks keep their grouping of four (group g holds banks g, g + 8, g + 16 and
-   g + 24) only for the floorplan, where each group is one column of SRAMs.
+   of that cycle. A queue is therefore waiting only if it holds an entry besides the one granted
+   at the previous edge. Otherwise a queue with one entry would be granted twice, and the second
+   grant would read a stale entry and send a second answer and credit (review R19). The banks
+   keep their grouping of four (group g holds banks g, g + 8, g + 16 and g + 24) only for the
+   floorplan, where each group is one column of SRAMs.
 
 Bank test-and-set
-   A granted request is loaded into the bank register, and its row is read at the next edge. In
-   the following cycle the bit is selected from the read word and loaded into the response
-   register, while the row is written with that bit set by a masked write. The write does not
-   depend on the read. A read of the same row taken at the edge of that write returns the old
-   word. The bank therefore compares, one cycle ahead, the row and bit of each request with those
-   of the request before it, and the registered match is ORed into the selected bit. One stage of
-   forwarding is enough because the read after that sees the written word. The SRAM model returns
-   the stored word for a read and a write of one row at the same edge, and the bank relies on no
-   other collision behaviour.
+   The SRAM reads the row of the granted head at the edge after the grant register (edge 8 of the
+   table), straight from the crossbar, and the bank's read stage takes the row, bit and tile at
+   the same edge. No bank register stands in front of the SRAM. The path from the grant register
+   through the queue's head select and the crossbar to the SRAM pins therefore has the whole
+   period less uncertainty and the SRAM's derated setup of 55 ps, about 660 ps at SS. In the
+   following cycle the bit is selected from the read word and loaded into the response register,
+   while the row is written with that bit set by a masked write. The write does not depend on the
+   read. A read of the same row taken at the edge of that write returns the old word. The bank
+   therefore compares the row and bit at the crossbar with those of the request in the read
+   stage, and the registered match is ORed into the selected bit. One stage of forwarding is
+   enough because the read after that sees the written word. The SRAM model returns the stored
+   word for a read and a write of one row at the same edge, and the bank relies on no other
+   collision behaviour.
 
 Response and credit return
    The response register of the bank feeds a register at the output of its group, which drives
@@ -250,7 +267,10 @@ The latency table above gives 14 cycles. It holds for every batch of a stream, n
 batch alone. Back-to-back batches of one tile whose survivors fall in the same banks share no
 channel, and six credits over the six-cycle loop let each of those banks take one request from
 the tile in every cycle. Two survivors of one batch in one bank are bank contention, and bank
-contention adds queueing beyond the table that is outside the bound.
+contention adds queueing beyond the table that is outside the bound. Because a tile issues and
+retires in order, a contended batch also delays the batches that the tile accepts after it. The
+bound is therefore stated for a stream. It holds for a batch when no batch that its tile
+accepted since the tile was last idle met bank contention (review R22).
 
 The unit takes 64 IDs per cycle. On a stream that the tiles cull by two thirds, about 21.3
 survivors per cycle remain. Each of the 32 banks is then loaded to about 0.67, and each request
@@ -260,7 +280,7 @@ channel to about 0.33. Four other limits stay clear of this load.
   32 slots cover a mean latency of up to 32 cycles, more than twice the contention-free 14.
 - Six credits per tile and bank over the six-cycle loop allow one request per cycle, against a
   mean of 0.083 per tile and bank on the culled stream.
-- The answer bound of 16 per bank over the ten-cycle loop from issue to retire allows 1.6
+- The answer bound of 12 per bank over the ten-cycle loop from issue to retire allows 1.2
   requests per cycle, more than the credits.
 - Issue from the oldest slot alone would cap a tile at about 60.7 IDs per cycle, because about
   one slot in 19 needs a second issue cycle for two survivors in one bank. The younger slot issues
@@ -270,28 +290,29 @@ channel to about 0.33. Four other limits stay clear of this load.
 Queues per tile and bank with a grant per bank leave no head blocking between banks, which had
 held the banks near 76% busy (3 − √5) with one queue per tile and group. A queueing estimate of
 the group channels gave about 63.9 IDs per cycle on the culled stream, and the bench measured
-63.92 on them (run so-fcu-bench1 at 9ad60e5). No such estimate has been made for the revised
-path, and the `culled` run measures it.
+63.92 on them (run so-fcu-bench1 at 9ad60e5). No such estimate was made for the revised path.
+The bench measured 63.99 on it at 006b5fa.
 
-======================== =================================================================== =======
-Figure                   Run and what it measures                                            Limit
-======================== =================================================================== =======
-culled_ids_per_cycle     `culled`: IDs accepted per cycle over 2,000 cycles after a           ≥ 63.5
-                         500-cycle warm-up, all 64 lanes offering in each cycle, two of
-                         every three IDs repeating the batch or recent survivors of the tile
-latency_cycles           `latency`: largest accept-to-output latency without bank             ≤ 18
-                         contention, over single batches and aligned runs
-workload_ids_per_cycle   `workload`: 32 new IDs per cycle placed one per bank (four per       aim 64
-                         tile in four groups, rotated over the tiles), the other 32 lanes
-                         repeating recent survivors or lanes of the batch
-bank_busy_pct            `workload`: share of bank cycles with a test-and-set                 aim 100
-======================== =================================================================== =======
+======================== ============================================================ ======= ========
+Figure                   Run and what it measures                                     Limit   006b5fa
+======================== ============================================================ ======= ========
+culled_ids_per_cycle     `culled`: IDs accepted per cycle over 2,000 cycles after a   ≥ 63.5  63.99
+                         500-cycle warm-up, all 64 lanes offering in each cycle, two
+                         of every three IDs repeating the batch or recent survivors
+                         of the tile
+latency_cycles           `latency`, `back_to_back` and `one_bank`: largest            ≤ 18    14
+                         accept-to-output latency over contention-free streams
+workload_ids_per_cycle   `workload`: 32 new IDs per cycle placed one per bank (four   aim 64  64
+                         per tile in four groups, rotated over the tiles), the other
+                         32 lanes repeating recent survivors or lanes of the batch
+bank_busy_pct            `workload`: share of bank cycles with a test-and-set         aim 100 100
+======================== ============================================================ ======= ========
 
-The workload run gives the activity for power and IR drop. Two runs hold every batch of a stream
-to the same 18 cycles: `back_to_back` (40 batches in consecutive cycles on one tile, each with
-four survivors in the banks of one group) and `one_bank` (one tile sends one request to one bank
-in every cycle). `same_bank` sends a batch with all eight survivors in one bank, which must
-retire, and then a clear, which must end.
+The workload run gives the activity for power and IR drop. Two runs hold every batch of a stream to
+the same 18 cycles. They are `back_to_back` (40 batches in consecutive cycles on one tile, each
+with four survivors in the banks of one group) and `one_bank` (one tile sends one request to one
+bank in every cycle), and both measured 14 at 006b5fa. `same_bank` sends a batch with all eight
+survivors in one bank, which must retire, and then a clear, which must end.
 
 Clocks, modes and constraints
 -----------------------------
@@ -322,9 +343,9 @@ The top spends at most 40 ps between a unit pin and the tile pin, in a port buff
 at 370 ps. All spine-facing tile ports are registered inside the tile, and its SDC gives them
 400 ps outside, which leaves the tile about 320 ps from its register to the pin or back. The top
 spends the 400 ps on the repeated M7 link. A request runs from an outer tile to its link register
-at the entry of the spine, about 190 um (three tiles, four 5 um gaps and half the row above the
-SRAM columns). A response or credit runs from the far end of a spine channel back to an outer
-tile, about 315 um. The cycle after the link register carries the request to all four spine
+at the entry of the spine, about 180 um (three tiles, three 5 um channels and half the rows above
+the SRAM columns). A response or credit runs from the far end of a spine channel back to an outer
+tile, about 335 um. The cycle after the link register carries the request to all four spine
 channels, decodes its bank and writes it through the one-hot select into its queue. The flat
 timing run across both levels checks the split.
 
@@ -387,13 +408,14 @@ by location after the first global placement. Each tile has four chains, and the
 its own flops, which makes 40 chain pairs, all on the north edge. Tile t uses chains 4t to 4t+3,
 and the top uses chains 32 to 39.
 
-The tile at the frozen RTL has 7,233 flops, so a tile chain holds about 1,808. The top stitches
-its `clk` flops into chains 32 to 38 and its `reg_clk` flops into chain 39, so that no chain
-passes between the two clocks, and the longest top chain holds about 2,200 flops. A full load at
-10 ns takes about 22 us. The ASAP7 scan flop has only an inverted output, and the shift
-simulation reads each chain's inversion from the netlist rather than assuming it. In shift mode
-the tester drives `clk` and `reg_clk` at 10 ns, and chain 39's ends are timed against `reg_clk`.
-No chain ends on the first stage of a synchronizer. `scan_en` opens all clock gates and is buffered as a tree.
+The tile at the frozen RTL (689cb12) has 8,408 flops after synthesis, so a tile chain holds about
+2,100. The top stitches its `clk` flops into chains 32 to 38 and its `reg_clk` flops into chain 39,
+so that no chain passes between the two clocks. With 28,277 flops in the top, the longest top chain
+holds about 4,000 flops, and a full load at 10 ns takes about 40 us. The ASAP7 scan flop has only
+an inverted output, and the shift simulation reads each chain's inversion from the netlist rather
+than assuming it. In shift mode the tester drives `clk` and `reg_clk` at 10 ns, and chain 39's ends
+are timed against `reg_clk`. No chain ends on the first stage of a synchronizer. `scan_en` opens
+all clock gates and is buffered as a tree.
 
 Memories
 --------
@@ -419,21 +441,27 @@ sign-off adds 2.0 mW to each instance.
 Floorplan
 ---------
 
+The RTL of the revision is frozen at 689cb12, and the tile's outline follows from its synthesis
+(see Tile size). The unit is stacked around that tile.
+
 ================================= ===================== ============================================
 Region                            Size (um)             Contents
 ================================= ===================== ============================================
-Unit                              215.6 by 628.6        Eight tiles and the spine, about 1:3
-Tile                              205.2 by 54.0         200 rows of 0.27 um
+Unit                              216.432 by 635.04     Eight tiles and the spine, 1:2.93
+Tile                              206.064 by 47.52      172 rows of 0.27 um in a core 0.54 um inside
 Channel between tiles             5.0                   Top routing and buffers
-Channel between tile and spine    5.0                   Turn of the visited ports onto M6 and M7
-Spine                             215.6 by 150.1        32 SRAMs in eight columns, four 27 um channels
+Spine                             216.432 by 219.88     32 SRAMs in eight columns, four channels of
+                                                        27.056 um, rows above and below the columns
 West, east and north margins      5.0                   Port buffers
 ================================= ===================== ============================================
 
-The outline is 5 + 2 × (4 × 54.0 + 3 × 5) + 5 + 150.1 + 5 = 627.1 um high, rounded up to a
-multiple of 2.16 um (628.56 um), and 205.2 + 10 = 215.2 um wide, rounded up to a multiple of
-0.432 um (215.57 um). The aspect is then 1:2.92. The south edge has no pins, and tile 7 sits on
-it.
+The outline is 5 + 2 × (4 × 47.52 + 3 × 5) + 2 × 5 + 4 × 33.6 + 2 × 36.72 = 633.0 um high,
+rounded up to a multiple of 2.16 um (635.04 um), and 206.064 + 10 = 216.064 um wide, rounded up to
+a multiple of 0.432 um (216.432 um). The 2 × 5 um are the turn of the visited ports onto M6 and M7
+between the inner tiles and the spine, and the 2 × 36.72 um are the rows that the spine's logic
+needs above and below the SRAM columns (see Spine size). The rounding adds 2.04 um to the spine,
+which is then 219.88 um high between the inner tiles. The south edge has no pins, and tile 7 sits
+on it.
 
 Tiles 0 to 3 stack down from the north margin to the spine and are placed R0. Tiles 4 to 7 stack
 up from the south edge and are placed MX, which turns the spine-facing edge of each tile (its south
@@ -450,30 +478,31 @@ ASAP7 fixes the direction of fins and gates over the die, so a macro may be mirr
 180 degrees, but never by 90. The spine therefore holds the SRAMs upright, in eight columns of
 four, and each column is one bank group. The SRAM has all its pins on its west edge, in M4. In
 each pair of columns the right one is placed R0 and the left one MY, which turns its pins east, so
-both face a common channel of 27 um. The four SRAMs of a column are stacked without gaps, and the
-pairs stand back to back. The channels were 20 um wide for queues of two entries. They widen by
-7 um each to hold the six-deep queues (see Spine size), and the 28 um come from the rows beside the
-columns, 14 um on each side.
+both face a common channel. The four SRAMs of a column are stacked without gaps, and the pairs
+stand back to back. The channels were 20 um wide for queues of two entries and are 27.056 um for
+the six-deep queues. A pair then spans 2 × 8.36 + 27.056 = 43.776 um, which is 304 times
+0.144 um, the common period of the M3 and M5 tracks, and the columns start on that period. Every
+column's pins then meet the tracks at the same offset. With 27.0 um channels one column in four
+had no pin access, and the unit's detailed route left 1,051 violations at those pins (31994da).
 
 ================================= ========================================================
 Figure                            Value
 ================================= ========================================================
-Width of the columns              8 × 8.36 + 4 × 27 = 174.9 um
+Width of the columns              4 × 43.776 = 175.104 um
 Height of the columns             4 × 33.6 = 134.4 um
-Rows above and below the columns  (150.1 + 2 × 5 − 134.4) / 2 = 12.9 um on each side
-Rows beside the columns           (215.6 − 174.9) / 2 = 20.4 um on each side
+Rows above and below the columns  (219.88 − 134.4) / 2 = 42.74 um on each side
+Rows beside the columns           (216.432 − 175.104) / 2 = 20.66 um on each side
 ================================= ========================================================
 
-The columns sit at the centre of the spine. Each channel holds the queues, arbiters and bank
-registers of its two groups and the hold buffers of their SRAM inputs, and it runs straight from
-the upper to the lower tiles, so the requests of every tile enter it from its ends. The link
-registers of the upper tiles sit in the row above the columns and those of the lower tiles in the
-row below. In each channel the queues of the upper tiles take the upper half and those of the
-lower tiles the lower half, so that no request wire runs the whole height. The logic of the top
-that serves all groups (sequencer, register file, counters) takes the rest of the rows above,
-below and beside the columns. Every macro is shifted so that the pins of all its layers lie on
-their routing tracks at once, which for the tile means a shift that suits both its M3 pins and its
-M5 clock pin. Rows narrower than 14 um beside a macro get no tap cells.
+The columns sit at the centre of the spine. Each channel holds the arbiters and bank controllers
+of its two groups, the hold buffers of their SRAM inputs and as much of their queues as fits, and
+it runs straight from the upper to the lower tiles, so the requests of every tile enter it from
+its ends. The link registers of the upper tiles sit in the rows above the columns and those of the
+lower tiles in the rows below, beside the rest of the queue logic. The logic of the top that serves
+all groups (sequencer, register file, counters) takes the remaining rows above, below and beside
+the columns. Every macro is shifted so that the pins of all its layers lie on their routing tracks
+at once, which for the tile means a shift that suits both its M3 pins and its M5 clock pin. Rows
+narrower than 14 um beside a macro get no tap cells.
 
 The SRAMs' M4 supply stripes run across each macro at a 0.384 um pitch, and the unit's M5 straps
 cross them. Each SRAM lies under four pairs of straps, and the grid places an M4 to M5 via at each
@@ -484,81 +513,54 @@ or whose pins do not face its channel.
 Tiles route on M1 to M5, and the top on M1 to M7. M8 and M9 carry power only.
 
 Every request channel reaches every bank, so each of the 152 request wires of a tile must reach
-all four channels, which span 174.9 um. Above the spine the 608 request wires of the upper tiles
+all four channels, which span 175.104 um. Above the spine the 608 request wires of the upper tiles
 and their 256 response and 128 credit wires, about 990 in all, run east and west. They have the
-5 um gap and the 12.9 um row above the columns on M4 and M6, about 600 tracks after the M6 straps,
-and M6 over tile 3, about 690 tracks after the straps, about 1,290 in all (77%). The same holds
-below the spine. The group channels had sent each request wire to one channel only. The global
-route of the first placement of the revised unit checks this figure.
+42.74 um rows above the columns on M4 and M6, about 1,430 tracks after the M6 straps, and M6 over
+tile 3, about 610 tracks after the straps, about 2,040 in all (49%). The same holds below the
+spine. The rows also carry the wiring of the queue logic placed there. No global route of the
+revised unit is recorded yet to check these figures.
 
 Tile size
 ^^^^^^^^^
 
-========================================================= =========
-Tile registers                                            Flops
-========================================================= =========
-Lane register (8 IDs of 32 bits, 8 valid)                 264
-Filter stages (indices, flags, window match vectors)      about 600
-Window (32 entries of 18 bits, 32 valid)                  608
-Batch slots (32 × 8 lanes × (18 + 3 flags + 3 place))     6,144
-Slot pointers and batch counts                            about 30
-Request registers (8 channels × 19)                       152
-Credit counters (32 banks × 3)                            96
-Credit and response entry registers (32 banks × 3)        96
-Answer queues (32 × 16 flags, pointers)                   about 800
-Answer bounds (32 banks × 5)                              160
-Compaction, output register and append offset             480
-Configuration, reset entry, event counts                  about 90
-Total                                                     about 9,500
-========================================================= =========
+Synthesis of the tile at the frozen RTL (`make tile-synth` with the flow of 2e02800) gives 35,819
+cells, 8,408 of them flops, on 5,668.7 um2. The first estimate for the revised path was about
+9,500 flops and 5,260 um2 in about 29,000 cells. The flops come in below it mainly because a slot
+keeps a survivor flag for each lane and no place, and the window holds eight entries, not 32. The
+cells stay above the planned 29,000 at the smallest accepted window depth (see Filter). The
+group-channel tile had 37,714 cells.
 
-As scan flops (SDFHx1, 1.35 by 0.27 um, 0.3645 um2) these take about 3,460 um2. The other 19,500
-of the 29,000 planned cells, at about 0.09 um2 each (a NAND2 takes 0.058 to 0.087 um2, an XOR2
-0.131 um2), add about 1,760 um2, and clock gates and taps about 40 um2. A tile then needs about
-5,260 um2 of cells, and 7,970 um2 at 66%. Against the group channels, the registers grow by about
-1,200 flops (answer queues and bounds, the place of each survivor, wider credit counters). The
-64-way issue select of about 14,000 cells goes, and the read selects of the answer queues add
-about 4,000 cells. Synthesis of the revised tile replaces these figures.
+The tile's floorplan script counts every flop at the area of its scan twin, takes the core at 66%
+of that area, and solves for the tile of w by h um whose unit is 1:3, that is
+8h + 252.84 = 3(w + 10), with the core 0.54 um inside the die. The tile is never narrower than the
+SRAM columns and channels (175.104 um). The height is then a whole number of 2.16 um, on the side
+of the root that gives the unit aspect closer to 3, and the width the least multiple of 0.432 um
+that keeps 66%. For the frozen RTL the scan netlist takes 6,281.7 um2, the core needs 9,517.7 um2,
+the root is 202.91 by 48.24 um, and the tile is 206.064 by 47.52 um (9,792 um2), which fills its
+core to 65.99%. You can rerun the derivation after any change of the RTL, because the script takes
+the area from the netlist each time.
 
-The tile's floorplan script replaces this estimate with the synthesized netlist. It counts every
-flop at the area of its scan twin, takes the core at 66% of that area, and solves for the tile
-of w by h um whose unit is 1:3, that is 8h + 195.1 = 3(w + 10), with the core 0.54 um inside the
-die. The height is then a whole number of 2.16 um, on the side of the root that gives the unit
-aspect closer to 3, and the width the least multiple of 0.432 um that keeps 66%. The first
-synthesis with registered issue and output paths gave 45,700 cells and 7,121 um2 with scan
-flops, so the core needs 10,789 um2, the root is 201.5 by 54.9 um, and the tile is 205.2 by
-54.0 um. Placement repair adds about 5% of cells, and the placed tile fills 69.5% of its core.
-You can rerun the derivation after any change of the RTL, because the script takes the area
-from the netlist each time. With the window depth set to 8 (CI at e32b304) the tile came to
-6,140 um2 with scan flops, a core of 9,302 um2, and an outline of 192.7 by 49.7 um, which makes the
-unit 203.0 by 594.0 um (1:2.93). The tables of this section still give the figures of the
-205.2 by 54.0 um tile at depth 32. On the smaller tile the 265 lane pins and 297 output pins
-still fit their 49.7 um edges, in 25.4 um and 28.5 um.
+Routed at that outline, the tile has 44,127 cells, 2,169 of them for hold, and no routing
+violation. The flow's own timing gives +2.0 ps of setup at SS and +10.2 ps of hold at FF, and the
+clock tree has a mean insertion delay of 294 ps at SS with 19.3 ps of skew (run record "Tile on
+the lane channels"). The 265 lane pins and 297 output pins fit the 47.52 um edges in 25.4 um and
+28.5 um.
 
 Spine size
 ^^^^^^^^^^
 
-The queues hold 256 × 6 entries of 13 bits (row and bit), 19,968 flops, and their pointers and
-full bits add 1,792 (seven a queue). The link registers add 8 × 152 = 1,216 flops. Bank registers,
-forward and response stages add about 40 flops per bank now that no tag is carried (1,280), the
-response registers at the group outputs 8 × 64 = 512, the credit registers 256, and the register
-file, counters, crossings and sequencer about 800. The top then has about 25,800 flops
-(9,400 um2). Its other cells are the 23,000 of the first estimate, about 16,600 for the one-hot
-selects (256 queues × 13 bits × about five cells) and about 4,100 for the bank decodes (8 tiles ×
-8 channels × 32 banks, two cells each), about 43,700 cells or 3,930 um2. The own logic of the top
-is then about 69,500 cells against the 38,000 planned, on about 13,300 um2. These are estimates,
-and synthesis of the revised top replaces them. The planned size is corrected from synthesis, not
-trimmed to fit.
+Synthesis of the top at the frozen RTL (`make fcu-synth` with the flow of 2e02800) gives 87,183
+cells, 28,277 of them flops, on 23,605.4 um2 with the SRAMs, of which the top's own standard cells
+take about 14,800 um2. The estimate was about 25,800 flops and about 69,500 cells of the top's
+own logic on 13,300 um2, against the 38,000 cells planned. Most of the flops are the 256 queues of
+six 13-bit entries (19,968). The planned size is corrected from synthesis, not trimmed to fit.
 
-Each 27 um channel leaves about 25 by 134.4 um for cells between the SRAM halos, 3,360 um2. The
-four channels give about 13,400 um2, and the rows above, below and beside the columns, the two 5 um
-gaps included, about 11,000 um2 more, so the cells of the top fill about 54% of the spine. The two
-groups of one channel need a quarter of the queues and pointers, 5,440 flops or about 1,980 um2,
-which is 59% of the channel. Their one-hot selects add about 370 um2 (11%) and the bank registers,
-arbiters and crossbar about 5%, so the channel is about 75% full. The floorplan check holds each
-channel between 10% and 70% full, and the first placement of the group channels filled them to
-between 44% and 50%. If the first placement of the revised spine confirms the estimate, the
-channels widen to 30 um (about 68%), which leaves rows of 14.4 um beside the columns.
+Once placed and repaired, the top's cells are expected to take about 18,000 um2, which at 65% needs
+about 27,700 um2 of rows. The four channels give about 13,500 um2 between the SRAM halos, and rows
+of 36.72 um above and below the columns about 15,000 um2 more. The first estimate had put the
+queues in the channels alone and needed 75% of a 27 um channel, over the 70% that the floorplan
+check allows (review R21). With the rows above and below taking the rest, the placement of the unit
+at 2e02800, with 27.0 um channels, filled the channels to between 53.5% and 56.1%.
 
 Pins
 ^^^^
@@ -566,13 +568,13 @@ Pins
 ========================== ========= ================================= ========== ==========
 Edge                       Signals   Layer and pitch                   Length     Edge
 ========================== ========= ================================= ========== ==========
-Tile west (lanes)          265       M4, 0.096 um (two tracks)         25.4 um    54.0 um
-Tile east (outputs)        297       M4, 0.096 um                      28.5 um    54.0 um
-Tile spine-facing          321       M3, 0.072 um (two tracks)         23.1 um    205.2 um
-Unit west, per tile        265       M4, 0.096 um, level with tile     25.4 um    54.0 um
+Tile west (lanes)          265       M4, 0.096 um (two tracks)         25.4 um    47.52 um
+Tile east (outputs)        297       M4, 0.096 um                      28.5 um    47.52 um
+Tile spine-facing          321       M3, 0.072 um (two tracks)         23.1 um    206.064 um
+Unit west, per tile        265       M4, 0.096 um, level with tile     25.4 um    47.52 um
 Unit west, `clk`, `rst_n`  2         M4, at the centre of the spine
-Unit east, per tile        297       M4, 0.096 um, level with tile     28.5 um    54.0 um
-Unit north                 159       M5, 0.096 um                      15.3 um    215.6 um
+Unit east, per tile        297       M4, 0.096 um, level with tile     28.5 um    47.52 um
+Unit north                 159       M5, 0.096 um                      15.3 um    216.432 um
 ========================== ========= ================================= ========== ==========
 
 The unit has 4,657 pins, with 2,122 on the west edge, 2,376 on the east edge and 159 on the north
@@ -585,28 +587,23 @@ M7 over the innermost tile
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The channels of the outer tiles cross the inner ones on M7, which runs vertically at a 0.064 um
-pitch. A 205.2 um tile lies under 3,206 M7 tracks. The grid has an M7 strap of 0.544 um each
-5.4 um, alternating VDD and VSS, and a strap with its spacing blocks about 10 tracks. The 38 straps
-over the tile take 380 tracks, and the vias between M6, M7 and M8 lie inside them. Three clock
-trunks with a double-width rule take about 15 more, which leaves about 2,810 tracks.
+pitch. A 206.064 um tile lies under 3,220 M7 tracks. The grid has an M7 strap of 0.544 um each
+5.4 um, alternating VDD and VSS, and its straps and the vias between M6, M7 and M8 inside them
+take 13.1% of the tracks, which leaves 2,797.
 
 Tile 3, the innermost upper tile, is crossed by the visited ports of tiles 0 to 2, each of 152
-request, 64 response and 32 credit wires, 744 in all. Their other spine-facing signals add 64 a
-tile without the clock and the chains (33 configuration bits, `lane_stop`, `tile_clear`,
-`tile_idle`, 25 event-count bits, reset, `scan_en` and `test_mode`), which makes 312 a tile and
-936 in all. The signals from the north edge to the spine add 77 for the register port, `scan_en`
-and `test_mode`, the 16 chain wires of the top and the 32 of the lower tiles. That is about 1,060
-signals, 38% of the free tracks, of which the visited ports take about 750 (27%). Tile 4 carries
-about 960, the 936 of tiles 5 to 7 with `scan_en`, `test_mode` and their 24 chain wires. The group
-channels needed 304 visited wires a tile and about 1,230 signals over tile 3. Any grid added later
-goes on M8 and M9, not on M6 or M7.
+request, 64 response and 32 credit wires, 744 in all, and by their other spine-facing signals and
+the signals from the north edge to the spine. The estimate was about 1,060 signals. The track
+count of the placed unit at 2e02800 gives 884 nets over tile 3 and over tile 4, 31.6% of the free
+tracks. The group channels needed 304 visited wires a tile and about 1,230 signals over tile 3.
+Any grid added later goes on M8 and M9, not on M6 or M7.
 
 Clock tree
 ----------
 
 `clk` enters on the west edge at the height of the spine and feeds a root at its centre. A
 balanced trunk on M7 with a double-width, double-spacing rule reaches the clock pin of each tile,
-at the middle of its spine-facing edge. The pins lie about 80, 139, 198 and 257 um from the root
+at the middle of its spine-facing edge. The pins lie about 110, 162, 215 and 268 um from the root
 for tiles 3 to 0 (and 4 to 7). The trunk has the same number of buffer stages to each pin, and the
 branches to the inner tiles get added delay until the eight pins arrive within 10 ps of each other
 at SS. The tree of the spine is balanced to the pin arrival plus the internal insertion delay of
@@ -618,13 +615,13 @@ tiles and those of the spine.
 Power grid
 ----------
 
-VDD bumps lie on a 50 um square grid over the whole outline, and VSS bumps on the same grid
-offset by 25 um in both axes, at the centres of the VDD squares. The bump map centres a 25 um
-lattice of 9 by 26 points on the 222.9 by 663.1 um outline, with VDD on the even rows and columns
-and VSS on the odd ones, which gives 65 VDD and 52 VSS bumps of 16 um. Neighbouring bumps are
-35.4 um apart. The bumps are the only feed points of the IR analysis of the top. Each is modelled
-as three points, 5.3 um apart, on every M9 strap of its rail that lies under its pad, and the
-sign-off configuration includes these points as generated from the grid by the flow.
+VDD bumps lie on a 50 um square grid over the whole outline, and VSS bumps on the same grid offset
+by 25 um in both axes, at the centres of the VDD squares. The bump map centres a 25 um lattice of 9
+by 25 points on the 216.432 by 635.04 um outline, with VDD on the even rows and columns and VSS on
+the odd ones, which gives 65 VDD and 48 VSS bumps of 16 um. Neighbouring bumps are 35.4 um apart.
+The bumps are the only feed points of the IR analysis of the top. Each is modelled as three points,
+5.3 um apart, on every M9 strap of its rail that lies under its pad, and the sign-off configuration
+includes these points as generated from the grid by the flow.
 
 ======= ============ ========================================== ======================================
 Layer   Direction    Straps                                     Serves
@@ -685,24 +682,33 @@ Inside a tile, fed along its M5 pins, the rails and the via stacks from M2 to M5
 top, about 0.05 mV, falls in neither analysis when the top takes the current of the tile at its
 pins, and the margin covers it.
 
-Estimates and the runs that replace them
------------------------------------------
+This estimate was made for the spine of the first floorplan, 150.1 um high, and has not been
+redone for the revision. The power and drop of the unit have been measured only on the group
+channels so far.
 
-Each figure below is an estimate for the revised request and response path, from the
-architecture and the ASAP7 views. None has been measured on the revised RTL, and the run named
-replaces it.
+Estimates and measured figures
+------------------------------
 
-========================================= ========================= ====================================
-Figure                                    First estimate            Replaced by
-========================================= ========================= ====================================
-Tile flops and cell area                  9,500, 5,260 um2          Synthesis of `fcu_tile`
-Tile utilization                          66% at about 7,970 um2    Floorplan of `fcu_tile`
-Top flops and cell area                   25,800, 13,300 um2        Synthesis of `fcu`
-Spine channel width and fill              27 um, about 75%          Placement of `fcu`, floorplan check
-M7 demand over tile 3                     about 1,060 signals       Floorplan track count, global route
-East-west request wires above the spine   about 990, 77% of tracks  Global route of `fcu`
-Unit power                                about 196 mW              Sign-off power on the workload run
-Drop in the spine at workload power       0.5% (1.3% point-fed)     IR run on the placed unit
-Culled throughput                         not estimated (≥ 63.5)    `culled` run
-Latency without contention                14 cycles                 `latency`, `back_to_back`, `one_bank`
-========================================= ========================= ====================================
+The first column gives the estimate for the revised request and response path, from the
+architecture and the ASAP7 views. The second gives the figure measured on the RTL frozen at
+689cb12, with its run, or says that it has not been measured yet.
+
+======================================= ======================== ===========================================
+Figure                                  First estimate           Measured
+======================================= ======================== ===========================================
+Tile cells, flops and cell area         29,000, 9,500,           35,819, 8,408, 5,668.7 um2 (synthesis,
+                                        5,260 um2                flow of 2e02800)
+Tile core at 66%                        about 7,970 um2          9,517.7 um2 in 206.064 by 47.52 um,
+                                                                 65.99% (floorplan, 2e02800)
+Top cells, flops and cell area          69,500, 25,800,          87,183, 28,277, 23,605.4 um2 with the
+                                        13,300 um2               SRAMs (synthesis, flow of 2e02800)
+Spine channel width and fill            27 um, about 75%         27.0 um, 53.5% to 56.1% (placement of the
+                                                                 unit, 2e02800), now 27.056 um
+M7 demand over tile 3                   about 1,060 signals      884 nets, 31.6% of the free tracks
+                                                                 (placed unit, 2e02800)
+East-west request wires above the spine about 990, 49% of tracks Not measured, no global route recorded
+Unit power                              about 196 mW             Not measured on the revision
+Drop in the spine at workload power     0.5% (1.3% point-fed)    Not measured on the revision
+Culled throughput                       not estimated (≥ 63.5)   63.99 IDs per cycle (bench, 006b5fa)
+Latency without contention              14 cycles                14 cycles (bench, 006b5fa)
+======================================= ======================== ===========================================

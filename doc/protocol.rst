@@ -44,7 +44,7 @@ Core reset                   Empties every tile, queue and answer queue and star
 
 The credit count equals the queue depth, as in the unit, but both are two and not six. The answer
 bound (three) is larger than the credit count and at least the survivors of one batch (two), as
-in the unit's sixteen against six and eight. A request is written into its queue when it is sent,
+in the unit's twelve against six and eight. A request is written into its queue when it is sent,
 because the link has a fixed delay and cannot reorder the requests of one tile to one bank.
 
 A message that a state does not expect is an error: a request written to a full queue, a credit
@@ -99,9 +99,11 @@ E+10     A request on the freed place in the bound can load the request register
 ======== ======================================================================================
 
 The credit loop is therefore six cycles, so six credits let one tile send one request a cycle to
-one bank. The loop through the answer bound is ten cycles at these stages, which the unit's
-sixteen covers. Every stage that the RTL adds to the response path or to retire lengthens that
-loop by one cycle.
+one bank. The loop through the answer bound is ten cycles at these stages. The unit's answer
+queues of twelve (`ANSWER_DEPTH`) cover it, and they also hold the eight survivors of one batch,
+so the model's argument for the bound holds at that depth. Every stage that the RTL adds to the
+response path or to retire lengthens that loop by one cycle, and twelve covers the two stages
+that the specification still allows.
 
 The model checks that every response's new flag equals "bit clear before this request" in grant
 order, that the SRAM holds exactly the granted bits apart from those still in the pipeline, that
@@ -301,6 +303,12 @@ round-robin grant covers two tiles, so a queue waits at most one cycle for its b
 the zeroing takes two cycles. The sequencer reads the idle flags of the same cycle, without the
 delays of the `lane_stop` and `tile_idle` links. The output register and `out_ready` are left
 out, and every survivor is retired at once.
+
+The pipeline model pops the spine queue at the grant edge and copies the head into the grant
+register. The unit registers only the grant, reads the head through the crossbar in the next
+cycle and pops it at the end of that cycle, and it keeps a queue out of the next grant when that
+entry is its last (review R19). The model does not check that rule. The bench covers it, with the
+RTL's own checks of queue underflow and credit overflow.
 
 Neither model holds the filter (partition, batch and window duplicates), the hash, the counters,
 the compaction or the append offset. A core reset is taken at one edge for every register, and

@@ -153,8 +153,9 @@ requirements and the specification before its RTL was written. R15 to R18 are it
        answer queue. Six credits per tile and bank cover the six-cycle credit loop (R16). The
        latency without bank contention is 14 cycles for every batch of a stream. A channel for
        each bank, which needed about 3,300 M7 tracks over the innermost tile, is not needed.
-     - Bench run `back_to_back` (one, two and three such batches, every group), and its extension
-       to 40 batches under R16. A listed miss until the revised RTL passes it.
+     - Bench run `back_to_back` (one, two, three and 40 such batches, every group, at two seeds).
+       It passes at 006b5fa with a largest latency of 14 cycles, against 22 on the group
+       channels at 87dd148.
    * - R15
      - A tile that issues from its oldest slot only spends a whole cycle more on each slot with two
        survivors in one bank, and the next slot waits. With new IDs spread at random over 32
@@ -166,7 +167,7 @@ requirements and the specification before its RTL was written. R15 to R18 are it
        younger slot uses channel l only when the older slot's lane l does not, and only if its
        bank is not among the older slot's unissued banks, which keeps each bank's order and one
        request per bank and cycle.
-     - Bench run `culled` (at least 63.5 IDs per cycle).
+     - Bench run `culled` (at least 63.5 IDs per cycle). It measured 63.99 at 006b5fa.
    * - R16
      - The credit loop counts five cycles without the link register (issue, queue write, grant,
        spine credit register, tile entry register), not three. Tile 0 alone sends back-to-back
@@ -177,7 +178,8 @@ requirements and the specification before its RTL was written. R15 to R18 are it
        (`REQUEST_CREDITS` = `QUEUE_DEPTH` = 6), plus one for each stage later added on the
        request or credit path.
      - Bench run `back_to_back` extended to 40 batches, and `one_bank` (one tile sends one request
-       to one bank in every cycle, every batch within 18 cycles).
+       to one bank in every cycle, every batch within 18 cycles). Both measured 14 cycles at
+       006b5fa.
    * - R17
      - The request link from the tile's request register to the queue write already takes the
        whole period (320 ps in the tile and 400 ps in the spine, against 718.7 ps). A same-cycle
@@ -191,7 +193,8 @@ requirements and the specification before its RTL was written. R15 to R18 are it
        SRAM columns.
      - Placement of the unit (fill of the spine channels and timing of the request link, from the
        tile's request register to the link register and from there to the queue), and the
-       floorplan check of the unit.
+       floorplan check of the unit. The placement at 2e02800 filled the channels to 53.5% to
+       56.1% (see R21). The timing of the request link on the revised unit is not recorded yet.
    * - R18
      - The local indices 0x000, 0x420, 0x840, 0xC60, 0x1080, 0x14A0, 0x18C0 and 0x1CE0 fold to
        bank 0 with seed 0. With the bound on issued but unretired requests per bank equal to a
@@ -200,17 +203,18 @@ requirements and the specification before its RTL was written. R15 to R18 are it
        every later clear waits forever.
      - Serious
      - The answer bound is at least eight, the lanes of one batch, and at least its own loop from
-       issue to retire (ten cycles). It is 16 (`ANSWER_DEPTH`).
+       issue to retire (ten cycles). It is 12 (`ANSWER_DEPTH`). Sixteen would cost about 1,700
+       more tile cells.
      - Bench run `same_bank` (all eight survivors of one batch in one bank, then a clear that must
-       end).
+       end, also on eight tiles at once and four times back to back). It passes at 006b5fa.
 
 Review of the revised sections
 ------------------------------
 
 The revised sections of the Cero-FCU specification and interface were reviewed once more against
 the requirements and those two documents only, by working cases through them by hand. No run was
-made for this review. R19 to R23 are its findings. Their fixes are proposals and are not yet part
-of the specification.
+made for this review. R19 to R23 are its findings. Their fixes are built in the RTL frozen at
+689cb12 and stated in the specification, and the last column names the run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -230,12 +234,14 @@ of the specification.
        then takes the answer of that phantom test, and the tile holds seven credits for a queue of
        six entries.
      - Serious
-     - A queue takes part in the grant only if it holds an entry besides the one granted at the
-       previous edge, that is, its count less the registered grant is not zero. The specification
-       states this under Grant per bank.
-     - A port check in the bench that every request gets exactly one answer and one credit pulse
-       and that no tile holds more than six credits for a bank, on isolated single requests to one
-       bank two or more cycles apart and on `one_bank`.
+     - Built as proposed. A spine queue takes part in the grant only while it holds an entry
+       besides the one being popped by the registered grant (`waiting` in `fcu_bank_queue`). The
+       specification states the rule under Grant per bank.
+     - Bench run `one_bank` (single requests to one bank two to six cycles apart, and one request
+       a cycle), which passes at 006b5fa with the RTL's checks of queue underflow and credit
+       overflow active. The port check of one answer and one credit a request is not made,
+       because the bench cannot reach the tile's visited port. The protocol models check the
+       credit and answer counts, but pop the queue at the grant, so they do not check this rule.
    * - R20
      - One tile sends one survivor to bank 9 in each of two consecutive batches A and B, A new and
        B a hit. A's answer is written into the answer queue at edge 12, A's completion flags are
@@ -247,12 +253,15 @@ of the specification.
        culled stream, which then runs near 53 IDs per cycle, and every slot of `one_bank`, whose
        latency then grows past 18.
      - Serious
-     - Each answer queue keeps a read point that advances by the head slot's survivors in its bank
-       at the edge that loads the head's completion flags. The slot behind the head is looked up
-       from that point, with the entry register bypassed as the latency table already needs for
-       the head. The places of the answer bound still free at the pop.
-     - Bench run `one_bank` with answers that alternate between new and hit, every output checked
-       against the reference model, and `culled` (at least 63.5 IDs per cycle).
+     - Built with the read point advanced at retire. The slot behind the head checks its
+       completion a cycle ahead against the head's survivors in each bank plus its own, with the
+       answer in the entry register counted. Each answer queue drops the head's answers at the
+       retire edge, which also loads the next slot's completion flag, and that slot then reads its
+       flags from the front of each queue (`fcu_tile_output`). The places of the answer bound
+       free at the same edge.
+     - Bench run `one_bank` (new and hit in turn, one batch a cycle to one bank, every output
+       checked against the reference model) measured 14 cycles at 006b5fa, and `culled` 63.99 IDs
+       per cycle.
    * - R21
      - At 27 um the specification's own estimate fills each spine channel to about 75%, and the
        floorplan check stops at 70%, so the first placement fails it. The estimate also leaves
@@ -263,11 +272,13 @@ of the specification.
        75 um2 more. A channel then needs about 2,920 um2, which is 87% at 27 um and 78% at the
        fallback width of 30 um.
      - Serious
-     - Size the channels from a full count before the floorplan is fixed, about 33 um for 70%,
-       which leaves rows of about 8 um beside the columns, and check the count against the cells
-       of one channel in the first synthesis of the top.
-     - Synthesis of `fcu` (queue, select and decode cells), placement of the unit and the
-       floorplan check of the channel fill.
+     - Built differently. The channels stay near 27 um (27.056 um, so that each pair of columns
+       spans 304 periods of the 0.144 um M3 and M5 track grid), and the spine takes rows of
+       42.74 um above and below the columns for the queue logic that does not fit in the
+       channels. The spine is then 219.88 um high.
+     - Synthesis of `fcu` at 2e02800 (87,183 cells, about 14,800 um2 of its own cells) and the
+       placement of the unit at 2e02800, with 27.0 um channels, which filled them to 53.5% to
+       56.1% against the 70% of the floorplan check.
    * - R22
      - Bank contention is defined for one batch, but a contended batch delays the later batches
        of its tile. Tile 0 takes batch S1 with all eight survivors in bank 0 and, one cycle later,
@@ -279,11 +290,14 @@ of the specification.
        at edge 5 and gets it as new, although no two requests for V's bank could be granted in
        one cycle.
      - Minor
-     - State the latency bound and the order of the race between tiles for a stream without bank
-       contention, in which no batch of the tiles concerned that is still in flight met
-       contention. The `latency` run then classifies runs, not single batches.
-     - Bench run `latency` with S1 and S2 above classified as contended, and a race case in which
-       the earlier tile is held back by contention in its own earlier batches.
+     - Built as a rule for a stream. The interface states that a batch's latency bound, and the
+       order of the race between two tiles, hold when no batch of that tile's stream since the
+       tile was last idle met bank contention. The design keeps this, because each such batch
+       issues at its own edge 4 and every loop covers one request per bank and cycle.
+     - Bench run `latency,back_to_back,one_bank` at 006b5fa (14 cycles), whose streams each start
+       from an idle tile and meet no contention, and the raced vertices of `collisions`, whose
+       tiles are idle first (the earlier tile won all 30). The S1 and S2 case and a race behind a
+       contended batch are not run, since the bound does not apply to them.
    * - R23
      - The paragraph on the bank test-and-set still loads the granted request into a bank register
        and reads its row at the next edge, as in the group channels. Built that way, the SRAM
@@ -291,11 +305,14 @@ of the specification.
        interface states, and the latency is 15. The latency table reads the SRAM at edge 8,
        straight from the crossbar.
      - Minor
-     - Load the crossbar output into the SRAM address and the bank register at the same edge, say
-       so in that paragraph, and give the budget of the path from the grant register through the
-       head select and the crossbar to the SRAM pins, which no longer has a stage of its own.
-     - A port check in the bench that, without contention, every answer arrives exactly six cycles
-       after its request (run `latency`).
+     - Built as proposed. The stale paragraph is replaced. The SRAM reads at edge 8 straight from
+       the crossbar, the read stage takes row, bit and tile at the same edge, and the
+       specification gives the path from the grant register to the SRAM pins about 660 ps at
+       SS.
+     - Latency 14 in `latency`, `back_to_back` and `one_bank` at 006b5fa, which an answer at
+       R + 7 would make 15. The answer at R + 6 and the credit at R + 4 were measured at the tile
+       port of the top alone, with stub tiles, and not in the bench, which cannot reach that
+       port.
 
 The following were also worked through and gave no further failing case: the credit loop and
 queue depth (no overflow, and one request per cycle from one tile to one bank), the answer bound

@@ -24,7 +24,15 @@ Tile route, e5cc998           fcu_tile routed    -18.4      -2.39      8.7      
 Unit route, 64eac66           fcu      routed    -37.3      -13.0      3.9       48       0     13,595
 Unit route, bed58a8           fcu      routed    -7.1       not        8.1       not      0     not
                                                             recorded             recorded       recorded
+Tile route, 2e02800           fcu_tile routed    2.0        0.00       10.2      0        0     7,055
+Unit route, 13630b8           fcu      routed    not        not        not       0        1,056 not
+                                                 reached    reached    reached                  recorded
+Unit route, 31994da           fcu      routed    -24.1      -3.30      9.4       0        0     not
+                                                                                                recorded
 ============================= ======== ========= ========== ========== ========= ======== ===== ===========
+
+The routed rows from 2e02800 on are the revised request path (records tile_revision2 and
+unit_revision2). Hold is the least of SS and FF; overflow counts tracks short in the global route.
 
 CI at e32b304 is the whole CI (``.ci/run``) on a fresh clone at that commit, with the window depth
 at 8: the tile came to 37,272 cells and an outline of 192.7 by 49.7 um, the unit to 203.0 by

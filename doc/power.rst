@@ -21,9 +21,9 @@ Each rail has its bumps on a 50 um square pitch, and the VSS bumps are offset by
 axes from the VDD bumps, so every VSS bump sits at the centre of a square of four VDD bumps and
 neighbouring bumps of opposite rails are 35.4 um apart. `flow/fcu/bump_map.tcl` places a 25 um
 lattice centred on the outline, as many points as fit with a whole 16 um pad inside it, and puts
-VDD on the even rows and columns and VSS on the odd ones. On the 223.776 by 663.12 um unit of run
-handoff_r2 that is a lattice of 9 columns and 26 rows from (11.888, 19.060) um, with 65 VDD and
-52 VSS bumps.
+VDD on the even rows and columns and VSS on the odd ones. On the 216.432 by 635.04 um unit of the build
+at 31994da that is a lattice of 9 columns and 25 rows from (8.216, 17.520) um, with 65 VDD and
+48 VSS bumps.
 
 The table below gives the bump centres in um from the unit's lower left corner, as placed in R0.
 It is generated from the bump file that `flow/fcu/bump_map.tcl` writes (`fcu_bumps.csv`), by

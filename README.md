@@ -10,11 +10,11 @@ which holds the banks, queues, crossbar, clear sequencer and register port.
 
 <img src="doc/images/fcu_routed.png" alt="Routed unit" height="360">
 
-The design is **not signed off**. Both levels are laid out at full size to routed GDS on the
-designed floorplan, with clock trees, an ECO stage, fill, the GDS merge and hand-off views, and
-each level has had a sign-off run at full size. Setup at SS still misses at both levels, and two
-back-to-back batches in one bank group exceed the latency bound (see below and
-`signoff/pending`).
+The design is **not signed off**. Both levels are laid out at full size on the revised request
+path (lane channels, six-deep queues per tile and bank, per-bank answer queues), routed with no
+router violation, with clock trees, an ECO stage, fill, the GDS merge and hand-off views. The
+tile meets setup by the flow's timing; the unit misses setup at SS by 24.1 ps after its ECO, and
+its sign-off IR drop is open (see below and `signoff/pending`).
 
 ## Targets
 
@@ -23,45 +23,33 @@ Each figure names the run that made it. The runs and their records are in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Culled stream throughput | at least 63.5 IDs per cycle | 63.92 | bench at 9ad60e5 |
-| Latency without bank contention, one batch | at most 18 cycles | 16 | bench at 9ad60e5, `latency` |
-| Latency, batches back to back in one group | at most 18 cycles | 19 (two), 22 (three): **missed** | bench at 9ad60e5, `back_to_back` |
-| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | bench at 9ad60e5, `workload` |
-| Setup at SS, tile | 0 ps | -8.0 ps on 71 endpoints: **missed** | tile sign-off timing, tile built at e5cc998 |
-| Hold at SS and FF, tile | 0 ps | met | tile sign-off timing, e5cc998 |
-| Setup at SS, unit | 0 ps | -27.6 ps on 74 endpoints: **missed** | unit sign-off, unit built at 64eac66 |
-| Hold at SS and FF, unit | 0 ps | met (+0.4 ps) | unit sign-off, 64eac66 |
-| SLVT share | at most 35% | tile 27.5%, top 15.6% | tile route e5cc998, unit route 64eac66 |
-| Tile utilization at RTL freeze | 66% | 51.2% of the scan netlist: **missed** (64% routed) | tile route e5cc998 |
-| Outline that 66% gives | | 165.1 by 58.3 um (the routable tile is 213.4 by 58.3 um) | tile route e5cc998 |
-| Channels between tiles | at most 10 um | 4.99 um | unit route 64eac66 |
-| Unit outline | tall, about 1:3 | 223.8 by 663.1 um, 1:2.96 | tile route e5cc998 |
-| Static IR drop, tile share at 1.25 times power | at most 0.5% | VDD 0.276%, VSS 0.348% | tile IR map, e5cc998 grid |
-| Static IR drop, unit share at 1.25 times power | at most 2.5% | VDD 1.055%, VSS 1.090% | unit IR map, 64eac66 (old tile grid) |
-| Static IR drop, unit, sign-off at the workload power | at most 2.0% | VDD 2.46%, VSS 2.62%: **missed** | unit sign-off ir, configuration of eba059b |
-| Static IR drop, both levels at 1.25 times power | at most 3% | VDD 1.59%, VSS 1.97% (old tile grid) | IR maps, 64eac66 |
-| Unit power at the workload, TT | | 364.9 mW (SRAMs counted at 2.0 mW each) | power at 64eac66 |
-| Tile cells | planned 29,000 (limit 58,000) | 37,714 synthesized, 53,931 routed | tile route e5cc998 |
-| Top's own cells | planned 38,000 (limit 76,000) | 41,298 synthesized, 94,041 routed | unit route 64eac66 |
+| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | bench at 006b5fa |
+| Latency without bank contention | at most 18 cycles | 14 (one batch, 1 to 40 back to back, one bank every cycle) | bench at 006b5fa, `latency,back_to_back,one_bank` |
+| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | bench at 006b5fa, `workload` |
+| Setup at SS, tile | 0 ps | +2.0 ps (flow, after routing) | tile route, 2e02800 |
+| Hold at SS and FF, tile | 0 ps | met (+10.2 ps at FF, flow) | tile route, 2e02800 |
+| Setup at SS, unit | 0 ps | -24.1 ps after the ECO (flow): **missed** | unit route, 31994da |
+| Hold at SS and FF, unit | 0 ps | met (+9.4 ps at FF, flow) | unit route, 31994da |
+| SLVT share | at most 35% | tile 21.0% | tile route, 2e02800 |
+| Tile utilization at RTL freeze | 66% | 65.99% of the scan netlist | `make target-util`, 2e02800 |
+| Tile outline | | 206.064 by 47.52 um (9,792 um2) | tile route, 2e02800 |
+| Channels between tiles | at most 10 um | 4.99 um | unit floorplan, 31994da |
+| Unit outline | tall, about 1:3 | 216.432 by 635.04 um, 1:2.93 | unit floorplan, 31994da |
+| Static IR drop, unit, sign-off at the workload power | at most 2.0% | VDD 2.46%, VSS 2.62% on the previous layout: **missed** | unit sign-off ir, configuration of eba059b |
+| Tile cells | planned 29,000 | 35,819 synthesized, 44,127 routed | tile route, 2e02800 |
+| Top's own cells | planned 38,000 | 87,183 synthesized | unit synthesis, 2e02800 |
 
-On the final netlists of the CI build at fd44e5c the scan shift simulation passes on all 40
-chains (1,809 flops in a tile chain, 2,199 in the longest top chain, 39 in the `reg_clk` chain),
-the four-state reset simulation finds no unknown control output, and flat timing of the unit with
-its eight tiles reads -18.4 ps of setup at SS with hold met at both corners.
-
-The IR figures of the unit come from the project's own maps (`make ir-maps`) at 1.25 times the
-workload's power, fed only at the bumps. The SRAM model is an abstract, so the SRAM's power and
-paths through it are estimates. The window depth is 8, the accepted depth that comes nearest the
-planned tile size.
+The SRAM model is an abstract with a typical-only view, so the SRAM's power and paths through it
+are estimates. The window depth is 8, the accepted depth nearest the planned tile size (39,074
+cells at 16 and 43,404 at 32 with answer queues of 16).
 
 ## RTL freeze
 
-The RTL is frozen at commit 9ad60e5. Later RTL changes need a reason from a report, a review or
-a failing test. The bench run `back_to_back` is such a test: it fails, and the change that it
-calls for (a tile reaching more than one bank of a group in a cycle, with more credits) is not
-made. At the freeze the tile's scan netlist fills 51.2% of its core, in an outline of 213.4 by
-58.3 um. An outline sized for 66% would be 165.1 by 58.3 um, and at 62% and above the tile's
-routing ran out of M4 tracks.
+The RTL of the revised request path is frozen at commit 689cb12. The revision replaced the tile's
+group channels, whose back-to-back batches missed the latency bound (bench run `back_to_back`, 19
+and 22 cycles), by eight lane channels that reach any bank, with a link register, six-deep queues
+per tile and bank and per-bank round-robin grants in the spine, and per-bank answer queues in the
+tile. At the freeze the tile's scan netlist fills 66% of a 206.064 by 47.52 um outline.
 
 ## Building and testing
 
@@ -77,14 +65,15 @@ It runs the bench, mutants and coverage of both levels through the sign-off comm
 levels through the flow at full size to routed GDS and views, runs the early sign-off on each
 placed layout, checks the floorplan and scan targets (and that the check fails on planted
 faults), holds negative routed slack and router violations to the open items, and proves the
-tile's final netlist equal to its RTL.
+final netlists of the tile and the unit equal to their RTL.
 
 `make signoff` builds every level and runs the whole sign-off of the tile and then of the unit,
 and the project's own scripts: the target checks (`make targets`, tile utilization, channels,
 SLVT share, IR at the margin load), the scan shift and four-state reset simulations and the flat
 timing of the unit with its eight tiles (`make netlist-checks`), each with its planted faults. It
-runs outside CI. Other targets: `make tile` and `make fcu` (the flow of each level), `make model`
-(the protocol models, outside CI).
+runs outside CI. Other targets: `make tile` and `make fcu` (the flow of each level), `make handoff`
+(GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with a manifest), `make model` (the
+protocol models, outside CI).
 
 ## Contents
 

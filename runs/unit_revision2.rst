@@ -45,7 +45,10 @@ Setup WNS / TNS at SS after the ECO -24.1 ps / -3.30 ns
 Hold WNS after the ECO              SS 25.3 ps, FF 9.4 ps
 =================================== =====================================
 
-These are the flow's figures. The failing setup paths have not yet been sorted by class, and no
+These are the flow's figures. Before the ECO's repair, 656 endpoints missed setup, the worst
+(-33.5 ps) at ``u_group_6.gen_bank[2].u_bank.read_forward``: the queue read pointer, head select
+and crossbar into the forward compare, in the SRAM address cycle, which synthesis already left at
+6 ps. The other failing paths have not yet been sorted by class, and no
 sign-off run of this unit has been made. The global route's repair inserted 6,054 buffers on 5,530
 nets and hold repair 8,213 cells there, so the tile ports and the long links over the tiles are
 where the cells grow; that is the next analysis.

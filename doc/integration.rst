@@ -185,17 +185,17 @@ Scan
 The unit has 40 chains, each from `scan_in[i]` to `scan_out[i]` on the north edge, and every flop
 is on one. In shift mode both clocks run at 10 ns (100 MHz), and `scan_en` and `test_mode` are 1.
 Hold both at 0 in functional use. The lengths are those of the placed databases of the build
-(`make check-floorplan-tile` and `make check-floorplan-fcu`).
+at 31994da (`make check-floorplan-tile` and the unit's placement log).
 
 =========== =================================== =========== ===================================
 Chains      Contents                            Clock       Flops a chain
 =========== =================================== =========== ===================================
-0 to 31     Chain 4t+i passes chain i of tile t clk         1,809 (i = 0 to 2), 1,806 (i = 3)
-32 to 38    The top's own flops on `clk`        clk         2,199, and 2,196 in chain 38
+0 to 31     Chain 4t+i passes chain i of tile t clk         2,102
+32 to 38    The top's own flops on `clk`        clk         4,034
 39          The top's own flops on `reg_clk`    reg_clk     39
 =========== =================================== =========== ===================================
 
-The longest chain holds 2,199 flops, so a full load takes 2,199 shift cycles, 22.0 us at 10 ns.
+The longest chain holds 4,034 flops, so a full load takes 4,034 shift cycles, 40.3 us at 10 ns.
 Chain 39 shifts on `reg_clk` and is timed against it, so you must drive `reg_clk` as well as `clk`
 while you shift. The ASAP7 scan flop has only an inverted output, and the inversion of each chain
 follows from the netlist.

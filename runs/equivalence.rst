@@ -100,3 +100,23 @@ Not checked
   checked here. The sign-off's crossing check covers the crossings.
 - The tile's check still leaves ``test_mode`` free, which passes but proves more than
   functional mode needs.
+
+Unit on the revised request path
+--------------------------------
+
+The CI trial at c4bf6e7 (a fresh clone, ``.ci/run``) built the unit of the revised request path
+and ran the same script on its final netlist. The tile's proof passed (721 points, 20 s); the
+unit's did not:
+
+.. code-block:: text
+
+   equiv: Found difference for PO: reg_ack (index 0)
+   equiv: diagnosis: registers without partner (no port rests on them): golden _61402_[18], golden _61402_[19], ... and 42 more
+   equiv: 15113 of 15113 compare points compared, verdict NOT-EQUIVALENT
+   equiv: fcu exit 1 after 321 s
+
+The cause has not been found: the difference at ``reg_ack`` may be the register port's reset
+sequence as the job assumes it (both resets low at once, no clock tick counted) or a real
+difference in the netlist. The sign-off's own equiv and rtl checks of this unit have not been
+run. The unit's proof is listed as ``equiv_fcu`` in signoff/pending, and CI passes it only while
+that row stands.

@@ -22,8 +22,11 @@ checks that had ended when the session stopped:
    PASS  corners      11 of 11 items passed, 1473 s
    PASS  power        3 of 3 items passed, 3024 s
    PASS  routing      6 of 6 items passed, 3100 s
+   PASS  rtl          5 of 5 items passed, 3770 s
+   PASS  bench        15 of 15 items passed, 3916 s
+   PASS  ir           2 of 2 items passed, 3919 s
 
 Setup and hold are met in every mode at every corner; the one failed item is the pending row that
 no longer applied, which was then removed (a5166ad). The run had not given its verdict, and drc,
-bench, gatesim, coverage, mutants, rtl, ir and the project checks had not reported, so no line
+gatesim, coverage, mutants and the project checks had not reported, so no line
 was written to runs/signoff.csv and the record check stays open.

@@ -127,6 +127,138 @@ VDD                         3.37%                   1.055%
 VSS                         3.98%                   1.090%
 =========================== ======================= ========================
 
+Sign-off drop at the bumps
+--------------------------
+
+The sign-off's ir check of the routed unit (the layout of the table above) failed at 2.46% on VDD
+and 2.62% on VSS against the unit's 2.0%, worst at spine SRAMs, while the map above read about
+0.85% at the workload power. The two analyses were compared on that layout by solving it again
+with each model and changing one thing at a time. These diagnostic solves ran outside the project.
+
+The load made most of the difference. Sign-off counts each SRAM at the power of its Liberty view
+(7.40 mW on the workload) plus the 2.0 mW of ``power.macro_mw``, so 9.40 mW, and counts the tiles
+at nothing, because the tile's timing view carries no power. The map counts each SRAM at the
+specification's 2.0 mW and each tile at its own 31.8 mW.
+
+=================================== ======================= =======================
+Load                                Sign-off                The map
+=================================== ======================= =======================
+32 SRAMs                            300.9 mW (9.40 each)    64.0 mW (2.0 each)
+8 tiles                             0                       254.2 mW
+Top's own cells                     49.5 mW                 46.7 mW
+Unit                                350.4 mW                364.9 mW
+=================================== ======================= =======================
+
+With the sign-off's load the spine draws 430 mA, and the four VDD bumps around the worst SRAM
+carry 44 to 53 mA each against 7.7 mA on average. The worst SRAM (``u_group_2.gen_bank[1]``)
+passes 13.4 mA through 176 M4 to M5 vias, 11.4 mA through 28 M5 to M6 vias and 9.6 mA through
+the 7 M6 to M7 via arrays of the one M7 strap of its rail above it. The sign-off's solver run on
+the map's own load gave 1.29% and 1.31%, within the 2.0%, and the map's solver run on the
+sign-off's load gave 2.28% on VDD. The rest of the difference came from three smaller items:
+
+- M8 and M9: the kit gives them no resistance, and sign-off takes M7's 0.401 ohm a square. The map
+  had 0.336 and 0.356 ohm a square.
+- Feed points: sign-off makes each point a square as wide as its M9 strap (1.6 um), where the map
+  used 0.4 um squares. On one solver this moved VDD from 2.47% to 2.37%.
+- Tiles: the sign-off's solver puts all of a tile's current on the row of nodes where the tile's
+  M5 pins cross its middle, and the map's solver spreads it over every node of the pins. One tile
+  at 31.7 mW dropped 8.6 mV at its middle in the first and 2.3 mV in the second. The map's way is
+  nearer the layout, where the tile's cells draw current along the full length of its pins.
+
+The sign-off's figure was therefore right for the load that it was given, and the map's load was
+the specification's. The grid itself passed at the specification's load.
+
+Where the drop builds
+^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off's VDD case (2.46%) was solved again with one group of layers made nearly ideal:
+
+=========================== ==========
+Layers made ideal           VDD drop
+=========================== ==========
+None                        2.46%
+M1 to M3 and their vias     2.31%
+V4, V5, V6                  2.22%
+V7, V8                      2.16%
+M4 and V4                   1.84%
+M5 and V5                   1.60%
+M6 and V6                   1.19%
+M7 and V7                   1.00%
+M8, V8, M9                  0.99%
+=========================== ==========
+
+Vias matter little. The drop builds in the spread of the spine's current through M5 to M9, and
+making any one of M6, M7 or the pair M8 and M9 ideal more than halves it.
+
+Grid change
+^^^^^^^^^^^
+
+Grid variants were built on the same layout and solved with the sign-off's model and load:
+
+============================================ ============ ============
+Variant                                      VDD          VSS
+============================================ ============ ============
+Grid as before                               2.46%        2.61%
+M8 and M9 2.0 and 2.2 um wide                2.05%        2.21%
+M7 pairs every 5.4 um                        2.19%        2.15%
+Both                                         1.81%        1.80%
+Both, and M6 pairs every 2.16 um             1.56%        1.52%
+Both, and M5 straps 0.216 um wide            1.64%        1.60%
+============================================ ============ ============
+
+The M6 variant routed, but its timing ECO left 120 faults on M6, V5 and V6 in the crowded east
+end of the spine, so it was dropped. The wider M5 straps were not taken, since the floorplan keeps
+the north pins clear of 0.12 um straps. An M9 of 2.0 or 2.2 um put its first strap, centred 1.0 um
+from the west edge, partly outside the die (two router faults at 2.0 um, the strap dropped at
+2.2 um). The grid of ``flow/fcu/pdn.tcl`` now has M7 pairs every 5.4 um, M8 at its maximum width of
+2.0 um and M9 at 1.8 um, all at the pitches and offsets as before, so the M9 strap centres and the
+bump feed points stay the same. M5 and M6 are unchanged.
+
+Before and after
+^^^^^^^^^^^^^^^^
+
+The unit was built twice from the RTL and scripts at 8cdd66a, with the tile views of the tile
+built at d2f4c81 (the same RTL and tile flow), through the ECO route and the final database: once
+with the grid as before and once with the new grid (``flow/fcu/pdn.tcl`` of 255671c). Each was
+judged with ``signoff run signoff/fcu.toml --only ir``, and the map (``flow/fcu/ir.tcl`` of
+255671c, placement estimates of the wires) was run on the same databases. At the sign-off's load
+the map was given 9.403 mW for each SRAM, as sign-off counts them, and no tile power.
+
+====================================== ============== ============== ============== ==============
+Analysis                               Before, VDD    Before, VSS    After, VDD     After, VSS
+====================================== ============== ============== ============== ==============
+Sign-off, its own load                 2.487%         2.793%         1.865%         1.767%
+Map, same load, script before 255671c  2.285%         2.684%
+Map, same load                         2.373%         2.789%         1.788%         1.884%
+Sign-off, specification's load                                       0.669%         0.729%
+Map, specification's load              0.734%         0.912%         0.606%         0.740%
+Map at 1.25 times (hand-off maps)      0.918%         1.140%         0.758%         0.925%
+====================================== ============== ============== ============== ==============
+
+.. code-block:: text
+
+   PASS  drop/VDD: 1.8653 % (at most 2), 13.1 mV at u_group_2.gen_bank[1].u_bank.u_ram.u_ram (79.348, 346.032)
+   PASS  drop/VSS: 1.767 % (at most 2), 12.4 mV at u_group_6.gen_bank[2].u_bank.u_ram.u_ram (152.788, 312.048)
+   ir: fcu VDD 0.758% at 1.25 times the workload, limit 2.500%: PASS
+   ir: fcu VSS 0.925% at 1.25 times the workload, limit 2.500%: PASS
+   ir: fcu_tile + fcu VSS 1.274% at 1.25 times the workload, limit 3.000%: PASS
+
+The sign-off at the specification's load ran on a copy of the configuration that gives the SRAM
+the Liberty view without power and adds 31.8 mW for each tile through ``power.macro_mw``. Its
+worst points are the tiles' middles (``u_tile_3`` on VDD, ``u_tile_7`` on VSS). The map at 1.0
+times is its 1.25 times figure divided by 1.25. The tile's own map on the tile at d2f4c81 read
+0.273% and 0.349% at 1.25 times (share 0.5%), so ``make targets``' IR check passes on both rails.
+
+At the same load the map and sign-off now agree within 4.1% on VDD and 6.6% on VSS of the figure
+(sign-off's load), and within 9.4% and 1.5% at the specification's load. The rest is the way the
+two solvers spread a macro's current: sign-off's on one row of a tile, the map's over all of its
+pins, and the SRAMs' current over their M4 pins in a slightly different pattern.
+
+The new M7 straps take 26.5% of the M7 tracks over a tile, against 13.3% before (2,450 free tracks
+over ``u_tile_3``, which 1,052 nets of the outer tiles cross at 8cdd66a). The global router's M7
+capacity fell by 16% and its use rose from 24.9% to 28.0%. The unit routed with no faults, and its
+timing ECO ended at -0.6 ps, against -8.6 ps with the grid as before.
+
 Other targets
 -------------
 
@@ -164,3 +296,9 @@ Not checked
   it, because the combinational activity is propagated by the power tool.
 - The unit's final database was not traced back to a single commit of the RTL, and the tile's
   routed database is from the RTL at 896d50d.
+- The new grid was built and judged at 8cdd66a only. The RTL revised after it (outline 216.432 by
+  635.04 um) was not built with it. The M9 strap centres do not move, so the feed points of
+  ``signoff/fcu.bumps.toml`` should stay as generated, which ``make check-fcu-bumps`` confirms on
+  the next build.
+- The sign-off at the specification's load ran on a copy of the configuration, not on the
+  project's, which still counts each SRAM at 9.40 mW and each tile at nothing.

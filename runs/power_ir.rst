@@ -302,3 +302,12 @@ Not checked
   the next build.
 - The sign-off at the specification's load ran on a copy of the configuration, not on the
   project's, which still counts each SRAM at 9.40 mW and each tile at nothing.
+
+Not yet applied
+---------------
+
+The grid change of 255671c (M7 pairs every 5.4 um, M8 2.0 um and M9 1.8 um wide, and the map's
+M8/M9 resistance and feed squares) was measured only on units built at 8cdd66a. It landed after
+the last CI trial of the revised unit and was reverted, together with its plan text, so that
+main stays on the grid that CI has built; it comes back with a build and CI trial on the revised
+unit (216.432 by 635.04 um). The fcu:ir row stays open until then.

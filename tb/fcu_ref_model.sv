@@ -397,6 +397,28 @@ package fcu_ref_model;
       return total;
     endfunction
 
+    // Whether a batch in flight holds a survivor that is not a sure hit
+    function bit tile_output_owed(int tile);
+      foreach (tiles[tile].pending[i]) begin
+        fcu_batch batch = tiles[tile].pending[i];
+        foreach (batch.survivor[k]) begin
+          if (outcome_of(batch, batch.survivor[k]) != OUTCOME_HIT) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit output_owed();
+      foreach (tiles[t]) begin
+        if (tile_output_owed(t)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Retire what is left once the unit has been idle for long enough
     function void drain(longint edge_index);
       edge_now = edge_index;

@@ -110,6 +110,7 @@ module fcu_tb;
     bit [7:0] valid = 0;
     bit [31:0] id [8] = '{default: 0};
     int gap = 0;
+    bit once = 0;
   endclass
 
   // Lane drivers
@@ -185,6 +186,7 @@ module fcu_tb;
 
   // Register acknowledge and clear closing
   realtime last_clk_rise = 0;
+  realtime clk_rise_period = 0;
   realtime ack_rise_time = -1;
   longint ack_rise_edge = -1;
   int ack_edges_after_fall = 0;
@@ -241,6 +243,7 @@ module fcu_tb;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
+    clk_rise_period = $realtime - last_clk_rise;
     last_clk_rise = $realtime;
   end
 
@@ -630,7 +633,7 @@ module fcu_tb;
         gap_left[t]--;
         drive = 0;
       end else begin
-        drive = offering[t] && (blind[t] || ready_now);
+        drive = offering[t] && (blind[t] || ready_now || current[t].once);
       end
       if (drive) begin
         lane_valid[8*t+:8] = current[t].valid;
@@ -674,6 +677,11 @@ module fcu_tb;
         accepted_batches_total++;
         survivors_total += batch.survivor.size();
         last_accept_edge[t] = upcoming;
+      end
+
+      // Withdraw a batch that is offered for one cycle only
+      if (drive && offering[t] && current[t].once) begin
+        offering[t] = 0;
       end
     end
   endfunction
@@ -933,7 +941,8 @@ module fcu_tb;
         return;
       end
     end
-    while (quiet < 80) begin
+    // Stop after 20 quiet cycles once no batch in flight can still give an output
+    while (quiet < 80 && (quiet < 20 || model.output_owed())) begin
       @(negedge clk);
       quiet = (out_valid === '0) ? quiet + 1 : 0;
       waited++;
@@ -1085,15 +1094,16 @@ module fcu_tb;
   end
 
   // Queue one batch
-  function automatic void offer(int tile, bit [7:0] valid, bit [31:0] id [8], int gap = 0);
+  function automatic void offer(int tile, bit [7:0] valid, bit [31:0] id [8], int gap = 0, bit once = 0);
     lane_batch batch = new();
     batch.valid = valid;
     batch.id = id;
     batch.gap = gap;
+    batch.once = once;
     lane_queue[tile].push_back(batch);
   endfunction
 
-  function automatic void offer_locals(int tile, local_t values [$], int gap = 0);
+  function automatic void offer_locals(int tile, local_t values [$], int gap = 0, bit once = 0);
     bit [31:0] id [8];
     bit [7:0] valid = 0;
     foreach (values[i]) begin
@@ -1102,7 +1112,7 @@ module fcu_tb;
         valid[i] = 1;
       end
     end
-    offer(tile, valid, id, gap);
+    offer(tile, valid, id, gap, once);
   endfunction
 
   task automatic wait_queues_empty();
@@ -1600,8 +1610,7 @@ module fcu_tb;
     drain("collisions, window enabled");
     check_counters("collisions, window enabled");
 
-    set_config(0, reg_partition, reg_seed);
-    set_blind(0);
+    collision_cases();
     for (int count = 2; count <= 8; count += 3) begin
       same_vertex_on_tiles(count);
     end
@@ -2504,10 +2513,10 @@ module fcu_tb;
     end
   endfunction
 
-  // Wait until a tile has emitted or dropped every batch it took
+  // Wait until a tile has emitted every batch it took that can still give an output
   task automatic wait_tile_settled(input int tile, input int limit);
     int waited = 0;
-    while (model.tiles[tile].pending.size() > 0 && waited < limit) begin
+    while (model.tile_output_owed(tile) && waited < limit) begin
       @(negedge clk);
       waited++;
     end
@@ -2703,9 +2712,7 @@ module fcu_tb;
     check_counters("one bank");
   endtask
 
-  // Eight survivors of one batch in one bank, then a clear
-  // The batch must leave with its eight new vertices, and the clear must finish, which needs every tile
-  // idle. Eight requests to one bank from one slot are bank contention, so no latency bound applies.
+  // Check that a batch left with all its survivors new
   function automatic void check_batch_emitted(fcu_batch batch, int survivors, string where);
     if (batch == null) begin
       fail($sformatf("%s: batch not taken", where));
@@ -2715,77 +2722,25 @@ module fcu_tb;
     end
   endfunction
 
+  // Survivors of one bank: the model cases on bank 0, then core resets after a grant
+  // Many requests to one bank from one batch or from several tiles are bank contention, so no latency
+  // bound applies. Every batch must still leave with its new vertices, and every clear must finish.
   task automatic test_same_bank();
-    local_t listed [8] = '{18'h00000, 18'h00420, 18'h00840, 18'h00C60, 18'h01080, 18'h014A0, 18'h018C0, 18'h01CE0};
-    local_t values [$];
-    bit [4:0] bank;
-    set_blind(0);
-    set_ready(100);
+    case_one_bank_batch();
+    case_credit_exhaustion();
+    case_two_banks_one_batch();
+    case_bank_order_in_batch();
+    $display("[%0t] case queue_full: every tile sends eight survivors in bank 0 in each of eight cycles", $realtime);
+    queue_full_load(8, "queue_full");
 
-    // The listed indices with seed 0, all in bank 0
-    if (model.seed != 0 || reg_seed != 0) begin
-      set_config(reg_window_enable, reg_partition, 0);
+    // Sweep the core reset over the trip of one request
+    case_traversal("reset_after_grant");
+    $display("[%0t] cases reset_after_grant and reset_with_answer_in_flight: core reset at cycles 0 to 16", $realtime);
+    for (int k = 0; k <= 16; k++) begin
+      case_reset_after_answer(k, RESET_LOAD_BATCHES);
     end
-    foreach (listed[i]) begin
-      if (bank_of(listed[i], 0) != 0) begin
-        fail($sformatf("same bank: local 0x%05h is in bank %0d with seed 0, not 0", listed[i], bank_of(listed[i], 0)));
-      end
-      used_local[listed[i]] = 1;
-      values.push_back(listed[i]);
-    end
-    batch_log.delete();
-    log_batches = 1;
-    offer_locals(0, values);
-    wait_queues_empty();
-    log_batches = 0;
-    clear_traversal("same bank, listed batch");
-    check_batch_emitted(batch_log.size() > 0 ? batch_log[0] : null, 8, "same bank, listed batch");
-
-    // Every tile at once, each with eight survivors in one shared bank, at another seed
-    set_config(reg_window_enable, reg_partition, 18'h1_6C93);
-    set_blind(0);
-    bank = 5'($urandom);
-    batch_log.delete();
-    log_batches = 1;
-    for (int t = 0; t < TILES; t++) begin
-      values.delete();
-      for (int i = 0; i < 8; i++) begin
-        values.push_back(fresh_local_in_bank(bank));
-      end
-      offer_locals(t, values);
-    end
-    wait_queues_empty();
-    log_batches = 0;
-    clear_traversal("same bank, every tile");
-    foreach (batch_log[i]) begin
-      check_batch_emitted(batch_log[i], 8, "same bank, every tile");
-    end
-    if (batch_log.size() != TILES) begin
-      fail($sformatf("same bank, every tile: %0d batches taken, expected %0d", batch_log.size(), TILES));
-    end
-
-    // Four such batches back to back on tile 0, thirty-two requests to one bank
-    set_blind(0);
-    bank = 5'($urandom);
-    batch_log.delete();
-    log_batches = 1;
-    for (int n = 0; n < 4; n++) begin
-      values.delete();
-      for (int i = 0; i < 8; i++) begin
-        values.push_back(fresh_local_in_bank(bank));
-      end
-      offer_locals(0, values);
-    end
-    wait_queues_empty();
-    log_batches = 0;
-    clear_traversal("same bank, back to back");
-    foreach (batch_log[i]) begin
-      check_batch_emitted(batch_log[i], 8, "same bank, back to back");
-    end
-    if (batch_log.size() != 4) begin
-      fail($sformatf("same bank, back to back: %0d batches taken, expected 4", batch_log.size()));
-    end
-    set_config(1, 0, 0);
+    drain("same bank");
+    check_counters("same bank");
   endtask
 
   // Clear command meeting batches on every tile
@@ -2905,6 +2860,8 @@ module fcu_tb;
 
   task automatic test_clear_race();
     int taken_before = 0;
+    int delay = -1;
+    local_t values [$];
     set_ready(100);
     // Meet each offset with reg_req in one quarter, offset k in quarter k modulo 4
     for (int quarter = 0; quarter < 4; quarter++) begin
@@ -2921,6 +2878,14 @@ module fcu_tb;
     if (taken_before == 0) begin
       fail("clear race: no batch was taken between the command and the lanes closing");
     end
+
+    // Meet one batch with the clear, as the model cases do
+    case_traversal("clear_with_answers_pending");
+    values = '{LOCAL_BANK0_ROW0_BIT0, LOCAL_BANK0_ROW1_BIT0};
+    clear_sweep(0, values, 16, "clear_with_answers_pending", delay);
+    case_traversal("clear_around_accept");
+    values = '{LOCAL_BANK0_ROW0_BIT0};
+    clear_sweep(1, values, 4, "clear_around_accept", delay);
     $display("[%0t] clear race: %0d clear commands checked against lane_ready", $realtime, clear_close_checks);
     drain("clear race");
     check_counters("clear race");
@@ -3055,8 +3020,495 @@ module fcu_tb;
     if (outcomes[0] == 0 || outcomes[2] == 0) begin
       fail("the sweep did not reach both outcomes of an access across a core reset");
     end
+
+    // Core reset with requests queued for one bank, as the model case does
+    case_traversal("reset_with_queued_request");
+    $display("[%0t] case reset_with_queued_request: core reset at cycles 2 to 22", $realtime);
+    for (int k = 0; k <= 20; k++) begin
+      case_reset_with_queued_request(k);
+    end
     check_register(ADDR_ID, "ID after accesses across resets");
     check_counters("accesses across resets");
+  endtask
+
+  // Cases from the counterexamples of the protocol models
+  // Each case runs with seed 0, the window disabled and out_ready at 1, from a traversal in which its
+  // vertices are new. Cycle 0 of a case is the edge at which its first batch is offered.
+  localparam bit [17:0] LOCAL_BANK0_ROW0_BIT0 = 18'h00000;
+  localparam bit [17:0] LOCAL_BANK0_ROW0_BIT1 = 18'h00021;
+  localparam bit [17:0] LOCAL_BANK0_ROW1_BIT0 = 18'h00802;
+  localparam bit [17:0] LOCAL_BANK1_ROW0_BIT0 = 18'h00001;
+  localparam bit [17:0] LOCAL_BANK1_ROW1_BIT0 = 18'h00803;
+  localparam int RESET_LOAD_BATCHES = 1;
+
+  // Keep the case vertices out of random picks
+  function automatic void mark_case_locals();
+    used_local[LOCAL_BANK0_ROW0_BIT0] = 1;
+    used_local[LOCAL_BANK0_ROW0_BIT1] = 1;
+    used_local[LOCAL_BANK0_ROW1_BIT0] = 1;
+    used_local[LOCAL_BANK1_ROW0_BIT0] = 1;
+    used_local[LOCAL_BANK1_ROW1_BIT0] = 1;
+  endfunction
+
+  task automatic case_traversal(input string where);
+    if (reg_window_enable || reg_seed != 0) begin
+      set_config(0, reg_partition, 0);
+    end else begin
+      clear_traversal(where);
+    end
+    set_blind(0);
+    set_ready(100);
+    mark_case_locals();
+  endtask
+
+  // Eight local indices in one row of bank 0 at seed 0
+  function automatic void row_in_bank0(int row, output local_t values [$]);
+    values.delete();
+    for (int i = 0; i < 8; i++) begin
+      values.push_back(local_in_bank({7'(row), 6'(i)}, 5'd0, 18'd0));
+      used_local[values[i]] = 1;
+    end
+  endfunction
+
+  // Edge at which a batch queued now is offered first
+  task automatic next_offer_edge(output longint edge_index);
+    @(posedge clk);
+    #0.05;
+    edge_index = edge_count + 1;
+  endtask
+
+  // Check the edges at which a tile took the logged batches
+  function automatic void check_taken(string where, int tile, longint first_edge, int count, int spacing = 1);
+    int seen = 0;
+    foreach (batch_log[i]) begin
+      if (batch_log[i].tile != tile) begin
+        continue;
+      end
+      if (batch_log[i].accept_edge != first_edge + seen * spacing) begin
+        fail($sformatf("%s: tile %0d took its batch %0d at edge %0d, expected edge %0d", where, tile, seen + 1,
+                       batch_log[i].accept_edge, first_edge + seen * spacing));
+        return;
+      end
+      seen++;
+    end
+    if (seen != count) begin
+      fail($sformatf("%s: tile %0d took %0d of %0d batches", where, tile, seen, count));
+    end
+  endfunction
+
+  function automatic void check_logged_emitted(string where, int survivors);
+    foreach (batch_log[i]) begin
+      check_batch_emitted(batch_log[i], survivors, where);
+    end
+  endfunction
+
+  task automatic wait_tiles_settled(input int limit);
+    wait_queues_empty();
+    for (int t = 0; t < TILES; t++) begin
+      wait_tile_settled(t, limit);
+    end
+  endtask
+
+  function automatic void withdraw(int tile);
+    lane_queue[tile].delete();
+    offering[tile] = 0;
+    gap_left[tile] = 0;
+  endfunction
+
+  // Core reset of the minimum length, first seen low at the pin by a given edge
+  task automatic core_reset_at(input longint start_edge, input string where);
+    if (edge_count > start_edge - 2) begin
+      fail($sformatf("%s: core reset asked for at edge %0d, too late at edge %0d", where, start_edge, edge_count));
+    end
+    do begin
+      @(negedge clk);
+    end while (edge_count < start_edge - 1);
+    #0.05;
+    core_reset(CORE_RESET_CYCLES);
+  endtask
+
+  // one_bank_batch, credit_exhaustion, two_banks_one_batch and bank_order_in_batch
+  task automatic case_one_bank_batch();
+    local_t listed [$] = '{18'h00000, 18'h00420, 18'h00840, 18'h00C60, 18'h01080, 18'h014A0, 18'h018C0, 18'h01CE0};
+    longint start;
+    case_traversal("one_bank_batch");
+    foreach (listed[i]) begin
+      if (bank_of(listed[i], 0) != 0) begin
+        fail($sformatf("one_bank_batch: local 0x%05h is in bank %0d with seed 0, not 0", listed[i],
+                       bank_of(listed[i], 0)));
+      end
+      used_local[listed[i]] = 1;
+    end
+
+    // Send the eight survivors of review R18 and write a clear at cycle 40
+    $display("[%0t] case one_bank_batch: tile 0 sends eight survivors in bank 0, then a clear", $realtime);
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    offer_locals(0, listed);
+    while (edge_count < start + 40) begin
+      @(negedge clk);
+    end
+    log_batches = 0;
+    clear_traversal("one_bank_batch");
+    check_taken("one_bank_batch", 0, start, 1);
+    check_logged_emitted("one_bank_batch", 8);
+
+    // Send the batch again after the clear
+    batch_log.delete();
+    log_batches = 1;
+    offer_locals(0, listed);
+    wait_tiles_settled(400);
+    log_batches = 0;
+    check_logged_emitted("one_bank_batch after the clear", 8);
+
+    // Eight such batches in consecutive cycles
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    for (int n = 0; n < 8; n++) begin
+      local_t values [$];
+      row_in_bank0(8 + n, values);
+      offer_locals(0, values);
+    end
+    wait_tiles_settled(800);
+    log_batches = 0;
+    check_taken("one_bank_batch, eight batches", 0, start, 8);
+    check_logged_emitted("one_bank_batch, eight batches", 8);
+  endtask
+
+  task automatic case_credit_exhaustion();
+    longint start;
+    $display("[%0t] case credit_exhaustion: tile 0 sends five batches of eight survivors in bank 0", $realtime);
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    for (int n = 0; n < 5; n++) begin
+      local_t values [$];
+      row_in_bank0(16 + n, values);
+      offer_locals(0, values);
+    end
+    wait_tiles_settled(800);
+    log_batches = 0;
+    check_taken("credit_exhaustion", 0, start, 5);
+    check_logged_emitted("credit_exhaustion", 8);
+    clear_traversal("credit_exhaustion");
+    mark_case_locals();
+  endtask
+
+  task automatic case_two_banks_one_batch();
+    local_t values [$] = '{LOCAL_BANK0_ROW0_BIT0, LOCAL_BANK1_ROW0_BIT0, LOCAL_BANK0_ROW1_BIT0, LOCAL_BANK1_ROW1_BIT0};
+    $display("[%0t] case two_banks_one_batch: tile 0 sends two survivors in each of banks 0 and 1", $realtime);
+    batch_log.delete();
+    log_batches = 1;
+    offer_locals(0, values);
+    wait_tiles_settled(400);
+    log_batches = 0;
+    check_logged_emitted("two_banks_one_batch", 4);
+  endtask
+
+  task automatic case_bank_order_in_batch();
+    local_t values [$];
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    case_traversal("bank_order_in_batch");
+    $display("[%0t] case bank_order_in_batch: tile 1 sets 0x%05h, then tile 0 sends 0x%05h and 0x%05h", $realtime,
+             LOCAL_BANK0_ROW1_BIT0, LOCAL_BANK0_ROW0_BIT0, LOCAL_BANK0_ROW1_BIT0);
+    values = '{LOCAL_BANK0_ROW1_BIT0};
+    offer_locals(1, values);
+    wait_tiles_settled(400);
+    cycles(10);
+    reg_read(ADDR_BITMAP_HITS, hits_before);
+    batch_log.delete();
+    log_batches = 1;
+    values = '{LOCAL_BANK0_ROW0_BIT0, LOCAL_BANK0_ROW1_BIT0};
+    offer_locals(0, values);
+    wait_tiles_settled(400);
+    log_batches = 0;
+    cycles(10);
+    reg_read(ADDR_BITMAP_HITS, hits_after);
+    check_logged_emitted("bank_order_in_batch", 2);
+    if (hits_after != hits_before + 1) begin
+      fail($sformatf("bank_order_in_batch: BITMAP_HITS went from %0d to %0d, expected one more", hits_before,
+                     hits_after));
+    end
+  endtask
+
+  // queue_full: every tile sends eight survivors in bank 0 in each of some consecutive cycles
+  task automatic queue_full_load(input int batches, input string where);
+    longint start;
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    for (int t = 0; t < TILES; t++) begin
+      for (int n = 0; n < batches; n++) begin
+        local_t values [$];
+        row_in_bank0(32 + 8 * t + n, values);
+        offer_locals(t, values);
+      end
+    end
+    wait_tiles_settled(8 * 64 * batches + 400);
+    log_batches = 0;
+    for (int t = 0; t < TILES; t++) begin
+      check_taken(where, t, start, batches);
+    end
+    check_logged_emitted(where, 8);
+  endtask
+
+  // reset_after_grant and reset_with_answer_in_flight
+  // Tile 1 sends one survivor, a core reset starts k cycles later, and after the reset's clear tile 1
+  // sends another in the first cycle its lanes open, which must come back new at offset 0. The queue_full
+  // load follows, with as many batches a tile as given.
+  task automatic case_reset_after_answer(input int k, input int load_batches);
+    local_t values [$];
+    longint start;
+    string where = $sformatf("reset_after_grant, core reset at cycle %0d", k);
+    next_offer_edge(start);
+    values = '{LOCAL_BANK0_ROW0_BIT0};
+    offer_locals(1, values, 1);
+    core_reset_at(start + 1 + k, where);
+    if (last_accept_edge[1] != start + 1) begin
+      fail($sformatf("%s: tile 1 took its batch at edge %0d, expected edge %0d", where, last_accept_edge[1],
+                     start + 1));
+    end
+
+    // Offer the next request while the lanes are closed
+    blind[1] = 1;
+    values = '{LOCAL_BANK0_ROW0_BIT1};
+    offer_locals(1, values);
+    wait_lanes_open(where);
+    mark_case_locals();
+    wait_tiles_settled(400);
+    blind[1] = 0;
+    check_batch_emitted(model.tiles[1].last_accepted, 1, where);
+    queue_full_load(load_batches, $sformatf("queue_full load after a core reset at cycle %0d", k));
+  endtask
+
+  // reset_with_queued_request
+  // Tiles 1 to 7 send eight survivors in bank 0 in each of cycles 0 to 7 and tile 0 two in cycle 2, and a
+  // core reset starts at cycle 2 + k. Tile 0 sends its batch again in the first cycle the lanes open, and it
+  // must come back new at offset 0. Tile 0 then takes eight other vertices, so that its window, which the
+  // reset enabled, no longer holds the case's vertices at the next step.
+  task automatic case_reset_with_queued_request(input int k);
+    local_t values [$];
+    local_t batch [$] = '{LOCAL_BANK0_ROW0_BIT0, LOCAL_BANK0_ROW1_BIT0};
+    longint start;
+    string where = $sformatf("reset_with_queued_request, core reset at cycle %0d", k + 2);
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    for (int t = 1; t < TILES; t++) begin
+      for (int n = 0; n < 8; n++) begin
+        row_in_bank0(32 + 8 * t + n, values);
+        offer_locals(t, values);
+      end
+    end
+    offer_locals(0, batch, 2);
+    fork
+      core_reset_at(start + 2 + k, where);
+      begin
+        wait (core_state == 2);
+        for (int t = 1; t < TILES; t++) begin
+          withdraw(t);
+        end
+        log_batches = 0;
+        blind[0] = 1;
+        offer_locals(0, batch);
+      end
+    join
+    check_taken(where, 0, start + 2, 1);
+    wait_lanes_open(where);
+    mark_case_locals();
+    wait_tiles_settled(400);
+    blind[0] = 0;
+    check_batch_emitted(model.tiles[0].last_accepted, 2, where);
+
+    // Push the case's vertices out of tile 0's window
+    values.delete();
+    for (int i = 0; i < 8; i++) begin
+      values.push_back(fresh_local());
+    end
+    offer_locals(0, values);
+    wait_tiles_settled(400);
+  endtask
+
+  // Clear command at a set distance from a batch offered in one cycle only
+  // reg_req rises at a reg_clk falling edge, and the first clk edge after it is the request edge. The
+  // batch is offered lead cycles before that edge. Tile 7 takes nothing, so its lane_ready shows the edge
+  // at which the clear closed the lanes. The task returns that edge less the batch's edge.
+  task automatic clear_against_batch(input int tile, input local_t values [$], input int lead, input string where,
+                                     output int closing, output bit taken);
+    realtime next_rise;
+    realtime command_time;
+    int ahead;
+    int gap;
+    longint offer_edge;
+    longint request_edge = -1;
+    longint closed_edge = -1;
+    wait_lanes_open(where);
+    @(posedge clk);
+    #0.05;
+    next_rise = last_clk_rise + clk_rise_period;
+    command_time = last_reg_fall + 3 * reg_period;
+    ahead = int'($floor((command_time - next_rise) / clk_rise_period)) + 1;
+    gap = ahead - lead;
+    if (gap < 0) begin
+      fail($sformatf("%s: lead %0d beyond the %0d cycles to the request", where, lead, ahead));
+      gap = 0;
+    end
+    offer_edge = edge_count + 1 + gap;
+    offer_locals(tile, values, gap, 1);
+    next_partition = reg_partition;
+    next_seed = reg_seed;
+    next_window_enable = reg_window_enable;
+    fork
+      begin
+        repeat (3) @(negedge reg_clk);
+        request_edge = edge_count + 1;
+        reg_write(ADDR_CONTROL, {30'd0, 1'b1, reg_window_enable});
+        clear_request_edge = edge_count + 1;
+        clear_expected = 1;
+      end
+      begin
+        while (lane_ready[7] !== 1'b0 && edge_count < offer_edge + 200) begin
+          @(negedge clk);
+        end
+        closed_edge = edge_count + 1;
+      end
+    join
+    wait_lanes_open(where);
+    closing = int'(closed_edge - offer_edge);
+    taken = (last_accept_edge[tile] == offer_edge);
+    if (request_edge - offer_edge != lead) begin
+      $display("[%0t] note: %s: request edge %0d cycles after the batch, %0d planned", $realtime, where,
+               request_edge - offer_edge, lead);
+    end
+  endtask
+
+  // Sweep the clear so that the lanes close at every edge from cycle -1 to cycle last
+  // The lanes close one or two cycles after the command, so this meets every command cycle from -2 to
+  // last - 2. The first step finds the delay from the request edge to the closing, and each batch taken
+  // after a clear is the first batch after it.
+  function automatic string closing_text(int closing, bit taken);
+    string text = $sformatf(" %0d", closing);
+    if (!taken) begin
+      text = {text, " (not taken)"};
+    end
+    return text;
+  endfunction
+
+  task automatic clear_sweep(input int tile, input local_t values [$], input int last, input string where,
+                             inout int delay);
+    bit met [] = new[last + 2];
+    int closing;
+    bit taken;
+    string text = "";
+
+    // Find the delay once, with the request edge at the batch's edge
+    if (delay < 0) begin
+      clear_against_batch(tile, values, 0, where, closing, taken);
+      delay = closing;
+      text = closing_text(closing, taken);
+      if (closing >= -1 && closing <= last) begin
+        met[closing + 1] = 1;
+      end
+    end
+    for (int target = last; target >= -1; target--) begin
+      if (met[target + 1]) begin
+        continue;
+      end
+      clear_against_batch(tile, values, target - delay, where, closing, taken);
+      text = {text, closing_text(closing, taken)};
+      if (closing >= -1 && closing <= last) begin
+        met[closing + 1] = 1;
+      end
+    end
+    $display("[%0t] %s: the lanes closed %0d cycles after the request edge, at these cycles of the batch:%s",
+             $realtime, where, delay, text);
+    foreach (met[i]) begin
+      if (!met[i]) begin
+        fail($sformatf("%s: no step closed the lanes at cycle %0d of the batch", where, i - 1));
+      end
+    end
+
+    // Send the batch once more after the last clear
+    offer_locals(tile, values);
+    wait_tiles_settled(400);
+  endtask
+
+  // back_to_back_same_row, back_to_back_same_bit, one_bank_two_lanes and answer_to_own_tile
+  task automatic case_two_tiles(input string name, input int first_tile, input local_t first [$],
+                                input int second_tile, input local_t second [$], input int second_gap);
+    longint start;
+    case_traversal(name);
+    $display("[%0t] case %s: tile %0d in cycle 0, tile %0d in cycle %0d", $realtime, name, first_tile, second_tile,
+             second_gap);
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    offer_locals(first_tile, first);
+    offer_locals(second_tile, second, (second_tile == first_tile) ? 0 : second_gap);
+    wait_queues_empty();
+    cycles(30);
+    log_batches = 0;
+    check_taken(name, first_tile, start, (second_tile == first_tile) ? 2 : 1);
+    if (second_tile != first_tile) begin
+      check_taken(name, second_tile, start + second_gap, 1);
+    end
+  endtask
+
+  task automatic collision_cases();
+    local_t first [$];
+    local_t second [$];
+    local_t third [$];
+    longint start;
+
+    first = '{LOCAL_BANK0_ROW0_BIT0};
+    second = '{LOCAL_BANK0_ROW0_BIT1};
+    case_two_tiles("back_to_back_same_row", 1, first, 0, second, 1);
+    check_logged_emitted("back_to_back_same_row", 1);
+    second = '{LOCAL_BANK0_ROW1_BIT0};
+    case_two_tiles("back_to_back_same_row, other row", 1, first, 0, second, 1);
+    check_logged_emitted("back_to_back_same_row, other row", 1);
+
+    // The tile that took the vertex first must win it
+    second = '{LOCAL_BANK0_ROW0_BIT0};
+    case_two_tiles("back_to_back_same_bit", 1, first, 0, second, 1);
+    if (model.emitter[LOCAL_BANK0_ROW0_BIT0] != 2) begin
+      fail($sformatf("back_to_back_same_bit: local 0x%05h taken by tile 1 a cycle before tile 0 was emitted by %s",
+                     LOCAL_BANK0_ROW0_BIT0, model.emitter[LOCAL_BANK0_ROW0_BIT0] == 0 ? "no tile" :
+                     $sformatf("tile %0d", model.emitter[LOCAL_BANK0_ROW0_BIT0] - 1)));
+    end
+
+    second = '{LOCAL_BANK0_ROW0_BIT0, LOCAL_BANK0_ROW0_BIT1};
+    case_two_tiles("one_bank_two_lanes", 0, first, 0, second, 1);
+    if (batch_log.size() == 2) begin
+      check_batch_emitted(batch_log[0], 1, "one_bank_two_lanes, first batch");
+      check_batch_emitted(batch_log[1], 2, "one_bank_two_lanes, second batch");
+    end
+
+    case_traversal("answer_to_own_tile");
+    $display("[%0t] case answer_to_own_tile: tile 1 alone", $realtime);
+    offer_locals(1, first);
+    wait_queues_empty();
+    cycles(30);
+
+    // Then tile 0 in cycle 1 and tile 1 again in cycle 2
+    case_traversal("answer_to_own_tile");
+    $display("[%0t] case answer_to_own_tile: tiles 1, 0 and 1 in cycles 0, 1 and 2", $realtime);
+    second = '{LOCAL_BANK0_ROW0_BIT1};
+    third = '{LOCAL_BANK0_ROW1_BIT0};
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    offer_locals(1, first);
+    offer_locals(0, second, 1);
+    offer_locals(1, third, 1);
+    wait_tiles_settled(400);
+    log_batches = 0;
+    check_taken("answer_to_own_tile", 1, start, 2, 2);
+    check_taken("answer_to_own_tile", 0, start + 1, 1);
+    check_logged_emitted("answer_to_own_tile", 1);
   endtask
 
   task automatic run_test(input string name);

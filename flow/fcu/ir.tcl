@@ -34,9 +34,19 @@ if {[info exists ::env(FCU_SPEF)] && $::env(FCU_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Give M8 and M9 the resistance of the extraction rules, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Give M8 and M9 the sheet resistance of M7
+# The kit states none for them, and sign-off then takes the value of the layer below, so the
+# map must do the same to agree with it.
+set tech [ord::get_db_tech]
+set sheet [[$tech findLayer M7] getResistance]
+if {$sheet <= 0.0} {
+  puts "ir: M7 has no resistance in $::env(FCU_DB)"
+  exit 1
+}
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance $sheet
+}
+puts [format "ir: M7, M8 and M9 at %.3f ohm a square" $sheet]
 
 # Annotate the top's own cells with the workload
 set nets [saif_nets $::env(ACTIVITY_SAIF) $::env(ACTIVITY_SCOPE)]
@@ -91,7 +101,8 @@ puts [format "ir: workload power %.1f mW (top cells %.1f, %d SRAMs at %.1f, tile
 
 # Feed each rail only at its bumps
 # Every bump of the map stands on the rail's M9 straps under its pad, at three points a third of
-# the pad apart along each strap.
+# the pad apart along each strap. Each point is a square as wide as its strap, which is how
+# sign-off reads a feed point on a wire.
 set file [open $::env(BUMP_MAP)]
 set bumps [dict create VDD {} VSS {}]
 while {[gets $file line] >= 0} {
@@ -110,7 +121,7 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box getDX]) / $dbu}]]
       }
     }
   }
@@ -120,10 +131,11 @@ foreach net {VDD VSS} {
   foreach bump [dict get $bumps $net] {
     lassign $bump x y pad
     set half [expr {$pad / 2.0}]
-    foreach center [lsort -unique -real $straps] {
+    foreach strap [lsort -unique $straps] {
+      lassign $strap center strap_width
       if {abs($center - $x) > $half} { continue }
       foreach offset [list [expr {-$half / 1.5}] 0.0 [expr {$half / 1.5}]] {
-        puts $vsrc [format "%.3f, %.3f, 0.4, %.3f" $center [expr {$y + $offset}] $volts]
+        puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $center [expr {$y + $offset}] $strap_width $volts]
         incr points
       }
     }

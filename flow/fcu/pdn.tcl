@@ -13,14 +13,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails, channel straps and the mesh up to the bumps
+# M7 pairs come every 5.4 um, so each SRAM column has an M7 strap of each rail within reach of
+# its M6 straps. M8 takes its maximum width (2.0 um) and M9 1.8 um, to spread the current of the
+# bumps over the spine. M9 stays narrower because its first strap, centred 1.0 um from the west
+# edge, reached past the die at 2.0 um (two router faults).
+# M6 stays at 4.32 um, because twice as many M6 straps left 120 spacing faults on M6 in the
+# crowded east end of the spine.
 define_pdn_grid -name unit -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid unit -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid unit -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.6
-add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
-add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid unit -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid unit -layer M9 -width 1.8 -spacing 1.4 -pitch 6.4 -offset 1.0
 add_pdn_connect -grid unit -layers {M1 M2}
 add_pdn_connect -grid unit -layers {M2 M5}
 add_pdn_connect -grid unit -layers {M5 M6}

@@ -630,9 +630,9 @@ M1, M2  horizontal   0.018 um rails on all rows                 Cells
 M5      vertical     0.12 um, VDD and VSS pair every 2.16 um    Tiles (their supply pins), spine cells
                                                                 and SRAMs
 M6      horizontal   0.288 um, pair every 4.32 um               Tiles and spine
-M7      vertical     0.544 um, pair every 10.8 um               Tiles and spine
-M8      horizontal   1.6 um, pair every 6.4 um                  Whole unit, half the layer
-M9      vertical     1.6 um, pair every 6.4 um                  Whole unit, half the layer
+M7      vertical     0.544 um, pair every 5.4 um                Tiles and spine
+M8      horizontal   2.0 um, pair every 6.4 um                  Whole unit, 63% of the layer
+M9      vertical     1.8 um, pair every 6.4 um                  Whole unit, 56% of the layer
 ======= ============ ========================================== ======================================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 one of 0.114 um, as the
@@ -641,7 +641,9 @@ across the full 8.3 um width of each macro, one stripe per rail every 0.768 um. 
 the unit's grid run over the SRAM columns at their normal pitch and cross every stripe, so three
 or four straps of each rail land on every stripe of an SRAM through M4 to M5 vias, and the SRAMs
 need no straps of their own. Each tile is fed by the M6 straps dropped onto its M5 supply pins.
-The grid is set at floorplan and is not thinned later.
+M7 straps come twice as often as the tiles need, and M8 and M9 are near their widest, because
+the spine's SRAMs draw their current through M5 to M9 in a small area. The grid is set at
+floorplan and is not thinned later.
 
 The drop limit is 3% per rail at 1.25 times the power of the workload. Sign-off computes the drop
 at the power of the workload, and static drop scales with current. The share of each level at the

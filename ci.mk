@@ -16,7 +16,7 @@ ci-function-tile:
 	@echo "ci: function of fcu_tile"
 	$(SIGNOFF) run signoff/fcu_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
 	  --out $(CI_OUT)/ci_fcu_tile_function
-ci-function-fcu:
+ci-function-fcu: $(SRAM_POWER_LIB)
 	@echo "ci: function of fcu"
 	$(SIGNOFF) run signoff/fcu.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
 	  --out $(CI_OUT)/ci_fcu_function
@@ -29,7 +29,7 @@ ci-early: ci-early-tile ci-early-fcu
 ci-early-tile: tile-place
 	@echo "ci: early sign-off of fcu_tile"
 	$(SIGNOFF) run signoff/fcu_tile.toml --early $(T)/5_place.def -j $(CI_CORES) --out $(CI_OUT)/ci_fcu_tile_early
-ci-early-fcu: fcu-place tile-abstract
+ci-early-fcu: fcu-place tile-abstract $(SRAM_POWER_LIB)
 	@echo "ci: early sign-off of fcu"
 	$(SIGNOFF) run signoff/fcu.toml --early $(U)/5_place.def -j $(CI_CORES) --out $(CI_OUT)/ci_fcu_early
 
@@ -66,6 +66,6 @@ signoff: tile fcu
 	exit $$status
 signoff-tile:
 	$(SIGNOFF) run signoff/fcu_tile.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu_tile
-signoff-fcu:
+signoff-fcu: $(SRAM_POWER_LIB)
 	$(SIGNOFF) run signoff/fcu.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu
 signoff-scripts: targets targets-faults netlist-checks netlist-faults

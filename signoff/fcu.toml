@@ -24,9 +24,13 @@ sdc = ["constraints/fcu.func.sdc"]
 name = "shift"
 sdc = ["constraints/fcu.shift.sdc"]
 
+# The SRAM's typical view as the kit ships it, with its power tables and leakage at zero, written
+# by the build (flow/targets/sram_power_lib.tcl); timing is unchanged. The specification counts
+# 2.0 mW for each SRAM, which [power] adds, so the kit's own estimate of about 7.4 mW is left out.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib = { typical = "$build/targets/power/fakeregfile_128x64_no_power.lib" }
 
 [[macro]]
 name = "fcu_tile"
@@ -120,6 +124,7 @@ from = ["u_reset.u_core_in_reg_sync.stage2"]
 to = ["u_reset.u_file_sync.stage1"]
 reason = "the core reset as reg_clk saw it is brought back into clk by the two-flop u_file_sync, so the register file leaves reset only after reg_ack can no longer rise"
 
-# IR drop at the bumps, each SRAM counted at the specification's figure
+# IR drop at the bumps, each SRAM counted at the specification's figure and each tile at the
+# power of its own whole run
 [power]
 macro_mw.fakeregfile_128x64 = 2.0

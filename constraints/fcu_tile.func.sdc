@@ -28,17 +28,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lane port, west edge
-# Unit budget of 300 ps plus 40 ps for the unit's port buffer and its wire to the tile pin.
-set_input_delay {*}$outside -max 340 [get_ports {lane_valid* lane_id*}]
+# Unit budget of 300 ps plus 40 ps for the unit's port buffer and its wire to the tile pin, and
+# 30 ps for the variation between the unit's clock paths to the tile and to its own registers.
+set_input_delay {*}$outside -max 370 [get_ports {lane_valid* lane_id*}]
 set_input_delay {*}$outside -min 0 [get_ports {lane_valid* lane_id*}]
-set_output_delay {*}$outside -max 340 [get_ports lane_ready]
+set_output_delay {*}$outside -max 370 [get_ports lane_ready]
 set_output_delay {*}$outside -min 0 [get_ports lane_ready]
 
 # Compacted output port, east edge
-# Unit budget of 330 ps plus 40 ps for the unit's port buffer and its wire.
-set_output_delay {*}$outside -max 370 [get_ports {out_valid* out_id* out_offset*}]
+# Unit budget of 330 ps plus 40 ps for the unit's port buffer and its wire, and 30 ps for the
+# variation between the unit's clock paths.
+set_output_delay {*}$outside -max 400 [get_ports {out_valid* out_id* out_offset*}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid* out_id* out_offset*}]
-set_input_delay {*}$outside -max 370 [get_ports out_ready]
+set_input_delay {*}$outside -max 400 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # Visited port, south edge

@@ -339,8 +339,11 @@ Register port except `reg_clk` and `reg_rst_n`     reg_clk   2.5 ns (50% of the 
 ================================================== ========= ==============================
 
 The top spends at most 40 ps between a unit pin and the tile pin, in a port buffer and under
-10 um of wire. The lane ports of the tile are therefore constrained at 340 ps and its output ports
-at 370 ps. All spine-facing tile ports are registered inside the tile, and its SDC gives them
+10 um of wire. It loses about 30 ps more to on-chip variation, because a tile register and the
+unit register that the port budgets count from share no clock buffer. The trunk and the tile's
+own tree take about 490 ps at SS, the unit's tree about 470 ps, and the 5% derates act on each
+path apart. The lane ports of the tile are therefore constrained at 370 ps and its output ports
+at 400 ps. All spine-facing tile ports are registered inside the tile, and its SDC gives them
 400 ps outside, which leaves the tile about 320 ps from its register to the pin or back. The top
 spends the 400 ps on the repeated M7 link. A request runs from an outer tile to its link register
 at the entry of the spine, about 180 um (three tiles, three 5 um channels and half the rows above

@@ -10,10 +10,14 @@ read_spef $results_dir/8_route.spef
 stage_report "before ECO"
 
 # Find the misses that are left at either corner, the shift enable's slew included
+# Setup counts as missed below a 3 ps margin, because the final extraction after fill has read up
+# to 2 ps worse than the routed one.
+set setup_margin 3
 set block [ord::get_db_block]
 set misses 0
 foreach scene [sta::scenes] {
-  if {[sta::worst_slack -max -scene [$scene name]] < 0 || [sta::worst_slack -min -scene [$scene name]] < 0} {
+  if {[sta::worst_slack -max -scene [$scene name]] < $setup_margin \
+    || [sta::worst_slack -min -scene [$scene name]] < 0} {
     incr misses
   }
 }
@@ -50,7 +54,7 @@ if {$misses > 0} {
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   set_repair_effort high
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 5
   detailed_placement
   set after [net_pins $block]
@@ -70,7 +74,7 @@ if {$misses > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports_dir/9_eco_drc.rpt \
     {*}[route_time_options $::env(ROUTE_TIME_LIMIT)]
 } else {
-  puts "fcu_tile: no setup or hold miss after routing, no ECO"
+  puts "fcu_tile: no setup miss within $setup_margin ps and no hold miss after routing, no ECO"
 }
 
 # Count the violations left and write the route before extraction

@@ -30,12 +30,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach spef_corner {SS TT FF} {
   write_spef $results_dir/fcu_tile_$spef_corner.spef
 }
-read_spef $results_dir/fcu_tile_SS.spef
 
 # Report the final timing with the tree's port budgets
+# The parasitics are read after the constraints, since a load set later is timed wrongly until
+# they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+read_spef $results_dir/fcu_tile_SS.spef
 stage_report final
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports_dir/final_timing.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports_dir/final_timing.rpt

@@ -223,11 +223,13 @@ foreach lib_corner $corners {
     [expr {([tile_tree_path $lib_corner min] + [tile_tree_path $lib_corner max]) / 2.0}]
 }
 
-# Balance the trunk against the register tree
+# Balance the trunk against the register tree at the slow corner
 # A tile register is clocked at its pin's arrival plus the tile's own insertion delay. Delay
 # stages go ahead of the trunk root while the tiles are early, or ahead of the register tree
-# while they are late, until a stage would no longer bring the larger gap of the two corners
-# down. Trunk and tree scale apart between the corners, so both are seldom met at once.
+# while they are late, until a stage would no longer bring the gap at the slow corner down.
+# Setup across the tile ports binds only there, and late tiles also cost hold buffers on the
+# lane inputs there. Trunk and tree scale apart between the corners, so the fast corner is left
+# to hold repair.
 proc register_mean {scene} {
   set total 0.0
   set count 0
@@ -259,11 +261,10 @@ for {set step 0} {$step < 12} {incr step} {
     lappend gaps [expr {$tiles - $spine}]
     puts [format "fcu: balance step %d at %s, spine registers %.1f ps, tile registers %.1f ps" $step $scene $spine $tiles]
   }
-  set low [tcl::mathfunc::min {*}$gaps]
-  set high [tcl::mathfunc::max {*}$gaps]
-  set error [expr {max(abs($low), abs($high))}]
+  set slow_gap [lindex $gaps 0]
+  set error [expr {abs($slow_gap)}]
 
-  # Take the last stage out again if it made the larger gap worse
+  # Take the last stage out again if it made the gap worse
   if {$error >= $previous_error && $previous_stage ne ""} {
     set input [[$previous_stage findITerm A] getNet]
     set output [[$previous_stage findITerm Y] getNet]
@@ -281,8 +282,7 @@ for {set step 0} {$step < 12} {incr step} {
   if {$error < 8.0} { break }
   set previous_error $error
 
-  set mean_gap [expr {($low + $high) / 2.0}]
-  if {$mean_gap < 0} {
+  if {$slow_gap < 0} {
     set input_iterm [$root findITerm A]
     set name clock_trunk_delay_$step
   } else {

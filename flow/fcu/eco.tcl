@@ -28,11 +28,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair the last misses on the extracted wires
+# Setup is repaired to a 5 ps margin, because sign-off times one corner a session and picks the
+# register that the port budgets count from at that corner alone. The lane inputs read up to
+# 3 ps worse there than in this session with both corners.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 
 # Legalize with every cell that the repair left alone locked, so only new and resized cells move

@@ -30,13 +30,70 @@ foreach inst [$block getInsts] {
 # Repair the last misses on the extracted wires
 # Setup is repaired to a 5 ps margin, because sign-off times one corner a session and picks the
 # register that the port budgets count from at that corner alone. The lane inputs read up to
-# 3 ps worse there than in this session with both corners.
+# 5 ps worse there than in this session with both corners.
+set setup_margin 5
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 3
+
+# Take surplus hold buffers off the paths near a setup miss
+# Hold repair at the tree and at global route sized them on estimated wires. On a lane input they
+# also delay the tile's long paths behind the pin, so a buffer goes wherever the hold slack
+# through it, less its own delay, keeps the margin at every corner. Paths within 20 ps of a miss
+# are searched, because sign-off's reference register for the port budgets can read several ps
+# apart from this session's. One buffer goes from each path at a time, since the next one's
+# slack is then smaller.
+set hold_margin 3
+proc hold_buffer_room {pin inst} {
+  set room 1e9
+  foreach scene $::corners {
+    set path [lindex [find_timing_paths -path_delay min -through $pin -scene $scene] 0]
+    if {$path eq ""} { return -1e9 }
+    set arrivals [dict create]
+    foreach point [get_property $path points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals $inst/A] || ![dict exists $arrivals $inst/Y]} { return -1e9 }
+    set delay [expr {[dict get $arrivals $inst/Y] - [dict get $arrivals $inst/A]}]
+    set room [expr {min($room, [get_property $path slack] - $delay)}]
+  }
+  return $room
+}
+set trimmed 0
+set neighbours [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_margin + 15}]] {
+    set buffers {}
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst]} { lappend buffers $inst }
+    }
+    if {[llength $buffers]} { lappend candidates $buffers }
+  }
+  set removed {}
+  foreach buffers $candidates {
+    foreach inst $buffers {
+      if {$inst in $removed} { break }
+      if {[hold_buffer_room $inst/Y $inst] < $hold_margin} { continue }
+      foreach iterm [[$block findInst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} { continue }
+        foreach other [$net getITerms] { dict set neighbours [[$other getInst] getName] 1 }
+      }
+      remove_buffers [get_cells $inst]
+      lappend removed $inst
+      break
+    }
+  }
+  if {![llength $removed]} { break }
+  incr trimmed [llength $removed]
+}
+puts "fcu: $trimmed hold buffers taken off paths near a setup miss"
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Legalize with every cell that the repair left alone locked, so only new and resized cells move
 set locked {}
@@ -59,7 +116,9 @@ set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+  if {[dict exists $before $name] && [dict get $before $name] eq $now && ![dict exists $neighbours $name]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }

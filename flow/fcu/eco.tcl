@@ -28,10 +28,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair the last misses on the extracted wires
-# Setup is repaired to a 5 ps margin, because sign-off times one corner a session and picks the
+# Setup is repaired to a 10 ps margin, because sign-off times one corner a session and picks the
 # register that the port budgets count from at that corner alone. The lane inputs read up to
-# 5 ps worse there than in this session with both corners.
-set setup_margin 5
+# 6 ps worse there than in this session with both corners.
+set setup_margin 10
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -40,7 +40,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Take surplus hold buffers off the paths near a setup miss
 # Hold repair at the tree and at global route sized them on estimated wires. On a lane input they
 # also delay the tile's long paths behind the pin, so a buffer goes wherever the hold slack
-# through it, less its own delay, keeps the margin at every corner. Paths within 20 ps of a miss
+# through it, less its own delay, keeps the margin at every corner. Paths within 25 ps of a miss
 # are searched, because sign-off's reference register for the port budgets can read several ps
 # apart from this session's. One buffer goes from each path at a time, since the next one's
 # slack is then smaller.

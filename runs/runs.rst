@@ -29,10 +29,15 @@ Unit route, 13630b8           fcu      routed    not        not        not      
                                                  reached    reached    reached                  recorded
 Unit route, 31994da           fcu      routed    -24.1      -3.30      9.4       0        0     not
                                                                                                 recorded
+Tile route, 14e72fd           fcu_tile routed    2.2        0.00       9.6       0        0     7,005
+Unit route, 1ad8352           fcu      routed    0.8        0.00       5.9       0        0     not
+                                                                                                recorded
 ============================= ======== ========= ========== ========== ========= ======== ===== ===========
 
 The routed rows from 2e02800 on are the revised request path (records tile_revision2 and
-unit_revision2). Hold is the least of SS and FF; overflow counts tracks short in the global route.
+unit_revision2). Tile route, 14e72fd and unit route, 1ad8352 are the build of the port timing
+fixes (record unit_ports): one corner a session, as sign-off times it, the unit reads +1.8 ps
+setup at SS and +9.2 ps hold at FF in func. Hold is the least of SS and FF; overflow counts tracks short in the global route.
 
 CI at e32b304 is the whole CI (``.ci/run``) on a fresh clone at that commit, with the window depth
 at 8: the tile came to 37,272 cells and an outline of 192.7 by 49.7 um, the unit to 203.0 by
@@ -110,3 +115,10 @@ Records
    bench
    netlist_checks
    power_ir
+   tile_revision2
+   unit_revision2
+   unit_ports
+   signoff_tile_revision2
+   cell_growth
+   equivalence
+   handoff

@@ -14,13 +14,13 @@ proc scan_clock_net {inst} {
 }
 
 # Find the scan flop, or the end of the chain, that a net feeds through link cells
-# Returns {flop INST} or {end ITERM}, where ITERM is the first link cell's input on the way to
-# the scan output port, or {end PORT} when the net itself is the port's.
+# Returns {flop INST} or {end ITERMS}, where ITERMS are the link cells' inputs on the way to the
+# scan output port in order, empty when the net itself is the port's.
 proc scan_next {block net out_port} {
-  set queue [list [list $net ""]]
+  set queue [list [list $net {}]]
   set visited {}
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] current first
+    lassign [lindex $queue 0] current path
     set queue [lrange $queue 1 end]
     if {[lsearch -exact $visited [$current getId]] >= 0} {
       continue
@@ -28,7 +28,7 @@ proc scan_next {block net out_port} {
     lappend visited [$current getId]
     foreach bterm [$current getBTerms] {
       if {[$bterm getName] eq $out_port} {
-        return [list end $first]
+        return [list end $path]
       }
     }
     foreach iterm [$current getITerms] {
@@ -42,13 +42,40 @@ proc scan_next {block net out_port} {
       if {[scan_link_cell $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [list [$output getNet] [expr {$first eq "" ? $iterm : $first}]]
+            lappend queue [list [$output getNet] [concat $path [list $iterm]]]
           }
         }
       }
     }
   }
   error "scan reorder: chain to $out_port is broken at net [$net getName]"
+}
+
+# First link cell input on the way to the scan output from which the way serves the port alone
+# Placement repair may have buffered the last flop's output for scan and logic together, and
+# moving such a buffer would hand that logic to another flop.
+proc scan_tail {path out_port} {
+  set tail ""
+  for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
+    set cell [[lindex $path $index] getInst]
+    set output ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    set loads [llength [$output getITerms]]
+    set ports [llength [$output getBTerms]]
+    if {$index == [llength $path] - 1} {
+      set alone [expr {$loads == 1 && $ports == 1}]
+    } else {
+      set alone [expr {$loads == 2 && $ports == 0}]
+    }
+    if {!$alone} { break }
+    set tail [lindex $path $index]
+  }
+  if {$tail eq ""} {
+    error "scan reorder: the way to $out_port also drives logic next to the port"
+  }
+  return $tail
 }
 
 # Reorder each chain so that flops on one clock leaf follow each other
@@ -70,7 +97,10 @@ proc reorder_scan_chains {block chains} {
     while {1} {
       lassign [scan_next $block $net $out_port] kind found
       if {$kind eq "end"} {
-        set tail $found
+        if {![llength $found]} {
+          error "scan reorder: $out_port is driven straight from a flop"
+        }
+        set tail [scan_tail $found $out_port]
         break
       }
       lappend flops $found
@@ -148,12 +178,8 @@ proc reorder_scan_chains {block chains} {
       $scan_input connect $source
       set source [[$inst findITerm QN] getNet]
     }
-    if {$tail ne ""} {
-      $tail disconnect
-      $tail connect $source
-    } else {
-      error "scan reorder: $out_port is driven straight from a flop"
-    }
+    $tail disconnect
+    $tail connect $source
     puts [format "scan reorder: chain %d, %d flops, %d hops between leaves before and %d after" \
       $chain [llength $ordered] $before $after]
   }

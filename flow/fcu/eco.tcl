@@ -95,6 +95,20 @@ puts "fcu: $trimmed hold buffers taken off paths near a setup miss"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
+# Pad the tile inputs that come straight from unit ports to a 12 ps hold margin
+# Sign-off's reference register at the fast corner reads these up to 8 ps worse than this
+# session. An SLVT buffer costs less than 20 ps of setup at SS, so a pin takes one only with
+# 22 ps to spare.
+set padded 0
+foreach pin [get_pins {u_tile_*/lane_valid* u_tile_*/lane_id* u_tile_*/out_ready}] {
+  for {set step 0} {$step < 2} {incr step} {
+    if {[get_property $pin slack_min] >= 12 || [get_property $pin slack_max] < 22} { break }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list $pin] -buffer_name hold_port -net_name hold_port
+    incr padded
+  }
+}
+puts "fcu: $padded hold buffers ahead of tile inputs from the unit's ports"
+
 # Legalize with every cell that the repair left alone locked, so only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {

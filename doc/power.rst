@@ -21,8 +21,8 @@ Each rail has its bumps on a 50 um square pitch, and the VSS bumps are offset by
 axes from the VDD bumps, so every VSS bump sits at the centre of a square of four VDD bumps and
 neighbouring bumps of opposite rails are 35.4 um apart. `flow/fcu/bump_map.tcl` places a 25 um
 lattice centred on the outline, as many points as fit with a whole 16 um pad inside it, and puts
-VDD on the even rows and columns and VSS on the odd ones. On the 216.432 by 635.04 um unit of the build
-at 31994da that is a lattice of 9 columns and 25 rows from (8.216, 17.520) um, with 65 VDD and
+VDD on the even rows and columns and VSS on the odd ones. On the 217.728 by 635.04 um unit of the build
+at 1ad8352 that is a lattice of 9 columns and 25 rows from (8.864, 17.520) um, with 65 VDD and
 48 VSS bumps.
 
 The table below gives the bump centres in um from the unit's lower left corner, as placed in R0.
@@ -52,9 +52,9 @@ M1, M2  horizontal   0.018             0.54       0.27, 0    6.7% each Cell rail
 M5      vertical     0.12     0.96     2.16       0.5, 1.58  11.1%     Spine cells through M2 to M5 stacks,
                                                                        SRAM M4 stripes
 M6      horizontal   0.288    1.872    4.32       0.6, 2.76  13.3%     Tile M5 pins, unit M5 straps
-M7      vertical     0.544    4.856    10.8       2.0, 7.4   10.1%     M6 straps
-M8      horizontal   1.6      1.6      6.4        1.0, 4.2   50%       M7 straps
-M9      vertical     1.6      1.6      6.4        1.0, 4.2   50%       M8 straps, fed by the bumps
+M7      vertical     0.544    2.156    5.4        2.0, 4.7   20.1%     M6 straps
+M8      horizontal   2.0      1.2      6.4        1.0, 4.2   62.5%     M7 straps
+M9      vertical     1.8      1.4      6.4        1.0, 4.2   56.3%     M8 straps, fed by the bumps
 ======= ============ ======== ======== ========== ========== ========= ====================================
 
 The share is the part of the layer's width that the straps of both rails take (two widths over
@@ -67,12 +67,14 @@ The reasons for each layer are these.
   each rail, and three or four straps of each rail cross every 8.36 um wide SRAM.
 - M6 is the lowest layer that crosses the tiles, since the tile's abstract blocks M1 to M5. Its
   straps run across the tiles' vertical M5 pins and land on each of them.
-- M7 takes a tenth of the layer only. The outer tiles' spine-facing signals cross the inner tiles
-  on M7, and the specification's floorplan counts the free M7 tracks over the innermost tile with
-  this strap pitch.
-- M8 and M9 carry power only, as the specification requires, and take half of each layer. They
-  spread the current of each bump over its 50 um square before it descends through the sparser
-  layers below.
+- M7 takes a fifth of the layer. The outer tiles' spine-facing signals cross the inner tiles on
+  M7, and the grid leaves 2,369 of the 3,220 M7 tracks over each tile free (26.4% taken, unit
+  floorplan report), for at most 884 crossing nets. A pair every 5.4 um is as dense as the spine
+  SRAMs' current needs at the 2.0% share of the unit.
+- M8 and M9 carry power only, as the specification requires. M8 takes its widest strap (2.0 um),
+  and M9 1.8 um, since its first strap is centred 1.0 um from the west edge. They spread the
+  current of each bump over its 50 um square before it descends through the sparser layers
+  below.
 
 The vias between the layers follow the script's connections. A via array fills each crossing of
 two straps of the same rail, and the table counts arrays.

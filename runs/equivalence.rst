@@ -120,3 +120,28 @@ sequence as the job assumes it (both resets low at once, no clock tick counted) 
 difference in the netlist. The sign-off's own equiv and rtl checks of this unit have not been
 run. The unit's proof is listed as ``equiv_fcu`` in signoff/pending, and CI passes it only while
 that row stands.
+
+Cause and fix
+-------------
+
+The difference was real. The scan reorder in the unit's clock tree stage joined each chain's new
+last flop to the scan output by moving the input of the first buffer on the way to the port. In
+the unit that buffer also drove logic, so the logic of the old last flop was handed to the new
+one in seven of the eight chains (in chain 33, the read address of bank 2 of group 7 came from
+``half_partition[26]`` in place of ``granted[3]``). A gate-level run of the final netlist with
+stand-in tiles showed that bank reading and writing row 0 every cycle, while the placed netlist,
+written before the reorder, behaved as the RTL and was proved equal by the same script (15,113
+points, 32 s). The 46 registers without a partner are ones that the checker finds unused
+(``u_reg_port.access_write_data[31:18]`` and 32 bits of ``u_arbiter.last_grant``), not the cause.
+
+Since 1aa2427 the reorder moves only a buffer from which the way to the port serves the port
+alone, and fails when there is none. The tile's chains, whose first buffer fed only the port,
+come out the same. On the unit of that commit (build of 07e1a90):
+
+.. code-block:: text
+
+   equiv: 15113 of 15113 compare points compared, verdict EQUIVALENT
+   equiv: fcu exit 0 after 24 s
+
+The row ``equiv_fcu`` was removed from signoff/pending. The unit's sign-off equiv and rtl checks
+are recorded with its whole run in runs/runs.rst.

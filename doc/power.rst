@@ -131,5 +131,38 @@ script's straps unchanged. `make fcu` fails when the committed feed points of si
 the bump map, and `make handoff` fails when the bump table above differs from it.
 
 The IR drop limit and its share between the levels are given in the specification, section Power
-grid. No IR map was produced for this hand-off: `make ir-maps` needs the activity of the
-testbench's workload run, and was not run on the databases of run handoff_r2.
+grid.
+
+IR maps at the margin load
+--------------------------
+
+`make ir-maps` analyses both levels at 1.25 times the power of the testbench's workload run, with
+the tile fed at its M5 pins and the unit fed only at its bumps. The maps below come from the build
+of 1ad8352 (tile of 14e72fd), run in the flow's build folder.
+
+============ ====== ============ ================================ ==========================
+Level        Rail   Worst drop   Place                            Share of the limit
+============ ====== ============ ================================ ==========================
+`fcu_tile`   VDD    0.329%       (130.4, 17.6) um                 0.4% at the workload power
+`fcu_tile`   VSS    0.355%       (137.0, 4.3) um                  0.4% at the workload power
+`fcu`        VDD    0.903%       (99.4, 346.4) um, spine          2.0% at the workload power
+`fcu`        VSS    1.117%       (0.9, 503.3) um, west edge       2.0% at the workload power
+============ ====== ============ ================================ ==========================
+
+The combined drop at 1.25 times the power is at most 0.355% + 1.117% = 1.47% on VSS, against the
+specification's 3%. The unit's power is 418.5 mW at the workload (top cells 76.6 mW, 32 SRAMs at
+the specification's 2.0 mW each, tiles 277.9 mW).
+
+.. image:: images/ir_fcu_VDD.png
+   :width: 120
+.. image:: images/ir_fcu_VSS.png
+   :width: 120
+.. image:: images/ir_fcu_tile_VDD.png
+   :width: 400
+.. image:: images/ir_fcu_tile_VSS.png
+   :width: 400
+
+The unit's map takes each tile as one load at its centre and each SRAM's 2.0 mW at its pins, as
+the flow states, so it leaves out how the current spreads inside a tile. It reads lower than the
+sign-off's own ir check (section on sign-off in runs/runs.rst). The cause of that difference was
+not found, and the sign-off figure is the one that counts.

@@ -163,6 +163,8 @@ the specification's 2.0 mW each, tiles 277.9 mW).
    :width: 400
 
 The unit's map takes each tile as one load at its centre and each SRAM's 2.0 mW at its pins, as
-the flow states, so it leaves out how the current spreads inside a tile. It reads lower than the
-sign-off's own ir check (section on sign-off in runs/runs.rst). The cause of that difference was
-not found, and the sign-off figure is the one that counts.
+the flow states, so it leaves out how the current spreads inside a tile. Scaled to the workload
+power it reads 0.72% on VDD and 0.89% on VSS, where the unit's sign-off ir check of the same
+layout reads 0.69% and 0.74% (runs/runs.rst, whole run at 07e1a90). The sign-off counts each tile
+at the 24.53 mW of its own run, and the map the busiest tile's 34.8 mW for every tile, which
+accounts for part of the difference on VSS. The sign-off figure is the one that counts.

@@ -103,6 +103,39 @@ of 24 items (back_to_back, and reset_write before its fix, on both netlists), an
 in an error because back_to_back fails. The drc check had not ended after 130 minutes, when this
 was written.
 
+Unit at 07e1a90, routed by the flow of 1aa2427 on the tile of 14e72fd (the tile's whole run above
+at 3e30915 is the one in runs/signoff_tile_revision2.rst): started with ``--record`` from a clean
+checkout, ``signoff run signoff/fcu.toml -D build=build -j 4 --record``. The checks that had
+reported when this was written, after about 3.5 hours::
+
+    PASS  equiv        6 of 6 items passed, 661 s
+    PASS  rtl          6 of 6 items passed, 1073 s
+    PASS  slack        36 of 36 items passed, 2369 s
+    PASS  macros       11 of 11 items passed, 2632 s
+    PASS  bench        16 of 16 items passed, 2876 s
+    PASS  power        4 of 4 items passed, 3076 s
+    PASS  ir           2 of 2 items passed, 3529 s
+    PASS  routing      6 of 6 items passed, 5421 s
+    PASS  mutants      2 of 2 items passed, 8325 s
+    PASS  drc          3 of 3 items passed, 9320 s
+    FAIL  crossings    9 of 10 items passed, 261 s
+          fail synchroniser/u_reg_port.ack_flag: u_reg_port.ack_out reaches scan_out[39], which is no flip-flop
+    FAIL  gatesim      12 of 24 items passed, 4851 s
+          fail final/test=smoke,filter: fails from seed1, seed2, seed3: %Error: fcu_tile_issue.sv:371: Assertion failed in fcu_tb.dut.u_u_tile_0.u_issue.unnamedblk14.credit_overflow
+
+lock, size, structure, placement, design, grid, lvs, electrical, parasitics and corners passed as
+well. The drop is 0.69% on VDD and 0.74% on VSS against 2.0%, fed at the 507 and 324 bump points.
+Setup and hold are met in both modes at both corners. The run had not given its verdict, and
+clocks, sdc, constrained, exceptions, levels, goals and record had not reported, so its line in
+runs/signoff.csv is missing. Both failures are in signoff/pending with their causes as far as
+they are known, and the verdict can be no better than FAIL until they are fixed. The gate-level
+miss is on the final netlist only, which the equivalence script proves equal to the RTL
+(runs/equivalence.rst), so its cause lies in the simulation of that netlist or in the proof's
+assumptions and has not been found.
+
+Outside sign-off, the flat timing of the unit with its eight tiles (``make flat-timing``, build
+of 07e1a90) meets setup and hold in both modes: func at SS +2.2 ps, hold +9.6 ps at FF.
+
 Records
 -------
 

@@ -11,10 +11,11 @@ which holds the banks, queues, crossbar, clear sequencer and register port.
 <img src="doc/images/fcu_routed.png" alt="Routed unit" height="360">
 
 The design is **not signed off**. Both levels are laid out at full size on the revised request
-path (lane channels, six-deep queues per tile and bank, per-bank answer queues), routed with no
-router violation, with clock trees, an ECO stage, fill, the GDS merge and hand-off views. The
-tile meets setup and hold at sign-off; the unit misses setup at SS by 24.1 ps after its ECO, and
-its sign-off IR drop is open (see below and `signoff/pending`).
+path, routed with no router violation, with clock trees, an ECO stage, fill and the GDS merge.
+The tile's whole sign-off gives SIGNOFF OPEN with every check passing except its outline goal.
+The unit's whole sign-off passes slack, IR, drc, lvs, equiv and the bench, and fails two checks:
+a scan chain that ends on a clock crossing's source (`crossings`) and a gate-level assertion on
+the final netlist (`gatesim`). Every open item is listed with its cause in `signoff/pending`.
 
 ## Targets
 
@@ -23,21 +24,24 @@ Each figure names the run that made it. The runs and their records are in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | bench at 006b5fa |
-| Latency without bank contention | at most 18 cycles | 14 (one batch, 1 to 40 back to back, one bank every cycle) | bench at 006b5fa, `latency,back_to_back,one_bank` |
-| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | bench at 006b5fa, `workload` |
-| Setup at SS, tile | 0 ps | met at sign-off (+2.0 ps by the flow) | tile sign-off slack, build of 2e02800, run at 46367e1 |
-| Hold at SS and FF, tile | 0 ps | met (+10.2 ps at FF, flow) | tile route, 2e02800 |
-| Setup at SS, unit | 0 ps | -24.1 ps after the ECO (flow): **missed** | unit route, 31994da |
-| Hold at SS and FF, unit | 0 ps | met (+9.4 ps at FF, flow) | unit route, 31994da |
-| SLVT share | at most 35% | tile 21.0% | tile route, 2e02800 |
-| Tile utilization at RTL freeze | 66% | 65.99% of the scan netlist | `make target-util`, 2e02800 |
-| Tile outline | | 206.064 by 47.52 um (9,792 um2) | tile route, 2e02800 |
-| Channels between tiles | at most 10 um | 4.99 um | unit floorplan, 31994da |
-| Unit outline | tall, about 1:3 | 216.432 by 635.04 um, 1:2.93 | unit floorplan, 31994da |
-| Static IR drop, unit, sign-off at the workload power | at most 2.0% | VDD 2.46%, VSS 2.62% on the previous layout: **missed** | unit sign-off ir, configuration of eba059b |
-| Tile cells | planned 29,000 | 35,819 synthesized, 44,127 routed | tile route, 2e02800 |
-| Top's own cells | planned 38,000 | 87,183 synthesized | unit synthesis, 2e02800 |
+| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at 3e30915 (bench) |
+| Latency without bank contention | at most 18 cycles | 14 | tile sign-off at 3e30915 (bench) |
+| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at 3e30915 (bench) |
+| Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at 3e30915, tile of 14e72fd |
+| Hold, tile | 0 ps | +9.3 ps | tile sign-off at 3e30915 |
+| Setup, unit | 0 ps | met in both modes at SS and FF (+3.7 ps at SS, one corner a session) | unit sign-off slack at 07e1a90, unit of 1aa2427 |
+| Hold, unit | 0 ps | met (+4.4 ps at FF, one corner a session) | unit sign-off slack at 07e1a90 |
+| Flat timing, unit with eight tiles | 0 ps | setup +2.2 ps at SS, hold +9.6 ps at FF | `make flat-timing`, build of 07e1a90 |
+| Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at 3e30915 |
+| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.69%, VSS 0.74% | unit sign-off at 07e1a90 |
+| Combined drop at 1.25 times the power | at most 3% | 1.47% (tile 0.36% and unit 1.12% on VSS) | `make ir-maps`, build of 1ad8352 |
+| SLVT share | at most 35% | tile 21.8% | tile route, 14e72fd |
+| Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | tile floorplan, 14e72fd |
+| Tile outline | goal at most 9,626 um2 | 207.36 by 47.52 um (9,854 um2): **open** | tile sign-off at 3e30915 |
+| Unit outline | tall, about 1:3 | 217.728 by 635.04 um, 1:2.92 | unit floorplan, 1aa2427 |
+| Tile cells | planned 29,000 | 36,301 synthesized, 44,118 routed | tile route, 14e72fd |
+| Top's own cells | planned 38,000 | 87,183 synthesized, 143,735 in the final netlist (9,756 hold buffers) | unit route, 1ad8352 |
+| Equivalence, unit final netlist | proved | EQUIVALENT, 15,113 points | `make equiv-fcu`, build of 07e1a90 |
 
 The SRAM model is an abstract with a typical-only view, so the SRAM's power and paths through it
 are estimates. The window depth is 8, the accepted depth nearest the planned tile size (39,074
@@ -49,7 +53,8 @@ The RTL of the revised request path is frozen at commit 689cb12. The revision re
 group channels, whose back-to-back batches missed the latency bound (bench run `back_to_back`, 19
 and 22 cycles), by eight lane channels that reach any bank, with a link register, six-deep queues
 per tile and bank and per-bank round-robin grants in the spine, and per-bank answer queues in the
-tile. At the freeze the tile's scan netlist fills 66% of a 206.064 by 47.52 um outline.
+tile. At the freeze the tile's scan netlist fills 66% of a 207.36 by 47.52 um outline, since the
+tile's port budgets of 3fce899.
 
 ## Building and testing
 

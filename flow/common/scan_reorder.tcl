@@ -13,6 +13,84 @@ proc scan_clock_net {inst} {
   return [$net getName]
 }
 
+# Clock port that a register's clock pin hangs from, through buffers, inverters and clock gates
+proc scan_clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Whether a register's output reaches, through logic of a few levels, a register or clock gate
+# of another clock: the source of a clock crossing
+proc scan_crossing_source {inst} {
+  set root [scan_clock_root $inst]
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] 0]
+    }
+  }
+  set visited {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $visited [$net getId]] >= 0 || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend visited [$net getId]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$load findITerm CLK] ne "NULL"} {
+        # A register or clock gate: the way ends here
+        if {[scan_clock_root $load] ne $root} {
+          return 1
+        }
+        continue
+      }
+      if {$depth < 8} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A chain's last flop reaches the scan output port in the functional mode too, so neither a
+# synchronizer's first stage nor the source of a crossing may end a chain
+proc scan_end_forbidden {inst} {
+  return [expr {[string match *stage1* [$inst getName]] || [scan_crossing_source $inst]}]
+}
+
 # Find the scan flop, or the end of the chain, that a net feeds through link cells
 # Returns {flop INST} or {end ITERMS}, where ITERMS are the link cells' inputs on the way to the
 # scan output port in order, empty when the net itself is the port's.
@@ -151,9 +229,22 @@ proc reorder_scan_chains {block chains} {
       }
     }
 
-    # Keep a synchronizer's first stage away from the chain's end
-    if {[string match *stage1* [[lindex $ordered end] getName]]} {
-      set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+    # Keep synchronizers' first stages and crossing sources away from the chain's end: the
+    # nearest flop before them that is neither takes the last place
+    if {[scan_end_forbidden [lindex $ordered end]]} {
+      set last -1
+      for {set i [expr {[llength $ordered] - 2}]} {$i >= 0} {incr i -1} {
+        if {![scan_end_forbidden [lindex $ordered $i]]} {
+          set last $i
+          break
+        }
+      }
+      if {$last < 0} {
+        error "scan reorder: every flop of chain $chain is a synchronizer's first stage or a crossing source"
+      }
+      puts "scan reorder: chain $chain ends on [[lindex $ordered $last] getName] in place of\
+        [[lindex $ordered end] getName]"
+      set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
     }
 
     # Count the hops between leaves before and after

@@ -52,12 +52,22 @@ set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan chains, north edge
 # The chain ends carry nothing in functional mode. The chip holds scan_in still there, so 10 ps
-# outside leaves nearly the whole period for the route of about 600 um to the outer tiles, and the
-# paths into the register port's scan flops keep the clk to reg_clk bound below.
-set_input_delay {*}$core -max 10 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# outside leaves nearly the whole period for the route of about 600 um to the outer tiles.
+# Chain 39 runs through the register port's flops, so its ends belong to reg_clk, as in shift mode.
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_chain_in "scan_in\[$chain\]"
+    lappend core_chain_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 10 [get_ports $core_chain_in]
+set_input_delay {*}$core -min 0 [get_ports $core_chain_in]
+set_output_delay {*}$core -max 300 [get_ports $core_chain_out]
+set_output_delay {*}$core -min 0 [get_ports $core_chain_out]
+set_input_delay {*}$register_side -max 10 [get_ports {scan_in[39]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$register_side -max 300 [get_ports {scan_out[39]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[39]}]
 # Exclude scan_out from functional timing. The tester reads it only in shift mode, which the
 # shift constraints time at 10 ns, and the route from the outer tiles cannot also meet one core
 # period. The interface gives the port no meaning while scan_en is 0.

@@ -84,12 +84,20 @@ module fcu_tile_response
   end
 
 `ifndef SYNTHESIS
-  // Arm the checks at the first reset
-  // A random start state can break them in the cycles before the reset arrives.
-  logic checks_armed = 1'b0;
+  // Arm the checks at the first full reset
+  // A random start state can break them in the cycles before the reset arrives. The reset
+  // pipeline starts random too and can give a pulse of up to four cycles ahead of the real reset,
+  // so the checks wait for eight reset cycles in a row.
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end

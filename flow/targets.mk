@@ -110,6 +110,26 @@ $(IR_DIR)/fcu/ir_fcu.txt: $(TARGET_FCU_DB) $(TARGET_BUMPS) $(POWER_DIR)/tile_pow
 	  test $$status -eq 0 && test $$(grep -c "^fcu V" $@) -eq 2 || { rm -f $@; echo "ir: unit analysis failed"; \
 	  tail -5 $(@D)/ir.log; exit 1; }
 
+# Logic cells by class and stage, and hold cells by the pin that they finally feed
+# Each level's scan database comes first, since its cells are taken as the synthesized ones.
+CELLS_DIR := $(TARGETS_DIR)/cells
+CELL_STAGES_fcu_tile := scan $(T)/4_scan.odb global $(T)/5_1_global.odb place $(T)/5_place.odb tree $(T)/6_cts.odb \
+  route $(T)/8_route.odb eco $(T)/9_eco.odb
+CELL_STAGES_fcu := scan $(U)/4_scan.odb place $(U)/5_place.odb tree $(U)/6_cts.odb route $(U)/8_detail_route.odb \
+  eco $(U)/9_eco.odb
+
+.PHONY: cell-classes
+cell-classes: $(CELLS_DIR)/cells_fcu_tile.csv $(CELLS_DIR)/cells_fcu.csv
+$(CELLS_DIR)/cells_fcu_tile.csv: $(filter %.odb,$(CELL_STAGES_fcu_tile))
+$(CELLS_DIR)/cells_fcu.csv: $(filter %.odb,$(CELL_STAGES_fcu))
+$(CELLS_DIR)/cells_%.csv: flow/targets/cell_classes.tcl
+	@mkdir -p $(@D) && rm -f $@
+	@echo "cells: $*"
+	@CELL_LEVEL=$* CELL_STAGES="$(CELL_STAGES_$*)" CELL_CSV=$@ $(PNR_RUN) -log $(@D)/cells_$*.log \
+	  flow/targets/cell_classes.tcl > /dev/null 2>&1; status=$$?; grep "^cells:" $(@D)/cells_$*.log; \
+	  test $$status -eq 0 && test -s $@ || { rm -f $@; echo "cells: the count of $* failed"; \
+	  tail -5 $(@D)/cells_$*.log; exit 1; }
+
 # ---------------------------------------------------------------------------------------------
 # Target checks: each prints its figure, the limit and PASS or FAIL, and fails when it can't measure
 

@@ -1,5 +1,34 @@
-Hand-off views, run handoff_r2
-==============================
+Hand-off views
+==============
+
+Run handoff_r4
+--------------
+
+The hand-off of both levels was built by ``make handoff`` at commit 4ed02a7 from the routed
+databases of that commit's build, which the flow had made from an empty build folder (the tile
+at 44,118 cells and the unit at 143,901, the layouts of the sign-off runs in signoff_release)::
+
+    make handoff THREADS=2 HANDOFF_RUN=handoff_r4
+
+No stage was run again, and every view, netlist, GDS copy and bump file came from that build.
+The manifest lists 27 files, each with its size, SHA-256, run and commit. The bump table in the
+documents matches the bump map (65 VDD and 48 VSS bumps of 16 um in 25 rows), the unit's abstract
+has 4,657 signal pins with no shape off the outline's edges, and the unit's timing views agree
+with its layout at every corner::
+
+    libcheck: SS clock_to_out_max out_valid[0]    at clk     layout   618.63 ps, view   618.89 ps, off by   0.26 ps: PASS
+    libcheck: SS clock_to_out_max reg_ack         at reg_clk layout   747.36 ps, view   747.81 ps, off by   0.45 ps: PASS
+    libcheck: SS 8 arcs within 3.0 ps: PASS
+    libcheck: TT 8 arcs within 3.0 ps: PASS
+    libcheck: FF clock_to_out_min out_valid[0]    at clk     layout   327.05 ps, view   326.92 ps, off by  -0.12 ps: PASS
+    libcheck: FF 8 arcs within 3.0 ps: PASS
+
+The largest difference over the 24 arcs is 0.45 ps. The tile's abstract and its three timing
+views are the ones that the unit's sign-off reads (macros and levels checks), and the GDS of both
+levels is the one that their drc and lvs checks read.
+
+Run handoff_r2
+--------------
 
 The hand-off of both levels was built by `make handoff` from the routed databases of the CI build
 at commit bed58a8, in a build folder of its own at 4 threads. The scripts of the hand-off are
@@ -38,7 +67,7 @@ fill and taps and the tile's SPEF are those that the final stages wrote, and the
 them the run and commit of the CI build.
 
 Timing views against the layout
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 `make check-fcu-lib` times the unit at each corner twice, with the same constraints, without
 drivers and with the checked ports at their clock's edge: once flat from the final database and
@@ -78,7 +107,7 @@ copy of the SS view by 20 ps, and the comparison failed on exactly its two arcs 
 18.73 ps off).
 
 Other checks and reports
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================================= ================================================ ===============
 Step                              Reads                                            Result
@@ -112,7 +141,7 @@ The grid reports show that the SRAMs mirrored to MY take 132 VSS via arrays agai
 others, because three VSS straps of M5 cross them instead of four.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - DRC and LVS of either GDS, and the sign-off command on the hand-off. The SRAMs stay empty cells
   in the unit's GDS.

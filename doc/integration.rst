@@ -7,17 +7,17 @@ it from the bumps above it, and connect its ports as the Cero-FCU interface desc
 not signed off yet (the README and `signoff/pending` list what is open), so the figures below are
 those of one build and will change when the layout is rebuilt.
 
-Every figure on this page comes from run handoff_r2 unless it names another: `make handoff` and
-the clock and floorplan reports on the routed databases of the CI build at commit bed58a8 (the
-RTL of the freeze, 9ad60e5), with the hand-off scripts at commit 14e78ba. Figures marked as
+Every figure on this page comes from run handoff_r4 unless it names another. That run built the
+hand-off with `make handoff` at commit 4ed02a7 from the routed databases of the same commit's
+build, and the floorplan and placement figures are read from that build's logs. Figures marked as
 estimates rest on the tile's timing view or on the SRAM's typical-only model.
 
 Outline and placement
 ---------------------
 
-The unit measures 223.776 by 663.12 um (1:2.96). Tiles 0 to 3 stack down from the north edge in
-R0 and tiles 4 to 7 up from the south edge mirrored (MX), each 213.408 by 58.32 um, with the 32
-SRAMs in a spine between them (x from 38.45 to 185.33 um, y from 261.89 to 396.29 um).
+The unit measures 217.728 by 635.04 um (1:2.917). Tiles 0 to 3 stack down from the north edge in
+R0 and tiles 4 to 7 up from the south edge mirrored (MX), each 207.36 by 47.52 um, with the 32
+SRAMs in a spine between them (x from 21.31 to 196.42 um, y from 247.82 to 382.22 um).
 
 Place the unit in R0, so that its lanes face west, its outputs east, and its register and test
 pins north. MX serves too if your floorplan needs those pins on the south edge. Never turn the
@@ -26,10 +26,10 @@ is a whole number of 0.432 um steps wide and 2.16 um steps high. Put its origin 
 steps, which keeps its pins on the platform's M3 and M4 tracks and its rows on the row grid.
 
 The unit is fed only from its bumps, so its bump lattice must coincide with the chip's, VDD on
-VDD. Placed in R0, its first VDD bump is at (11.888, 19.060) um from its lower left corner and the
-lattice steps by 25 um. Placed in MX, its lowest row holds VSS bumps at y 19.060 um from x
-36.888 um. The bump table and the grid are given in `Cero-FCU power grid and bumps
-<power.rst>`_.
+VDD. Placed in R0, its first VDD bump is at (8.864, 17.520) um from its lower left corner and the
+lattice steps by 25 um. Placed in MX, the lowest row again holds VDD bumps at y 17.520 um from
+x 8.864 um, because the lattice is symmetric about the unit's horizontal centre line. The bump
+table and the grid are given in `Cero-FCU power grid and bumps <power.rst>`_.
 
 Keep-outs and halos
 ^^^^^^^^^^^^^^^^^^^
@@ -50,25 +50,25 @@ level with it, so a lane group of the expansion lanes meets its tile directly ac
 ====== ===== ====== ===========================================================================
 Edge   Layer Pins   Ports
 ====== ===== ====== ===========================================================================
-West   M4    2,122  `lane_valid`, `lane_id`, `lane_ready`; `clk` at y 329.05 um and `rst_n` at
-                    y 327.08 um, at the centre of the spine
+West   M4    2,122  `lane_valid`, `lane_id`, `lane_ready`; `clk` at y 315.04 um and `rst_n` at
+                    y 313.02 um, at the centre of the spine
 East   M4    2,376  `out_valid`, `out_id`, `out_offset`, `out_ready`
-North  M3    159    `reg_*` with `reg_clk` and `reg_rst_n` (77 pins, x from 50.5 to 222.8 um,
-                    `reg_clk` at 53.83 um), `scan_en`, `test_mode`, `scan_in`, `scan_out`
+North  M3    159    `reg_*` with `reg_clk` and `reg_rst_n` (77 pins, x from 1.41 to 217.13 um,
+                    `reg_clk` at 33.53 um), `scan_en`, `test_mode`, `scan_in`, `scan_out`
 South        none
 ====== ===== ====== ===========================================================================
 
 ========== ================== ==================== ====================================
 Tile       Lanes, west (um)   Outputs, east (um)   Tile outline, y (um)
 ========== ================== ==================== ====================================
-0          600.73 to 640.28   600.73 to 652.19     599.81 to 658.13
-1          537.37 to 576.92   537.37 to 588.83     536.50 to 594.82
-2          474.11 to 513.66   474.11 to 525.56     473.18 to 531.50
-3          410.75 to 450.30   410.75 to 462.20     409.87 to 468.19
-4          207.80 to 247.36   195.90 to 247.36     189.96 to 248.28
-5          144.44 to 184.00   132.54 to 184.00     126.65 to 184.97
-6          81.18 to 120.73    69.28 to 120.73      63.34 to 121.66
-7          17.82 to 57.37     5.92 to 57.37        0.02 to 58.34
+0          583.26 to 616.19   583.36 to 626.94     582.53 to 630.05
+1          530.75 to 563.68   530.84 to 574.43     530.02 to 577.54
+2          478.24 to 511.16   478.33 to 521.92     477.50 to 525.02
+3          425.72 to 458.65   425.82 to 469.40     424.99 to 472.51
+4          171.42 to 204.35   160.67 to 204.25     157.56 to 205.08
+5          118.91 to 151.84   108.16 to 151.74     105.05 to 152.57
+6          66.40 to 99.32     55.64 to 99.23       52.54 to 100.06
+7          13.88 to 46.81     3.13 to 46.72        0.02 to 47.54
 ========== ================== ==================== ====================================
 
 Tile t takes `lane_valid[8t+7:8t]`, `lane_id[256t+255:256t]` and `lane_ready[t]`, and drives
@@ -93,9 +93,10 @@ Ports                Clock     Outside the unit (max)           Notes
 `out_ready` in                                                  channel
 `reg_*`              reg_clk   2.5 ns                           Half the register-port period
 `scan_in`,           clk,      4 ns in shift mode               Chain 39 on reg_clk, the others
-`scan_out`           reg_clk                                    on clk. In func mode `scan_in`
-                                                                is held still (10 ps) and
-                                                                `scan_out` is not timed
+`scan_out`           reg_clk                                    on clk, in both modes. In func
+                                                                mode `scan_in` is held still
+                                                                (10 ps) and `scan_out` is not
+                                                                timed
 `rst_n`, `reg_rst_n` none      asynchronous, 740.7 ps bound     Synchronized inside
 ==================== ========= ================================ ==================================
 
@@ -119,46 +120,46 @@ estimates.
 ================== =================== =================== ===================
 Clock              SS (ps), min to max TT (ps), min to max FF (ps), min to max
 ================== =================== =================== ===================
-clk (estimate)     427.3 to 512.5      316.9 to 376.6      248.2 to 301.8
-reg_clk            174.7 to 184.4      135.2 to 143.8      112.5 to 120.1
+clk (estimate)     322.59 to 394.00    243.66 to 301.44    198.05 to 252.55
+reg_clk            154.22 to 163.30    124.11 to 131.30    106.26 to 112.30
 ================== =================== =================== ===================
 
 On the extracted wires (`make fcu-clock-report`, latency from the `clk` pin with early and late
-arrivals averaged) the unit's own registers see these arrivals. Tile registers count the tile's
-insertion delay from its timing view, so their figures are estimates.
+arrivals averaged) the unit's own registers see the arrivals below, on the layout of run
+handoff_r4. Tile registers count the tile's insertion delay from its timing view, so their figures
+are estimates.
 
 ================================== ================= =================
 Figure                             SS (ps)           FF (ps)
 ================================== ================= =================
-Spine registers, latency           482.5 to 533.2    276.6 to 313.8
-Spine registers, mean and skew     495.0, 50.7       286.5, 37.2
-SRAM clock pins, mean              525.1             307.1
-Tile clock pins, spread            177.6 to 198.3    101.5 to 120.0
-Tile registers, mean (estimate)    517.5             292.8
+Spine registers, latency           387.3 to 434.1    222.2 to 261.8
+Spine registers, mean and skew     394.8, 46.7       233.9, 39.6
+SRAM clock pins, mean              427.9             254.4
+Tile clock pins, spread            207.5 to 214.4    117.8 to 128.5
+Tile registers, mean (estimate)    418.4             253.3
 ================================== ================= =================
 
-The port budgets count from the mean arrival at the registers, about half a nanosecond after the
-`clk` pin at SS. You meet them by clocking the registers that drive and receive the unit's ports
-at about the unit's own mean arrival, or you time the ports directly against the unit's timing
-views, whose setup, hold and clock-to-output arcs count from the edge at its clock pin. `make
-check-fcu-lib` compares the views with the unit's own timing at eight arcs a corner, and they
-agree within 1 ps (3 ps allowed) at SS, TT and FF.
+The port budgets count from the mean arrival at the registers, not from the edge at the `clk`
+pin. You meet them by clocking the registers that drive and receive the unit's ports at about the
+unit's own mean arrival, or you time the ports directly against the unit's timing views, whose
+setup, hold and clock-to-output arcs count from the edge at its clock pin. `make check-fcu-lib`
+compares the views with the unit's own timing at eight arcs a corner, and they agree within
+0.45 ps (3 ps allowed) at SS, TT and FF.
 
 ========================================== ========= ========= =========
 Arc of the timing view (estimate)          SS (ps)   TT (ps)   FF (ps)
 ========================================== ========= ========= =========
-`lane_valid[0]` setup                      -84.2     -68.6     -53.7
-`lane_valid[0]` hold                       350.0     273.4     227.7
-`out_valid[0]` clock to output, late       663.7     486.6     385.6
-`out_valid[0]` clock to output, early      570.5     418.8     331.9
-`reg_ack` clock to output, late            825.7     575.6     434.6
-`clk` minimum period                       747.8     590.7     522.9
+`lane_valid[0]` setup                      15.09     -20.21    -34.74
+`lane_valid[0]` hold                       231.63    198.44    181.89
+`out_valid[0]` clock to output, late       618.89    463.15    377.62
+`out_valid[0]` clock to output, early      529.24    401.64    326.92
+`reg_ack` clock to output, late            747.81    526.03    399.77
+`clk` minimum period                       726.82    560.78    495.68
 ========================================== ========= ========= =========
 
 The arcs are taken at a sharp input edge and a 4 fF load, under the constraints' 5% derates, with
 no uncertainty. The `reg_ack` arc passes no tile and no SRAM and is not an estimate. The slow
-view's minimum period of `clk` is 747.8 ps, above the 740.7 ps period, which is the unit's open
-setup miss at SS.
+view's minimum period of `clk` is 726.82 ps, below the 740.7 ps period.
 
 Resets
 ------
@@ -184,8 +185,8 @@ Scan
 
 The unit has 40 chains, each from `scan_in[i]` to `scan_out[i]` on the north edge, and every flop
 is on one. In shift mode both clocks run at 10 ns (100 MHz), and `scan_en` and `test_mode` are 1.
-Hold both at 0 in functional use. The lengths are those of the placed databases of the build
-at 31994da (`make check-floorplan-tile` and the unit's placement log).
+Hold both at 0 in functional use. The lengths are those of the placement logs of both levels
+in run handoff_r4.
 
 =========== =================================== =========== ===================================
 Chains      Contents                            Clock       Flops a chain
@@ -196,9 +197,9 @@ Chains      Contents                            Clock       Flops a chain
 =========== =================================== =========== ===================================
 
 The longest chain holds 4,034 flops, so a full load takes 4,034 shift cycles, 40.3 us at 10 ns.
-Chain 39 shifts on `reg_clk` and is timed against it, so you must drive `reg_clk` as well as `clk`
-while you shift. The ASAP7 scan flop has only an inverted output, and the inversion of each chain
-follows from the netlist.
+Chain 39 shifts on `reg_clk`, so you must drive `reg_clk` as well as `clk` while you shift. Its
+ends are timed against `reg_clk` in both modes. The ASAP7 scan flop has only an inverted output,
+and the inversion of each chain follows from the netlist.
 
 Views
 -----

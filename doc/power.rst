@@ -9,9 +9,9 @@ the spine. The grid is built by the power grid stage right after the floorplan
 removes a strap, and the grid is never thinned to gain routing tracks.
 
 The widths, pitches, offsets and via rules on this page are those of the two scripts. The counts
-of straps and vias come from `make handoff` in run handoff_r2, whose grid reports
+of straps and vias come from `make handoff` in run handoff_r4, whose grid reports
 (`fcu/grid_report.txt` and `fcu_tile/grid_report.txt` in the hand-off folder) read the routed
-databases of the CI build at commit bed58a8. In that run every strap width, pitch and first centre
+databases of the build at commit 4ed02a7. In that run every strap width, pitch and first centre
 of the routed unit equals the script's figure.
 
 Bumps
@@ -21,8 +21,8 @@ Each rail has its bumps on a 50 um square pitch, and the VSS bumps are offset by
 axes from the VDD bumps, so every VSS bump sits at the centre of a square of four VDD bumps and
 neighbouring bumps of opposite rails are 35.4 um apart. `flow/fcu/bump_map.tcl` places a 25 um
 lattice centred on the outline, as many points as fit with a whole 16 um pad inside it, and puts
-VDD on the even rows and columns and VSS on the odd ones. On the 217.728 by 635.04 um unit of the build
-at 1ad8352 that is a lattice of 9 columns and 25 rows from (8.864, 17.520) um, with 65 VDD and
+VDD on the even rows and columns and VSS on the odd ones. On the 217.728 by 635.04 um unit of
+run handoff_r4 that is a lattice of 9 columns and 25 rows from (8.864, 17.520) um, with 65 VDD and
 48 VSS bumps.
 
 The table below gives the bump centres in um from the unit's lower left corner, as placed in R0.
@@ -34,7 +34,7 @@ table differs from the bump file of the build.
 
 In the unit's abstract (`fcu.lef` of the hand-off) each bump is one port of VDD or VSS. The port
 holds the parts of the M9 straps of that rail that lie under the 16 um pad, two or three straps a
-bump (156 shapes for VDD and 130 for VSS in run handoff_r2). The same straps carry the feed points
+bump (169 shapes for VDD and 108 for VSS in run handoff_r4). The same straps carry the feed points
 of the sign-off IR check, three points on each strap under a pad (`signoff/fcu.bumps.toml`).
 
 Unit grid
@@ -68,9 +68,9 @@ The reasons for each layer are these.
 - M6 is the lowest layer that crosses the tiles, since the tile's abstract blocks M1 to M5. Its
   straps run across the tiles' vertical M5 pins and land on each of them.
 - M7 takes a fifth of the layer. The outer tiles' spine-facing signals cross the inner tiles on
-  M7, and the grid leaves 2,369 of the 3,220 M7 tracks over each tile free (26.4% taken, unit
-  floorplan report), for at most 884 crossing nets. A pair every 5.4 um is as dense as the spine
-  SRAMs' current needs at the 2.0% share of the unit.
+  M7, and the grid leaves 2,387 of the 3,240 M7 tracks over each tile free (26.3% taken, unit
+  track report of run handoff_r4), for at most 884 crossing nets. A pair every 5.4 um is as dense
+  as the spine SRAMs' current needs at the 2.0% share of the unit.
 - M8 and M9 carry power only, as the specification requires. M8 takes its widest strap (2.0 um),
   and M9 1.8 um, since its first strap is centred 1.0 um from the west edge. They spread the
   current of each bump over its 50 um square before it descends through the sparser layers
@@ -82,14 +82,14 @@ two straps of the same rail, and the table counts arrays.
 =================== ============================================== ================ ================
 Connection          Rule in the script                             VDD arrays       VSS arrays
 =================== ============================================== ================ ================
-M1 to M2            one array along each rail segment              3,385            3,382
-M2 to M5            stacks through M3 and M4 pads                  30,163           28,856
-M4 to M5            SRAM stripes, macro grid with a 0.5 um halo    5,632            4,928
-M5 to M6            unit straps and tile pins, macro grid for the  15,710           15,561
+M1 to M2            one array along each rail segment              3,173            3,170
+M2 to M5            stacks through M3 and M4 pads                  38,917           37,785
+M4 to M5            SRAM stripes, macro grid with a 0.5 um halo    5,456            5,280
+M5 to M6            unit straps and tile pins, macro grid for the  14,566           14,511
                     tiles with a 0.5 um halo
-M6 to M7            cut pitch 0.078 um                             3,254            3,060
-M7 to M8            default arrays                                 2,184            2,060
-M8 to M9            cut pitch 0.114 um                             3,640            3,605
+M6 to M7            cut pitch 0.078 um                             5,880            5,919
+M7 to M8            default arrays                                 3,960            3,960
+M8 to M9            cut pitch 0.114 um                             3,366            3,366
 =================== ============================================== ================ ================
 
 The cut pitches on M6 to M7 and M8 to M9 keep the cuts of each array far enough apart for the
@@ -103,12 +103,13 @@ supply pins. Each 4.32 um of its width holds two straps of each rail, at 0.54 (V
 2.70 (VDD) and 3.24 um (VSS) from the core's west edge. The pair at 1.08 and 3.24 um is where the
 unit's M6 straps land on both rails. The pair 0.54 um west of it brings every cell within 1.35 um
 of a strap of either rail. Where the last strap of a rail ends more than 1.08 um from a core edge,
-the script adds an edge strap. In run handoff_r2 the tile has 99 straps of each rail, fed by
-10,494 (VDD) and 10,593 (VSS) stacks from M2 to M5, and nothing of the grid above M5.
+the script adds an edge strap. In run handoff_r4 the tile has 96 straps of each rail, fed by
+8,256 (VDD) and 8,352 (VSS) stacks from M2 to M5, and nothing of the grid above M5.
 
 The unit's M6 straps cross all of a tile's M5 straps, and the macro grid of the tile in
-`flow/fcu/pdn.tcl` places an M5 to M6 via at each crossing of two straps of one rail. Each tile
-copy takes 1,287 or 1,386 via arrays of each rail in run handoff_r2.
+`flow/fcu/pdn.tcl` places an M5 to M6 via at each crossing of two straps of one rail. In run
+handoff_r4 seven tile copies take 1,056 via arrays of each rail and one takes 960 (`u_tile_6` on
+VDD, `u_tile_1` on VSS).
 
 SRAM supply pins
 ^^^^^^^^^^^^^^^^
@@ -116,10 +117,10 @@ SRAM supply pins
 An SRAM brings VDD and VSS as horizontal M4 stripes across its full width, one stripe of each rail
 every 0.768 um, 44 stripes of each rail over its height. It has no straps of its own. The unit's
 M5 straps run over the SRAM columns at their normal pitch, and the macro grid of the SRAMs places
-an M4 to M5 via at each crossing of a strap with a stripe of its rail. In run handoff_r2 every
-SRAM has 176 VDD via arrays, four straps of 44. The SRAMs placed in R0 (odd bank groups) have 176
-VSS via arrays as well, and those mirrored to MY (even bank groups) have 132, because only three
-VSS straps cross them.
+an M4 to M5 via at each crossing of a strap with a stripe of its rail. In run handoff_r4 most
+SRAMs have 176 via arrays of each rail, four straps of 44. Where only three straps of a rail cross
+an SRAM it has 132, which holds for VDD on the four SRAMs of bank group 1 and for VSS on the
+eight of bank groups 0 and 5.
 
 Fixed grid
 ----------

@@ -32,12 +32,20 @@ Unit route, 31994da           fcu      routed    -24.1      -3.30      9.4      
 Tile route, 14e72fd           fcu_tile routed    2.2        0.00       9.6       0        0     7,005
 Unit route, 1ad8352           fcu      routed    0.8        0.00       5.9       0        0     not
                                                                                                 recorded
+
+Tile route, 4da0236           fcu_tile routed    2.2        0.00       9.6       0        0     7,005
+Unit route, 4da0236           fcu      routed    -1.2       -0.00      8.7       0        0     not
+                                                                                                recorded
 ============================= ======== ========= ========== ========== ========= ======== ===== ===========
 
 The routed rows from 2e02800 on are the revised request path (records tile_revision2 and
 unit_revision2). Tile route, 14e72fd and unit route, 1ad8352 are the build of the port timing
 fixes (record unit_ports): one corner a session, as sign-off times it, the unit reads +1.8 ps
-setup at SS and +9.2 ps hold at FF in func. Hold is the least of SS and FF; overflow counts tracks short in the global route.
+setup at SS and +9.2 ps hold at FF in func. Tile route, 4da0236 and unit route, 4da0236 are the build
+of the release record (signoff_release): the tile is the same as at 14e72fd, and the unit reads
++0.5 ps setup at SS and +8.7 ps hold at FF in func one corner a session, +4.4 ps and +8.5 ps at
+sign-off.
+Hold is the least of SS and FF; overflow counts tracks short in the global route.
 
 CI at e32b304 is the whole CI (``.ci/run``) on a fresh clone at that commit, with the window depth
 at 8: the tile came to 37,272 cells and an outline of 192.7 by 49.7 um, the unit to 203.0 by
@@ -136,6 +144,11 @@ assumptions and has not been found.
 Outside sign-off, the flat timing of the unit with its eight tiles (``make flat-timing``, build
 of 07e1a90) meets setup and hold in both modes: func at SS +2.2 ps, hold +9.6 ps at FF.
 
+Tile at f392b9d and unit at 939e7bd, on the build of 4da0236 with the fixes of the crossing at
+chain 39's end and of the tile checks' arming: the record is ``signoff_release``. The tile gives
+SIGNOFF OPEN in 120 minutes, on its outline goal alone, with the same figures as at 3e30915. The
+flat timing of this build misses setup by 14.0 ps at SS on lane inputs of three tiles.
+
 Records
 -------
 
@@ -155,3 +168,4 @@ Records
    cell_growth
    equivalence
    handoff
+   signoff_release

@@ -1,0 +1,99 @@
+Release sign-off
+================
+
+Both levels were built by the flow from an empty build folder at 70bf63b (``make tile fcu``) and
+the unit again at 4da0236 after the change to its functional constraints. The tile and the unit
+were then run whole by the sign-off command with ``--record``, each from a clean checkout, on
+that build. The project's own scripts (``make -k signoff-scripts``), the hand-off (run
+handoff_r4) and the equivalence script ran on the same build.
+
+The stage stamps count the thread count, so a call at two threads later redid every stage of
+both levels. Every database came out identical to the eight-thread build (the unit's DEF
+differs only in its header line, and the tile's abstracts were not rewritten), so the layouts of
+this record are those of both builds.
+
+Fixes before the run
+--------------------
+
+Crossing at the register clock's scan chain
+  The unit's whole run at 07e1a90 failed crossings because chain 39, which shifts on
+  ``reg_clk``, ended on ``u_reg_port.ack_out``, the source of the acknowledge crossing into
+  ``clk``. The scan reorder now traces the output of each chain's last flop through logic to a
+  register of another clock and hands the last place to the nearest flop that is neither a
+  crossing source nor a synchronizer's first stage (70bf63b). On the new build the chain ended
+  on ``u_ack_sync.stage2``, and crossings still failed on one item::
+
+      fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reg_port.u_ack_sync.stage2 (reg_clk) to scan_out[39] (clk)
+
+  The functional constraints timed every chain end against ``clk``, so the last flop of chain 39
+  reached a port of the other clock whatever it was. Chain 39's ends are now timed against
+  ``reg_clk`` in functional mode too, as the shift constraints already did (4da0236). A run of
+  crossings alone on the rebuilt unit passed all 11 items, and the pending row was removed.
+
+Gate-level assertion on the final netlist
+  At 07e1a90 the tile's ``credit_overflow`` check fired in 12 of 24 gate-level runs of the unit.
+  On the new build it fired at 2 ns from seed 3 on the final netlist, and passed from the other
+  starts. The tile's checks were armed by any cycle of reset. The unit's reset reaches the tiles
+  through a synchronizer and two registers, which start random in these runs, so a tile could see
+  a one-cycle reset pulse ahead of the real reset and then check its random credit state. The
+  spine's checks already waited for eight reset cycles in a row, and the tile's issue and
+  response checks now do the same (47042e4). The synthesized tile is unchanged (the netlist is
+  byte for byte the same). A gatesim run on the rebuilt unit then passed all 24 items, and the
+  pending row was removed.
+
+Tile at f392b9d
+---------------
+
+``signoff run signoff/fcu_tile.toml -D build=build -j 4 --record`` from a clean checkout of
+f392b9d gives SIGNOFF OPEN in 120 minutes. Every check passes but the outline goal, which is the
+pending row ``fcu_tile:goals``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 4074 s
+   PASS  equiv        5 of 5 items passed, 4864 s
+   PASS  rtl          5 of 5 items passed, 4869 s
+   PASS  ir           2 of 2 items passed, 5700 s
+   PASS  bench        15 of 15 items passed, 5734 s
+   PASS  drc          3 of 3 items passed, 6504 s
+   PASS  gatesim      24 of 24 items passed, 6820 s
+   PASS  mutants      2 of 2 items passed, 7192 s
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 9853.7 (at most 9626)
+   SIGNOFF OPEN fcu_tile (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The 18 recorded figures equal those of the run at 3e30915 (runs/signoff_tile_revision2.rst), so
+runs/signoff.csv is unchanged: setup +6.2 ps, hold +9.3 ps, 36,301 synthesized cells, 63.99 IDs
+per cycle and a latency of 14 cycles. The run took twice as long as the one at 3e30915 because
+the unit's runs of gatesim and slack, the hand-off and the project's scripts shared the machine
+with it.
+
+Project scripts
+---------------
+
+``make -k signoff-scripts`` on the same build passed the target checks and their planted faults,
+the scan shift and reset simulations of both levels with their faults, and the flat timing's
+planted faults. The flat timing of the unit with its eight tiles failed setup at SS in ``func``:
+
+.. code-block:: text
+
+   Mode   Corner    Setup WNS      Setup TNS     Hold WNS       Hold TNS
+   func   SS         -14.0 ps      -187.2 ps      26.5 ps         0.0 ps
+   func   FF         166.3 ps         0.0 ps       8.6 ps         0.0 ps
+   shift  SS        4761.7 ps         0.0 ps      26.5 ps         0.0 ps
+   shift  FF        5321.4 ps         0.0 ps       8.6 ps         0.0 ps
+
+The report lists five failing endpoints, the ``held`` registers of tiles 5, 6 and 7 behind
+``lane_valid[46]``, ``[48]`` and ``[56]`` (-8.3 to -14.0 ps), and the total of -187.2 ps counts
+more endpoints than it lists. The worst runs from ``lane_valid[48]`` through the port buffer, a
+hold buffer of the routing stage (31.3 ps at SS) and a hold pad of the ECO (19.7 ps) to
+``u_tile_6/held[5]``. The input budget counts from the mean register arrival, which the flat
+session takes over the unit's and the tiles' registers (439.4 ps at SS). Sign-off times the unit
+with the tiles as blocks and counts from the unit's own registers, and its slack passes on the
+same layout. The build of 07e1a90 met flat setup with 2.2 ps, so this build lost about 16 ps on
+these paths. The ECO pads tile inputs from unit ports only where the unit's own timing leaves
+22 ps of setup, and that margin does not cover the difference of reference. Not fixed in this
+release.
+
+The IR target check at 1.25 times the workload power (``make targets``) reads 0.329% and 0.355% for
+the tile, 1.263% and 0.998% for the unit, and 1.592% (VDD) and 1.353% (VSS) combined, against 3%.

@@ -12,10 +12,14 @@ which holds the banks, queues, crossbar, clear sequencer and register port.
 
 The design is **not signed off**. Both levels are laid out at full size on the revised request
 path, routed with no router violation, with clock trees, an ECO stage, fill and the GDS merge.
-The tile's whole sign-off gives SIGNOFF OPEN with every check passing except its outline goal.
-The unit's whole sign-off passes slack, IR, drc, lvs, equiv and the bench, and fails two checks:
-a scan chain that ends on a clock crossing's source (`crossings`) and a gate-level assertion on
-the final netlist (`gatesim`). Every open item is listed with its cause in `signoff/pending`.
+The tile's whole sign-off at f392b9d gives SIGNOFF OPEN with every check passing except its
+outline goal, a locked limit that states the outline of the netlist before the revised request
+path. The unit is open on that goal too (`levels`). Its whole run at 07e1a90 failed `crossings`
+and `gatesim`; both are fixed at their cause and pass in runs of their own on the current build,
+with `slack`, and the unit's whole run on that build is recorded in
+[runs/signoff_release.rst](runs/signoff_release.rst). Flat timing of the unit with its eight
+tiles misses setup by 14.0 ps at SS on three tiles' lane inputs. Every open item is listed with
+its cause in `signoff/pending`.
 
 ## Targets
 
@@ -24,24 +28,24 @@ Each figure names the run that made it. The runs and their records are in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at 3e30915 (bench) |
-| Latency without bank contention | at most 18 cycles | 14 | tile sign-off at 3e30915 (bench) |
-| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at 3e30915 (bench) |
-| Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at 3e30915, tile of 14e72fd |
-| Hold, tile | 0 ps | +9.3 ps | tile sign-off at 3e30915 |
-| Setup, unit | 0 ps | met in both modes at SS and FF (+3.7 ps at SS, one corner a session) | unit sign-off slack at 07e1a90, unit of 1aa2427 |
-| Hold, unit | 0 ps | met (+4.4 ps at FF, one corner a session) | unit sign-off slack at 07e1a90 |
-| Flat timing, unit with eight tiles | 0 ps | setup +2.2 ps at SS, hold +9.6 ps at FF | `make flat-timing`, build of 07e1a90 |
-| Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at 3e30915 |
+| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at f392b9d (bench) |
+| Latency without bank contention | at most 18 cycles | 14 | tile sign-off at f392b9d (bench) |
+| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at f392b9d (bench) |
+| Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at f392b9d, build of 4da0236 |
+| Hold, tile | 0 ps | +9.3 ps | tile sign-off at f392b9d |
+| Setup, unit | 0 ps | +4.4 ps, met in both modes at SS and FF | unit sign-off slack, run of its own at 4da0236 on the build of 4da0236 |
+| Hold, unit | 0 ps | +8.5 ps | unit sign-off slack at 4da0236 |
+| Flat timing, unit with eight tiles | 0 ps | setup -14.0 ps at SS: **miss**; hold +8.6 ps at FF | `make flat-timing`, build of 4da0236 |
+| Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at f392b9d |
 | Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.69%, VSS 0.74% | unit sign-off at 07e1a90 |
-| Combined drop at 1.25 times the power | at most 3% | 1.47% (tile 0.36% and unit 1.12% on VSS) | `make ir-maps`, build of 1ad8352 |
-| SLVT share | at most 35% | tile 21.8% | tile route, 14e72fd |
-| Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | tile floorplan, 14e72fd |
-| Tile outline | goal at most 9,626 um2 | 207.36 by 47.52 um (9,854 um2): **open** | tile sign-off at 3e30915 |
-| Unit outline | tall, about 1:3 | 217.728 by 635.04 um, 1:2.92 | unit floorplan, 1aa2427 |
-| Tile cells | planned 29,000 | 36,301 synthesized, 44,118 routed | tile route, 14e72fd |
-| Top's own cells | planned 38,000 | 87,183 synthesized, 143,735 in the final netlist (9,756 hold buffers) | unit route, 1ad8352 |
-| Equivalence, unit final netlist | proved | EQUIVALENT, 15,113 points | `make equiv-fcu`, build of 07e1a90 |
+| Combined drop at 1.25 times the power | at most 3% | 1.59% on VDD (tile 0.33%, unit 1.26%), 1.35% on VSS | `make targets`, build of 4da0236 |
+| SLVT share | at most 35% | tile 21.8%, unit's own cells 14.6%, unit with tiles 19.7% | `make targets`, build of 4da0236 |
+| Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | `make targets`, build of 4da0236 |
+| Tile outline | goal at most 9,626 um2 | 207.36 by 47.52 um (9,854 um2): **open** | tile sign-off at f392b9d |
+| Unit outline | tall, about 1:3 | 217.728 by 635.04 um, 1:2.92 | unit floorplan, build of 4da0236 |
+| Tile cells | planned 29,000 | 36,301 synthesized, 44,118 routed | `make cell-classes`, build of 4da0236 |
+| Top's own cells | planned 38,000 | 87,143 synthesized, 143,901 routed (11,141 hold cells) | `make cell-classes`, build of 4da0236 |
+| Equivalence, unit final netlist | proved | EQUIVALENT, 15,113 points | `make equiv-fcu`, build of 4da0236 |
 
 The SRAM model is an abstract with a typical-only view, so the SRAM's power and paths through it
 are estimates. The window depth is 8, the accepted depth nearest the planned tile size (39,074

@@ -16,3 +16,5 @@ new ones in order with an append offset. It is built in ASAP7 for 1.35 GHz.
 - `Integration notes <integration.rst>`_ tell you how to place the unit and connect it.
 - `Power grid and bumps <power.rst>`_ gives the bump map, the grid layer by layer and how the
   tiles and SRAMs are fed.
+- `Release 1.0 <release.rst>`_ gives what the release holds, its sign-off verdicts and its
+  listed misses.

@@ -1,0 +1,67 @@
+Release 1.0
+===========
+
+Release 1.0 of Cero-FCU holds the RTL of the revised request path, its testbench and reference
+model, the constraints of both levels in the `func` and `shift` modes, the flow that takes both
+levels from RTL to routed GDS, the sign-off configurations and the documents. It is **not signed
+off**. The tile and the unit are laid out at full size and pass every sign-off check but those
+listed below.
+
+Contents
+--------
+
+============================== ===============================================================
+Item                           Source
+============================== ===============================================================
+RTL                            Frozen at 689cb12 for the design. Only the tile's assertions
+                               changed since (47042e4), which synthesis does not read
+Layout of both levels          Built by ``make tile fcu`` from an empty build folder, the unit
+                               last at 4da0236
+Hand-off views                 Run handoff_r4 (``make handoff``): GDS, LEF, Liberty at SS, TT
+                               and FF, netlists with and without fill, SPEF and SDC of both
+                               levels, the bump file and a manifest of 27 files
+Bump map and grid              Power grid and bumps, and the grid reports of run handoff_r4
+Integration                    Integration notes, on the layout of run handoff_r4
+============================== ===============================================================
+
+Sign-off verdicts
+-----------------
+
+Each level was run whole with ``--record`` from a clean checkout, on the build named above. The
+record is runs/signoff_release.rst.
+
+========== ========== ================= ========================================================
+Level      Commit     Verdict           Open items
+========== ========== ================= ========================================================
+fcu_tile   f392b9d    SIGNOFF OPEN      goals (outline), 26 checks pass
+fcu        939e7bd    in the record     levels, which follows the tile
+========== ========== ================= ========================================================
+
+The unit's whole run on this build was started at 939e7bd. Until its verdict stands in the
+record, the unit's last whole run is that of 07e1a90, which failed crossings and gatesim. Both
+are fixed at their cause (70bf63b, 4da0236, 47042e4) and pass in runs of their own on this build,
+as does slack with 4.4 ps of setup and 8.5 ps of hold.
+
+Listed misses
+-------------
+
+Tile outline goal
+  The tile is 207.36 by 47.52 um (9,854 um2) against a goal of at most 9,626 um2. The goal is the
+  66% outline of the RTL frozen before the revised request path. The revised RTL fills its own
+  outline at 66% of the scan netlist, as the specification asks, so the goal states the earlier
+  netlist's outline. The unit's levels check is open for the same reason.
+
+Flat timing of the unit with its tiles
+  The project's flat timing meets hold and misses setup at SS in `func` by 14.0 ps (total
+  -187.2 ps), on paths from the unit's lane ports into the tiles. Sign-off times the unit with
+  the tiles as blocks, and its slack passes with 4.4 ps on the same layout. The flat session
+  counts the port budgets from the mean arrival of all registers, the tiles' included, which is
+  later than that of the unit's own registers. An earlier build met flat setup with 2.2 ps.
+
+Estimates
+---------
+
+The SRAM has an abstract with a typical-only timing view, derated by 10% in the constraints, and
+the specification's 2.0 mW for power. The unit is timed at sign-off through the tile's timing
+views, so paths inside the tiles count only as the views give them. The unit's own timing views
+agree with its layout within 0.45 ps at the 24 arcs that ``make check-fcu-lib`` compares.

@@ -88,12 +88,14 @@ The report lists five failing endpoints, the ``held`` registers of tiles 5, 6 an
 more endpoints than it lists. The worst runs from ``lane_valid[48]`` through the port buffer, a
 hold buffer of the routing stage (31.3 ps at SS) and a hold pad of the ECO (19.7 ps) to
 ``u_tile_6/held[5]``. The input budget counts from the mean register arrival, which the flat
-session takes over the unit's and the tiles' registers (439.4 ps at SS). Sign-off times the unit
-with the tiles as blocks and counts from the unit's own registers, and its slack passes on the
-same layout. The build of 07e1a90 met flat setup with 2.2 ps, so this build lost about 16 ps on
-these paths. The ECO pads tile inputs from unit ports only where the unit's own timing leaves
-22 ps of setup, and that margin does not cover the difference of reference. Not fixed in this
-release.
+session takes over the unit's and the tiles' registers (439.4 ps at SS). In the same session the
+unit's own 28,270 registers have a late mean of 424.9 ps and the tiles' registers 442.7 to 449.5
+ps, so the reference lies 14.5 ps after the unit's own mean, about as much as the miss. Sign-off
+times the unit with the tiles as blocks and counts from the unit's own registers, and its slack
+passes on the same layout. The build of 07e1a90 met flat setup with 2.2 ps, so this build lost
+about 16 ps on these paths. The ECO pads tile inputs from unit ports only where the unit's own
+timing leaves 22 ps of setup, and that margin does not cover the difference of reference. Not fixed
+in this release.
 
 The IR target check at 1.25 times the workload power (``make targets``) reads 0.329% and 0.355% for
 the tile, 1.263% and 0.998% for the unit, and 1.592% (VDD) and 1.353% (VSS) combined, against 3%.

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 CI_CORES ?= 4
 
-.PHONY: ci ci-function ci-function-tile ci-function-fcu ci-flow ci-early ci-early-tile ci-early-fcu \
+.PHONY: ci route-timing ci-function ci-function-tile ci-function-fcu ci-flow ci-early ci-early-tile ci-early-fcu \
   ci-floorplan ci-route ci-route-faults ci-equiv signoff signoff-tile signoff-fcu signoff-scripts
 
 ci: ci-function ci-flow ci-early ci-floorplan ci-route ci-route-faults ci-equiv
@@ -37,14 +37,50 @@ ci-early-fcu: fcu-place tile-abstract $(SRAM_POWER_LIB)
 ci-floorplan: check-floorplan-tile check-floorplan-tile-faults check-floorplan-fcu check-floorplan-fcu-faults
 
 # Routed slack and router violations only where the open items list them
-ci-route: ci-flow
-	flow/common/route_gate.sh fcu_tile $(T)/logs/9_eco.log
-	flow/common/route_gate.sh fcu $(U)/logs/9_eco.log
+ci-route: ci-flow route-timing
+	flow/common/route_gate.sh fcu_tile $(T)/logs/route_timing.log $(T)/logs/9_eco.log
+	flow/common/route_gate.sh fcu $(U)/logs/route_timing.log $(U)/logs/9_eco.log
+
+# Routed timing of each level in both modes at SS and FF, one corner a session as sign-off times
+# it, since a session with both corners loaded reads port paths up to 8 ps apart from it
+ROUTE_TIMING_RUNS := func_SS func_FF shift_SS shift_FF
+route-timing: $(T)/logs/route_timing.log $(U)/logs/route_timing.log
+$(T)/logs/route_timing.log: $(foreach run,$(ROUTE_TIMING_RUNS),$(T)/reports/route_timing_$(run).txt)
+	@cat $(foreach run,$(ROUTE_TIMING_RUNS),$(T)/logs/route_timing_$(run).log) | grep "^fcu_tile: routed" > $@
+	@cat $@
+$(U)/logs/route_timing.log: $(foreach run,$(ROUTE_TIMING_RUNS),$(U)/reports/route_timing_$(run).txt)
+	@cat $(foreach run,$(ROUTE_TIMING_RUNS),$(U)/logs/route_timing_$(run).log) | grep "^fcu: routed" > $@
+	@cat $@
+$(T)/reports/route_timing_%.sig: $(T)/final.odb FORCE
+	$(call stamp,$(T)/final.odb $(T)/fcu_tile_$(lastword $(subst _, ,$*)).spef $(TILE_SETUP) \
+	  flow/common/route_timing.tcl $(TILE_SDC) $(TILE_SHIFT_SDC),$(TILE_PNR_ENV) $*)
+$(T)/reports/route_timing_%.txt: $(T)/reports/route_timing_%.sig
+	@echo "tile: routed timing $*"
+	@$(TILE_PNR_ENV) LEVEL=fcu_tile LEVEL_SETUP=$(TILE_SETUP) MODE=$(firstword $(subst _, ,$*)) \
+	  CORNERS=$(lastword $(subst _, ,$*)) ROUTE_DB=$(T)/final.odb \
+	  ROUTE_SPEF=$(T)/fcu_tile_$(lastword $(subst _, ,$*)).spef \
+	  ROUTE_SDC=constraints/fcu_tile.$(firstword $(subst _, ,$*)).sdc ROUTE_REPORT=$@.new \
+	  $(PNR_RUN) -log $(T)/logs/route_timing_$*.log flow/common/route_timing.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(T)/logs/route_timing_$*.log; exit 1; }
+	@mv -f $@.new $@
+$(U)/reports/route_timing_%.sig: $(U)/10_final.odb FORCE
+	$(call stamp,$(U)/10_final.odb $(U)/9_eco.spef $(FCU_SETUP) flow/common/route_timing.tcl $(FCU_SDC) \
+	  $(FCU_SHIFT_SDC) $(TILE_LIB_SS) $(TILE_LIB_FF),$(FCU_PNR_ENV) $*)
+$(U)/reports/route_timing_%.txt: $(U)/reports/route_timing_%.sig
+	@echo "fcu: routed timing $*"
+	@$(FCU_PNR_ENV) LEVEL=fcu LEVEL_SETUP=$(FCU_SETUP) MODE=$(firstword $(subst _, ,$*)) \
+	  CORNERS=$(lastword $(subst _, ,$*)) ROUTE_DB=$(U)/10_final.odb ROUTE_SPEF=$(U)/9_eco.spef \
+	  ROUTE_SDC=constraints/fcu.$(firstword $(subst _, ,$*)).sdc ROUTE_REPORT=$@.new \
+	  $(PNR_RUN) -log $(U)/logs/route_timing_$*.log flow/common/route_timing.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(U)/logs/route_timing_$*.log; exit 1; }
+	@mv -f $@.new $@
+.PRECIOUS: $(T)/reports/route_timing_%.sig $(U)/reports/route_timing_%.sig
 
 # The same gate on a planted log with a hold miss and router violations, which it must fail
 ci-route-faults:
 	@echo "ci: routed gate on its planted case"
-	@if flow/common/route_gate.sh fcu_tile tests/cases/route_gate_violations.log tests/cases/route_gate_pending; then \
+	@if flow/common/route_gate.sh fcu_tile tests/cases/route_gate_timing.log tests/cases/route_gate_violations.log \
+	  tests/cases/route_gate_pending; then \
 	  echo "ci: the routed gate passed a planted miss"; exit 1; fi
 
 # The final netlist of each level against its RTL, after the flow

@@ -1,30 +1,35 @@
 #!/bin/sh
 # Routed layout against the open items
-# Usage: route_gate.sh LEVEL ECO_LOG [PENDING]
-# Reads the timing lines and the router's violation count that the ECO stage prints, and fails
-# on negative setup or hold slack, or on router violations, unless the open items list them.
+# Usage: route_gate.sh LEVEL TIMING_LOG ECO_LOG [PENDING]
+# Reads the routed timing lines of each mode and corner and the router's violation count that
+# the ECO stage prints, and fails on negative setup or hold slack, or on router violations,
+# unless the open items list them.
 
 level=$1
-log=$2
-pending=${3:-signoff/pending}
+timing=$2
+log=$3
+pending=${4:-signoff/pending}
 status=0
 
-if [ ! -r "$log" ]; then
-  echo "route: $level: no log $log"
-  exit 1
-fi
+for file in "$timing" "$log"; do
+  if [ ! -r "$file" ]; then
+    echo "route: $level: no log $file"
+    exit 1
+  fi
+done
 
-# Find the ECO stage's timing lines, SS and FF
-lines=$(grep "^$level: .*[Ee][Cc][Oo] at .*WNS " "$log" | grep -v "before ECO")
+# Find the routed timing lines, each mode at SS and FF
+lines=$(grep "^$level: routed, .* at .*WNS " "$timing")
 if [ -z "$lines" ]; then
-  echo "route: $level: no timing line of the ECO stage in $log"
+  echo "route: $level: no routed timing line in $timing"
   exit 1
 fi
-echo "$lines" | grep -q "SS" || { echo "route: $level: no SS timing in $log"; exit 1; }
-echo "$lines" | grep -q "FF" || { echo "route: $level: no FF timing in $log"; exit 1; }
+for run in "func at SS" "func at FF" "shift at SS" "shift at FF"; do
+  echo "$lines" | grep -q "routed, $run," || { echo "route: $level: no timing of $run in $timing"; exit 1; }
+done
 
 # Take the worst setup and hold slack over the lines
-setup=$(echo "$lines" | sed -n 's/^[^,]*, WNS \(-\{0,1\}[0-9][0-9.]*\) ps.*/\1/p' | sort -g | head -1)
+setup=$(echo "$lines" | sed -n 's/.*, WNS \(-\{0,1\}[0-9][0-9.]*\) ps, TNS.*/\1/p' | sort -g | head -1)
 hold=$(echo "$lines" | sed 's/.*hold//' | grep -o -- '-\{0,1\}[0-9][0-9.]*' | sort -g | head -1)
 if [ -z "$setup" ] || [ -z "$hold" ]; then
   echo "route: $level: unparsed timing lines:"

@@ -99,3 +99,23 @@ in this release.
 
 The IR target check at 1.25 times the workload power (``make targets``) reads 0.329% and 0.355% for
 the tile, 1.263% and 0.998% for the unit, and 1.592% (VDD) and 1.353% (VSS) combined, against 3%.
+
+Continuous integration
+----------------------
+
+A CI trial at ad64c89 (a clean clone, ``.ci/run`` with an empty home folder) failed its routed
+gate on the unit::
+
+    route: fcu: setup WNS -1.2 ps and signoff/pending has no fcu:slack row
+
+The gate read the ECO stage's session with SS and FF loaded together, where the unit's port paths
+read up to 8 ps apart from sign-off's sessions of one corner. The gate now reads ``make route-
+timing``, which times each level in ``func`` and ``shift`` at SS and FF, one corner a session
+(about 30 seconds). A second trial at 3a8b7f7, the commit of that change, passed all seven steps in
+about 40 minutes, with the same routed figures as the build of this record::
+
+    route: fcu_tile: setup WNS 1.7 ps
+    route: fcu_tile: hold WNS 9.6 ps
+    route: fcu: setup WNS 0.5 ps
+    route: fcu: hold WNS 8.7 ps
+    ci: 7 passed, 0 failed

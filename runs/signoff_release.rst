@@ -109,8 +109,8 @@ gate on the unit::
     route: fcu: setup WNS -1.2 ps and signoff/pending has no fcu:slack row
 
 The gate read the ECO stage's session with SS and FF loaded together, where the unit's port paths
-read up to 8 ps apart from sign-off's sessions of one corner. The gate now reads ``make route-
-timing``, which times each level in ``func`` and ``shift`` at SS and FF, one corner a session
+read up to 8 ps apart from sign-off's sessions of one corner. The gate now reads ``make
+route-timing``, which times each level in ``func`` and ``shift`` at SS and FF, one corner a session
 (about 30 seconds). A second trial at 3a8b7f7, the commit of that change, passed all seven steps in
 about 40 minutes, with the same routed figures as the build of this record::
 

@@ -81,8 +81,11 @@ and the project's own scripts: the target checks (`make targets`, tile utilizati
 SLVT share, IR at the margin load), the scan shift and four-state reset simulations and the flat
 timing of the unit with its eight tiles (`make netlist-checks`), each with its planted faults. It
 runs outside CI. Other targets: `make tile` and `make fcu` (the flow of each level), `make handoff`
-(GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with a manifest), `make model` (the
-protocol models, outside CI).
+(GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with a manifest), `make route-timing`
+(routed timing of both levels, one mode and corner a session, which CI's routed gate reads),
+`make cell-classes` (cells by class and stage) and `make model` (the protocol models, outside CI).
+A make call with another `THREADS` than the build's redoes every stage, since the stage stamps
+count it.
 
 ## Contents
 

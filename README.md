@@ -37,7 +37,7 @@ Each figure names the run that made it. The runs and their records are in
 | Hold, unit | 0 ps | +8.5 ps | unit sign-off slack at 4da0236 |
 | Flat timing, unit with eight tiles | 0 ps | setup -14.0 ps at SS: **miss**; hold +8.6 ps at FF | `make flat-timing`, build of 4da0236 |
 | Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at f392b9d |
-| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.69%, VSS 0.74% | unit sign-off at 07e1a90 |
+| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.80%, VSS 0.62% | unit sign-off at 939e7bd (ir) |
 | Combined drop at 1.25 times the power | at most 3% | 1.59% on VDD (tile 0.33%, unit 1.26%), 1.35% on VSS | `make targets`, build of 4da0236 |
 | SLVT share | at most 35% | tile 21.8%, unit's own cells 14.6%, unit with tiles 19.7% | `make targets`, build of 4da0236 |
 | Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | `make targets`, build of 4da0236 |

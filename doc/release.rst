@@ -34,13 +34,15 @@ record is runs/signoff_release.rst.
 Level      Commit     Verdict           Open items
 ========== ========== ================= ========================================================
 fcu_tile   f392b9d    SIGNOFF OPEN      goals (outline), 26 checks pass
-fcu        939e7bd    in the record     levels, which follows the tile
+fcu        939e7bd    not reached       levels, which follows the tile; drc and mutants had not
+                                            ended
 ========== ========== ================= ========================================================
 
-The unit's whole run on this build was started at 939e7bd. Until its verdict stands in the
-record, the unit's last whole run is that of 07e1a90, which failed crossings and gatesim. Both
-are fixed at their cause (70bf63b, 4da0236, 47042e4) and pass in runs of their own on this build,
-as does slack with 4.4 ps of setup and 8.5 ps of hold.
+The unit's whole run passed every check that had reported after 3 hours 20 minutes, slack, ir,
+gatesim, crossings, equiv, rtl, lvs, bench, coverage and routing among them. drc had judged 101
+of its 282 windows and mutants 23 of 50, so the run has no verdict, and the release is not
+tagged until one is recorded. The unit's last whole run with a verdict is that of 07e1a90, which
+failed crossings and gatesim. Both are fixed at their cause (70bf63b, 4da0236, 47042e4).
 
 Listed misses
 -------------

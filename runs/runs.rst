@@ -147,7 +147,8 @@ of 07e1a90) meets setup and hold in both modes: func at SS +2.2 ps, hold +9.6 ps
 Tile at f392b9d and unit at 939e7bd, on the build of 4da0236 with the fixes of the crossing at
 chain 39's end and of the tile checks' arming: the record is ``signoff_release``. The tile gives
 SIGNOFF OPEN in 120 minutes, on its outline goal alone, with the same figures as at 3e30915. The
-flat timing of this build misses setup by 14.0 ps at SS on lane inputs of three tiles.
+unit's run passed every check that had reported after 3 hours 20 minutes, and drc and mutants had
+not ended. The flat timing of this build misses setup by 14.0 ps at SS on lane inputs of three tiles.
 
 Records
 -------

@@ -68,6 +68,38 @@ per cycle and a latency of 14 cycles. The run took twice as long as the one at 3
 the unit's runs of gatesim and slack, the hand-off and the project's scripts shared the machine
 with it.
 
+Unit at 939e7bd
+---------------
+
+``signoff run signoff/fcu.toml -D build=build -j 4 --record`` was started from a clean checkout
+of 939e7bd right after the tile's run. When this was written, after 3 hours 20 minutes, these
+checks had reported and every one had passed:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 1348 s
+   PASS  equiv        6 of 6 items passed, 1541 s
+   PASS  lvs          7 of 7 items passed, 1598 s
+   PASS  rtl          6 of 6 items passed, 4187 s
+   PASS  electrical   13 of 13 items passed, 4917 s
+   PASS  slack        36 of 36 items passed, 4929 s
+   PASS  bench        16 of 16 items passed, 5480 s
+   PASS  coverage     3 of 3 items passed, 5528 s
+   PASS  macros       11 of 11 items passed, 5676 s
+   PASS  power        4 of 4 items passed, 6809 s
+   PASS  ir           2 of 2 items passed, 7874 s
+   PASS  gatesim      24 of 24 items passed, 9883 s
+   PASS  routing      6 of 6 items passed, 11362 s
+
+lock, design, size, structure, placement, grid, parasitics and corners passed as well. The drop
+is 0.80% on VDD and 0.62% on VSS against 2.0%, fed at the 507 and 324 bump points. drc had
+checked 101 of its 282 windows and mutants 23 of its 50 mutants, one window or mutant a minute
+or so, and clocks, sdc, constrained, exceptions, levels, goals and record had not reported. The
+run had not ended when this was written, so it has no verdict here and no line in
+runs/signoff.csv. drc and mutants have not judged this layout. On the unit of 1aa2427, routed by
+the same stages, both passed in the run at 07e1a90. The verdict can be no better than
+OPEN, since levels follows the tile's outline goal.
+
 Project scripts
 ---------------
 

@@ -11,15 +11,15 @@ which holds the banks, queues, crossbar, clear sequencer and register port.
 <img src="doc/images/fcu_routed.png" alt="Routed unit" height="360">
 
 The design is **not signed off**. Both levels are laid out at full size on the revised request
-path, routed with no router violation, with clock trees, an ECO stage, fill and the GDS merge.
-The tile's whole sign-off at f392b9d gives SIGNOFF OPEN with every check passing except its
-outline goal, a locked limit that states the outline of the netlist before the revised request
-path. The unit is open on that goal too (`levels`). Its whole run at 07e1a90 failed `crossings`
-and `gatesim`; both are fixed at their cause and pass in runs of their own on the current build,
-with `slack`, and the unit's whole run on that build passed every check that had reported when drc and
-mutants were still running ([runs/signoff_release.rst](runs/signoff_release.rst)). Flat timing of the unit with its eight
-tiles misses setup by 14.0 ps at SS on three tiles' lane inputs. Every open item is listed with
-its cause in `signoff/pending`.
+path, routed with no router violation, with clock trees, an ECO stage, fill and the GDS merge. The
+tile's whole sign-off at f392b9d gives SIGNOFF OPEN with every check passing except its outline
+goal, a locked limit that states the outline of the netlist before the revised request path. The
+unit is open on that goal too (`levels`). Its whole run at 07e1a90 failed `crossings` and
+`gatesim`; both are fixed at their cause and pass in runs of their own on the current build, with
+`slack`, and the unit's whole run on that build passed every check that had reported when drc and
+mutants were still running ([runs/signoff_release.rst](runs/signoff_release.rst)). Flat timing of
+the unit with its eight tiles misses setup by 14.0 ps at SS on three tiles' lane inputs. Every open
+item is listed with its cause in `signoff/pending`.
 
 ## Targets
 

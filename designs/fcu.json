@@ -67,7 +67,7 @@
       "+test=resets",
       "+test=registers",
       "+test=backpressure",
-      "+test=same_bank",
+      "+test=same_bank,answer_bound,catch_up",
       "+test=clear_race",
       "+test=reset_write"
     ]

@@ -2712,6 +2712,119 @@ module fcu_tb;
     check_counters("one bank");
   endtask
 
+  // Answer bound of one bank, met by a retire that frees nothing in it
+  // Tile 0 sends ten requests to one bank (a batch of eight, then one of two) and then single requests P and
+  // Q, the eleventh and twelfth, while its first output waits on out_ready. The batch behind that output has
+  // its survivor in another bank and retires at the edge at which out_ready rises. The sweep moves that edge
+  // over P's request, so in one step a retire that frees no place in the bank meets the eleventh request.
+  // One place is still free then, so Q must follow P in the next cycle, and so must its output.
+  task automatic answer_bound_step(input bit [4:0] bank, input bit [4:0] other, input int rise);
+    int counts [6] = '{1, 1, 8, 2, 1, 1};
+    longint start;
+    int spacing;
+    string where = $sformatf("answer bound, out_ready rising at cycle %0d", rise);
+    wait_queues_empty();
+    wait_tile_settled(0, 400);
+    cycles(4);
+    ready_percent[0] = 0;
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    foreach (counts[n]) begin
+      local_t values [$];
+      for (int i = 0; i < counts[n]; i++) begin
+        values.push_back(fresh_local_in_bank((n < 2) ? other : bank));
+      end
+      offer_locals(0, values);
+    end
+
+    // Raise out_ready for the edge start + rise
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (edge_count < start + rise - 1);
+    ready_percent[0] = 100;
+    collect_batches(0, 6, 400, where);
+    check_taken(where, 0, start, 6);
+    foreach (batch_log[i]) begin
+      check_batch_emitted(batch_log[i], counts[i], where);
+    end
+    if (batch_log.size() != 6 || !batch_log[4].has_output || !batch_log[5].has_output) begin
+      return;
+    end
+    spacing = int'(batch_log[5].output_edge - batch_log[4].output_edge);
+    $display("[%0t] %s: outputs of the eleventh and twelfth request at cycles %0d and %0d", $realtime, where,
+             batch_log[4].output_edge - start, batch_log[5].output_edge - start);
+    if (spacing != 1) begin
+      fail($sformatf("%s: output of the twelfth request to bank %0d %0d cycles after the eleventh's, expected 1", where,
+                     bank, spacing));
+    end
+  endtask
+
+  task automatic test_answer_bound();
+    bit [4:0] bank = 5'($urandom);
+    set_blind(0);
+    set_ready(100);
+    $display("[%0t] answer bound: tile 0 sends twelve requests to bank %0d behind a held output", $realtime, bank);
+    for (int rise = 12; rise <= 20; rise++) begin
+      answer_bound_step(bank, bank ^ 5'h11, rise);
+    end
+    drain("answer bound");
+    check_counters("answer bound");
+  endtask
+
+  // Catch-up of the issue slots behind a contended batch
+  // Every fourth batch of tile 0 holds four survivors of one bank on lanes 0 to 3 and needs four issue
+  // cycles. The three batches after it hold survivors of other banks on lanes 4 to 7, and the younger issue
+  // slot sends each of them in one of those cycles, so the tile issues a batch a cycle. Its batches in
+  // flight then stay far below 32, and it must take the whole stream without a stall.
+  task automatic test_catch_up();
+    int count = 128;
+    int worst = 0;
+    longint start;
+    set_blind(0);
+    set_ready(100);
+    wait_queues_empty();
+    wait_tile_settled(0, 400);
+    cycles(4);
+    $display("[%0t] catch up: tile 0 takes %0d batches, every fourth with four survivors in one bank", $realtime,
+             count);
+    batch_log.delete();
+    log_batches = 1;
+    next_offer_edge(start);
+    for (int n = 0; n < count; n++) begin
+      bit [7:0] valid = 0;
+      bit [31:0] id [8];
+      foreach (id[lane]) begin
+        id[lane] = {$urandom};
+      end
+      if (n % 4 == 0) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          id[lane] = vertex(fresh_local_in_bank(5'(n / 4 % 8)));
+          valid[lane] = 1;
+        end
+      end else begin
+        for (int lane = 4; lane < 8; lane++) begin
+          id[lane] = vertex(fresh_local_in_bank(5'(8 + (4 * n + lane) % 24)));
+          valid[lane] = 1;
+        end
+      end
+      offer(0, valid, id);
+    end
+    collect_batches(0, count, 10 * count + 400, "catch up");
+    check_taken("catch up", 0, start, count);
+    foreach (batch_log[i]) begin
+      check_batch_emitted(batch_log[i], 4, "catch up");
+      if (batch_log[i].has_output && batch_log[i].output_edge - batch_log[i].accept_edge > worst) begin
+        worst = int'(batch_log[i].output_edge - batch_log[i].accept_edge);
+      end
+    end
+    $display("[%0t] catch up: %0d batches taken from edge %0d to %0d, largest latency %0d cycles", $realtime,
+             batch_log.size(), start, last_accept_edge[0], worst);
+    drain("catch up");
+    check_counters("catch up");
+  endtask
+
   // Check that a batch left with all its survivors new
   function automatic void check_batch_emitted(fcu_batch batch, int survivors, string where);
     if (batch == null) begin
@@ -3525,6 +3638,8 @@ module fcu_tb;
       "backpressure": test_backpressure();
       "back_to_back": test_back_to_back();
       "one_bank": test_one_bank();
+      "answer_bound": test_answer_bound();
+      "catch_up": test_catch_up();
       "same_bank": test_same_bank();
       "clear_race": test_clear_race();
       "reset_write": test_reset_write();

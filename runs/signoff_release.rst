@@ -151,3 +151,21 @@ about 40 minutes, with the same routed figures as the build of this record::
     route: fcu: setup WNS 0.5 ps
     route: fcu: hold WNS 8.7 ps
     ci: 7 passed, 0 failed
+
+Surviving mutants
+-----------------
+
+The tile's mutation check passed (28 of 30 and 19 of 20 caught) with three survivors. Two got
+tests after the runs of this record, in the ``same_bank`` run of the bench: ``answer_bound``
+(survivor 17, ``rtl/fcu_tile_issue.sv`` line 337, the answer bound of a bank met by a retire that
+frees nothing in it) and ``catch_up`` (survivor 20, line 186, the younger issue slot behind a
+contended batch). Each was run on the RTL with that mutation made by hand and failed::
+
+    BENCH FAIL answer_bound,catch_up edge 437: answer bound, out_ready rising at cycle 16: output of the twelfth request to bank 4 2 cycles after the eleventh's, expected 1
+    BENCH FAIL answer_bound,catch_up edge 1220: catch up: tile 0 took its batch 65 at edge 1080, expected edge 1078
+
+With the tests, the tile's bench (15 runs) and coverage pass through the sign-off command. Its
+mutation check with them had not ended when this was written. Survivor 100 (``rtl/fcu_tile.sv``
+line 148, reset stuck at 0 in the logic of ``tile_idle``) changes ``tile_idle`` only in the first
+cycle of a reset, when the sequencer that reads it is in reset too and the register port holds
+every access, so no test can see it. The unit's survivors 3, 19, 27 and 102 got no new test.

@@ -164,8 +164,12 @@ contended batch). Each was run on the RTL with that mutation made by hand and fa
     BENCH FAIL answer_bound,catch_up edge 437: answer bound, out_ready rising at cycle 16: output of the twelfth request to bank 4 2 cycles after the eleventh's, expected 1
     BENCH FAIL answer_bound,catch_up edge 1220: catch up: tile 0 took its batch 65 at edge 1080, expected edge 1078
 
-With the tests, the tile's bench (15 runs) and coverage pass through the sign-off command. Its
-mutation check with them had not ended when this was written. Survivor 100 (``rtl/fcu_tile.sv``
+With the tests, the tile's bench (15 runs), coverage and mutants pass through the sign-off
+command (``--only lock,design,bench,mutants,coverage``, 2,722 s for mutants). Survivor 20 is now
+caught, and survivor 17 still survives there: the sign-off mutates the comparison in its
+synthesized form, and the test's hand-made mutation of the RTL line is not the same fault. It
+stays listed as a miss of the bench. The runs of the bench took 49 s in all, over the 40 s that
+the design file gives, which the check notes without failing. Survivor 100 (``rtl/fcu_tile.sv``
 line 148, reset stuck at 0 in the logic of ``tile_idle``) changes ``tile_idle`` only in the first
 cycle of a reset, when the sequencer that reads it is in reset too and the register port holds
 every access, so no test can see it. The unit's survivors 3, 19, 27 and 102 got no new test.

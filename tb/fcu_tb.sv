@@ -2712,17 +2712,23 @@ module fcu_tb;
     check_counters("one bank");
   endtask
 
-  // Answer bound of one bank, met by a retire that frees nothing in it
-  // Tile 0 sends ten requests to one bank (a batch of eight, then one of two) and then single requests P and
-  // Q, the eleventh and twelfth, while its first output waits on out_ready. The batch behind that output has
-  // its survivor in another bank and retires at the edge at which out_ready rises. The sweep moves that edge
-  // over P's request, so in one step a retire that frees no place in the bank meets the eleventh request.
-  // One place is still free then, so Q must follow P in the next cycle, and so must its output.
-  task automatic answer_bound_step(input bit [4:0] bank, input bit [4:0] other, input int rise);
-    int counts [6] = '{1, 1, 8, 2, 1, 1};
+  // Answer bound of each bank, met by a retire that frees nothing in it
+  // Tile 0 sends ten requests to each of four banks (five batches with two survivors in each) and then two
+  // batches P and Q with one request to each of them, the eleventh and twelfth, while its first output waits
+  // on out_ready. The batch behind that output has its survivor in a fifth bank and retires at the edge at
+  // which out_ready rises. The sweep moves that edge over the issue of P, so in one step a retire that frees
+  // no place in the four banks meets their eleventh requests. One place is still free in each then, so Q must
+  // follow P in the next cycle, and so must its output. The bound is kept for each bank on its own, so the
+  // four banks of every group take a turn.
+  localparam int ANSWER_RISE_FIRST = 15;
+  localparam int ANSWER_RISE_LAST = 17;
+
+  task automatic answer_bound_step(input bit [4:0] banks [4], input bit [4:0] other, input int rise);
+    int counts [9] = '{1, 1, 8, 8, 8, 8, 8, 4, 4};
     longint start;
     int spacing;
-    string where = $sformatf("answer bound, out_ready rising at cycle %0d", rise);
+    string where = $sformatf("answer bound, banks %0d %0d %0d %0d, out_ready rising at cycle %0d", banks[0],
+                             banks[1], banks[2], banks[3], rise);
     wait_queues_empty();
     wait_tile_settled(0, 400);
     cycles(4);
@@ -2733,7 +2739,7 @@ module fcu_tb;
     foreach (counts[n]) begin
       local_t values [$];
       for (int i = 0; i < counts[n]; i++) begin
-        values.push_back(fresh_local_in_bank((n < 2) ? other : bank));
+        values.push_back(fresh_local_in_bank((n < 2) ? other : banks[i % 4]));
       end
       offer_locals(0, values);
     end
@@ -2744,30 +2750,35 @@ module fcu_tb;
       #0.05;
     end while (edge_count < start + rise - 1);
     ready_percent[0] = 100;
-    collect_batches(0, 6, 400, where);
-    check_taken(where, 0, start, 6);
+    collect_batches(0, 9, 400, where);
+    check_taken(where, 0, start, 9);
     foreach (batch_log[i]) begin
       check_batch_emitted(batch_log[i], counts[i], where);
     end
-    if (batch_log.size() != 6 || !batch_log[4].has_output || !batch_log[5].has_output) begin
+    if (batch_log.size() != 9 || !batch_log[7].has_output || !batch_log[8].has_output) begin
       return;
     end
-    spacing = int'(batch_log[5].output_edge - batch_log[4].output_edge);
-    $display("[%0t] %s: outputs of the eleventh and twelfth request at cycles %0d and %0d", $realtime, where,
-             batch_log[4].output_edge - start, batch_log[5].output_edge - start);
+    spacing = int'(batch_log[8].output_edge - batch_log[7].output_edge);
+    $display("[%0t] %s: outputs of P and Q at cycles %0d and %0d", $realtime, where,
+             batch_log[7].output_edge - start, batch_log[8].output_edge - start);
     if (spacing != 1) begin
-      fail($sformatf("%s: output of the twelfth request to bank %0d %0d cycles after the eleventh's, expected 1", where,
-                     bank, spacing));
+      fail($sformatf("%s: output of Q %0d cycles after P's, expected 1", where, spacing));
     end
   endtask
 
   task automatic test_answer_bound();
-    bit [4:0] bank = 5'($urandom);
     set_blind(0);
     set_ready(100);
-    $display("[%0t] answer bound: tile 0 sends twelve requests to bank %0d behind a held output", $realtime, bank);
-    for (int rise = 12; rise <= 20; rise++) begin
-      answer_bound_step(bank, bank ^ 5'h11, rise);
+    for (int group = 0; group < 8; group++) begin
+      bit [4:0] banks [4];
+      foreach (banks[k]) begin
+        banks[k] = 5'(8 * k + group);
+      end
+      $display("[%0t] answer bound: tile 0 sends twelve requests to each of banks %0d, %0d, %0d and %0d behind a held output",
+               $realtime, banks[0], banks[1], banks[2], banks[3]);
+      for (int rise = ANSWER_RISE_FIRST; rise <= ANSWER_RISE_LAST; rise++) begin
+        answer_bound_step(banks, 5'((group + 4) % 8), rise);
+      end
     end
     drain("answer bound");
     check_counters("answer bound");

@@ -45,9 +45,13 @@ Run                                  What it sends and checks
                                      traffic with all seven counters bounded.
 ``backpressure``                     ``out_ready`` held low for up to 60 cycles and toggled each cycle,
                                      then random, on every tile.
-``same_bank``                        The model cases of many survivors in bank 0 at seed 0, among them the
+``same_bank,answer_bound,catch_up``  The model cases of many survivors in bank 0 at seed 0, among them the
                                      eight local indices of review R18 and 512 requests from every tile,
-                                     then a core reset at each cycle of one request's trip.
+                                     then a core reset at each cycle of one request's trip. Twelve
+                                     requests from tile 0 to each bank behind a held output, with a
+                                     retire that frees nothing swept over the eleventh. Batches with
+                                     four survivors in one bank between batches that the younger issue
+                                     slot sends, taken without a stall.
 ``clear_race``                       A clear command meeting batches on every tile, 16 offsets. A clear
                                      swept over one batch of tile 0 and one of tile 1.
 ``reset_write``                      A core reset swept over six ``reg_clk`` cycles around an access. A

@@ -166,10 +166,50 @@ contended batch). Each was run on the RTL with that mutation made by hand and fa
 
 With the tests, the tile's bench (15 runs), coverage and mutants pass through the sign-off
 command (``--only lock,design,bench,mutants,coverage``, 2,722 s for mutants). Survivor 20 is now
-caught, and survivor 17 still survives there: the sign-off mutates the comparison in its
-synthesized form, and the test's hand-made mutation of the RTL line is not the same fault. It
-stays listed as a miss of the bench. The runs of the bench took 49 s in all, over the 40 s that
-the design file gives, which the check notes without failing. Survivor 100 (``rtl/fcu_tile.sv``
-line 148, reset stuck at 0 in the logic of ``tile_idle``) changes ``tile_idle`` only in the first
-cycle of a reset, when the sequencer that reads it is in reset too and the register port holds
-every access, so no test can see it. The unit's survivors 3, 19, 27 and 102 got no new test.
+caught, and survivor 17 still survived there. The runs of the bench took 49 s in all, over the 40 s
+that the design file gives, which the check notes without failing. Survivor 100
+(``rtl/fcu_tile.sv`` line 148, reset stuck at 0 in the logic of ``tile_idle``) changes
+``tile_idle`` only in the first cycle of a reset, when the sequencer that reads it is in reset too
+and the register port holds every access, so no test can see it.
+
+Survivor 17 escaped because the comparison of line 337 sits in a loop over the 32 banks. The
+mutation check faults the copy of one bank (bit 0 of ``freed`` stuck at 1 in ``freed < 11``, which
+differs only when ``freed`` is 10), while the hand-made mutation above faulted every bank.
+``answer_bound`` sent its twelve requests to one bank drawn from the run's seed, bank 22 in the
+``same_bank,answer_bound,catch_up`` run, and the fault shows only in the bank that holds it. A
+hand-made fault in bank 26 failed the old test in a run whose seed drew bank 26, and the same test
+passed with the fault in bank 5. The test now loads the four banks of each group in turn, ten
+requests each, and then an eleventh and a twelfth to each in two batches, with the retire swept over
+the eleventh at cycles 15 to 17. The bench holds the first output, so the retire that meets the
+eleventh requests frees nothing in these banks. Made by hand in one bank at a time, the fault failed
+the test in each of the 32 banks, at cycle 16, for example::
+
+    BENCH FAIL same_bank,answer_bound,catch_up edge 7702: answer bound, banks 6 14 22 30, out_ready rising at cycle 16: output of Q 2 cycles after P's, expected 1
+
+On the RTL as it stands, P and Q leave at cycles 26 and 27 in every step. The run grew from 8,380 to
+8,880 cycles (3.7 s). The tile's and the unit's bench pass through the sign-off command (``--only
+lock,design,bench``). The same twelve runs took 40 s in all in the tile's check and 48 s in the
+unit's, on a machine shared with other work.
+
+The unit's survivors 3, 19, 27 and 102 change nothing that a simulation of the RTL without delays
+can see at the unit's ports, so they have no test:
+
+- Survivor 3 inverts the clock at an entry's clock gate in ``fcu_bank_queue``. The entry then loads
+  at the falling edge of its write cycle instead of the next rising edge, with the same data. The
+  bank reads only the head of a granted queue, which is not empty, and a queue is written only
+  when it is not full, so the entry being written is never the head that a bank reads.
+- Survivor 19 inverts the write clock of a bank's SRAM, so the masked write lands half a cycle
+  early. Only a read of the same row at the next edge can see it. That read tests its own bit
+  alone, which the forward compare sets anyway when the two bits are the same, and the clear's
+  zero writes never meet a read.
+- Survivor 27 (``rtl/fcu_bank_group.sv`` line 130, the tile compare stuck at 1 in the logic of
+  ``u_group_3.response_new``) gives a tile the new flag of an answer to another tile, but without
+  the valid bit. The tile pushes a flag only with its valid bit, which the same compare sets at the
+  same edge.
+- Survivor 102 holds the enable of a tile answer queue's clock gate at 1. With the enable low, both
+  next values equal the held ones (no answer, and a retire that takes nothing from that bank), so
+  the gate only saves power.
+
+Each of the four was also made by hand in every place that it can take (27 in every bank and tile
+of group 3), and all twelve runs of the bench passed with each of them. The mutation check has not
+been run again since these changes.

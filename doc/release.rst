@@ -34,15 +34,22 @@ record is runs/signoff_release.rst.
 Level      Commit     Verdict           Open items
 ========== ========== ================= ========================================================
 fcu_tile   f392b9d    SIGNOFF OPEN      goals (outline), 26 checks pass
-fcu        939e7bd    not reached       levels, which follows the tile; drc and mutants had not
-                                            ended
+fcu        bb0d978    not reached       23 checks pass, drc and mutants among them; the timing
+                                        audits of clocks, sdc, constrained and exceptions had
+                                        not ended; levels follows the tile
 ========== ========== ================= ========================================================
 
-The unit's whole run passed every check that had reported after 3 hours 20 minutes, slack, ir,
-gatesim, crossings, equiv, rtl, lvs, bench, coverage and routing among them. drc had judged 101
-of its 282 windows and mutants 23 of 50, so the run has no verdict, and the release is not
-tagged until one is recorded. The unit's last whole run with a verdict is that of 07e1a90, which
-failed crossings and gatesim. Both are fixed at their cause (70bf63b, 4da0236, 47042e4).
+The unit's whole run passed every check that reported in 3 hours 25 minutes: slack, ir, gatesim,
+crossings, equiv, rtl, lvs, bench, coverage, macros, power, routing, mutants and drc among them.
+The timing audits of ``func`` and ``shift`` walk the paths of each of the unit's 4,657 ports in
+turn and had covered 1,382 of them after 2 hours 10 minutes, so the run has no verdict. The unit's
+whole run takes about 7 to 8 hours, most of it in these audits, and no run that long was made. The verdict
+can be no better than OPEN, since levels follows the tile's outline goal. The release is tagged
+``v1.0`` on the record's commit without a unit verdict.
+
+The bench changed after these runs (653fdeb). Survivor 17 of the tile's mutation check now has a
+test that catches it. The bench, mutants and coverage of both levels pass through the sign-off
+command on that commit in CI.
 
 Listed misses
 -------------

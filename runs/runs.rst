@@ -150,6 +150,11 @@ SIGNOFF OPEN in 120 minutes, on its outline goal alone, with the same figures as
 unit's run passed every check that had reported after 3 hours 20 minutes, and drc and mutants had
 not ended. The flat timing of this build misses setup by 14.0 ps at SS on lane inputs of three tiles.
 
+Unit at bb0d978, the same build, eight workers on an otherwise quiet machine: every check passed up
+to drc (8,446 s) and mutants (7,300 s), 23 checks in all. The timing audits behind clocks, sdc,
+constrained and exceptions had covered 1,382 of 4,657 ports after 2 hours 10 minutes and had not
+ended when the run stopped, so it has no verdict (record ``signoff_release``).
+
 Records
 -------
 

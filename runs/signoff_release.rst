@@ -68,37 +68,51 @@ per cycle and a latency of 14 cycles. The run took twice as long as the one at 3
 the unit's runs of gatesim and slack, the hand-off and the project's scripts shared the machine
 with it.
 
-Unit at 939e7bd
+Unit at bb0d978
 ---------------
 
-``signoff run signoff/fcu.toml -D build=build -j 4 --record`` was started from a clean checkout
-of 939e7bd right after the tile's run. When this was written, after 3 hours 20 minutes, these
-checks had reported and every one had passed:
+The unit's run at 939e7bd passed every check that had reported after 3 hours 20 minutes, but drc
+and mutants had not ended. The run was repeated from a clean checkout of bb0d978 on the same build,
+with nothing else heavy on the machine and eight workers
+(``signoff run signoff/fcu.toml -D build=build -j 8 --record``). Between 939e7bd and bb0d978 only
+the bench (two added tests in the ``same_bank`` run), runs/ and the documents changed. After 3 hours
+25 minutes every check that had reported had passed, drc and mutants among them:
 
 .. code-block:: text
 
-   PASS  crossings    10 of 10 items passed, 1348 s
-   PASS  equiv        6 of 6 items passed, 1541 s
-   PASS  lvs          7 of 7 items passed, 1598 s
-   PASS  rtl          6 of 6 items passed, 4187 s
-   PASS  electrical   13 of 13 items passed, 4917 s
-   PASS  slack        36 of 36 items passed, 4929 s
-   PASS  bench        16 of 16 items passed, 5480 s
-   PASS  coverage     3 of 3 items passed, 5528 s
-   PASS  macros       11 of 11 items passed, 5676 s
-   PASS  power        4 of 4 items passed, 6809 s
-   PASS  ir           2 of 2 items passed, 7874 s
-   PASS  gatesim      24 of 24 items passed, 9883 s
-   PASS  routing      6 of 6 items passed, 11362 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  placement    4 of 4 items passed, 106 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  structure    7 of 7 items passed, 118 s
+   PASS  crossings    10 of 10 items passed, 348 s
+   PASS  rtl          6 of 6 items passed, 686 s
+   PASS  equiv        6 of 6 items passed, 837 s
+   PASS  grid         7 of 7 items passed, 930 s
+   PASS  bench        16 of 16 items passed, 1346 s
+   PASS  lvs          7 of 7 items passed, 1540 s
+   PASS  coverage     3 of 3 items passed, 2413 s
+   PASS  macros       11 of 11 items passed, 2692 s
+   PASS  electrical   13 of 13 items passed, 3609 s
+   PASS  parasitics   3 of 3 items passed, 3615 s
+   PASS  slack        36 of 36 items passed, 3631 s
+   PASS  corners      11 of 11 items passed, 3634 s
+   PASS  gatesim      24 of 24 items passed, 4490 s
+   PASS  power        4 of 4 items passed, 4628 s
+   PASS  ir           2 of 2 items passed, 5776 s
+   PASS  routing      6 of 6 items passed, 7092 s
+   PASS  mutants      2 of 2 items passed, 7300 s
+   PASS  drc          3 of 3 items passed, 8446 s
+           note: the deck ran on 282 of the die's 1408 windows; --seed draws others
 
-lock, design, size, structure, placement, grid, parasitics and corners passed as well. The drop
-is 0.80% on VDD and 0.62% on VSS against 2.0%, fed at the 507 and 324 bump points. drc had
-checked 101 of its 282 windows and mutants 23 of its 50 mutants, one window or mutant a minute
-or so, and clocks, sdc, constrained, exceptions, levels, goals and record had not reported. The
-run had not ended when this was written, so it has no verdict here and no line in
-runs/signoff.csv. drc and mutants have not judged this layout. On the unit of 1aa2427, routed by
-the same stages, both passed in the run at 07e1a90. The verdict can be no better than
-OPEN, since levels follows the tile's outline goal.
+The drop is 0.80% on VDD and 0.62% on VSS against 2.0%, fed at the 507 and 324 bump points. The
+mutation check left survivors 3, 19, 27 and 102 (section Surviving mutants). clocks, sdc,
+constrained and exceptions wait for the timing audits of ``func`` and ``shift`` at SS, each a
+session of one thread that walks the paths of every port in turn. After 2 hours 10 minutes both
+had passed 1,382 of the unit's 4,657 ports, all of them ``lane_id`` bits, so the audits would need
+about 7 hours in all if the other ports cost as much. They had not ended when this was written,
+and the run had to stop before they could, so it has no verdict, and runs/signoff.csv has no unit line. The verdict can be no better than OPEN,
+since levels follows the tile's outline goal. A whole run of the unit therefore takes about 7 to 8 hours, and no run that long was made.
 
 Project scripts
 ---------------
@@ -151,6 +165,17 @@ about 40 minutes, with the same routed figures as the build of this record::
     route: fcu: setup WNS 0.5 ps
     route: fcu: hold WNS 8.7 ps
     ci: 7 passed, 0 failed
+
+A third trial at 653fdeb, after the bench's new tests, passed all seven steps in 49 minutes with
+the same routed figures. Its mutation checks (``--only``, three workers) caught every mutant of the
+tile but survivor 100 and left the unit's four survivors::
+
+    PASS  mutants      2 of 2 items passed, 2576 s
+    PASS  mutants      2 of 2 items passed, 2957 s
+    ci: 7 passed, 0 failed
+
+The early sign-off of the placed unit in the same trial ran exceptions, constrained and sdc in
+about 26 minutes, against the hours that the routed unit's audits take.
 
 Surviving mutants
 -----------------
@@ -211,5 +236,19 @@ can see at the unit's ports, so they have no test:
   the gate only saves power.
 
 Each of the four was also made by hand in every place that it can take (27 in every bank and tile
-of group 3), and all twelve runs of the bench passed with each of them. The mutation check has not
-been run again since these changes.
+of group 3), and all twelve runs of the bench passed with each of them.
+
+The tile's mutation check was then run through the sign-off command on a clean checkout of
+653fdeb, the commit of the new ``answer_bound`` (``--only lock,design,bench,mutants``, two
+workers). Survivor 17 is caught there, and survivor 100 is the only one left:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1293 s
+           note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1939 s
+           note: survivor 100 (control): rtl/fcu_tile.sv:148: reset stuck at 0 in 'if (reset) begin', in the logic of tile_idle
+
+The bench's 56 s were measured next to the unit's whole run. The unit's mutation check in its
+whole run at bb0d978 ran on the earlier ``answer_bound`` and left survivors 3, 19, 27 and 102, the four
+explained above.

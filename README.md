@@ -14,12 +14,13 @@ The design is **not signed off**. Both levels are laid out at full size on the r
 path, routed with no router violation, with clock trees, an ECO stage, fill and the GDS merge. The
 tile's whole sign-off at f392b9d gives SIGNOFF OPEN with every check passing except its outline
 goal, a locked limit that states the outline of the netlist before the revised request path. The
-unit is open on that goal too (`levels`). Its whole run at 07e1a90 failed `crossings` and
-`gatesim`; both are fixed at their cause and pass in runs of their own on the current build, with
-`slack`, and the unit's whole run on that build passed every check that had reported when drc and
-mutants were still running ([runs/signoff_release.rst](runs/signoff_release.rst)). Flat timing of
-the unit with its eight tiles misses setup by 14.0 ps at SS on three tiles' lane inputs. Every open
-item is listed with its cause in `signoff/pending`.
+unit's whole run at bb0d978 passed all 23 checks that reported, drc, mutants, slack, ir and gatesim
+among them, but has no verdict: the timing audits of clocks, sdc, constrained and exceptions walk
+the unit's 4,657 ports one by one and had not ended after 2 hours 10 minutes
+([runs/signoff_release.rst](runs/signoff_release.rst)). The unit is open on the tile's outline goal
+too (`levels`). Flat timing of the unit with its eight tiles misses setup by 14.0 ps at SS on three
+tiles' lane inputs. Every open item is listed with its cause in `signoff/pending`, and the release
+note [doc/release.rst](doc/release.rst) lists the misses.
 
 ## Targets
 
@@ -33,11 +34,11 @@ Each figure names the run that made it. The runs and their records are in
 | Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at f392b9d (bench) |
 | Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at f392b9d, build of 4da0236 |
 | Hold, tile | 0 ps | +9.3 ps | tile sign-off at f392b9d |
-| Setup, unit | 0 ps | +4.4 ps, met in both modes at SS and FF | unit sign-off slack, run of its own at 4da0236 on the build of 4da0236 |
-| Hold, unit | 0 ps | +8.5 ps | unit sign-off slack at 4da0236 |
+| Setup, unit | 0 ps | +4.4 ps, met in both modes at SS and FF | unit sign-off at bb0d978 (slack), build of 4da0236 |
+| Hold, unit | 0 ps | +8.5 ps | unit sign-off at bb0d978 (slack) |
 | Flat timing, unit with eight tiles | 0 ps | setup -14.0 ps at SS: **miss**; hold +8.6 ps at FF | `make flat-timing`, build of 4da0236 |
 | Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at f392b9d |
-| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.80%, VSS 0.62% | unit sign-off at 939e7bd (ir) |
+| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.80%, VSS 0.62% | unit sign-off at bb0d978 (ir) |
 | Combined drop at 1.25 times the power | at most 3% | 1.59% on VDD (tile 0.33%, unit 1.26%), 1.35% on VSS | `make targets`, build of 4da0236 |
 | SLVT share | at most 35% | tile 21.8%, unit's own cells 14.6%, unit with tiles 19.7% | `make targets`, build of 4da0236 |
 | Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | `make targets`, build of 4da0236 |

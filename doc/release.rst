@@ -67,6 +67,15 @@ Flat timing of the unit with its tiles
   counts the port budgets from the mean arrival of all registers, the tiles' included, which is
   later than that of the unit's own registers. An earlier build met flat setup with 2.2 ps.
 
+Surviving mutants
+  The mutation checks pass, with survivor 100 of the tile and survivors 3, 19, 27 and 102 of the
+  unit left. Each was also made by hand in every place that it can take, and the whole bench
+  passed with each of them, so none changes what a simulation of the RTL without delays shows at
+  the ports: two clock inversions that move a load by half a cycle onto data that is stable, a
+  response flag that arrives without its valid bit, and two changes that only cost power or touch
+  the first cycle of a reset. The reasons are in runs/signoff_release.rst, section Surviving
+  mutants.
+
 Estimates
 ---------
 

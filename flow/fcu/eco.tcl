@@ -60,12 +60,22 @@ proc hold_buffer_room {pin inst} {
   }
   return $room
 }
+# Tile inputs that come straight from unit ports keep 15 ps more setup than this session needs.
+# Flat timing of the unit with its eight tiles counts the port budgets from the mean arrival of
+# all registers, which lay 14.5 ps after the mean of the unit's own registers at SS in the build
+# of 4da0236, since the tiles' registers sit deeper in the tree. Their hold buffers are searched
+# that much further, and their pads below need that much more room.
+set flat_margin 15
+proc into_tile {path} {
+  regexp {^u_tile_[0-9]+/(lane_valid|lane_id|out_ready)} [get_full_name [get_property $path endpoint]]
+}
 set trimmed 0
 set neighbours [dict create]
 for {set round 0} {$round < 4} {incr round} {
   set candidates {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$setup_margin + 15}]] {
+    -slack_max [expr {$setup_margin + 15 + $flat_margin}]] {
+    if {[get_property $path slack] >= $setup_margin + 15 && ![into_tile $path]} { continue }
     set buffers {}
     foreach point [get_property $path points] {
       if {[regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst]} { lappend buffers $inst }
@@ -98,11 +108,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # Pad the tile inputs that come straight from unit ports to a 12 ps hold margin
 # Sign-off's reference register at the fast corner reads these up to 8 ps worse than this
 # session. An SLVT buffer costs less than 20 ps of setup at SS, so a pin takes one only with
-# 22 ps to spare.
+# 22 ps to spare, and the flat margin on top.
 set padded 0
 foreach pin [get_pins {u_tile_*/lane_valid* u_tile_*/lane_id* u_tile_*/out_ready}] {
   for {set step 0} {$step < 2} {incr step} {
-    if {[get_property $pin slack_min] >= 12 || [get_property $pin slack_max] < 22} { break }
+    if {[get_property $pin slack_min] >= 12 || [get_property $pin slack_max] < 22 + $flat_margin} { break }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list $pin] -buffer_name hold_port -net_name hold_port
     incr padded
   }

@@ -37,7 +37,8 @@ $(eval $(call fcu_stage,2_floorplan,$(FCU_NETLIST) $(TILE_LEF) $(TILE_LIB_SS),fl
 $(eval $(call fcu_stage,3_pdn,$(U)/2_floorplan.odb,pdn))
 $(eval $(call fcu_stage,4_scan,$(U)/3_pdn.odb,scan))
 $(eval $(call fcu_stage,5_place,$(U)/4_scan.odb,place))
-$(eval $(call fcu_stage,6_cts,$(U)/5_place.odb $(TILE_LIB_SS) $(TILE_LIB_FF),cts,flow/common/scan_reorder.tcl,CORNERS="SS FF"))
+$(eval $(call fcu_stage,6_cts,$(U)/5_place.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(T)/reports/clock_final.rpt,cts,\
+  flow/common/scan_reorder.tcl,CORNERS="SS FF" TILE_CLOCK_REPORT=$(T)/reports/clock_final.rpt))
 $(eval $(call fcu_stage,7_global_route,$(U)/6_cts.odb,global_route,,CORNERS="SS FF"))
 $(eval $(call fcu_stage,8_detail_route,$(U)/7_global_route.odb,detail_route,,CORNERS="SS FF"))
 $(eval $(call fcu_stage,9_eco,$(U)/8_detail_route.odb,eco,,CORNERS="SS FF"))

@@ -216,11 +216,25 @@ for {set t 0} {$t < 8} {incr t} {
   replace_cell [$head getName] $best_size
 }
 
-# Tile insertion delay at each corner from its timing view, early and late averaged
+# Tile insertion delay at each corner: the mean arrival at the tile's registers, early and late
+# averaged, from the routed tile's clock report
+# The timing views' clock tree paths average the earliest and the latest register (207.9 ps at SS
+# against a mean of 218.3 ps), and a balance to them left the tiles' registers 18 to 25 ps after
+# the unit's own in the routed unit (flat timing, build of ec807ba). Flat timing counts the port
+# budgets from the mean of all registers, so it then missed setup on the lane inputs, and the
+# unit's own view asked for hold buffers on them.
 set tile_insertion [dict create]
+set report [open $::env(TILE_CLOCK_REPORT)]
+foreach line [split [read $report] "\n"] {
+  if {[llength $line] == 8 && [lindex $line 0] eq "clk" && [lindex $line 1] in $corners} {
+    dict set tile_insertion [lindex $line 1] [lindex $line 4]
+  }
+}
+close $report
 foreach lib_corner $corners {
-  dict set tile_insertion $lib_corner \
-    [expr {([tile_tree_path $lib_corner min] + [tile_tree_path $lib_corner max]) / 2.0}]
+  if {![dict exists $tile_insertion $lib_corner]} {
+    error "fcu: no mean tile insertion at $lib_corner in $::env(TILE_CLOCK_REPORT)"
+  }
 }
 
 # Balance the trunk against the register tree at the slow corner
@@ -309,7 +323,7 @@ for {set step 0} {$step < 12} {incr step} {
   detailed_placement
   estimate_parasitics -placement
 }
-puts "fcu: trunk balanced with $delay_stages delay stages, tile insertion from its views\
+puts "fcu: trunk balanced with $delay_stages delay stages, tile insertion from its clock report\
   [join [lmap {name value} $tile_insertion {format "%s %.1f ps" $name $value}] {, }]"
 
 # Keep repair off the trunk and its delay stages

@@ -9,7 +9,9 @@ those of one build and will change when the layout is rebuilt.
 
 Every figure on this page comes from run handoff_r4 unless it names another. That run built the
 hand-off with `make handoff` at commit 4ed02a7 from the routed databases of the same commit's
-build, and the floorplan and placement figures are read from that build's logs. Figures marked as
+build, and the floorplan and placement figures are read from that build's logs. The clock tree of
+the unit changed at 470d109, so the figures of the clock entry and of the timing views' arcs come
+from run handoff_r6 at that commit and from `make fcu-clock-report` on its build. Figures marked as
 estimates rest on the tile's timing view or on the SRAM's typical-only model.
 
 Outline and placement
@@ -120,23 +122,23 @@ estimates.
 ================== =================== =================== ===================
 Clock              SS (ps), min to max TT (ps), min to max FF (ps), min to max
 ================== =================== =================== ===================
-clk (estimate)     322.59 to 394.00    243.66 to 301.44    198.05 to 252.55
-reg_clk            154.22 to 163.30    124.11 to 131.30    106.26 to 112.30
+clk (estimate)     345.04 to 411.11    260.21 to 315.64    211.51 to 260.83
+reg_clk            154.31 to 162.58    124.15 to 130.76    106.29 to 111.83
 ================== =================== =================== ===================
 
 On the extracted wires (`make fcu-clock-report`, latency from the `clk` pin with early and late
 arrivals averaged) the unit's own registers see the arrivals below, on the layout of run
-handoff_r4. Tile registers count the tile's insertion delay from its timing view, so their figures
+handoff_r6. Tile registers count the tile's insertion delay from its timing view, so their figures
 are estimates.
 
 ================================== ================= =================
 Figure                             SS (ps)           FF (ps)
 ================================== ================= =================
-Spine registers, latency           387.3 to 434.1    222.2 to 261.8
-Spine registers, mean and skew     394.8, 46.7       233.9, 39.6
-SRAM clock pins, mean              427.9             254.4
-Tile clock pins, spread            207.5 to 214.4    117.8 to 128.5
-Tile registers, mean (estimate)    418.4             253.3
+Spine registers, latency           411.8 to 458.5    236.2 to 275.7
+Spine registers, mean and skew     419.1, 46.7       247.3, 39.5
+SRAM clock pins, mean              452.2             267.8
+Tile clock pins, spread            211.0 to 218.1    121.5 to 132.2
+Tile registers, mean (estimate)    423.4             256.5
 ================================== ================= =================
 
 The port budgets count from the mean arrival at the registers, not from the edge at the `clk`
@@ -144,22 +146,22 @@ pin. You meet them by clocking the registers that drive and receive the unit's p
 unit's own mean arrival, or you time the ports directly against the unit's timing views, whose
 setup, hold and clock-to-output arcs count from the edge at its clock pin. `make check-fcu-lib`
 compares the views with the unit's own timing at eight arcs a corner, and they agree within
-0.45 ps (3 ps allowed) at SS, TT and FF.
+0.92 ps (3 ps allowed) at SS, TT and FF in run handoff_r6.
 
 ========================================== ========= ========= =========
 Arc of the timing view (estimate)          SS (ps)   TT (ps)   FF (ps)
 ========================================== ========= ========= =========
-`lane_valid[0]` setup                      15.09     -20.21    -34.74
-`lane_valid[0]` hold                       231.63    198.44    181.89
-`out_valid[0]` clock to output, late       618.89    463.15    377.62
-`out_valid[0]` clock to output, early      529.24    401.64    326.92
-`reg_ack` clock to output, late            747.81    526.03    399.77
-`clk` minimum period                       726.82    560.78    495.68
+`lane_valid[0]` setup                      -12.90    -37.18    -46.20
+`lane_valid[0]` hold                       252.74    214.17    192.65
+`out_valid[0]` clock to output, late       622.30    465.74    379.88
+`out_valid[0]` clock to output, early      532.11    403.98    328.76
+`reg_ack` clock to output, late            724.93    510.69    389.33
+`clk` minimum period                       725.47    568.95    497.83
 ========================================== ========= ========= =========
 
 The arcs are taken at a sharp input edge and a 4 fF load, under the constraints' 5% derates, with
 no uncertainty. The `reg_ack` arc passes no tile and no SRAM and is not an estimate. The slow
-view's minimum period of `clk` is 726.82 ps, below the 740.7 ps period.
+view's minimum period of `clk` is 725.47 ps, below the 740.7 ps period.
 
 Resets
 ------

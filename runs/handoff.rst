@@ -1,6 +1,38 @@
 Hand-off views
 ==============
 
+Run handoff_r6
+--------------
+
+The hand-off of both levels was built by ``make handoff`` at commit 470d109 from the routed
+databases of that commit's build (the tile as built at ec807ba, the unit from its clock tree
+stage at 470d109; runs/release_rerun.rst)::
+
+    make handoff THREADS=4 HANDOFF_RUN=handoff_r6
+
+No stage was run again. The manifest lists 27 files. The bump table matches the bump map, the
+unit's abstract has 4,657 signal pins with no shape off the outline's edges, and the unit's timing
+views agree with its layout at the 24 arcs that ``make check-fcu-lib`` compares, within -0.18 to
++0.92 ps (8 arcs within 3.0 ps at each of SS, TT and FF). The integration notes take their clock
+and arc figures from this run.
+
+Run handoff_r5
+--------------
+
+The hand-off of both levels was built by ``make handoff`` at commit c79e455 from the routed
+databases of that commit's build (the tile as built at ec807ba, the unit after the ECO of
+c79e455; runs/release_rerun.rst)::
+
+    make handoff THREADS=4 HANDOFF_RUN=handoff_r5
+
+No stage was run again. The manifest lists 27 files. The bump table in the documents matches the
+bump map (65 VDD and 48 VSS bumps of 16 um in 25 rows), the unit's abstract has 4,657 signal pins
+with no shape off the outline's edges, and the unit's timing views agree with its layout at the
+24 arcs that ``make check-fcu-lib`` compares, within -0.23 to +0.45 ps (8 arcs within 3.0 ps at
+each of SS, TT and FF). The unit's layout differs from that of run handoff_r4 only in the ECO's
+hold buffers; the integration notes keep the figures of handoff_r4, which were not measured again
+on this layout.
+
 Run handoff_r4
 --------------
 

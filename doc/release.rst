@@ -15,41 +15,38 @@ Item                           Source
 ============================== ===============================================================
 RTL                            Frozen at 689cb12 for the design. Only the tile's assertions
                                changed since (47042e4), which synthesis does not read
-Layout of both levels          Built by ``make tile fcu`` from an empty build folder, the unit
-                               last at 4da0236
-Hand-off views                 Run handoff_r4 (``make handoff``): GDS, LEF, Liberty at SS, TT
+Layout of both levels          Built by ``make tile fcu`` from an empty build folder at
+                               ec807ba, the unit again from its clock tree stage at 470d109
+Hand-off views                 Run handoff_r6 (``make handoff``): GDS, LEF, Liberty at SS, TT
                                and FF, netlists with and without fill, SPEF and SDC of both
                                levels, the bump file and a manifest of 27 files
-Bump map and grid              Power grid and bumps, and the grid reports of run handoff_r4
-Integration                    Integration notes, on the layout of run handoff_r4
+Bump map and grid              Power grid and bumps, and the grid reports of run handoff_r6
+Integration                    Integration notes, on the layout of run handoff_r4; the
+                               unit's clock tree and hold buffers changed since
 ============================== ===============================================================
 
 Sign-off verdicts
 -----------------
 
-Each level was run whole with ``--record`` from a clean checkout, on the build named above. The
-record is runs/signoff_release.rst.
+Each run started from a clean checkout, on the build named above. The records are
+runs/release_rerun.rst and runs/signoff_release.rst.
 
 ========== ========== ================= ========================================================
 Level      Commit     Verdict           Open items
 ========== ========== ================= ========================================================
-fcu_tile   f392b9d    SIGNOFF OPEN      goals (outline), 26 checks pass
-fcu        bb0d978    not reached       23 checks pass, drc and mutants among them; the timing
-                                        audits of clocks, sdc, constrained and exceptions had
-                                        not ended; levels follows the tile
+fcu_tile   ec807ba    SIGNOFF OPEN      goals (outline), 26 checks pass
+fcu        470d109    not reached       22 checks pass, drc among them; clocks, sdc, constrained and
+                                        exceptions not run; levels follows the tile
 ========== ========== ================= ========================================================
 
-The unit's whole run passed every check that reported in 3 hours 25 minutes: slack, ir, gatesim,
-crossings, equiv, rtl, lvs, bench, coverage, macros, power, routing, mutants and drc among them.
-The timing audits of ``func`` and ``shift`` walk the paths of each of the unit's 4,657 ports in
-turn and had covered 1,382 of them after 2 hours 10 minutes, so the run has no verdict. The unit's
-whole run takes about 7 to 8 hours, most of it in these audits, and no run that long was made. The verdict
-can be no better than OPEN, since levels follows the tile's outline goal. The release is tagged
-``v1.0`` on the record's commit without a unit verdict.
-
-The bench changed after these runs (653fdeb). Survivor 17 of the tile's mutation check now has a
-test that catches it. The bench, mutants and coverage of both levels pass through the sign-off
-command on that commit in CI.
+The unit has no verdict. The timing audits behind clocks, sdc, constrained and exceptions search
+the paths from each of the unit's 2,206 data inputs before and after the exceptions, in each mode,
+and the sign-off's timer walks every endpoint of the unit for each search, about 5.4 s. A whole run
+of the unit therefore takes about 7 hours, and none was made to its end. Its other checks passed
+on the layout of this release (setup +7.7 ps, hold +3.9 ps, drop 0.81% and 0.73%); coverage and
+mutants, which read the unchanged RTL, passed in the whole run at bb0d978, and the bench, mutants and coverage of both levels pass through the
+sign-off command in CI. The verdict can be no better than OPEN, since levels follows the tile's
+outline goal. The release is tagged ``v1.0`` without a unit verdict.
 
 Listed misses
 -------------
@@ -59,13 +56,6 @@ Tile outline goal
   66% outline of the RTL frozen before the revised request path. The revised RTL fills its own
   outline at 66% of the scan netlist, as the specification asks, so the goal states the earlier
   netlist's outline. The unit's levels check is open for the same reason.
-
-Flat timing of the unit with its tiles
-  The project's flat timing meets hold and misses setup at SS in `func` by 14.0 ps (total
-  -187.2 ps), on paths from the unit's lane ports into the tiles. Sign-off times the unit with
-  the tiles as blocks, and its slack passes with 4.4 ps on the same layout. The flat session
-  counts the port budgets from the mean arrival of all registers, the tiles' included, which is
-  later than that of the unit's own registers. An earlier build met flat setup with 2.2 ps.
 
 Surviving mutants
   The mutation checks pass, with survivor 100 of the tile and survivors 3, 19, 27 and 102 of the

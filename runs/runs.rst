@@ -36,6 +36,13 @@ Unit route, 1ad8352           fcu      routed    0.8        0.00       5.9      
 Tile route, 4da0236           fcu_tile routed    2.2        0.00       9.6       0        0     7,005
 Unit route, 4da0236           fcu      routed    -1.2       -0.00      8.7       0        0     not
                                                                                                 recorded
+Tile route, ec807ba           fcu_tile routed    1.7        0.00       9.6       0        0     7,005
+Unit route, ec807ba           fcu      routed    0.5        0.00       8.7       0        0     not
+                                                                                                recorded
+Unit route, c79e455           fcu      routed    2.7        0.00       8.7       0        0     not
+                                                                                                recorded
+Unit route, 470d109           fcu      routed    6.0        0.00       8.7       0        0     not
+                                                                                                recorded
 ============================= ======== ========= ========== ========== ========= ======== ===== ===========
 
 The routed rows from 2e02800 on are the revised request path (records tile_revision2 and
@@ -45,6 +52,11 @@ setup at SS and +9.2 ps hold at FF in func. Tile route, 4da0236 and unit route, 
 of the release record (signoff_release): the tile is the same as at 14e72fd, and the unit reads
 +0.5 ps setup at SS and +8.7 ps hold at FF in func one corner a session, +4.4 ps and +8.5 ps at
 sign-off.
+Tile route, ec807ba and unit route, ec807ba are the same flow run again into an empty build folder
+at four threads, timed one corner a session by ``make route-timing`` (setup at SS, hold at FF, in
+``func``); they equal the build of 4da0236. Unit route, c79e455 changes only the unit's ECO, which
+keeps a margin for flat timing on the tile inputs from unit ports, and unit route, 470d109 also
+balances the tile trunk to the tiles' mean register arrival (record ``release_rerun``).
 Hold is the least of SS and FF; overflow counts tracks short in the global route.
 
 CI at e32b304 is the whole CI (``.ci/run``) on a fresh clone at that commit, with the window depth
@@ -155,6 +167,16 @@ to drc (8,446 s) and mutants (7,300 s), 23 checks in all. The timing audits behi
 constrained and exceptions had covered 1,382 of 4,657 ports after 2 hours 10 minutes and had not
 ended when the run stopped, so it has no verdict (record ``signoff_release``).
 
+Tile at ec807ba, rebuilt from an empty build folder: SIGNOFF OPEN in 71 minutes on its outline
+goal alone, with the recorded figures unchanged. Unit at c79e455 (the ECO with a flat margin) and
+at 470d109 (the tile trunk balanced to the tiles' mean register arrival), each with every check
+but the four that wait for the timing audits and but coverage and mutants, which read only the
+RTL that is unchanged since bb0d978: at c79e455 20 checks passed (goals could not run without the
+bench), at 470d109 SIGNOFF PARTIAL with 22 checks passed, drc among them, and levels open on the
+tile's goal. The audits were timed: each search
+from one of the unit's inputs takes about 5.4 s in the sign-off's timer, so a whole run of the
+unit takes about 7 hours. Flat timing passes on the build of 470d109 (record ``release_rerun``).
+
 Records
 -------
 
@@ -175,3 +197,4 @@ Records
    equivalence
    handoff
    signoff_release
+   release_rerun

@@ -12,15 +12,18 @@ which holds the banks, queues, crossbar, clear sequencer and register port.
 
 The design is **not signed off**. Both levels are laid out at full size on the revised request
 path, routed with no router violation, with clock trees, an ECO stage, fill and the GDS merge. The
-tile's whole sign-off at f392b9d gives SIGNOFF OPEN with every check passing except its outline
+tile's whole sign-off at ec807ba gives SIGNOFF OPEN with every check passing except its outline
 goal, a locked limit that states the outline of the netlist before the revised request path. The
-unit's whole run at bb0d978 passed all 23 checks that reported, drc, mutants, slack, ir and gatesim
-among them, but has no verdict: the timing audits of clocks, sdc, constrained and exceptions walk
-the unit's 4,657 ports one by one and had not ended after 2 hours 10 minutes
-([runs/signoff_release.rst](runs/signoff_release.rst)). The unit is open on the tile's outline goal
-too (`levels`). Flat timing of the unit with its eight tiles misses setup by 14.0 ps at SS on three
-tiles' lane inputs. Every open item is listed with its cause in `signoff/pending`, and the release
-note [doc/release.rst](doc/release.rst) lists the misses.
+unit has no whole-run verdict. On the layout of 470d109 every check of the unit that does not wait
+for the timing audits passed but levels (SIGNOFF PARTIAL: 22 checks, drc, slack, ir, bench and
+gatesim among them; coverage and mutants, which read only the unchanged RTL, were left out and last passed at
+bb0d978). The audits behind clocks, sdc, constrained and exceptions search the paths from each
+of the unit's 2,206 data inputs twice in each mode, and the sign-off's timer walks every endpoint of
+the unit for each search (about 5.4 s), so they need about 7 hours
+([runs/release_rerun.rst](runs/release_rerun.rst)). The unit is open on the tile's outline goal too
+(`levels`). Flat timing of the unit with its eight tiles passes in both modes at both corners
+since the tile trunk is balanced to the tiles' mean register arrival. Every open sign-off item is
+listed with its cause in `signoff/pending`, and the release note [doc/release.rst](doc/release.rst) lists the misses.
 
 ## Targets
 
@@ -29,24 +32,24 @@ Each figure names the run that made it. The runs and their records are in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at f392b9d (bench) |
-| Latency without bank contention | at most 18 cycles | 14 | tile sign-off at f392b9d (bench) |
-| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at f392b9d (bench) |
-| Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at f392b9d, build of 4da0236 |
-| Hold, tile | 0 ps | +9.3 ps | tile sign-off at f392b9d |
-| Setup, unit | 0 ps | +4.4 ps, met in both modes at SS and FF | unit sign-off at bb0d978 (slack), build of 4da0236 |
-| Hold, unit | 0 ps | +8.5 ps | unit sign-off at bb0d978 (slack) |
-| Flat timing, unit with eight tiles | 0 ps | setup -14.0 ps at SS: **miss**; hold +8.6 ps at FF | `make flat-timing`, build of 4da0236 |
-| Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at f392b9d |
-| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.80%, VSS 0.62% | unit sign-off at bb0d978 (ir) |
-| Combined drop at 1.25 times the power | at most 3% | 1.59% on VDD (tile 0.33%, unit 1.26%), 1.35% on VSS | `make targets`, build of 4da0236 |
-| SLVT share | at most 35% | tile 21.8%, unit's own cells 14.6%, unit with tiles 19.7% | `make targets`, build of 4da0236 |
-| Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | `make targets`, build of 4da0236 |
-| Tile outline | goal at most 9,626 um2 | 207.36 by 47.52 um (9,854 um2): **open** | tile sign-off at f392b9d |
-| Unit outline | tall, about 1:3 | 217.728 by 635.04 um, 1:2.92 | unit floorplan, build of 4da0236 |
-| Tile cells | planned 29,000 | 36,301 synthesized, 44,118 routed | `make cell-classes`, build of 4da0236 |
-| Top's own cells | planned 38,000 | 87,143 synthesized, 143,901 routed (11,141 hold cells) | `make cell-classes`, build of 4da0236 |
-| Equivalence, unit final netlist | proved | EQUIVALENT, 15,113 points | `make equiv-fcu`, build of 4da0236 |
+| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at ec807ba (bench) |
+| Latency without bank contention | at most 18 cycles | 14 | tile sign-off at ec807ba (bench) |
+| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at ec807ba (bench) |
+| Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at ec807ba, build of ec807ba |
+| Hold, tile | 0 ps | +9.3 ps | tile sign-off at ec807ba |
+| Setup, unit | 0 ps | +7.7 ps, met in both modes at SS and FF | unit sign-off without the audits at 470d109 (slack), build of 470d109 |
+| Hold, unit | 0 ps | +3.9 ps | unit sign-off without the audits at 470d109 (slack) |
+| Flat timing, unit with eight tiles | 0 ps | setup +2.2 ps at SS, hold +9.4 ps at FF | `make flat-timing`, build of 470d109 |
+| Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at ec807ba |
+| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.81%, VSS 0.73% | unit sign-off without the audits at 470d109 (ir) |
+| Combined drop at 1.25 times the power | at most 3% | 1.61% on VDD (tile 0.33%, unit 1.28%), 1.36% on VSS | `make targets`, build of 470d109 |
+| SLVT share | at most 35% | tile 21.8%, unit's own cells 16.1%, unit with tiles 20.1% | `make targets`, build of 470d109 |
+| Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | `make targets`, build of 470d109 |
+| Tile outline | goal at most 9,626 um2 | 207.36 by 47.52 um (9,854 um2): **open** | tile sign-off at ec807ba |
+| Unit outline | tall, about 1:3 | 217.728 by 635.04 um, 1:2.92 | unit floorplan, build of 470d109 |
+| Tile cells | planned 29,000 | 36,301 synthesized, 44,118 routed | `make cell-classes`, build of 470d109 |
+| Top's own cells | planned 38,000 | 87,143 synthesized, 145,128 routed (12,123 hold cells) | `make cell-classes`, build of 470d109 |
+| Equivalence, unit final netlist | proved | EQUIVALENT, 15,113 points | `make equiv-fcu`, build of 470d109 |
 
 The SRAM model is an abstract with a typical-only view, so the SRAM's power and paths through it
 are estimates. The window depth is 8, the accepted depth nearest the planned tile size (39,074

@@ -49,9 +49,11 @@ FCU_RTL ?= $(RTL)
 # Stage stamps
 # A stamp holds the hash of a stage's input files, settings and tool versions. Its date moves only
 # when that hash changes, so make redoes a stage on a change of content, never of dates alone.
+# Settings name paths inside the checkout relative to it, so that a build folder serves any
+# checkout of the same commit.
 define stamp
 @mkdir -p $(@D)
-@{ printf '%s\n' '$(strip $(2))' '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
+@{ printf '%s\n' '$(subst $(CURDIR)/,,$(strip $(2)))' '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
@@ -259,7 +261,9 @@ check-floorplan-tile-faults: $(T)/5_place.odb
 # Placed netlist, and the equivalence of the final netlist with the RTL
 # The final netlist holds the stitched chains, the clock tree and every repair buffer. The check
 # holds scan_en at 0 and leaves scan_out out of both designs.
-$(T)/5_place.v: $(T)/5_place.odb flow/common/netlist.tcl
+$(T)/5_place.v.sig: $(T)/5_place.odb FORCE
+	$(call stamp,$(T)/5_place.odb flow/common/netlist.tcl,netlist)
+$(T)/5_place.v: $(T)/5_place.v.sig
 	@mkdir -p $(T)/logs
 	@echo "tile: placed netlist"
 	@PLACED_DB=$(T)/5_place.odb NETLIST=$@ $(PNR_RUN) -log $(T)/logs/5_place_netlist.log flow/common/netlist.tcl \

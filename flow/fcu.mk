@@ -101,12 +101,17 @@ $(U)/final.gds: $(U)/final.gds.sig
 # in a session of its own
 FCU_VIEWS := $(U)/views/fcu.lef $(foreach corner,SS TT FF,$(U)/views/fcu_$(corner).lib)
 fcu-views: $(FCU_VIEWS)
-$(U)/views/fcu.lef: $(U)/10_final.odb flow/fcu/views.tcl
+.PRECIOUS: $(U)/views/fcu_%.lib.sig
+$(U)/views/fcu.lef.sig: $(U)/10_final.odb FORCE
+	$(call stamp,$(U)/10_final.odb $(FCU_SETUP) flow/fcu/views.tcl,$(FCU_PNR_ENV) lef)
+$(U)/views/fcu.lef: $(U)/views/fcu.lef.sig
 	@mkdir -p $(@D)
 	@echo "fcu: abstract and netlist"
 	@$(FCU_PNR_ENV) VIEW=lef $(PNR_RUN) -log $(U)/logs/views_lef.log flow/fcu/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(U)/logs/views_lef.log; exit 1; }
-$(U)/views/fcu_%.lib: $(U)/10_final.odb flow/fcu/views.tcl $(FCU_SDC) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
+$(U)/views/fcu_%.lib.sig: $(U)/10_final.odb $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) FORCE
+	$(call stamp,$(U)/10_final.odb $(FCU_SETUP) flow/fcu/views.tcl $(FCU_SDC) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF),$(FCU_PNR_ENV) lib $*)
+$(U)/views/fcu_%.lib: $(U)/views/fcu_%.lib.sig
 	@mkdir -p $(@D)
 	@echo "fcu: parasitics and timing view $*"
 	@$(FCU_PNR_ENV) VIEW=lib CORNER=$* $(PNR_RUN) -log $(U)/logs/views_$*.log flow/fcu/views.tcl > /dev/null 2>&1 \
@@ -114,12 +119,17 @@ $(U)/views/fcu_%.lib: $(U)/10_final.odb flow/fcu/views.tcl $(FCU_SDC) $(TILE_LIB
 
 # Clock skew and insertion delay after the tree and on the final wires, one corner a session
 fcu-clock-report: $(foreach corner,SS FF,$(U)/reports/clock_cts_$(corner).txt $(U)/reports/clock_final_$(corner).txt)
-$(U)/reports/clock_cts_%.txt: $(U)/6_cts.odb flow/fcu/clock_report.tcl
+.PRECIOUS: $(U)/reports/clock_cts_%.txt.sig $(U)/reports/clock_final_%.txt.sig
+$(U)/reports/clock_cts_%.txt.sig: $(U)/6_cts.odb FORCE
+	$(call stamp,$(U)/6_cts.odb $(FCU_SETUP) flow/fcu/clock_report.tcl $(FCU_SDC),$(FCU_PNR_ENV) cts $*)
+$(U)/reports/clock_cts_%.txt: $(U)/reports/clock_cts_%.txt.sig
 	@echo "fcu: clock report after the tree, $*"
 	@$(FCU_PNR_ENV) CORNER=$* CLOCK_STAGE=cts CLOCK_DB=$(U)/6_cts.odb $(PNR_RUN) -log $(U)/logs/clock_cts_$*.log \
 	  flow/fcu/clock_report.tcl > /dev/null 2>&1 || { tail -20 $(U)/logs/clock_cts_$*.log; exit 1; }
 	@grep "^clock:" $(U)/logs/clock_cts_$*.log
-$(U)/reports/clock_final_%.txt: $(U)/10_final.odb $(U)/views/fcu_%.lib flow/fcu/clock_report.tcl
+$(U)/reports/clock_final_%.txt.sig: $(U)/10_final.odb $(U)/views/fcu_%.lib FORCE
+	$(call stamp,$(U)/10_final.odb $(U)/views/fcu_$*.spef $(FCU_SETUP) flow/fcu/clock_report.tcl $(FCU_SDC),$(FCU_PNR_ENV) final $*)
+$(U)/reports/clock_final_%.txt: $(U)/reports/clock_final_%.txt.sig
 	@echo "fcu: clock report on the final wires, $*"
 	@$(FCU_PNR_ENV) CORNER=$* CLOCK_STAGE=final CLOCK_DB=$(U)/10_final.odb CLOCK_SPEF=$(U)/views/fcu_$*.spef \
 	  $(PNR_RUN) -log $(U)/logs/clock_final_$*.log flow/fcu/clock_report.tcl > /dev/null 2>&1 \

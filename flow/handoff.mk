@@ -49,7 +49,9 @@ $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(H)/fcu_tile/fcu_tile_$(corner).spef,$(T)/fcu_tile_$(corner).spef,$(T)/final.odb)))
 
 # Netlist with fill, taps and supply pins, from the final database
-$(H)/fcu_tile/fcu_tile_physical.v: $(T)/final.odb flow/handoff/netlist.tcl
+$(H)/fcu_tile/fcu_tile_physical.v.sig: $(T)/final.odb FORCE
+	$(call stamp,$(T)/final.odb flow/handoff/netlist.tcl,tile netlist)
+$(H)/fcu_tile/fcu_tile_physical.v: $(H)/fcu_tile/fcu_tile_physical.v.sig
 	@mkdir -p $(@D) $(H)/logs
 	@HANDOFF_DB=$(T)/final.odb HANDOFF_NETLIST=$@ $(PNR_RUN) -log $(H)/logs/tile_netlist.log \
 	  flow/handoff/netlist.tcl > /dev/null 2>&1 || { rm -f $@; tail -5 $(H)/logs/tile_netlist.log; exit 1; }
@@ -72,7 +74,9 @@ $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(H)/fcu/fcu_$(corner).lib,$(U)/views/fcu_$(corner).lib,$(U)/views/fcu_$(corner).lib))\
   $(eval $(call handoff_copy,$(H)/fcu/fcu_$(corner).spef,$(U)/views/fcu_$(corner).spef,$(U)/views/fcu_$(corner).lib)))
 
-$(H)/fcu/fcu_physical.v: $(U)/10_final.odb flow/handoff/netlist.tcl
+$(H)/fcu/fcu_physical.v.sig: $(U)/10_final.odb FORCE
+	$(call stamp,$(U)/10_final.odb flow/handoff/netlist.tcl,unit netlist)
+$(H)/fcu/fcu_physical.v: $(H)/fcu/fcu_physical.v.sig
 	@mkdir -p $(@D) $(H)/logs
 	@HANDOFF_DB=$(U)/10_final.odb HANDOFF_NETLIST=$@ $(PNR_RUN) -log $(H)/logs/fcu_netlist.log \
 	  flow/handoff/netlist.tcl > /dev/null 2>&1 || { rm -f $@; tail -5 $(H)/logs/fcu_netlist.log; exit 1; }
@@ -80,7 +84,9 @@ $(H)/fcu/fcu_physical.v: $(U)/10_final.odb flow/handoff/netlist.tcl
 
 # Abstract with its supplies as the bump map: the flow's abstract, with the M9 straps under each
 # bump's pad as the ports of VDD and VSS
-$(H)/fcu/fcu.lef: $(U)/views/fcu.lef $(U)/bumps/fcu_bumps.csv $(U)/10_final.odb flow/handoff/unit_lef.tcl
+$(H)/fcu/fcu.lef.sig: $(U)/views/fcu.lef $(U)/bumps/fcu_bumps.csv $(U)/10_final.odb FORCE
+	$(call stamp,$(U)/views/fcu.lef $(U)/bumps/fcu_bumps.csv $(U)/10_final.odb flow/handoff/unit_lef.tcl,unit lef)
+$(H)/fcu/fcu.lef: $(H)/fcu/fcu.lef.sig
 	@mkdir -p $(@D) $(H)/logs
 	@HANDOFF_DB=$(U)/10_final.odb BUMP_MAP=$(U)/bumps/fcu_bumps.csv FLOW_LEF=$(U)/views/fcu.lef HANDOFF_LEF=$@ \
 	  $(PNR_RUN) -log $(H)/logs/fcu_lef.log flow/handoff/unit_lef.tcl > /dev/null 2>&1 \
@@ -90,12 +96,16 @@ $(H)/fcu/fcu.lef: $(U)/views/fcu.lef $(U)/bumps/fcu_bumps.csv $(U)/10_final.odb 
 # ---------------------------------------------------------------------------------------------
 # Grid as built, strap by strap and via by via, for the power notes
 
-$(H)/fcu_tile/grid_report.txt: $(T)/final.odb flow/handoff/grid_report.tcl
+$(H)/fcu_tile/grid_report.txt.sig: $(T)/final.odb FORCE
+	$(call stamp,$(T)/final.odb flow/handoff/grid_report.tcl,tile grid)
+$(H)/fcu_tile/grid_report.txt: $(H)/fcu_tile/grid_report.txt.sig
 	@mkdir -p $(@D) $(H)/logs
 	@HANDOFF_DB=$(T)/final.odb GRID_REPORT=$@ $(PNR_RUN) -log $(H)/logs/tile_grid.log flow/handoff/grid_report.tcl \
 	  > /dev/null 2>&1 || { rm -f $@; tail -5 $(H)/logs/tile_grid.log; exit 1; }
 	@echo "handoff: $(notdir $(@D))/$(@F), $$(grep -c straps $@) layers of straps"
-$(H)/fcu/grid_report.txt: $(U)/10_final.odb flow/handoff/grid_report.tcl
+$(H)/fcu/grid_report.txt.sig: $(U)/10_final.odb FORCE
+	$(call stamp,$(U)/10_final.odb flow/handoff/grid_report.tcl,unit grid)
+$(H)/fcu/grid_report.txt: $(H)/fcu/grid_report.txt.sig
 	@mkdir -p $(@D) $(H)/logs
 	@HANDOFF_DB=$(U)/10_final.odb GRID_REPORT=$@ $(PNR_RUN) -log $(H)/logs/fcu_grid.log flow/handoff/grid_report.tcl \
 	  > /dev/null 2>&1 || { rm -f $@; tail -5 $(H)/logs/fcu_grid.log; exit 1; }

@@ -2,7 +2,12 @@
 
 include = ["signoff/fcu.limits.toml", "signoff/fcu.bumps.toml"]
 design = "designs/fcu.json"
-patience = 8
+# Twice every time-out of the command. At 8 jobs the longest tool calls of the unit's run at
+# 919ec72 took 21 minutes for a gate-level run (plain limit 20), 14 for a mutant's proof (15),
+# 25 for a drc window (90) and 30 for a timing session (60). The timing audit behind clocks, sdc,
+# constrained and exceptions needs 7 to 9 hours in the command's timer and times out at 2 hours;
+# signoff/pending lists those four checks with the cause, and `make routed-constraints` stands in.
+patience = 2
 
 # Build folder and the tile views that the unit was laid out with; a run names others by
 # -D build=FOLDER -D tile_views=FOLDER -D tile_gds=FILE

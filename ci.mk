@@ -5,10 +5,11 @@ CI_OUT := $(BUILD)/signoff
 CI_CORES ?= 4
 
 .PHONY: ci route-timing ci-function ci-function-tile ci-function-fcu ci-flow ci-early ci-early-tile ci-early-fcu \
-  ci-floorplan ci-route ci-route-faults ci-equiv signoff signoff-tile signoff-fcu signoff-scripts
+  ci-floorplan ci-route ci-route-faults ci-equiv signoff signoff-tile signoff-fcu signoff-scripts \
+  routed-constraints routed-constraints-faults
 
-ci: ci-function ci-flow ci-early ci-floorplan ci-route ci-route-faults ci-equiv
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-function ci-flow ci-early ci-floorplan ci-route ci-route-faults routed-constraints routed-constraints-faults ci-equiv
+	@echo "ci: 8 passed, 0 failed"
 
 # Bench, mutants and coverage on the RTL, at each level
 ci-function: ci-function-tile ci-function-fcu
@@ -76,6 +77,42 @@ $(U)/reports/route_timing_%.txt: $(U)/reports/route_timing_%.sig
 	@mv -f $@.new $@
 .PRECIOUS: $(T)/reports/route_timing_%.sig $(U)/reports/route_timing_%.sig
 
+# Routed constraints of the unit in both modes at SS, in the flow's timer: every clock pin clocked
+# through the tree, clock periods and uncertainties against the limits, every register and macro
+# input timed unless a held port drives it, every input and output timed (inputs that drive
+# nothing only as the configuration allows), and every path exception matching paths and
+# standing with a written reason. It stands in for the sign-off's clocks, sdc, constrained and
+# exceptions checks, whose audit does not end on the unit (signoff/pending).
+ROUTED_CONSTRAINTS_ENV = $(FCU_PNR_ENV) LEVEL_SETUP=$(FCU_SETUP) CORNERS=SS ROUTE_DB=$(U)/10_final.odb \
+  ROUTE_SPEF=$(U)/9_eco.spef
+routed-constraints: $(U)/10_final.odb
+	@mkdir -p $(U)/reports $(U)/logs
+	@for mode in func shift; do \
+	  echo "constraints: routed unit, $$mode at SS"; \
+	  python3 flow/common/constraint_limits.py signoff/fcu.toml $$mode \
+	    $(U)/reports/routed_constraints_$$mode.limits.tcl || exit 1; \
+	  $(ROUTED_CONSTRAINTS_ENV) MODE=$$mode ROUTE_SDC=constraints/fcu.$$mode.sdc \
+	    LIMITS_TCL=$(U)/reports/routed_constraints_$$mode.limits.tcl $(PNR_RUN) \
+	    -log $(U)/logs/routed_constraints_$$mode.log flow/common/routed_constraints.tcl > /dev/null 2>&1; \
+	  status=$$?; grep "^constraints:" $(U)/logs/routed_constraints_$$mode.log; \
+	  test $$status -eq 0 || { tail -3 $(U)/logs/routed_constraints_$$mode.log; exit 1; }; \
+	done
+
+# The same check on planted constraints and limits, which it must fail item by item
+routed-constraints-faults: $(U)/10_final.odb
+	@mkdir -p $(U)/logs
+	@echo "constraints: planted faults"
+	@$(ROUTED_CONSTRAINTS_ENV) MODE=func ROUTE_SDC=tests/cases/routed_constraints/fcu.func.faults.sdc \
+	  LIMITS_TCL=tests/cases/routed_constraints/limits_faults.tcl $(PNR_RUN) \
+	  -log $(U)/logs/routed_constraints_faults.log flow/common/routed_constraints.tcl > /dev/null 2>&1; \
+	  status=$$?; log=$(U)/logs/routed_constraints_faults.log; grep "^constraints: FAIL" $$log; \
+	  test $$status -ne 0 || { echo "constraints: the planted faults passed"; exit 1; }; \
+	  for item in "clock clk" "data pins" "inputs" "unread inputs" "outputs" "exception [0-9]*" "exception reasons"; do \
+	    grep -q "^constraints: FAIL  $$item:" $$log || { echo "constraints: missed the planted fault of $$item"; exit 1; }; \
+	  done; grep -q "^constraints: FAIL  exception [0-9]*: 0 paths" $$log \
+	    || { echo "constraints: missed the exception that matches nothing"; exit 1; }; \
+	  echo "constraints: every planted fault failed"
+
 # The same gate on a planted log with a hold miss and router violations, which it must fail
 ci-route-faults:
 	@echo "ci: routed gate on its planted case"
@@ -104,4 +141,4 @@ signoff-tile:
 	$(SIGNOFF) run signoff/fcu_tile.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu_tile
 signoff-fcu: $(SRAM_POWER_LIB)
 	$(SIGNOFF) run signoff/fcu.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu
-signoff-scripts: targets targets-faults netlist-checks netlist-faults
+signoff-scripts: targets targets-faults netlist-checks netlist-faults routed-constraints routed-constraints-faults

@@ -177,6 +177,14 @@ tile's goal. The audits were timed: each search
 from one of the unit's inputs takes about 5.4 s in the sign-off's timer, so a whole run of the
 unit takes about 7 hours. Flat timing passes on the build of 470d109 (record ``release_rerun``).
 
+Unit at 919ec72, on the build of 470d109: a whole run, stopped after 1 hour 53 minutes with 25
+checks passed (coverage and mutants among them), drc and the timing audits still running; the
+audits would have needed another 7 to 9 hours. Unit at 76a9c9c, the same build, with the four
+checks of the audit listed as a tool item and a patience of 2: SIGNOFF OPEN in 2 hours 56 minutes,
+24 checks passed, drc among them, open only clocks, sdc, constrained and exceptions (the audit
+timed out at 2 hours) and levels (the tile's outline goal). The project's routed constraints
+check stands in for the four and passes (record ``unit_signoff``).
+
 Records
 -------
 
@@ -198,3 +206,4 @@ Records
    handoff
    signoff_release
    release_rerun
+   unit_signoff

@@ -14,16 +14,17 @@ The design is **not signed off**. Both levels are laid out at full size on the r
 path, routed with no router violation, with clock trees, an ECO stage, fill and the GDS merge. The
 tile's whole sign-off at ec807ba gives SIGNOFF OPEN with every check passing except its outline
 goal, a locked limit that states the outline of the netlist before the revised request path. The
-unit has no whole-run verdict. On the layout of 470d109 every check of the unit that does not wait
-for the timing audits passed but levels (SIGNOFF PARTIAL: 22 checks, drc, slack, ir, bench and
-gatesim among them; coverage and mutants, which read only the unchanged RTL, were left out and last passed at
-bb0d978). The audits behind clocks, sdc, constrained and exceptions search the paths from each
-of the unit's 2,206 data inputs twice in each mode, and the sign-off's timer walks every endpoint of
-the unit for each search (about 5.4 s), so they need about 7 hours
-([runs/release_rerun.rst](runs/release_rerun.rst)). The unit is open on the tile's outline goal too
-(`levels`). Flat timing of the unit with its eight tiles passes in both modes at both corners
-since the tile trunk is balanced to the tiles' mean register arrival. Every open sign-off item is
-listed with its cause in `signoff/pending`, and the release note [doc/release.rst](doc/release.rst) lists the misses.
+unit's whole sign-off at 76a9c9c, on the same layout as the release, gives SIGNOFF OPEN: 24 checks
+pass, drc, slack, ir, bench, gatesim, coverage and mutants among them; levels is open on the tile's
+outline goal, and clocks, sdc, constrained and exceptions are open as a fault of the sign-off
+command. Its timing audit behind those four searches the paths from each of the unit's 2,206 data
+inputs twice in each mode, and its timer walks every endpoint of the unit for each search (5 to
+7 s), so the audit needs 7 to 9 hours, more than a working session. The unit's configuration lets
+it run 2 hours, and the project's own `make routed-constraints` stands in for it
+([runs/unit_signoff.rst](runs/unit_signoff.rst)). Flat timing of the unit with its eight tiles
+passes in both modes at both corners since the tile trunk is balanced to the tiles' mean register
+arrival. Every open sign-off item is listed with its cause in `signoff/pending`, and the release
+note [doc/release.rst](doc/release.rst) lists the misses.
 
 ## Targets
 
@@ -32,16 +33,16 @@ Each figure names the run that made it. The runs and their records are in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at ec807ba (bench) |
-| Latency without bank contention | at most 18 cycles | 14 | tile sign-off at ec807ba (bench) |
-| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at ec807ba (bench) |
+| Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at ec807ba and unit sign-off at 76a9c9c (bench) |
+| Latency without bank contention | at most 18 cycles | 14 | tile sign-off at ec807ba and unit sign-off at 76a9c9c (bench) |
+| Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at ec807ba and unit sign-off at 76a9c9c (bench) |
 | Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at ec807ba, build of ec807ba |
 | Hold, tile | 0 ps | +9.3 ps | tile sign-off at ec807ba |
-| Setup, unit | 0 ps | +7.7 ps, met in both modes at SS and FF | unit sign-off without the audits at 470d109 (slack), build of 470d109 |
-| Hold, unit | 0 ps | +3.9 ps | unit sign-off without the audits at 470d109 (slack) |
+| Setup, unit | 0 ps | +7.7 ps, met in both modes at SS and FF | unit sign-off at 76a9c9c (slack), build of 470d109 |
+| Hold, unit | 0 ps | +3.9 ps | unit sign-off at 76a9c9c (slack) |
 | Flat timing, unit with eight tiles | 0 ps | setup +2.2 ps at SS, hold +9.4 ps at FF | `make flat-timing`, build of 470d109 |
 | Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at ec807ba |
-| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.81%, VSS 0.73% | unit sign-off without the audits at 470d109 (ir) |
+| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.81%, VSS 0.73% | unit sign-off at 76a9c9c (ir) |
 | Combined drop at 1.25 times the power | at most 3% | 1.61% on VDD (tile 0.33%, unit 1.28%), 1.36% on VSS | `make targets`, build of 470d109 |
 | SLVT share | at most 35% | tile 21.8%, unit's own cells 16.1%, unit with tiles 20.1% | `make targets`, build of 470d109 |
 | Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | `make targets`, build of 470d109 |
@@ -50,6 +51,7 @@ Each figure names the run that made it. The runs and their records are in
 | Tile cells | planned 29,000 | 36,301 synthesized, 44,118 routed | `make cell-classes`, build of 470d109 |
 | Top's own cells | planned 38,000 | 87,143 synthesized, 145,128 routed (12,123 hold cells) | `make cell-classes`, build of 470d109 |
 | Equivalence, unit final netlist | proved | EQUIVALENT, 15,113 points | `make equiv-fcu`, build of 470d109 |
+| Routed constraints of the unit | every item | 31 items pass in `func` and `shift` | `make routed-constraints` in the CI of 88847df, and on the build of 470d109 |
 
 The SRAM model is an abstract with a typical-only view, so the SRAM's power and paths through it
 are estimates. The window depth is 8, the accepted depth nearest the planned tile size (39,074
@@ -77,14 +79,24 @@ The test command is
 It runs the bench, mutants and coverage of both levels through the sign-off command, takes both
 levels through the flow at full size to routed GDS and views, runs the early sign-off on each
 placed layout, checks the floorplan and scan targets (and that the check fails on planted
-faults), holds negative routed slack and router violations to the open items, and proves the
+faults), holds negative routed slack and router violations to the open items, checks the routed
+unit's constraints (`make routed-constraints`, below, with its planted faults), and proves the
 final netlists of the tile and the unit equal to their RTL.
 
 `make signoff` builds every level and runs the whole sign-off of the tile and then of the unit,
 and the project's own scripts: the target checks (`make targets`, tile utilization, channels,
 SLVT share, IR at the margin load), the scan shift and four-state reset simulations and the flat
-timing of the unit with its eight tiles (`make netlist-checks`), each with its planted faults. It
-runs outside CI. Other targets: `make tile` and `make fcu` (the flow of each level), `make handoff`
+timing of the unit with its eight tiles (`make netlist-checks`), and the routed constraints check
+of the unit (`make routed-constraints`), each with its planted faults. It runs outside CI.
+
+`make routed-constraints` stands in for the sign-off's clocks, sdc, constrained and exceptions
+checks of the unit, whose timing audit does not end within a working session (see above).
+In both modes at SS, in the flow's timer, it checks that every clock pin is clocked through the
+tree, that clock periods and uncertainties are as the limits state, that every register and macro
+input is timed unless a held port drives it, that every input and output is timed and only the
+allowed inputs are unread, and that every path exception matches paths and has a written reason.
+It does not judge port budgets, drivers and loads against the limits, clock slew or the reference
+of the port budgets; the early sign-off in CI judges those on the placed unit. Other targets: `make tile` and `make fcu` (the flow of each level), `make handoff`
 (GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with a manifest), `make route-timing`
 (routed timing of both levels, one mode and corner a session, which CI's routed gate reads),
 `make cell-classes` (cells by class and stage) and `make model` (the protocol models, outside CI).

@@ -164,4 +164,4 @@ item, above) and levels, which follows the tile's outline goal (``fcu_tile:goals
 
 The CI of 88847df (``.ci/run`` on a fresh clone with an empty home folder, beside this run at a
 lower priority) passed its 8 steps in 2,327 s, the routed constraints check and its planted
-faults among them.
+faults among them, and the CI of e7667b4 (this record before this sentence) passed them in 2,247 s.

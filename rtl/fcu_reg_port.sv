@@ -111,10 +111,11 @@ module fcu_reg_port (
   end
 
   // Hold the read data while the acknowledge is up
+  // No reset: the reg_clk side can still raise reg_ack with this word for up to two reg_clk edges
+  // after reg_rst_n falls, long after the handshake's copy of that reset has reached this side.
+  // reg_rdata takes it only while the synchronized acknowledge is up, which needs an access first.
   always_ff @(posedge clk) begin
-    if (handshake_reset) begin
-      read_hold <= '0;
-    end else if (access) begin
+    if (access) begin
       read_hold <= access_write ? 32'd0 : access_read_data;
     end
   end

@@ -20,6 +20,7 @@ module fcu_reset (
   logic reg_rst_n_synced;
   logic reg_rst_n_in_core;
   logic core_rst_n_in_reg;
+  logic core_rst_n_after_ack;
   logic core_rst_n_returned;
 
   // Synchronize the core reset
@@ -77,13 +78,21 @@ module fcu_reset (
 
   assign core_reset_reg_side = test_mode ? ~rst_n : ~core_rst_n_in_reg;
 
+  // Hold that view one more reg_clk edge before it returns
+  // reg_ack can rise up to the edge at which core_rst_n_in_reg falls. The view that returns to
+  // clk falls one edge later, so every rise of reg_ack enters its return synchronizer at least
+  // one reg_clk cycle before the register file's reset enters u_file_sync.
+  always_ff @(posedge reg_clk) begin
+    core_rst_n_after_ack <= core_rst_n_in_reg;
+  end
+
   // Return that view of the core reset to clk for the register file
   // The register file takes its reset from here, after reg_ack can no longer
   // rise, and not from the core reset's own pipeline.
   fcu_sync u_file_sync (
     .clk      (clk),
     .rst      (1'b0),
-    .async_in (core_rst_n_in_reg),
+    .async_in (core_rst_n_after_ack),
     .sync_out (core_rst_n_returned)
   );
 

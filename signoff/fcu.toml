@@ -125,9 +125,9 @@ reason = "the register-port reset is released through two-flop synchronizers, on
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.u_core_in_reg_sync.stage2"]
+from = ["u_reset.core_rst_n_after_ack"]
 to = ["u_reset.u_file_sync.stage1"]
-reason = "the core reset as reg_clk saw it is brought back into clk by the two-flop u_file_sync, so the register file leaves reset only after reg_ack can no longer rise"
+reason = "the core reset as reg_clk saw it passes one reg_clk register after the edge at which it stops reg_ack from rising and is brought back into clk by the two-flop u_file_sync, so the register file is reset only after reg_ack can no longer rise and every earlier rise has come back to clk"
 
 # IR drop at the bumps, each SRAM counted at the specification's figure and each tile at the
 # power of its own whole run

@@ -34,7 +34,8 @@ The bitmap is held in 32 banks of 128 rows of 64 bits. A local index `L` and the
 
 The map from `L` to (bank, row, bit) is one-to-one for every seed, since row and bit keep L[17:5]
 and bank then gives back L[4:0]. Eight consecutive local indices that start at a multiple of eight
-fall in eight different banks.
+fall in eight different banks. A seed only renames the banks, so two local indices share a bank
+under every seed or under none.
 
 Lane input
 ----------
@@ -177,10 +178,10 @@ every cycle.
 Throughput
 ----------
 
-A tile can accept one batch per cycle. It holds 32 batches in flight. On a stream in which two of
-every three IDs repeat an ID of the same batch or a recent survivor of the same tile, all 64 lanes
-are taken at full rate (at least 63.5 IDs per cycle over 2,000 cycles). The unit performs up to 32
-bitmap tests per cycle, one per bank.
+A tile can accept one batch per cycle. It holds 32 batches in its slots and one more in its output
+register. On a stream in which two of every three IDs repeat an ID of the same batch or a recent
+survivor of the same tile, all 64 lanes are taken at full rate (at least 63.5 IDs per cycle over
+2,000 cycles). The unit performs up to 32 bitmap tests per cycle, one per bank.
 
 Clear
 -----
@@ -188,7 +189,8 @@ Clear
 A clear empties the bitmap for the next traversal. It runs after every core reset and whenever
 CONTROL.CLEAR is written with 1. It proceeds as follows.
 
-1. `lane_ready` goes to 0 on every tile, at the latest two cycles after the command.
+1. `lane_ready` goes to 0 on every tile, at the latest two cycles after the command, and so before
+   `reg_ack` rises for the write.
 2. The sequencer waits until every batch accepted before that has been emitted or dropped, which
    needs `out_ready`, and until the banks are idle.
 3. Every row of all 32 banks is written with zeros (128 cycles).
@@ -196,11 +198,12 @@ CONTROL.CLEAR is written with 1. It proceeds as follows.
    CONTROL.WINDOW_ENABLE are loaded from the registers.
 5. `lane_ready` returns to 1 on every tile that has room.
 
-STATUS.CLEARING is 1 from the cycle after the command to the cycle in which the lanes reopen. A
-clear command written while a clear runs is merged into it. A write to HASH_SEED, PARTITION or
-WINDOW_ENABLE that is acknowledged before the clear command is acknowledged takes effect at that
-clear. One acknowledged while STATUS.CLEARING is 1 takes effect at that clear or the next (the
-order is free). Writes during traffic change nothing until the next clear.
+STATUS.CLEARING is 1 from the cycle after the command to the cycle in which the lanes reopen, and
+during the clear that follows a core reset. A clear command written while a clear runs is merged
+into it. A write to HASH_SEED, PARTITION or WINDOW_ENABLE that is acknowledged before the clear
+command is acknowledged takes effect at that clear. One acknowledged while STATUS.CLEARING is 1,
+or requested before the lanes reopen and acknowledged after, takes effect at that clear or the
+next (the order is free). Writes during traffic change nothing until the next clear.
 
 Register port
 -------------
@@ -224,8 +227,9 @@ An access is a four-phase handshake on `reg_clk`. The host raises `reg_req` with
 `reg_addr` and `reg_wdata` stable. The unit performs the access once and raises `reg_ack`, with
 `reg_rdata` valid for a read. The host then drops `reg_req`, the unit drops `reg_ack`, and the host
 can start the next access in the cycle after `reg_ack` is seen at 0. An access takes at most 12
-`reg_clk` cycles from `reg_req` to `reg_ack` while the core is out of reset. `reg_rdata` is 0 after
-a write. Addresses that are not listed read 0 and ignore writes, and are acknowledged as usual.
+`reg_clk` cycles while the core is out of reset, counted from the first `reg_clk` edge that samples
+`reg_req` at 1 to the edge at which `reg_ack` rises. `reg_rdata` is 0 after a write. Addresses that
+are not listed read 0 and ignore writes, and are acknowledged as usual.
 
 ===== ================== ====== =========== =================================================
 Addr  Name               Access Reset       Fields
@@ -234,7 +238,9 @@ Addr  Name               Access Reset       Fields
 0x01  CONTROL            RW     0x00000001  0 WINDOW_ENABLE. 1 CLEAR (write 1 to start a clear,
                                             reads 0). 2 COUNTER_RESET (write 1 to zero every
                                             counter, reads 0).
-0x02  STATUS             R/W1C  see fields  0 BUSY (some batch is in flight). 1 CLEARING.
+0x02  STATUS             R/W1C  see fields  0 BUSY (an accepted batch has not been emitted or
+                                            dropped, including an output that waits on
+                                            `out_ready`). 1 CLEARING.
                                             2 FOREIGN_SEEN (sticky, write 1 to clear).
                                             3 LANES_OPEN (lanes not held by reset or a clear).
 0x03  HASH_SEED          RW     0x00000000  17:0 seed for the bank hash
@@ -291,10 +297,11 @@ reg_rst_n   4 `reg_clk` cycles and 16 `clk`       The register port's `reg_clk` 
 =========== ===================================== ============================================
 
 The core reset reaches the tiles through a synchronizer and a pipeline, so `lane_ready` and
-`out_valid` fall to 0 at most 6 cycles after `rst_n` is low at the pin, in the cycle in which the
-reset reaches the logic behind them. No lane or output transfer completes in a cycle in which that
-logic is in reset. A batch accepted before then is discarded by the reset with everything else in
-flight. `lane_ready` stays 0 until the clear that follows the reset reopens the lanes.
+`out_valid` are 0 from the sixth `clk` edge after `rst_n` falls (the seventh if its synchronizer
+resolves late), in the cycle in which the reset reaches the logic behind them. No lane or output
+transfer completes in a cycle in which that logic is in reset. A batch accepted before then is
+discarded by the reset with everything else in flight. `lane_ready` stays 0 until the clear that
+follows the reset reopens the lanes.
 
 A core reset alone leaves the register port working, and `reg_ack` tells the host which accesses
 the reset has undone. The register port takes the core reset at the second `reg_clk` edge after
@@ -388,7 +395,9 @@ count_new         4     out
 count_stall       1     out  1 for a cycle with `lane_valid` not zero and `lane_ready` 0
 ================= ===== ==== ==========================================================
 
-The `cfg_*` inputs change only during a clear, while the tile is idle, and are stable otherwise.
+During a core reset the `cfg_*` inputs carry their reset values (window enable 1, partition and
+seed 0). Otherwise they change only while `lane_stop` is 1 and the tile is idle, at the latest at
+the edge at which `lane_stop` falls.
 
 Visited port
 ^^^^^^^^^^^^

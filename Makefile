@@ -310,6 +310,7 @@ clean-fcu-synth:
 -include protocol/model.mk
 -include flow/targets.mk
 -include tests/netlist.mk
+-include tests/crossing.mk
 -include ci.mk
 
 # Unit's final netlist against its RTL, with the tile as a black box

@@ -8,8 +8,9 @@ CI_CORES ?= 4
   ci-floorplan ci-route ci-route-faults ci-equiv signoff signoff-tile signoff-fcu signoff-scripts \
   routed-constraints routed-constraints-faults
 
-ci: ci-function ci-flow ci-early ci-floorplan ci-route ci-route-faults routed-constraints routed-constraints-faults ci-equiv
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-function reg-port-crossing reg-port-crossing-faults ci-flow ci-early ci-floorplan ci-route ci-route-faults \
+  routed-constraints routed-constraints-faults ci-equiv
+	@echo "ci: 9 passed, 0 failed"
 
 # Bench, mutants and coverage on the RTL, at each level
 ci-function: ci-function-tile ci-function-fcu
@@ -141,4 +142,5 @@ signoff-tile:
 	$(SIGNOFF) run signoff/fcu_tile.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu_tile
 signoff-fcu: $(SRAM_POWER_LIB)
 	$(SIGNOFF) run signoff/fcu.toml -D build=$(BUILD) -j $(CI_CORES) --record --out $(SIGNOFF_OUT)/fcu
-signoff-scripts: targets targets-faults netlist-checks netlist-faults routed-constraints routed-constraints-faults
+signoff-scripts: targets targets-faults netlist-checks netlist-faults routed-constraints routed-constraints-faults \
+  reg-port-crossing reg-port-crossing-faults

@@ -1046,6 +1046,53 @@ module fcu_tb;
     end
   end
 
+  // Read data at each rise of reg_ack
+  // A register-port reset aborts the host, so a read acknowledged at the first reg_clk edge of that reset is
+  // checked here. Besides ID and WINDOW_DEPTH, which never change, only a register that a test holds still and
+  // names in watched_address is compared.
+  bit read_held = 0;
+  bit [7:0] read_address = 0;
+  bit ack_was_high = 0;
+  bit watch_on = 0;
+  bit [7:0] watched_address = 0;
+  bit [31:0] watched_value = 0;
+  int read_rises_checked = 0;
+  bit [31:0] read_rise_data = 0;
+
+  // Sample the request at the edge, as the unit does
+  always @(posedge reg_clk) begin
+    read_held = reg_req === 1'b1 && reg_we === 1'b0;
+    read_address = reg_addr;
+  end
+
+  // Compare reg_rdata once reg_ack has risen
+  always @(negedge reg_clk) begin
+    bit [31:0] expected;
+    bit known;
+    if (reg_ack === 1'b1 && !ack_was_high && read_held) begin
+      known = 1;
+      case (read_address)
+        ADDR_ID: expected = UNIT_ID;
+        ADDR_WINDOW_DEPTH: expected = window_depth;
+        default: begin
+          known = watch_on && read_address == watched_address;
+          expected = watched_value;
+        end
+      endcase
+      read_rise_data = reg_rdata;
+      if (known) begin
+        read_rises_checked++;
+        if (reg_rdata !== expected) begin
+          fail($sformatf("reg_rdata 0x%08h as reg_ack rose for a read of 0x%02h, expected 0x%08h (%s)", reg_rdata,
+                         read_address, expected,
+                         reg_rst_n ? "reg_rst_n high" : $sformatf("reg_clk edge %0d of a register-port reset",
+                                                                   reg_reset_edges)));
+        end
+      end
+    end
+    ack_was_high = reg_ack === 1'b1;
+  end
+
   // Count reg_clk edges from each edge of rst_n
   always @(negedge rst_n) begin
     core_fall_time = $realtime;
@@ -2006,6 +2053,135 @@ module fcu_tb;
     $display("[%0t] requests held through register-port resets checked", $realtime);
   endtask
 
+  // Read acknowledged at the first reg_clk edge of a register-port reset
+  // A dry read finds the edge, R + latency, at which reg_ack rises for a read raised before edge R. The same
+  // read is then raised at the same clk phase, and reg_rst_n falls in the reg_clk cycle before that edge, at
+  // least three clk cycles ahead of it, so the core side of the handshake is already in reset when reg_ack rises.
+  function automatic realtime clk_phase();
+    return $realtime - last_clk_rise;
+  endfunction
+
+  task automatic wait_clk_phase(input realtime phase, input string what);
+    realtime distance;
+    int waited = 0;
+
+    // Wait for a reg_clk falling edge at that phase
+    // Within 5 ps the request and the acknowledge meet the same clk edges as in the dry read. At the stated
+    // clocks such an edge comes every few tens of reg_clk cycles.
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      distance = clk_phase() - phase;
+      if (distance < 0) begin
+        distance = -distance;
+      end
+      if (distance > clk_rise_period / 2) begin
+        distance = clk_rise_period - distance;
+      end
+    end while (distance > 0.005 && waited < 100);
+    if (distance > 0.005) begin
+      fail($sformatf("%s: no reg_clk falling edge within 5 ps of clk phase %0.3f ns", what, phase));
+    end
+  endtask
+
+  task automatic dry_read(input bit [7:0] address, input string name, output realtime phase, output int latency);
+    // Raise the read before edge R
+    @(negedge reg_clk);
+    phase = clk_phase();
+    access_count++;
+    ack_must_be_low = 0;
+    clear_in_flight = 0;
+    reg_we = 0;
+    reg_addr = address;
+    reg_req = 1;
+
+    // Count reg_clk edges from R until reg_ack is seen
+    latency = -1;
+    do begin
+      @(posedge reg_clk);
+      latency++;
+      @(negedge reg_clk);
+    end while (reg_ack !== 1'b1 && latency < 3 * ACCESS_LIMIT);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("dry read of %s: no reg_ack", name));
+    end
+    $display("[%0t] dry read of %s at clk phase %0.3f ns: reg_ack rose at edge R+%0d, reg_rdata 0x%08h", $realtime,
+             name, phase, latency, reg_rdata);
+    end_held_access($sformatf("dry read of %s", name));
+  endtask
+
+  task automatic read_into_register_reset(input bit [7:0] address, input string name, input realtime phase,
+                                          input int latency, input realtime offset);
+    string what = $sformatf("read of %s with reg_rst_n %0.2f ns after edge R+%0d", name, offset, latency - 1);
+    bit [31:0] expected;
+    int rises_before;
+    int checked_before;
+    int reset_rises;
+    bit [31:0] reset_data;
+    bit seen;
+
+    // Hold the register still and name it to the monitor
+    if (!expected_value(address, expected)) begin
+      fail($sformatf("%s: no expected value", what));
+    end
+    watched_address = address;
+    watched_value = expected;
+    watch_on = 1;
+
+    // Raise the read at the phase of the dry read
+    wait_clk_phase(phase, what);
+    access_count++;
+    ack_must_be_low = 0;
+    clear_in_flight = 0;
+    rises_before = ack_rises;
+    checked_before = read_rises_checked;
+    reg_we = 0;
+    reg_addr = address;
+    reg_wdata = $urandom;
+    reg_req = 1;
+
+    // Drop reg_rst_n in the cycle before the acknowledge edge
+    repeat (latency) @(posedge reg_clk);
+    #(offset);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack rose before reg_rst_n fell", what));
+    end
+    pulse_register_reset(0, reg_wdata);
+    reset_rises = ack_rises - rises_before;
+    reset_data = read_rise_data;
+
+    // Take the held request as a new access after the release
+    wait_held_ack(what, seen);
+    $display("[%0t] %s: %s, then reg_rdata 0x%08h after the release", $realtime, what,
+             reset_rises > 0 ? $sformatf("reg_ack rose in the reset with reg_rdata 0x%08h", reset_data) :
+                               "no reg_ack in the reset", reg_rdata);
+    end_held_access(what);
+    watch_on = 0;
+
+    // Check that the monitor saw every rise
+    if (read_rises_checked - checked_before != ack_rises - rises_before) begin
+      fail($sformatf("%s: %0d rises of reg_ack, %0d of them checked", what, ack_rises - rises_before,
+                     read_rises_checked - checked_before));
+    end
+  endtask
+
+  task automatic reads_into_register_resets();
+    bit [7:0] addresses [3] = '{ADDR_WINDOW_DEPTH, ADDR_ID, ADDR_CONTROL};
+    string names [3] = '{"WINDOW_DEPTH", "ID", "CONTROL"};
+    realtime window = reg_period - 3 * clk_period;
+
+    // Measure each read once, then meet it with three reset offsets
+    for (int r = 0; r < 3; r++) begin
+      realtime phase;
+      int latency;
+      dry_read(addresses[r], names[r], phase, latency);
+      for (int step = 0; step < 3; step++) begin
+        read_into_register_reset(addresses[r], names[r], phase, latency, window * (0.1 + 0.4 * step));
+      end
+    end
+    $display("[%0t] reads acknowledged at the first edge of a register-port reset checked", $realtime);
+  endtask
+
   // Resets with test_mode at 1, which takes them past the synchronizers
   task automatic resets_in_test_mode();
     local_t values [$];
@@ -2078,6 +2254,7 @@ module fcu_tb;
     repeat (24) @(negedge reg_clk);
     check_register(ADDR_HASH_SEED, "HASH_SEED after a register-port reset with an idle bus");
     held_through_register_resets();
+    reads_into_register_resets();
     set_blind(1);
     set_ready(80);
 

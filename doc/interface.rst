@@ -305,7 +305,7 @@ follows the reset reopens the lanes.
 
 A core reset alone leaves the register port working, and `reg_ack` tells the host which accesses
 the reset has undone. The register port takes the core reset at the second `reg_clk` edge after
-`rst_n` is low, and the register file is reset only after that edge.
+`rst_n` is low, and the register file is reset only after the third.
 
 - `reg_ack` can still rise at the first and second `reg_clk` edges after `rst_n` is low, for an
   access that the core performed before the reset. Such a write is undone by the reset, like
@@ -317,7 +317,7 @@ the reset has undone. The register port takes the core reset at the second `reg_
 - A request made during the reset waits and is performed once after it.
 - A `reg_ack` that is already 1 when the reset arrives stays 1 until the host drops `reg_req`.
 
-The core leaves reset, for the register port, at most three `reg_clk` cycles after `rst_n` is seen
+The core leaves reset, for the register port, at most four `reg_clk` cycles after `rst_n` is seen
 high, and the access then takes the usual time.
 
 A register-port reset alone stops the handshake. `reg_ack` is 0 from the second `reg_clk` edge after

@@ -238,16 +238,17 @@ Register port crossing
    `reg_clk`. The return to idle crosses the same way. The core side of the handshake is reset by
    the register-port reset, synchronized into the core domain, and not by the core reset.
 
-   A core reset must not erase a write whose acknowledge is still on its way to `reg_ack`. The
-   core reset is therefore also synchronized to `reg_clk`, where it stops `reg_ack` from rising,
-   and that view of it is brought back into the core domain as the reset of the register file.
-   The register file is thus reset only after `reg_ack` has stopped rising. The core keeps each
-   access until `reg_ack` is known to have risen, through a third synchronizer from `reg_ack`
-   back to `clk`. A rise before the stop arrives there at least one `reg_clk` cycle ahead of the
-   register file's reset, because both cross by two flops. While the core reset is in the tiles'
-   pipeline or the register file, the core performs nothing and withdraws an acknowledge that
-   has not reached `reg_ack`. When the register file's reset arrives, an access whose `reg_ack`
-   never rose is set to be performed again after the reset.
+   A core reset must not erase a write whose acknowledge is still on its way to `reg_ack`. The core
+   reset is therefore also synchronized to `reg_clk`, where it stops `reg_ack` from rising, and that
+   view of it is brought back into the core domain as the reset of the register file. The register
+   file is thus reset only after `reg_ack` has stopped rising. The core keeps each access until
+   `reg_ack` is known to have risen, through a third synchronizer from `reg_ack` back to `clk`.
+   `reg_ack` can rise at the latest at the edge at which the stop takes effect, and the stop passes
+   one more `reg_clk` register before it returns. Every rise therefore enters its synchronizer at
+   least one `reg_clk` cycle ahead of the register file's reset, and both cross by two flops. While
+   the core reset is in the tiles' pipeline or the register file, the core performs nothing and
+   withdraws an acknowledge that has not reached `reg_ack`. When the register file's reset arrives,
+   an access whose `reg_ack` never rose is set to be performed again after the reset.
 
 Counters
    The top registers the event counts of the eight tiles and sums them in three stages of
@@ -360,20 +361,20 @@ The two one-cycle loops have these budgets at SS:
 - The append offset is a 32-bit add of the output count and a select for the clear, from the
   offset register back to itself. `out_ready` arrives late and enters at the select.
 
-=============================== ================== =========================== =================
-Crossing                        Direction          Scheme                      Bound
-=============================== ================== =========================== =================
-Register request                reg_clk to clk     Two-flop synchronizer       0.74 ns
-Write flag, address, write data reg_clk to clk     Held stable by handshake    0.74 ns
-Core acknowledge                clk to reg_clk     Two-flop synchronizer       0.74 ns
-Read data                       clk to reg_clk     Held stable while acked     0.74 ns
-`rst_n`                         pin to clk         Two-flop synchronizer       0.74 ns
-`reg_rst_n`                     pin to reg_clk     Two-flop synchronizer       0.74 ns
-`reg_rst_n`, core side          pin to clk         Two-flop synchronizer       0.74 ns
-`rst_n`, register side          pin to reg_clk     Two-flop synchronizer       0.74 ns
-Register file reset             reg_clk to clk     Two-flop synchronizer       3.24 ns
-`reg_ack` returned              reg_clk to clk     Two-flop synchronizer       3.24 ns
-=============================== ================== =========================== =================
+=============================== ================== ==================================== =======
+Crossing                        Direction          Scheme                               Bound
+=============================== ================== ==================================== =======
+Register request                reg_clk to clk     Two-flop synchronizer                0.74 ns
+Write flag, address, write data reg_clk to clk     Held stable by handshake             0.74 ns
+Core acknowledge                clk to reg_clk     Two-flop synchronizer                0.74 ns
+Read data                       clk to reg_clk     Held stable while acked              0.74 ns
+`rst_n`                         pin to clk         Two-flop synchronizer                0.74 ns
+`reg_rst_n`                     pin to reg_clk     Two-flop synchronizer                0.74 ns
+`reg_rst_n`, core side          pin to clk         Two-flop synchronizer                0.74 ns
+`rst_n`, register side          pin to reg_clk     Two-flop synchronizer                0.74 ns
+Register file reset             reg_clk to clk     Register, two-flop synchronizer      3.24 ns
+`reg_ack` returned              reg_clk to clk     Two-flop synchronizer                3.24 ns
+=============================== ================== ==================================== =======
 
 Each bound is a maximum delay without clock latency, with hold false: one core period, or for
 paths from `reg_clk` registers into the core the 2.5 ns pin budget plus one core period that the

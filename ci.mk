@@ -9,8 +9,8 @@ CI_CORES ?= 4
   routed-constraints routed-constraints-faults
 
 ci: ci-function reg-port-crossing reg-port-crossing-faults ci-flow ci-early ci-floorplan ci-route ci-route-faults \
-  routed-constraints routed-constraints-faults ci-equiv
-	@echo "ci: 9 passed, 0 failed"
+  routed-constraints routed-constraints-faults check-handoff-sdc check-handoff-sdc-faults ci-equiv
+	@echo "ci: 10 passed, 0 failed"
 
 # Bench, mutants and coverage on the RTL, at each level
 ci-function: ci-function-tile ci-function-fcu

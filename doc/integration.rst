@@ -225,12 +225,25 @@ File                           Contents
 `*_physical.v`                 Final netlists with fill, taps and supply pins
 `*_SS.spef`, `_TT`, `_FF`      Extracted parasitics. The kit has one set of extraction rules, so
                                the tile's three files hold the same wires
-`*.func.sdc`, `*.shift.sdc`    Constraints of each mode, as committed
+`*.func.sdc`, `*.shift.sdc`    Constraints of each mode, written from the routed layout. They
+                               read without the flow's helpers, propagate the clocks and count
+                               the port budgets from a named register of each clock (below)
 `fcu_bumps.csv`                Bump map: net, centre and pad of each bump
 `grid_report.txt`              Each level's grid as built, strap by strap and via by via
 `MANIFEST.tsv`                 Each file's size, checksum, run, commit and the check that
                                reads it
 ============================== =================================================================
+
+The constraints in the repository find the register nearest the mean clock arrival through a
+helper of the sign-off command, which your timer does not have. The hand-off constraints name the
+register instead: the one nearest the mean arrival at SS among the registers whose clock passes no
+clock gate, because the open timer passes only the falling edge through the kit's clock gate while
+`scan_en` is held at 1. A comment above each reference gives the mean and that register's arrival.
+`make check-handoff-sdc` reads each of the four files alone in the open timer, with the kit's cells
+at SS and the hand-off netlist, views and parasitics, and checks that no message is printed while
+it reads and that an input of each clock counts from the stated arrival. Note that this timer
+times no path from a scan chain input in shift mode, where the flow's timer does, so check the
+chains in your own timer.
 
 The timing views of the unit count the tiles through the tile's timing view and the SRAMs through
 their typical-only model, derated by 10%, so every unit arc through a tile or an SRAM is an

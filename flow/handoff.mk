@@ -14,9 +14,10 @@ HANDOFF_COMMIT := $(shell commit=$$(git rev-parse --short=7 HEAD 2>/dev/null) ||
 HANDOFF_SOURCE_RUN ?= $(HANDOFF_RUN)
 HANDOFF_SOURCE_COMMIT ?= $(HANDOFF_COMMIT)
 
-.PHONY: handoff handoff-tile handoff-fcu bump-table check-bump-table check-fcu-lib check-fcu-lib-faults
+.PHONY: handoff handoff-tile handoff-fcu bump-table check-bump-table check-fcu-lib check-fcu-lib-faults \
+  check-handoff-sdc check-handoff-sdc-faults
 
-handoff: handoff-tile handoff-fcu check-bump-table check-fcu-lib
+handoff: handoff-tile handoff-fcu check-bump-table check-fcu-lib check-handoff-sdc
 	@HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_SOURCE_RUN=$(HANDOFF_SOURCE_RUN) \
 	  HANDOFF_SOURCE_COMMIT=$(HANDOFF_SOURCE_COMMIT) $(TCLSH) flow/handoff/manifest.tcl $(H) $(H)/MANIFEST.tsv \
 	  > $(H)/manifest.log; status=$$?; tail -1 $(H)/manifest.log; exit $$status
@@ -41,8 +42,6 @@ handoff-tile: $(HANDOFF_TILE)
 $(eval $(call handoff_copy,$(H)/fcu_tile/fcu_tile.gds,$(T)/final.gds,$(T)/final.gds))
 $(eval $(call handoff_copy,$(H)/fcu_tile/fcu_tile.lef,$(TILE_LEF),$(TILE_LEF)))
 $(eval $(call handoff_copy,$(H)/fcu_tile/fcu_tile.v,$(T)/final.v,$(T)/final.odb))
-$(eval $(call handoff_copy,$(H)/fcu_tile/fcu_tile.func.sdc,$(TILE_SDC),$(TILE_SDC)))
-$(eval $(call handoff_copy,$(H)/fcu_tile/fcu_tile.shift.sdc,$(TILE_SHIFT_SDC),$(TILE_SHIFT_SDC)))
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(H)/fcu_tile/fcu_tile_$(corner).lib,$(T)/abstract/fcu_tile_$(corner).lib,\
     $(T)/abstract/fcu_tile_$(corner).lib))\
@@ -67,8 +66,6 @@ handoff-fcu: $(HANDOFF_FCU)
 
 $(eval $(call handoff_copy,$(H)/fcu/fcu.gds,$(U)/final.gds,$(U)/final.gds))
 $(eval $(call handoff_copy,$(H)/fcu/fcu.v,$(U)/final.v,$(U)/10_final.odb))
-$(eval $(call handoff_copy,$(H)/fcu/fcu.func.sdc,$(FCU_SDC),$(FCU_SDC)))
-$(eval $(call handoff_copy,$(H)/fcu/fcu.shift.sdc,$(FCU_SHIFT_SDC),$(FCU_SHIFT_SDC)))
 $(eval $(call handoff_copy,$(H)/fcu/fcu_bumps.csv,$(U)/bumps/fcu_bumps.csv,$(U)/bumps/fcu_bumps.csv))
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(H)/fcu/fcu_$(corner).lib,$(U)/views/fcu_$(corner).lib,$(U)/views/fcu_$(corner).lib))\
@@ -92,6 +89,80 @@ $(H)/fcu/fcu.lef: $(H)/fcu/fcu.lef.sig
 	  $(PNR_RUN) -log $(H)/logs/fcu_lef.log flow/handoff/unit_lef.tcl > /dev/null 2>&1 \
 	  || { rm -f $@; grep "^handoff:" $(H)/logs/fcu_lef.log; tail -3 $(H)/logs/fcu_lef.log; exit 1; }
 	@grep "^handoff:" $(H)/logs/fcu_lef.log
+
+# ---------------------------------------------------------------------------------------------
+# Constraints with their clock references written out, from the routed layout at SS
+# The committed constraints find the register nearest the mean clock arrival through a helper of
+# the sign-off command, which a chip's timer does not have.
+
+# $(1) level, $(2) mode, $(3) committed constraints, $(4) database, $(5) extracted wires,
+# $(6) environment of the level, $(7) setup script
+define handoff_sdc
+$(H)/$(1)/$(1).$(2).sdc.sig: $(4) FORCE
+	$$(call stamp,$(3) $(4) $(5) $(7) flow/handoff/sdc.tcl,$(1) $(2) sdc)
+$(H)/$(1)/$(1).$(2).sdc: $(H)/$(1)/$(1).$(2).sdc.sig $(5)
+	@mkdir -p $$(@D) $(H)/logs
+	@$(6) CORNERS=SS LEVEL=$(1) LEVEL_SETUP=$(7) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_SOURCE_SDC=$(3) \
+	  HANDOFF_SDC=$$@.new $(PNR_RUN) -log $(H)/logs/$(1)_$(2)_sdc.log flow/handoff/sdc.tcl > /dev/null 2>&1 \
+	  || { rm -f $$@.new; grep "^handoff:" $(H)/logs/$(1)_$(2)_sdc.log; tail -3 $(H)/logs/$(1)_$(2)_sdc.log; exit 1; }
+	@mv -f $$@.new $$@
+	@grep "^handoff:" $(H)/logs/$(1)_$(2)_sdc.log
+endef
+
+$(eval $(call handoff_sdc,fcu_tile,func,$(TILE_SDC),$(T)/final.odb,$(T)/fcu_tile_SS.spef,$(TILE_PNR_ENV),$(TILE_SETUP)))
+$(eval $(call handoff_sdc,fcu_tile,shift,$(TILE_SHIFT_SDC),$(T)/final.odb,$(T)/fcu_tile_SS.spef,$(TILE_PNR_ENV),$(TILE_SETUP)))
+$(eval $(call handoff_sdc,fcu,func,$(FCU_SDC),$(U)/10_final.odb,$(U)/views/fcu_SS.spef,$(FCU_PNR_ENV),$(FCU_SETUP)))
+$(eval $(call handoff_sdc,fcu,shift,$(FCU_SHIFT_SDC),$(U)/10_final.odb,$(U)/views/fcu_SS.spef,$(FCU_PNR_ENV),$(FCU_SETUP)))
+
+# Read each hand-off constraints file alone in the open timer, with the kit's cells at SS and the
+# hand-off netlist, views and wires, and check that each probed input counts from the stated
+# reference. A warning or error while the file is read fails too.
+STA ?= sta
+SDC_READ_DIR := $(H)/sdc_read
+SDC_READ_PROBES_fcu_tile := lane_valid[0] clk
+SDC_READ_PROBES_fcu := lane_valid[0] clk reg_req reg_clk
+SDC_READ_LIBS_fcu_tile := $(LIBS_SS)
+SDC_READ_LIBS_fcu := $(LIBS_SS) $(SRAM_LIB) $(H)/fcu_tile/fcu_tile_SS.lib
+
+# $(1) level, $(2) mode, $(3) constraints, $(4) log
+define sdc_read_run
+	@mkdir -p $(SDC_READ_DIR)
+	@LEVEL=$(1) MODE=$(2) HANDOFF_DIR=$(H) HANDOFF_SDC=$(3) HANDOFF_LIBS="$(SDC_READ_LIBS_$(1))" \
+	  PROBES="$(SDC_READ_PROBES_$(1))" $(STA) -no_splash -exit flow/handoff/sdc_read.tcl > $(4) 2>&1; \
+	  status=$$?; \
+	  sed -n '/^sdcread: .*, reading/,/^sdcread: .*, read$$/p' $(4) | grep -E "^(Warning|Error)" > $(4).messages; \
+	  if [ -s $(4).messages ]; then head -5 $(4).messages; echo "sdcread: $(1) $(2), messages while reading: FAIL"; \
+	    status=1; fi; \
+	  grep -q "^sdcread: $(1) $(2): PASS$$" $(4) || status=1; \
+	  grep "^sdcread:" $(4); exit $$status
+endef
+
+define check_sdc_read
+$(SDC_READ_DIR)/$(1)_$(2).log: $(H)/$(1)/$(1).$(2).sdc $(H)/$(1)/$(1).v $(H)/$(1)/$(1)_SS.spef \
+  $(if $(filter fcu,$(1)),$(H)/fcu_tile/fcu_tile_SS.lib) flow/handoff/sdc_read.tcl
+	$$(call sdc_read_run,$(1),$(2),$(H)/$(1)/$(1).$(2).sdc,$$@.new)
+	@mv -f $$@.new $$@
+endef
+$(foreach level,fcu_tile fcu,$(foreach mode,func shift,$(eval $(call check_sdc_read,$(level),$(mode)))))
+
+check-handoff-sdc: $(foreach level,fcu_tile fcu,$(foreach mode,func shift,$(SDC_READ_DIR)/$(level)_$(mode).log))
+	@echo "sdcread: 4 hand-off constraints files read alone: PASS"
+
+# Fault: the committed constraints of the unit, which count from the clock pin without the
+# sign-off command's helper and its tree flag, must fail
+check-handoff-sdc-faults: $(H)/fcu/fcu.v $(H)/fcu/fcu_SS.spef $(H)/fcu_tile/fcu_tile_SS.lib
+	@mkdir -p $(SDC_READ_DIR)/faults
+	@sed -e '/^set core /i # Count clk budgets from u_none/CLK, the ungated register nearest the mean arrival' \
+	  -e '/^set core /i # (mean 419.1 ps, this register 419.1 ps at SS)' \
+	  $(FCU_SDC) > $(SDC_READ_DIR)/faults/fcu.func.sdc
+	@if $(MAKE) --no-print-directory sdc-read-fault; then echo "sdcread: the committed constraints passed"; exit 1; fi
+	@grep -q "^sdcread: fcu func, lane_valid\[0\] counts from .*: FAIL$$" $(SDC_READ_DIR)/faults/fcu_func.log \
+	  || { echo "sdcread: the fault failed for another reason"; exit 1; }
+	@echo "sdcread: the committed constraints failed as they must"
+
+.PHONY: sdc-read-fault
+sdc-read-fault:
+	$(call sdc_read_run,fcu,func,$(SDC_READ_DIR)/faults/fcu.func.sdc,$(SDC_READ_DIR)/faults/fcu_func.log)
 
 # ---------------------------------------------------------------------------------------------
 # Grid as built, strap by strap and via by via, for the power notes

@@ -8,23 +8,23 @@ set source_run $::env(HANDOFF_SOURCE_RUN)
 set source_commit $::env(HANDOFF_SOURCE_COMMIT)
 
 # Files of the hand-off: name, origin, and the checks that read it
-# The origin is "final" for what the final stage wrote with the routed database, "views" for
-# what the view, GDS and hand-off steps wrote from it, and "constraints" for a committed file.
+# The origin is "final" for what the final stage wrote with the routed database, and "views" for
+# what the view, GDS, constraints and hand-off steps wrote from it.
 set entries {}
 foreach {name origin readers} {
   fcu_tile/fcu_tile.gds          views        "signoff of fcu_tile (drc, lvs) and of fcu (macro GDS); make fcu-gds merges it"
   fcu_tile/fcu_tile.lef          views        "unit flow from floorplan to views; signoff of fcu (macros)"
   fcu_tile/fcu_tile.v            final        "make equiv-tile, scan-sim-tile, reset-sim, flat-timing"
   fcu_tile/fcu_tile_physical.v   views        "no check of the project"
-  fcu_tile/fcu_tile.func.sdc     constraints  "signoff of fcu_tile (timing, func mode)"
-  fcu_tile/fcu_tile.shift.sdc    constraints  "signoff of fcu_tile (timing, shift mode)"
+  fcu_tile/fcu_tile.func.sdc     views        "make check-handoff-sdc"
+  fcu_tile/fcu_tile.shift.sdc    views        "make check-handoff-sdc"
   fcu_tile/grid_report.txt       views        "no check of the project; the power notes quote it"
   fcu/fcu.gds                    views        "signoff of fcu (drc, lvs)"
   fcu/fcu.lef                    views        "no check of the project; its pins and bump ports are checked as it is written"
   fcu/fcu.v                      final        "make scan-sim-fcu, reset-sim, flat-timing"
   fcu/fcu_physical.v             views        "no check of the project"
-  fcu/fcu.func.sdc               constraints  "signoff of fcu (timing, func mode); make check-fcu-lib"
-  fcu/fcu.shift.sdc              constraints  "signoff of fcu (timing, shift mode)"
+  fcu/fcu.func.sdc               views        "make check-handoff-sdc"
+  fcu/fcu.shift.sdc              views        "make check-handoff-sdc"
   fcu/grid_report.txt            views        "no check of the project; the power notes quote it"
   fcu/fcu_bumps.csv              views        "make check-fcu-bumps against signoff/fcu.bumps.toml, check-bump-table, ir-maps"
 } {
@@ -60,7 +60,6 @@ foreach {name origin readers} $entries {
   switch $origin {
     final       { set made [list $source_run $source_commit] }
     views       { set made [list $run $commit] }
-    constraints { set made [list "committed" $commit] }
   }
   lappend lines [join [list $name [file size $path] $checksum {*}$made $readers] \t]
   puts "manifest: $name, [file size $path] bytes"

@@ -2,7 +2,7 @@
 # Installed tool check
 
 missing=""
-for tool in make python3 verilator yosys openroad signoff gatesyn laypnr poppy eqcheck; do
+for tool in make python3 tclsh verilator yosys openroad sta signoff gatesyn laypnr poppy eqcheck; do
   command -v "$tool" > /dev/null || missing="$missing $tool"
 done
 

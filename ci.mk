@@ -41,7 +41,7 @@ ci-floorplan: check-floorplan-tile check-floorplan-tile-faults check-floorplan-f
 # Routed slack and router violations only where the open items list them
 ci-route: ci-flow route-timing
 	flow/common/route_gate.sh fcu_tile $(T)/logs/route_timing.log $(T)/logs/9_eco.log
-	flow/common/route_gate.sh fcu $(U)/logs/route_timing.log $(U)/logs/9_eco.log
+	flow/common/route_gate.sh fcu $(U)/logs/route_timing.log $(U)/logs/9_hold.log
 
 # Routed timing of each level in both modes at SS and FF, one corner a session as sign-off times
 # it, since a session with both corners loaded reads port paths up to 8 ps apart from it
@@ -66,12 +66,12 @@ $(T)/reports/route_timing_%.txt: $(T)/reports/route_timing_%.sig
 	  || { tail -5 $(T)/logs/route_timing_$*.log; exit 1; }
 	@mv -f $@.new $@
 $(U)/reports/route_timing_%.sig: $(U)/10_final.odb FORCE
-	$(call stamp,$(U)/10_final.odb $(U)/9_eco.spef $(FCU_SETUP) flow/common/route_timing.tcl $(FCU_SDC) \
+	$(call stamp,$(U)/10_final.odb $(U)/9_hold.spef $(FCU_SETUP) flow/common/route_timing.tcl $(FCU_SDC) \
 	  $(FCU_SHIFT_SDC) $(TILE_LIB_SS) $(TILE_LIB_FF),$(FCU_PNR_ENV) $*)
 $(U)/reports/route_timing_%.txt: $(U)/reports/route_timing_%.sig
 	@echo "fcu: routed timing $*"
 	@$(FCU_PNR_ENV) LEVEL=fcu LEVEL_SETUP=$(FCU_SETUP) MODE=$(firstword $(subst _, ,$*)) \
-	  CORNERS=$(lastword $(subst _, ,$*)) ROUTE_DB=$(U)/10_final.odb ROUTE_SPEF=$(U)/9_eco.spef \
+	  CORNERS=$(lastword $(subst _, ,$*)) ROUTE_DB=$(U)/10_final.odb ROUTE_SPEF=$(U)/9_hold.spef \
 	  ROUTE_SDC=constraints/fcu.$(firstword $(subst _, ,$*)).sdc ROUTE_REPORT=$@.new \
 	  $(PNR_RUN) -log $(U)/logs/route_timing_$*.log flow/common/route_timing.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(U)/logs/route_timing_$*.log; exit 1; }
@@ -85,7 +85,7 @@ $(U)/reports/route_timing_%.txt: $(U)/reports/route_timing_%.sig
 # standing with a written reason. It stands in for the sign-off's clocks, sdc, constrained and
 # exceptions checks, whose audit does not end on the unit (signoff/pending).
 ROUTED_CONSTRAINTS_ENV = $(FCU_PNR_ENV) LEVEL_SETUP=$(FCU_SETUP) CORNERS=SS ROUTE_DB=$(U)/10_final.odb \
-  ROUTE_SPEF=$(U)/9_eco.spef
+  ROUTE_SPEF=$(U)/9_hold.spef
 routed-constraints: $(U)/10_final.odb
 	@mkdir -p $(U)/reports $(U)/logs
 	@for mode in func shift; do \

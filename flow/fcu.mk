@@ -42,7 +42,9 @@ $(eval $(call fcu_stage,6_cts,$(U)/5_place.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(T
 $(eval $(call fcu_stage,7_global_route,$(U)/6_cts.odb,global_route,,CORNERS="SS FF"))
 $(eval $(call fcu_stage,8_detail_route,$(U)/7_global_route.odb,detail_route,,CORNERS="SS FF"))
 $(eval $(call fcu_stage,9_eco,$(U)/8_detail_route.odb,eco,,CORNERS="SS FF"))
-$(eval $(call fcu_stage,10_final,$(U)/9_eco.odb,final,))
+$(eval $(call fcu_stage,9_hold,$(U)/9_eco.odb $(U)/reports/9_port_setup.txt,hold,,\
+  CORNERS=FF PORT_SETUP=$(U)/reports/9_port_setup.txt))
+$(eval $(call fcu_stage,10_final,$(U)/9_hold.odb,final,))
 
 # Reports that read a stage's database and write no database of their own
 # $(1) output, $(2) inputs, $(3) script, $(4) settings
@@ -58,6 +60,7 @@ $(1): $(1:%=%.sig)
 endef
 $(eval $(call fcu_report,$(U)/bumps/fcu_bumps.csv,$(U)/3_pdn.odb,bump_map,SUPPLY_VOLTAGE=$(FCU_TT_VOLTAGE)))
 $(eval $(call fcu_report,$(U)/reports/m7_tracks.txt,$(U)/3_pdn.odb,tracks,))
+$(eval $(call fcu_report,$(U)/reports/9_port_setup.txt,$(U)/9_eco.odb,port_setup,CORNERS=SS))
 
 # Sign-off feed points at the bumps, committed as signoff/fcu.bumps.toml
 # The grid is fixed at floorplan, so the committed copy stays valid until the outline or the grid

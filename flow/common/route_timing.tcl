@@ -12,12 +12,14 @@ foreach file [list $::env(ROUTE_DB) $::env(ROUTE_SPEF) $::env(ROUTE_SDC)] {
 }
 read_db $::env(ROUTE_DB)
 
-# Read the constraints before the parasitics, with the tree built
-# One corner a session keeps every clock latency at that corner, as sign-off times it.
+# Read the parasitics, then the constraints with the tree built
+# The constraints pick the register that the port budgets count from by its clock arrival, which
+# must be read on the extracted wires. One corner a session keeps every clock latency at that
+# corner, as sign-off times it.
+read_spef $::env(ROUTE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ROUTE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(ROUTE_SPEF)
 
 # Report the worst slack of each check
 # The libraries and constraints count time in ps.

@@ -1,7 +1,7 @@
 # Unit fill and final database
 
 source [file dirname [info script]]/setup.tcl
-read_db $results_dir/9_eco.odb
+read_db $results_dir/9_hold.odb
 
 set block [ord::get_db_block]
 

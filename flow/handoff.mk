@@ -96,11 +96,11 @@ $(H)/fcu/fcu.lef: $(H)/fcu/fcu.lef.sig
 # the sign-off command, which a chip's timer does not have.
 
 # $(1) level, $(2) mode, $(3) committed constraints, $(4) database, $(5) extracted wires,
-# $(6) environment of the level, $(7) setup script
+# $(6) environment of the level, $(7) setup script, $(8) rule that writes the extracted wires
 define handoff_sdc
-$(H)/$(1)/$(1).$(2).sdc.sig: $(4) FORCE
+$(H)/$(1)/$(1).$(2).sdc.sig: $(4) $(8) FORCE
 	$$(call stamp,$(3) $(4) $(5) $(7) flow/handoff/sdc.tcl,$(1) $(2) sdc)
-$(H)/$(1)/$(1).$(2).sdc: $(H)/$(1)/$(1).$(2).sdc.sig $(5)
+$(H)/$(1)/$(1).$(2).sdc: $(H)/$(1)/$(1).$(2).sdc.sig
 	@mkdir -p $$(@D) $(H)/logs
 	@$(6) CORNERS=SS LEVEL=$(1) LEVEL_SETUP=$(7) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_SOURCE_SDC=$(3) \
 	  HANDOFF_SDC=$$@.new $(PNR_RUN) -log $(H)/logs/$(1)_$(2)_sdc.log flow/handoff/sdc.tcl > /dev/null 2>&1 \
@@ -109,10 +109,12 @@ $(H)/$(1)/$(1).$(2).sdc: $(H)/$(1)/$(1).$(2).sdc.sig $(5)
 	@grep "^handoff:" $(H)/logs/$(1)_$(2)_sdc.log
 endef
 
-$(eval $(call handoff_sdc,fcu_tile,func,$(TILE_SDC),$(T)/final.odb,$(T)/fcu_tile_SS.spef,$(TILE_PNR_ENV),$(TILE_SETUP)))
-$(eval $(call handoff_sdc,fcu_tile,shift,$(TILE_SHIFT_SDC),$(T)/final.odb,$(T)/fcu_tile_SS.spef,$(TILE_PNR_ENV),$(TILE_SETUP)))
-$(eval $(call handoff_sdc,fcu,func,$(FCU_SDC),$(U)/10_final.odb,$(U)/views/fcu_SS.spef,$(FCU_PNR_ENV),$(FCU_SETUP)))
-$(eval $(call handoff_sdc,fcu,shift,$(FCU_SHIFT_SDC),$(U)/10_final.odb,$(U)/views/fcu_SS.spef,$(FCU_PNR_ENV),$(FCU_SETUP)))
+$(eval $(call handoff_sdc,fcu_tile,func,$(TILE_SDC),$(T)/final.odb,$(T)/fcu_tile_SS.spef,$(TILE_PNR_ENV),$(TILE_SETUP),))
+$(eval $(call handoff_sdc,fcu_tile,shift,$(TILE_SHIFT_SDC),$(T)/final.odb,$(T)/fcu_tile_SS.spef,$(TILE_PNR_ENV),$(TILE_SETUP),))
+$(eval $(call handoff_sdc,fcu,func,$(FCU_SDC),$(U)/10_final.odb,$(U)/views/fcu_SS.spef,$(FCU_PNR_ENV),$(FCU_SETUP),\
+  $(U)/views/fcu_SS.lib))
+$(eval $(call handoff_sdc,fcu,shift,$(FCU_SHIFT_SDC),$(U)/10_final.odb,$(U)/views/fcu_SS.spef,$(FCU_PNR_ENV),$(FCU_SETUP),\
+  $(U)/views/fcu_SS.lib))
 
 # Read each hand-off constraints file alone in the open timer, with the kit's cells at SS and the
 # hand-off netlist, views and wires, and check that each probed input counts from the stated

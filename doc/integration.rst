@@ -9,9 +9,10 @@ those of one build and will change when the layout is rebuilt.
 
 Every figure on this page comes from run handoff_r4 unless it names another. That run built the
 hand-off with `make handoff` at commit 4ed02a7 from the routed databases of the same commit's
-build, and the floorplan and placement figures are read from that build's logs. The clock tree of
-the unit changed at 470d109, so the figures of the clock entry and of the timing views' arcs come
-from run handoff_r6 at that commit and from `make fcu-clock-report` on its build. Figures marked as
+build, and the floorplan and placement figures are read from that build's logs. The unit was laid
+out again from synthesis at 4ea62d8 with the register port's repairs, so the figures of the clock
+entry and of the timing views' arcs come from run handoff_r7 at that commit and from
+`make fcu-clock-report` on its build. Figures marked as
 estimates rest on the tile's timing view or on the SRAM's typical-only model.
 
 Outline and placement
@@ -122,23 +123,23 @@ estimates.
 ================== =================== =================== ===================
 Clock              SS (ps), min to max TT (ps), min to max FF (ps), min to max
 ================== =================== =================== ===================
-clk (estimate)     345.04 to 411.11    260.21 to 315.64    211.51 to 260.83
-reg_clk            154.31 to 162.58    124.15 to 130.76    106.29 to 111.83
+clk (estimate)     347.62 to 418.38    261.40 to 315.69    210.49 to 259.61
+reg_clk            132.64 to 139.69    104.43 to 110.49    88.71 to 94.04
 ================== =================== =================== ===================
 
 On the extracted wires (`make fcu-clock-report`, latency from the `clk` pin with early and late
 arrivals averaged) the unit's own registers see the arrivals below, on the layout of run
-handoff_r6. Tile registers count the tile's insertion delay from its timing view, so their figures
+handoff_r7. Tile registers count the tile's insertion delay from its timing view, so their figures
 are estimates.
 
 ================================== ================= =================
 Figure                             SS (ps)           FF (ps)
 ================================== ================= =================
-Spine registers, latency           411.8 to 458.5    236.2 to 275.7
-Spine registers, mean and skew     419.1, 46.7       247.3, 39.5
-SRAM clock pins, mean              452.2             267.8
-Tile clock pins, spread            211.0 to 218.1    121.5 to 132.2
-Tile registers, mean (estimate)    423.4             256.5
+Spine registers, latency           415.7 to 466.1    235.2 to 274.9
+Spine registers, mean and skew     428.4, 50.4       254.1, 39.8
+SRAM clock pins, mean              456.4             269.3
+Tile clock pins, spread            208.8 to 215.4    118.5 to 129.8
+Tile registers, mean (estimate)    419.9             253.8
 ================================== ================= =================
 
 The port budgets count from the mean arrival at the registers, not from the edge at the `clk`
@@ -146,22 +147,22 @@ pin. You meet them by clocking the registers that drive and receive the unit's p
 unit's own mean arrival, or you time the ports directly against the unit's timing views, whose
 setup, hold and clock-to-output arcs count from the edge at its clock pin. `make check-fcu-lib`
 compares the views with the unit's own timing at eight arcs a corner, and they agree within
-0.92 ps (3 ps allowed) at SS, TT and FF in run handoff_r6.
+0.88 ps (3 ps allowed) at SS, TT and FF in run handoff_r7.
 
 ========================================== ========= ========= =========
 Arc of the timing view (estimate)          SS (ps)   TT (ps)   FF (ps)
 ========================================== ========= ========= =========
-`lane_valid[0]` setup                      -12.90    -37.18    -46.20
-`lane_valid[0]` hold                       252.74    214.17    192.65
-`out_valid[0]` clock to output, late       622.30    465.74    379.88
-`out_valid[0]` clock to output, early      532.11    403.98    328.76
-`reg_ack` clock to output, late            724.93    510.69    389.33
-`clk` minimum period                       725.47    568.95    497.83
+`lane_valid[0]` setup                      -21.17    -40.83    -47.19
+`lane_valid[0]` hold                       259.06    216.90    193.01
+`out_valid[0]` clock to output, late       619.26    462.93    377.54
+`out_valid[0]` clock to output, early      529.42    401.50    326.48
+`reg_ack` clock to output, late            649.81    454.96    345.65
+`clk` minimum period                       727.65    565.15    492.17
 ========================================== ========= ========= =========
 
 The arcs are taken at a sharp input edge and a 4 fF load, under the constraints' 5% derates, with
 no uncertainty. The `reg_ack` arc passes no tile and no SRAM and is not an estimate. The slow
-view's minimum period of `clk` is 725.47 ps, below the 740.7 ps period.
+view's minimum period of `clk` is 727.65 ps, below the 740.7 ps period.
 
 Resets
 ------
@@ -187,15 +188,15 @@ Scan
 
 The unit has 40 chains, each from `scan_in[i]` to `scan_out[i]` on the north edge, and every flop
 is on one. In shift mode both clocks run at 10 ns (100 MHz), and `scan_en` and `test_mode` are 1.
-Hold both at 0 in functional use. The lengths are those of the placement logs of both levels
-in run handoff_r4.
+Hold both at 0 in functional use. The lengths are those of the placement logs of the tile in run
+handoff_r4 and of the unit in run handoff_r7.
 
 =========== =================================== =========== ===================================
 Chains      Contents                            Clock       Flops a chain
 =========== =================================== =========== ===================================
 0 to 31     Chain 4t+i passes chain i of tile t clk         2,102
 32 to 38    The top's own flops on `clk`        clk         4,034
-39          The top's own flops on `reg_clk`    reg_clk     39
+39          The top's own flops on `reg_clk`    reg_clk     40
 =========== =================================== =========== ===================================
 
 The longest chain holds 4,034 flops, so a full load takes 4,034 shift cycles, 40.3 us at 10 ns.

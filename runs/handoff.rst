@@ -1,6 +1,44 @@
 Hand-off views
 ==============
 
+Run handoff_r7
+--------------
+
+The hand-off of both levels was built by ``make handoff`` at commit 4ea62d8 from the routed
+databases of that commit's build (the tile as built at ec807ba, the unit laid out again from
+synthesis after the register port's repairs; runs/register_port_repair.rst)::
+
+    make handoff THREADS=4 HANDOFF_RUN=handoff_r7
+
+The manifest lists 27 files. The bump table matches the bump map, the unit's abstract has 4,657
+signal pins with no shape off the outline's edges, and the unit's timing views agree with its
+layout at the 24 arcs that ``make check-fcu-lib`` compares, within -0.19 to +0.88 ps (8 arcs
+within 3.0 ps at each of SS, TT and FF).
+
+The SDC of both levels and both modes is now written from the routed layout with each clock's
+reference register named (``flow/handoff/sdc.tcl``), and ``make check-handoff-sdc`` read each file
+alone in ``sta`` with the kit's cells at SS and the hand-off netlist, views and parasitics. No
+message was printed while a file was read, every clock is propagated, and the probed inputs count
+from the stated register:
+
+.. code-block:: text
+
+   sdcread: fcu_tile func, lane_valid[0] counts from 218.39 ps of clk (early 202.20, late 234.57), reference 218.3 ps, mean 218.3 ps: PASS
+   sdcread: fcu_tile shift, lane_valid[0] counts from 218.39 ps of clk (early 202.20, late 234.57), reference 218.3 ps, mean 218.3 ps: PASS
+   sdcread: fcu func, lane_valid[0] counts from 428.31 ps of clk (early 398.84, late 457.79), reference 428.4 ps, mean 428.4 ps: PASS
+   sdcread: fcu func, reg_req counts from 165.42 ps of reg_clk (early 154.57, late 176.27), reference 165.5 ps, mean 165.5 ps: PASS
+   sdcread: fcu shift, lane_valid[0] counts from 428.31 ps of clk (early 398.84, late 457.79), reference 428.4 ps, mean 428.4 ps: PASS
+   sdcread: fcu shift, reg_req counts from 165.42 ps of reg_clk (early 154.57, late 176.27), reference 165.5 ps, mean 165.5 ps: PASS
+   sdcread: 4 hand-off constraints files read alone: PASS
+
+The worst slack that ``sta`` reads on the hand-off files at SS is +10.7 ps setup and +31.8 ps
+hold for the unit in ``func``, and +2.5 ps and +26.9 ps for the tile. In ``shift`` mode this
+timer times no path from a scan chain input, so those figures cover the functional ports only.
+The references are ``u_output.follow_count[71]`` in the tile, and
+``u_counters.high_step[152]`` (``clk``) and
+``u_reset.u_reg_sync.stage2`` (``reg_clk``) in the unit. The integration notes take their clock
+and arc figures from this run.
+
 Run handoff_r6
 --------------
 
@@ -13,8 +51,7 @@ stage at 470d109; runs/release_rerun.rst)::
 No stage was run again. The manifest lists 27 files. The bump table matches the bump map, the
 unit's abstract has 4,657 signal pins with no shape off the outline's edges, and the unit's timing
 views agree with its layout at the 24 arcs that ``make check-fcu-lib`` compares, within -0.18 to
-+0.92 ps (8 arcs within 3.0 ps at each of SS, TT and FF). The integration notes take their clock
-and arc figures from this run.
++0.92 ps (8 arcs within 3.0 ps at each of SS, TT and FF).
 
 Run handoff_r5
 --------------

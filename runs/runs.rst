@@ -43,6 +43,8 @@ Unit route, c79e455           fcu      routed    2.7        0.00       8.7      
                                                                                                 recorded
 Unit route, 470d109           fcu      routed    6.0        0.00       8.7       0        0     not
                                                                                                 recorded
+Unit route, 4ea62d8           fcu      routed    7.6        0.00       10.7      0        0     not
+                                                                                                recorded
 ============================= ======== ========= ========== ========== ========= ======== ===== ===========
 
 The routed rows from 2e02800 on are the revised request path (records tile_revision2 and
@@ -57,6 +59,11 @@ at four threads, timed one corner a session by ``make route-timing`` (setup at S
 ``func``); they equal the build of 4da0236. Unit route, c79e455 changes only the unit's ECO, which
 keeps a margin for flat timing on the tile inputs from unit ports, and unit route, 470d109 also
 balances the tile trunk to the tiles' mean register arrival (record ``release_rerun``).
+Unit route, 4ea62d8 is the unit laid out again from synthesis after the register port's repairs,
+with the tile of ec807ba (record ``register_port_repair``). From that commit the routed sessions
+read the extracted wires before the constraints, so the register that the port budgets count from
+is chosen as sign-off chooses it; the earlier rows read the constraints first, which moved the
+port paths by up to 12 ps against sign-off.
 Hold is the least of SS and FF; overflow counts tracks short in the global route.
 
 CI at e32b304 is the whole CI (``.ci/run``) on a fresh clone at that commit, with the window depth
@@ -185,6 +192,14 @@ checks of the audit listed as a tool item and a patience of 2: SIGNOFF OPEN in 2
 timed out at 2 hours) and levels (the tile's outline goal). The project's routed constraints
 check stands in for the four and passes (record ``unit_signoff``).
 
+Unit at 4ea62d8, laid out again from synthesis after the register port's repairs: SIGNOFF OPEN in
+2 hours 39 minutes, 24 checks passed, drc among them, setup +11.3 ps and hold +9.3 ps, open the
+four checks of the audit (timed out at 2 hours) and levels. The build folder held no run of the
+tile, so levels found none and the power (129.51 mW) and drop (0.67% and 0.62%) leave out the
+tiles' power (record ``register_port_repair``). CI at 98e86c8 on a fresh clone with an empty home
+folder: 10 steps passed in 2,221 s, and its fresh build read the same routed slack as the build of
+4ea62d8 (+7.6 ps setup at SS, +10.7 ps hold at FF).
+
 Records
 -------
 
@@ -207,3 +222,4 @@ Records
    signoff_release
    release_rerun
    unit_signoff
+   register_port_repair

@@ -5,15 +5,15 @@ fcu,bench_culled_ids_per_cycle,63.99
 fcu,bench_latency_cycles,14
 fcu,bench_one_bank_latency_cycles,14
 fcu,bench_workload_ids_per_cycle,64
-fcu,cell_area_um2,22535
+fcu,cell_area_um2,22373.2
 fcu,core_area_um2,137923
 fcu,die_area_um2,138266
-fcu,hold_slack_ns,0.00385
+fcu,hold_slack_ns,0.009344
 fcu,period_ns,0.7407
-fcu,power_mw,326.551
-fcu,setup_slack_ns,0.007681
-fcu,synth_cells,87143
-fcu,wire_length_um,1.55599e+06
+fcu,power_mw,129.508
+fcu,setup_slack_ns,0.011268
+fcu,synth_cells,86804
+fcu,wire_length_um,1.57602e+06
 fcu_tile,bench_back_to_back_latency_cycles,14
 fcu_tile,bench_bank_busy_pct,100
 fcu_tile,bench_culled_ids_per_cycle,63.99

@@ -165,3 +165,9 @@ item, above) and levels, which follows the tile's outline goal (``fcu_tile:goals
 The CI of 88847df (``.ci/run`` on a fresh clone with an empty home folder, beside this run at a
 lower priority) passed its 8 steps in 2,327 s, the routed constraints check and its planted
 faults among them, and the CI of e7667b4 (this record before this sentence) passed them in 2,247 s.
+
+Unit at 4ea62d8
+---------------
+
+The unit laid out again after the register port's repairs gave SIGNOFF OPEN with the same open
+checks, the audit again timing out at 2 hours. The record is ``register_port_repair``.

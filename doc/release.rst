@@ -46,13 +46,14 @@ runs/register_port_repair.rst, runs/unit_signoff.rst and runs/release_rerun.rst.
 ========== ========== ================= ========================================================
 Level      Commit     Verdict           Open items
 ========== ========== ================= ========================================================
-fcu_tile   ec807ba    SIGNOFF OPEN      goals (outline), 26 checks pass
+fcu_tile   ec807ba    SIGNOFF OPEN      goals (outline), 26 checks pass; the same at 98e86c8 on
+                                        the build of this release
 fcu        4ea62d8    SIGNOFF OPEN      24 checks pass, drc among them; clocks, sdc, constrained and
-                                        exceptions open as a fault of the command; levels found no
-                                        run of the tile in the build folder
+                                        exceptions open as a fault of the command; levels follows
+                                        the tile
 ========== ========== ================= ========================================================
 
-The tile's RTL, layout and views are those of ec807ba, so its run there stands. The timing audit
+The tile's RTL, layout and views are those of ec807ba. The timing audit
 behind the unit's clocks, sdc, constrained and exceptions searches the paths from each of the
 unit's 2,206 data inputs before and after the exceptions, in each mode, and the command's timer
 walks every endpoint of the unit for each search, 5 to 7 s. The audit would need 7 to 9 hours,
@@ -78,10 +79,10 @@ Tile outline goal
   netlist's outline. The unit's levels check is open for the same reason.
 
 Tile power in the unit's run
-  The unit's run at 4ea62d8 found no run of the tile in its build folder, so it counted the tiles
-  without power: 129.51 mW, and a drop of 0.67% on VDD and 0.62% on VSS. Release 1.0's run, with
-  the tile's run in place, counted 326.55 mW and 0.81% and 0.73%. The tile's run at 24.53 mW
-  gives about 196 mW for the eight.
+  The unit's whole run at 4ea62d8 found no run of the tile in its build folder, so it counted the
+  tiles without power (129.51 mW). The tile's whole run on that build (98e86c8, SIGNOFF OPEN on
+  its outline goal alone) and a run of the unit's power, ir and levels after it count each tile
+  at 24.53 mW: 325.78 mW, with the same drop of 0.67% on VDD and 0.62% on VSS.
 
 Surviving mutants
   The mutation checks pass, with survivor 100 of the tile and survivors 3, 19, 27 and 102 of the

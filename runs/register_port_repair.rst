@@ -173,6 +173,13 @@ unit's configuration sets it (tool rows in signoff/pending).
 
 The tile's whole run of ec807ba was made on another machine, and this build folder held no run
 of the tile, so the unit's run found no tile run for its levels check and counted the tiles with
-the power of their timing views, which have none. Its power figure (129.51 mW) and its drop (VDD
-0.67%, VSS 0.62%) therefore leave out the eight tiles, about 196 mW at the tile run's 24.53 mW
-each. The tile's whole run was started on this build after the unit's.
+the power of their timing views, which have none: its power figure in runs/signoff.csv, 129.51 mW,
+leaves out the eight tiles.
+
+The tile's whole run was then made on this build, from a clean checkout of 98e86c8 with its
+output under ``build/signoff/fcu_tile``. It gives SIGNOFF OPEN in 35 minutes with 26 checks
+passed and only its outline goal open, and the same 17 figures as at ec807ba (setup +6.2 ps, hold
++9.3 ps, 24.53 mW). A run of the unit's power, ir and levels after it (``--only power,ir,levels``,
+26 minutes) counts each tile with the 24.53 mW of its run: 325.78 mW, and a drop of 0.67% on VDD
+and 0.62% on VSS, the same as in the whole run. Levels now reads the tile's run and stays open on
+the tile's outline goal, as signoff/pending states.

@@ -196,7 +196,9 @@ Unit at 4ea62d8, laid out again from synthesis after the register port's repairs
 2 hours 39 minutes, 24 checks passed, drc among them, setup +11.3 ps and hold +9.3 ps, open the
 four checks of the audit (timed out at 2 hours) and levels. The build folder held no run of the
 tile, so levels found none and the power (129.51 mW) and drop (0.67% and 0.62%) leave out the
-tiles' power (record ``register_port_repair``). CI at 98e86c8 on a fresh clone with an empty home
+tiles' power. The tile's whole run on the same build at 98e86c8 gives SIGNOFF OPEN in 35
+minutes on its outline goal alone, with its figures unchanged, and the unit's power, ir and levels
+run after it count 325.78 mW with the tiles and the same drop (record ``register_port_repair``). CI at 98e86c8 on a fresh clone with an empty home
 folder: 10 steps passed in 2,221 s, and its fresh build read the same routed slack as the build of
 4ea62d8 (+7.6 ps setup at SS, +10.7 ps hold at FF).
 

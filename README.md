@@ -22,8 +22,10 @@ timing audit behind those four searches the paths from each of the unit's 2,206 
 in each mode, and its timer walks every endpoint of the unit for each search (5 to 7 s), so the
 audit needs 7 to 9 hours, more than a working session. The unit's configuration lets it run 2
 hours, and the project's own `make routed-constraints` stands in for it
-([runs/unit_signoff.rst](runs/unit_signoff.rst)). The unit's run found no run of the tile in its
-build folder, so its power and drop leave out the tiles' power
+([runs/unit_signoff.rst](runs/unit_signoff.rst)). The unit's whole run found no run of the tile in
+its build folder; the tile's whole run on that build (98e86c8, SIGNOFF OPEN on its outline goal
+alone) and a run of the unit's power, ir and levels after it give 325.78 mW with the tiles, the
+same drop, and levels open on the tile's goal
 ([runs/register_port_repair.rst](runs/register_port_repair.rst)). Flat timing of the unit with its
 eight tiles passes in both modes at both corners. Every open sign-off item is listed with its
 cause in `signoff/pending`, and the release note [doc/release.rst](doc/release.rst) lists the
@@ -39,13 +41,13 @@ Each figure names the run that made it. The runs and their records are in
 | Culled stream throughput | at least 63.5 IDs per cycle | 63.99 | tile sign-off at ec807ba and unit sign-off at 4ea62d8 (bench) |
 | Latency without bank contention | at most 18 cycles | 14 | tile sign-off at ec807ba and unit sign-off at 4ea62d8 (bench) |
 | Workload lanes and bank occupancy | full rate, every bank busy | 64 IDs per cycle, 100% | tile sign-off at ec807ba and unit sign-off at 4ea62d8 (bench) |
-| Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at ec807ba, build of ec807ba |
-| Hold, tile | 0 ps | +9.3 ps | tile sign-off at ec807ba |
+| Setup at SS, tile | 0 ps | +6.2 ps | tile sign-off at ec807ba, and at 98e86c8 on the build of 4ea62d8 |
+| Hold, tile | 0 ps | +9.3 ps | tile sign-off at ec807ba and at 98e86c8 |
 | Setup, unit | 0 ps | +11.3 ps, met in both modes at SS and FF | unit sign-off at 4ea62d8 (slack), build of 4ea62d8 |
 | Hold, unit | 0 ps | +9.3 ps | unit sign-off at 4ea62d8 (slack) |
 | Flat timing, unit with eight tiles | 0 ps | setup +2.2 ps at SS, hold +9.6 ps at FF | `make flat-timing`, build of 4ea62d8 |
 | Static IR drop, tile, at the workload power | at most 0.4% | 0.18% on each rail | tile sign-off at ec807ba |
-| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.67%, VSS 0.62%, without the tiles' power (see above) | unit sign-off at 4ea62d8 (ir) |
+| Static IR drop, unit, fed at the bumps | at most 2.0% | VDD 0.67%, VSS 0.62% | unit sign-off at 4ea62d8 (ir), and the same with the tiles' power in the run of power, ir and levels at 4ea62d8 |
 | Combined drop at 1.25 times the power | at most 3% | 1.33% on VDD (tile 0.33%, unit 1.00%), 1.35% on VSS | `make targets`, build of 4ea62d8 |
 | SLVT share | at most 35% | tile 21.8%, unit's own cells 15.8%, unit with tiles 20.0% | `make targets`, build of 4ea62d8 |
 | Tile utilization at RTL freeze | 66% | 66.0% of the scan netlist | `make targets`, build of 4ea62d8 |
